@@ -1,0 +1,152 @@
+Brisling-RXIC interface
+=======================
+
+This is what is seen at the ports and registers of ``brisling_rxic`` and of
+its partition ``brx_chain``. Arithmetic, timing on the beat grid and the reset
+rules are in the specification (*Brisling-RXIC specification*).
+
+Top ports
+---------
+
+All buses are little-endian packed vectors. ``c`` is the chain, 0 to 3.
+
+=====================  =====  ======  ==========  =========================================================
+Port                   Dir    Width   Clock       Function
+=====================  =====  ======  ==========  =========================================================
+``core_clk``           in     1                   processing clock, 983.04 MHz
+``core_rst_n``         in     1       async       core reset, active low
+``rx_clk<c>``          in     1                   lane c clock, 122.88 MHz
+``rx_rst_n<c>``        in     1       async       lane c reset, active low
+``rx_data<c>``         in     32      rx_clk<c>   received sample, I in 31:16, Q in 15:0
+``rx_valid<c>``        in     1       rx_clk<c>   ``rx_data<c>`` holds a sample
+``res_data<c>``        out    32      core_clk    residual, I in 31:16, Q in 15:0
+``res_valid<c>``       out    1       core_clk    one-cycle strobe for ``res_data<c>``
+``tx_clk``             in     1                   TX clock, 122.88 MHz
+``tx_rst_n``           in     1       async       TX reset, active low
+``tx_data``            in     32      tx_clk      transmitted sample, I in 31:16, Q in 15:0
+``tx_valid``           in     1       tx_clk      ``tx_data`` holds a sample
+``pclk``               in     1                   APB clock, 100 MHz
+``apb_presetn``        in     1       async       APB reset, active low
+``apb_psel``           in     1       pclk        APB4 select
+``apb_penable``        in     1       pclk        APB4 enable
+``apb_pwrite``         in     1       pclk        APB4 write
+``apb_paddr``          in     12      pclk        byte address
+``apb_pwdata``         in     32      pclk        write data
+``apb_pstrb``          in     4       pclk        write strobes, must be 4'hF on a write
+``apb_pprot``          in     3       pclk        accepted and ignored
+``apb_prdata``         out    32      pclk        read data, zero when not reading
+``apb_pready``         out    1       pclk        access complete
+``apb_pslverr``        out    1       pclk        access failed, valid with ``apb_pready``
+``scan_clk``           in     1                   test clock, replaces every clock in shift
+``scan_mode``          in     1       static      test mode: clock muxes and reset bypass
+``scan_en``            in     1       scan_clk    shift enable
+``scan_in``            in     NS      scan_clk    chain inputs, ``NS = 4 KP + KT``
+``scan_out``           out    NS      scan_clk    chain outputs
+=====================  =====  ======  ==========  =========================================================
+
+Every RX lane and the TX input take a sample on every rising edge of their
+clock once their reset has been released. ``rx_valid<c>`` and ``tx_valid`` may
+be low in any cycle: a lane gap gives no residual for that sample, and a TX gap
+acts as a zero sample.
+
+Partition ports
+---------------
+
+Every partition port on ``core_clk`` is registered inside the partition, and
+its partner in the top is a register next to the partition pin or macro.
+
+=====================  =====  =============  ==========  =======================================================
+Port                   Dir    Width          Clock       Function
+=====================  =====  =============  ==========  =======================================================
+``core_clk``           in     1                          processing clock
+``rx_clk``             in     1                          lane clock
+``core_rst_n``         in     1              async       core reset, raw
+``rx_rst_n``           in     1              async       lane reset, raw
+``scan_mode``          in     1              static      test mode
+``scan_en``            in     1              scan_clk    shift enable
+``scan_in``            in     KP             scan_clk    chain inputs
+``scan_out``           out    KP             scan_clk    chain outputs
+``rx_data``            in     32             rx_clk      lane sample
+``rx_valid``           in     1              rx_clk      lane valid
+``res_data``           out    32             core_clk    residual
+``res_valid``          out    1              core_clk    residual strobe
+``txh_data``           in     64             core_clk    history word ``{t3, t2}``
+``txh_valid``          in     1              core_clk    one cycle per beat, starts a frame
+``cfg_we``             in     1              core_clk    write to a chain setting
+``cfg_addr``           in     4              core_clk    0 CTRL, 1 to 8 FCW0 to FCW7
+``cfg_wdata``          in     32             core_clk    setting value
+``gain``               in     3              core_clk    gain state
+``sts_under``          out    1              core_clk    one-cycle strobe: RX FIFO underflow
+``sts_over``           out    1              core_clk    one-cycle strobe: RX FIFO overflow
+``sts_enabled``        out    1              core_clk    the enable now in effect
+``sts_drained``        out    1              core_clk    disabled in effect and no weight write in flight
+``wrd_addr``           out    6 N_SLICE      core_clk    weight read address of slice s in bits 6s+5:6s
+``wrd_en``             out    N_SLICE        core_clk    weight read enable
+``wrd_data``           in     64 N_SLICE     core_clk    weight read data, from the top's register
+``wwr_addr``           out    6 N_SLICE      core_clk    weight write address
+``wwr_en``             out    N_SLICE        core_clk    weight write enable
+``wwr_data``           out    64 N_SLICE     core_clk    weight write data
+=====================  =====  =============  ==========  =======================================================
+
+Registers
+---------
+
+The APB slave is in the ``pclk`` domain. Every register except ``ID`` lives in
+the ``core_clk`` domain, and every access to one is carried out there through a
+request and acknowledge handshake, with ``apb_pready`` low until it completes.
+An APB reset alone therefore changes no setting. ``ID`` and every access that
+fails on its address or strobes complete in the first cycle of the access
+phase.
+
+=============================  ======  ======  ===========================================================
+Address                        Name    Access  Fields
+=============================  ======  ======  ===========================================================
+0x000                          ID      RO      32'h4252_5831
+0x004                          GAIN    RW      [2:0] gain state, global
+0x008                          STATUS  RO/W1C  [3:0] ``rx_under`` of chain c in bit c, [7:4] ``rx_over``,
+                                               [8] ``tx_under``, [9] ``tx_over`` (write 1 to clear);
+                                               [19:16] chain c drained (read only)
+0x010                          WADDR   RW      [5:0] weight address {gain, k}, [9:8] slice, [13:12] chain
+0x014                          WDATA0  RW      weight bits 31:0, see below
+0x018                          WDATA1  RW      weight bits 63:32, see below
+0x100 + 0x40 c                 CTRL    RW      [0] enable, [12:8] ``mu``
+0x104 + 0x40 c                 DELAY   RW      [7:0] history delay ``d_c``
+0x108 + 0x40 c + 4 j           FCW     RW      [23:0] frequency word of tone j, j = 0 to 7
+=============================  ======  ======  ===========================================================
+
+Unused bits read as zero and are ignored on write. Every register resets to
+zero with ``core_rst_n``.
+
+Weight access. A write to ``WDATA0`` stages the low half. A write to ``WDATA1``
+commits ``{pwdata, staged low half}`` to the weight at ``WADDR``. A read of
+``WDATA0`` reads the weight at ``WADDR`` from its macro, returns bits 31:0 and
+holds bits 63:32, which the next read of ``WDATA1`` returns. A weight access
+waits until the chain has drained its last weight write.
+
+Errors. The access ends with ``apb_pslverr`` and changes nothing when:
+
+- the address is not in the table (``apb_paddr[1:0]`` other than 0 included),
+- a write has ``apb_pstrb`` other than 4'hF, or writes ``ID``,
+- it reaches ``WDATA0`` or ``WDATA1`` while the chain named in ``WADDR`` is
+  enabled, or ``WADDR`` names a slice at or above ``N_SLICE``,
+- the core is in reset, as seen in the ``pclk`` domain.
+
+Order where requests meet
+-------------------------
+
+=====================================  ===========================================================================
+Where                                  Outcome
+=====================================  ===========================================================================
+history slot                           one access per slot (write in slot 0, chain c in slot 1+c), never two
+weight macro, chain read and write     same address never in one cycle (frames on the 8-cycle grid, 19 edges apart)
+weight macro, APB against a chain      APB reaches a macro only while its chain is disabled and drained
+weight macro, bank clear against all   the clear runs after the core reset, before any register access completes
+CTRL write against a running chain     taken up at the next frame start, the access completes once it is in effect
+GAIN write against running chains      each chain takes the new state at a frame start after three frames in its
+                                       current state; the order between chains is free
+FCW write                              taken up at the next frame start; the NCO keeps its phase
+DELAY write                            taken up at the next beat; the fill rule applies to the new delay
+STATUS write against a new event       an event in the same cycle as its clear stays set
+APB reset during a handshake           the core finishes or ignores the request; no setting changes
+core reset during an APB access        the access ends with ``apb_pslverr``
+=====================================  ===========================================================================

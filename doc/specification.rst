@@ -1,0 +1,400 @@
+Brisling-RXIC specification
+===========================
+
+Brisling-RXIC cancels transmit leakage and clock-harmonic spurs in the four
+receive chains of a handset modem. For every received sample, each chain forms
+sixteen complex reference signals, weights them with adaptive complex weights,
+subtracts the sum from the sample and trains the weights by sign-error LMS on
+the residual. The block is built in ASAP7 as one top level (``brisling_rxic``)
+and one hardened chain partition (``brx_chain``) placed four times, and it is
+closed at 983.04 MHz at SS (0.63 V, 100 C), TT and FF with 5% OCV.
+
+The ports and registers are listed in the interface description
+(*Brisling-RXIC interface*). This document gives the structure, the arithmetic
+that the reference model reproduces bit for bit, the timing of every event that
+crosses a clock, the resets, the floorplan and the budgets.
+
+Levels and names
+----------------
+
+=================  ===============  ==========================  ==========================
+Level              Module           Instances                   Size estimate
+=================  ===============  ==========================  ==========================
+Top                ``brisling_rxic`` 1                          16,000 cells, 9 SRAM macros
+Chain partition    ``brx_chain``    ``u_chain0`` to ``u_chain3`` 25,000 cells each
+=================  ===============  ==========================  ==========================
+
+The partition is instantiated with no parameter override, so it carries no
+chain index. The number of MAC slices per chain is the package constant
+``N_SLICE`` in ``brx_pkg``. It is set from the first synthesis count (see the
+README for the count and the value chosen). The text below describes
+``N_SLICE = 2``.
+
+Number formats
+--------------
+
+A complex sample, TX term or residual is 32 bits: I in bits 31:16 and Q in bits
+15:0, each a 16-bit two's complement integer. A weight is 64 bits: I in bits
+63:32 and Q in bits 31:0, each a 32-bit two's complement integer ``W`` that
+stands for ``W / 2^30``. The MAC uses the upper 18 bits of each half,
+``Wh = W >>> 14``, which stands for ``Wh / 2^16``.
+
+``>>>`` is an arithmetic shift (it rounds towards minus infinity).
+``sat16(v)`` limits ``v`` to the range -32768 to 32767 and ``sat32(v)`` to
+-2^31 to 2^31 - 1.
+
+Time base
+---------
+
+Time in the core is counted in sample periods (beats) of eight ``core_clk``
+cycles. The top has a free-running slot counter that the core reset starts, so
+every beat has slots 0 to 7. Each beat the TX FIFO is popped once, the history
+writes one word and reads one word for each chain, each chain receives one
+history word, shifts its tap line, steps its NCOs and pops one RX FIFO entry.
+A chain processes the entry of one beat in a frame of its own, and frames of
+consecutive beats overlap.
+
+Counting edges: ``E(k)`` is the k-th rising edge of ``core_clk`` after the rise
+of ``core_rst_n`` (E(1) is the first edge strictly after it). The synchronized
+core reset is released after E(4) (two synchronizer stages and two plain
+stages, see Resets). E(5) is the first edge at which the control logic leaves
+reset, and it is the start of beat 0: slot ``s`` of beat ``b`` is the cycle that
+ends with edge ``E(5 + 8b + s)``, and a decision "in slot s" is registered at
+that edge.
+
+Data flow
+---------
+
+TX path (top)
+~~~~~~~~~~~~~
+
+The TX FIFO has 8 entries of 33 bits (valid and data), written from
+``tx_clk`` and read in ``core_clk``, with Gray pointers. Out of reset, the
+write side writes one entry on every ``tx_clk`` rising edge. The entry holds
+``tx_valid`` and ``tx_data``, with the data forced to zero when ``tx_valid`` is
+low. If the write side sees the FIFO full it does not write, and the sample is
+lost (this cannot happen while the read side runs, see below).
+
+The read side decides once a beat, in slot 0, with the occupancy ``n`` that it
+sees through its synchronized write pointer:
+
+======================  ==================================================================
+State and occupancy     Decision in slot 0
+======================  ==================================================================
+refill, ``n < 4``       pop nothing, the sample of this beat is zero
+refill, ``n >= 4``      leave refill, pop one entry
+run, ``n = 0``          pop nothing, the sample is zero, set ``tx_under``, enter refill
+run, ``1 <= n <= 6``    pop one entry
+run, ``n >= 7``         discard ``n - 5`` entries, pop the next one, set ``tx_over``
+======================  ==================================================================
+
+The read side starts in refill after any reset that clears it. An entry that
+was written at time ``t`` is seen by a decision registered at edge time ``T``
+when ``t < T - 2 Tcore`` (two synchronizer stages, the decision at the edge
+after the second). Bench clocks never put a write edge exactly on a core edge.
+
+The sample of beat ``b`` (popped or zero) goes through the term generator:
+
+- ``p = (xi*xi + xq*xq) >>> 17``, in 0 to 16384
+- ``t2 = {p[15:0], 16'd0}`` (the real term ``|x|^2``)
+- ``t3 = {(xi*p) >>> 14, (xq*p) >>> 14}`` (each half fits 16 bits without
+  saturation, the most negative being -32768)
+
+The word ``{t3, t2}`` (t3 in bits 63:32) is written to the history SRAM in
+slot 0 of beat ``b + 1`` at address ``(b + 1) mod 256``. The write address of
+beat ``b`` is ``b mod 256`` and counts from the core reset.
+
+History SRAM and read schedule
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The history SRAM (``fakeram_256x64``) holds 256 words, which is 2.08 us. Its
+8-slot schedule is:
+
+====  =============================================================
+Slot  Access
+====  =============================================================
+0     write of the beat's word at address ``W = b mod 256``
+1+c   read for chain c (c = 0 to 3) at address ``(W - d_c) mod 256``
+5-7   free
+====  =============================================================
+
+``d_c`` is chain c's delay (0 to 255, register ``DELAY``), taken up by the read
+logic at the start of a beat. A fill counter counts the words written since the
+core reset and stops at 256. Chain c is sent the zero word in a beat whose fill
+count (including the word of this beat) is ``d_c`` or less, so a chain never
+sees an address that has not been written since the core reset. Every beat,
+the word for chain c goes out on its own registered history bus
+(``txh_data``, ``txh_valid`` high for one cycle). The bus has the same number
+of register stages for every chain.
+
+So chain c in beat ``n`` receives the term of the TX sample of beat
+``n - 1 - d_c``, or zero.
+
+Chain (partition)
+~~~~~~~~~~~~~~~~~
+
+The chain locks its frame grid to ``txh_valid``. Frame ``n`` is the frame that
+starts with the history word of beat ``n``. In frame ``n`` the chain:
+
+1. shifts the history word into its 4-deep tap line. The references of slice 0
+   are ``x[k] = t2 tap k`` for k = 0 to 3 and ``x[4+k] = t3 tap k``, where tap 0
+   is the word of this frame and tap k the word of ``k`` frames earlier (zero
+   after a core reset).
+2. forms eight tones from its NCOs. Accumulator ``j`` (24 bits) holds phase
+   ``phi_j(n)``, with ``phi_j(n+1) = phi_j(n) + FCW_j mod 2^24`` and
+   ``phi_j = 0`` after the core reset. Tone j of frame n is
+   ``{C(phi), S(phi)}`` with ``phi = phi_j(n)[23:14]`` (10 bits). ``S`` is a
+   quarter-wave table of 256 entries, ``T[i] = round(32767 * sin(2 pi (i + 0.5)
+   / 1024))``: with ``q = phi[9:8]`` and ``a = phi[7:0]``, ``S(phi)`` is
+   ``T[a]``, ``T[255-a]``, ``-T[a]``, ``-T[255-a]`` for q = 0 to 3, and
+   ``C(phi) = S(phi + 256 mod 1024)``. The references of slice 1 are tones 0
+   to 7. A write to ``FCW_j`` is taken up at a frame start.
+3. pops one RX FIFO entry (see below). Its valid bit says whether the frame
+   gives a residual and a weight update.
+4. forms, per slice s, ``y_s = sum over k of Wh_k * x_k`` as a complex product
+   (``(wi*xi - wq*xq) + j (wi*xq + wq*xi)``), exactly, with the weights that the
+   MAC read in this frame (see Weight loop). ``y = y_0 + y_1``.
+5. forms the residual ``e = sat16(r - ((y + 2^15) >>> 16))`` for I and Q,
+   where ``r`` is the RX sample. A disabled chain uses ``y = 0``, so its
+   residual is its input.
+6. for a valid entry of an enabled chain, drives ``e`` on ``res_data`` with
+   ``res_valid`` high for one cycle, and updates every weight:
+   ``W_k <- sat32(W_k + (({d_k, 16'd0}) >>> mu))`` for I and Q, where
+   ``d_k = csgn(e) * conj(x_k)``. ``csgn(e)`` is ``(si, sq)`` with ``si = -1`` when
+   ``e_i < 0`` and ``+1`` otherwise (likewise ``sq``), so
+   ``d_i = si*xi + sq*xq`` and ``d_q = sq*xi - si*xq`` (17 bits). ``mu`` is the
+   chain's step exponent (0 to 31). A disabled chain gives a residual for each
+   valid entry but reads and writes no weight.
+
+Weight loop
+~~~~~~~~~~~
+
+The weights live in the top, one ``fakeregfile_64x64`` per slice and chain,
+addressed by ``{gain state, k}``. A frame reads weights 0 to 7 on consecutive
+edges and, for a valid entry, writes them back 19 edges after each read. The
+LMS update of weight k in frame n is added to the newest value of that weight,
+which includes the updates of frames n-1 and n-2 that the bank does not yet
+hold. The MAC of frame n uses the value read from the bank, which includes the
+updates of frames up to n-3. This is delayed LMS with a delay of two samples:
+
+- the MAC of frame n uses ``W(n-3)``, the weight after all updates of frames up
+  to n-3 of the same gain state,
+- the update of frame n gives ``W(n) = W(n-1) + step(e_n, x_n)``.
+
+The forwarding that makes this true keeps, for each of the 8 weight indices of
+a slice, the last written value with its gain state and age in frames. It
+replaces the MAC's read when the gain state matches and the age is 1 or 2. The
+entries are cleared when the chain is disabled or reset, so that weights loaded
+over APB are used as loaded. A frame without an update leaves them as they are.
+
+Each chain takes up the gain state at a frame start, and only after it has held
+its current state for three frames or more. Because of this, a gain state that
+is left and taken up again never has a write in flight.
+
+The edges of the loop, counted from the edge at which the macro samples the
+read address of weight 0 of a frame, are:
+
+=========  ======================================================
+Edge       Step
+=========  ======================================================
+0 + k      macro read of weight k
+1 + k      top register next to the macro
+2 + k      partition input register
+3 to 5     complex multiply, three stages
+6 to 13    accumulate (weight 7 enters at edge 13)
+14 to 15   slice sum, subtract, round, sign of e
+16 + k     LMS step for weight k
+17 + k     partition output register
+18 + k     top register next to the macro
+19 + k     macro write of weight k
+=========  ======================================================
+
+Every weight is written 19 edges after its read, so ``weight_loop_cycles`` is
+20 against the limit of 24. Frames start on the 8-cycle grid and 19 is not a
+multiple of 8, so one address is never read and written in the same cycle.
+The macro model asserts this on every edge.
+
+After the core reset the top writes zero to all 64 addresses of every weight
+macro (64 cycles) before any register access completes, so no chain can be
+enabled before the banks are clear.
+
+RX FIFO
+~~~~~~~
+
+The RX FIFO of a chain has 8 entries of 33 bits, written from ``rx_clk`` and
+read in ``core_clk``, with Gray pointers. The write side writes
+``{rx_valid, rx_data}`` on every ``rx_clk`` edge out of reset, with the data
+forced to zero when ``rx_valid`` is low, and does not write when it sees the
+FIFO full. The read side decides once a frame, at the pop edge, with the rules
+of the TX FIFO (refill until 4 entries, underflow and overflow), setting the
+sticky bits ``rx_under`` and ``rx_over`` of the chain. A frame that pops nothing
+runs as an invalid frame. The visibility rule is the same: written at ``t``,
+seen at pop edge ``T`` when ``t < T - 2 Tcore``.
+
+Latency
+~~~~~~~
+
+The pop is at edge 11 of the frame (with edge 0 as in the weight loop). The
+sample meets the subtract at edge 14, leaves the partition's output register at
+edge 16 and the top's register at edge 17. So ``rx_to_residual_cycles`` is 6,
+against the limit of 20, and a residual comes every 8 cycles per chain.
+
+Bench timing contract
+~~~~~~~~~~~~~~~~~~~~~
+
+The reference model places every event on the beat grid with these offsets,
+which the RTL keeps. All are counted in ``core_clk`` edges from the start of
+beat ``b`` (edge ``E(5 + 8b)``):
+
+=============================================  ========
+Event                                          Edge
+=============================================  ========
+TX FIFO decision of beat b                     0
+history write of beat b                        0
+history read for chain c                       1 + c
+chain c pop decision of frame b                ``P_c`` (see the table in the README)
+chain c residual of frame b at the top port    ``P_c + 6``
+=============================================  ========
+
+A configuration write is taken up by the chain at the first frame start that
+follows the completion of its APB access by at least ``CFG_LAG`` edges, where
+``CFG_LAG`` covers the handshake and the configuration bus. The reference
+model's cases keep every APB write at least three beats away from the frame
+boundaries that could take it up, so that they do not depend on ``CFG_LAG`` to
+the cycle.
+
+Resets
+------
+
+Each clock domain has its own active-low reset. Each is asserted
+asynchronously and released through a synchronizer of two stages with an
+asynchronous reset, followed by two plain stages, in every domain that it
+clears. The plain stages make the assertion synchronous too, since a raw
+asynchronous clear at the first stages would reach running logic at any time.
+These synchronizer flops are the only flops with an asynchronous reset and they
+stay off the scan chains. Control flops take the synchronized reset
+synchronously, and datapath flops have no reset. In ``shift`` mode,
+``scan_mode`` holds every synchronized reset inactive.
+
+==================  ===============================================  ==============================================
+Reset               Clears                                           Keeps
+==================  ===============================================  ==============================================
+``core_rst_n``      all core logic, both sides of every FIFO,        nothing
+                    weight banks (cleared after release), NCOs,
+                    chain settings, gain state, sticky bits
+``rx_rst_n<c>``     both sides of chain c's RX FIFO                  weights, settings, the rest of the chain
+``tx_rst_n``        both sides of the TX FIFO                        history contents, weights, settings
+``apb_presetn``     the APB slave and its side of the handshake      every core setting, the gain state
+==================  ===============================================  ==============================================
+
+While the lane reset of chain c is asserted, its FIFO read side runs invalid
+frames, so the chain keeps its frame grid and gives no residual. While
+``tx_rst_n`` is asserted the history is written with zero words, which acts as
+a TX pause.
+
+Minimum lengths: every reset must be held low for at least 4 cycles of the
+slowest clock that it clears and of ``core_clk``: 40 ns for ``apb_presetn``
+(4 ``pclk`` cycles), 33 ns for ``rx_rst_n<c>`` and ``tx_rst_n`` (4 cycles of
+their clocks), 5 ns for ``core_rst_n``. A reset shorter than its minimum is
+not supported.
+
+No port accepts a transfer while the logic behind it is in reset: a lane or TX
+write side in reset writes nothing, and an APB access while the core is in
+reset ends at once with ``apb_pslverr``.
+
+Clocks and modes
+----------------
+
+===========  ==========  ================================  ==========================================
+Clock        Period      Source                            Clocks
+===========  ==========  ================================  ==========================================
+core_clk     1.01725 ns  sample-rate PLL, east edge        all processing, top and partitions
+rx_clk0-3    8.138 ns    lane receivers, north edge        write side of chain c's RX FIFO
+tx_clk       8.138 ns    transmit DFE, west edge           write side of the TX FIFO
+pclk         10 ns       APB fabric, east edge             the APB slave
+scan_clk     10 ns       test controller, east edge        every flop in scan shift
+===========  ==========  ================================  ==========================================
+
+The functional clocks are asynchronous to each other. In ``shift`` mode
+(``scan_mode`` = 1, ``scan_en`` = 1) a test clock mux at each clock's entry in
+the top passes ``scan_clk`` in place of every functional clock. The partition
+has no clock mux, so its views are the same in both modes.
+
+Floorplan
+---------
+
+The block is a strip about 6:1 between the RX DFE (north) and the demodulator
+(south). The four partitions stand in a row above a band of top logic. Every
+macro keeps its pins' edge on a legal orientation (R0, R180, MX, MY), since
+ASAP7 has one gate direction. The weight macros (8.36 x 28 um) stand upright
+in the band under their chain, and the history SRAM (16.72 x 42 um) stands in
+the west column next to the TX FIFO and term generator.
+
+::
+
+    north  (RX DFE)     rx ports over each chain
+    +--------+-----------+----+-----------+----+-----------+----+-----------+------+
+    | TX     | u_chain0  | ch | u_chain1  | ch | u_chain2  | ch | u_chain3  | APB  |
+    | FIFO   | 126 x 58  |    |           |    |           |    |           | clk  |
+    | terms  |           |    |           |    |           |    |           | rst  |
+    | TXH    +-----------+----+-----------+----+-----------+----+-----------+ scan |
+    | SRAM   |  W0a  ports  W0b |  W1a  W1b   |  W2a  W2b   |  W3a  W3b     |      |
+    +--------+------------------+-------------+-------------+---------------+------+
+    south  (demodulator)   res ports under each chain
+
+======================================  ========================================
+Item                                    Value
+======================================  ========================================
+partition core                          126 x 58 um (7,300 um2)
+channel between partitions              10 um (at most 12)
+band                                    30 um
+west column                             about 32 um
+east column                             about 24 um
+block                                   about 590 x 92 um (6.4:1)
+======================================  ========================================
+
+The partition core is sized from 25,000 cells of 0.13 um2, scan adding about
+12% and the tree and repair about 16%, at 58% routed utilization (standard
+cells and taps over the core): 25,000 x 0.13 x 1.12 x 1.16 / 0.58 = 7,280 um2.
+It is set again after the first full pass.
+
+The history and configuration buses run east on M6 and are re-registered in
+the band at most every 150 um. Lanes enter north over their chain, residuals
+leave south under it, TX enters west, and APB, clocks and scan enter east.
+
+Clock plan
+----------
+
+``core_clk`` enters at the east edge and runs west on a balanced M6 trunk,
+dropping on M7, to the four partition clock pins (each in the middle of the
+partition's south edge) and to the band's leaf clusters. Insertion is at most
+350 ps inside a partition and 595 ps from the block pin, which leaves 245 ps for
+the top trunk. Skew is at most 80 ps inside a partition and 100 ps across the
+hierarchy. The band registers that talk to a partition are balanced to the
+partition registers' latency. The weight macros' clock pins are taken about
+60 ps ahead of their registers, so that their hold requirement is met by skew.
+``rx_clk<c>``, ``tx_clk`` and ``pclk`` have small local trees.
+
+Power
+-----
+
+Each partition has M1 rails and straps on M4 and M5, with its supply pins on
+M5. The top has straps on M6 and M7 that drop onto the partition pins and the
+band rails, and an M8 and M9 mesh for power alone, with the block's supply pins
+on M9. Static IR drop is at most 3% per rail in total, 2.0% inside a partition
+and 1.0% in the top. SRAM power for this analysis is 2.0 mW per 64x64 and
+3.0 mW per 256x64 (estimates).
+
+Scan
+----
+
+Chains hold at most 250 flops and stay inside one partition or inside the top.
+The partition has ``KP`` chains and the top ``KT``, so that ``NS = 4 KP + KT``;
+both are package constants set from the first flop count at about 220 flops a
+chain. ASAP7's SDFH flop has only QN, so chains invert. Chains are ordered by
+clock tree and stitched by placement, with a lockup latch (``DLLx1``) wherever
+a chain passes from one tree to another. Clock gates are ICG cells with their
+test enable on ``scan_en``. The flow repairs shift-mode hold with ``scan_en``
+free and ``scan_mode`` at 1; the project's flat timing checks shift mode the
+same way on the final parasitics at every corner, so that no scan flop behind a
+clock gate goes unclocked.
