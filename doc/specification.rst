@@ -72,8 +72,10 @@ The TX FIFO has 8 entries of 33 bits (valid and data), written from
 ``tx_clk`` and read in ``core_clk``, with Gray pointers. Out of reset, the
 write side writes one entry on every ``tx_clk`` rising edge. The entry holds
 ``tx_valid`` and ``tx_data``, with the data forced to zero when ``tx_valid`` is
-low. If the write side sees the FIFO full it does not write, and the sample is
-lost (this cannot happen while the read side runs, see below).
+low. The write side sees the read pointer through its own synchronizer, up to
+three pops late, so it stops writing only when it sees 11 or more entries. In
+operation the read side's discard keeps the FIFO well below that, and the stop
+only guards the time when the read side is held in reset.
 
 The read side decides once a beat, in slot 0, with the occupancy ``n`` that it
 sees through its synchronized write pointer:
@@ -148,7 +150,9 @@ starts with the history word of beat ``n``. In frame ``n`` the chain:
    / 1024))``: with ``q = phi[9:8]`` and ``a = phi[7:0]``, ``S(phi)`` is
    ``T[a]``, ``T[255-a]``, ``-T[a]``, ``-T[255-a]`` for q = 0 to 3, and
    ``C(phi) = S(phi + 256 mod 1024)``. The references of slice 1 are tones 0
-   to 7. A write to ``FCW_j`` is taken up at a frame start.
+   to 7. A write to ``FCW_j`` is taken up at a frame start and first moves the
+   phase of the next frame, so ``phi_j(n+1) = phi_j(n) + FCW_j`` with the word
+   in effect in frame n.
 3. pops one RX FIFO entry (see below). Its valid bit says whether the frame
    gives a residual and a weight update.
 4. forms, per slice s, ``y_s = sum over k of Wh_k * x_k`` as a complex product
@@ -162,7 +166,8 @@ starts with the history word of beat ``n``. In frame ``n`` the chain:
    ``W_k <- sat32(W_k + (({d_k, 16'd0}) >>> mu))`` for I and Q, where
    ``d_k = csgn(e) * conj(x_k)``. ``csgn(e)`` is ``(si, sq)`` with ``si = -1`` when
    ``e_i < 0`` and ``+1`` otherwise (likewise ``sq``), so
-   ``d_i = si*xi + sq*xq`` and ``d_q = sq*xi - si*xq`` (17 bits). ``mu`` is the
+   ``d_i = si*xi + sq*xq`` and ``d_q = sq*xi - si*xq`` (18 bits, since a
+t3 tap of (-32768, -32768) gives 65,536). ``mu`` is the
    chain's step exponent (0 to 31). A disabled chain gives a residual for each
    valid entry but reads and writes no weight.
 
@@ -188,7 +193,8 @@ entries are cleared when the chain is disabled or reset, so that weights loaded
 over APB are used as loaded. A frame without an update leaves them as they are.
 
 Each chain takes up the gain state at a frame start, and only after it has held
-its current state for three frames or more. Because of this, a gain state that
+its current state for three frames or more. The frames are counted from the
+core reset, enabled or not, so the first change can be taken up in frame 3. Because of this, a gain state that
 is left and taken up again never has a write in flight.
 
 The edges of the loop, counted from the edge at which the macro samples the
@@ -224,8 +230,8 @@ RX FIFO
 The RX FIFO of a chain has 8 entries of 33 bits, written from ``rx_clk`` and
 read in ``core_clk``, with Gray pointers. The write side writes
 ``{rx_valid, rx_data}`` on every ``rx_clk`` edge out of reset, with the data
-forced to zero when ``rx_valid`` is low, and does not write when it sees the
-FIFO full. The read side decides once a frame, at the pop edge, with the rules
+forced to zero when ``rx_valid`` is low, and stops at 11 entries seen, as the
+TX FIFO does. The read side decides once a frame, at the pop edge, with the rules
 of the TX FIFO (refill until 4 entries, underflow and overflow), setting the
 sticky bits ``rx_under`` and ``rx_over`` of the chain. A frame that pops nothing
 runs as an invalid frame. The visibility rule is the same: written at ``t``,
