@@ -1,0 +1,584 @@
+"""The bench runs: clocks, resets, lane and TX records, and APB accesses."""
+
+import cmath
+import math
+import random
+import zlib
+
+import arith
+from block import N_CHAIN, REG_GAIN, REG_ID, REG_STATUS, REG_WADDR, REG_WDATA0, REG_WDATA1, Access, Block
+from timing import Clock, SAFE_MARGIN, constant
+
+CORE_PS = 1017
+LOCKED_FS = 8 * CORE_PS * 1000
+PCLK_PS = 10000
+PLACE_MARGIN = SAFE_MARGIN + 0.5
+
+
+def ctrl(c):
+    return 0x100 + 0x40 * c
+
+
+def delay_reg(c):
+    return 0x104 + 0x40 * c
+
+
+def fcw_reg(c, j):
+    return 0x108 + 0x40 * c + 4 * j
+
+
+class Case:
+    def __init__(self, name, seed, records, enforce=True, lane_periods=None):
+        self.name = name
+        self.rng = random.Random(seed)
+        self.records = records
+        self.enforce = enforce
+        self.core_period_ps = CORE_PS
+        self.core_t0 = 1000
+        self.pclk_period_ps = PCLK_PS
+        self.pclk_t0 = 3300
+        self.core = Clock("core_clk", CORE_PS * 1000, self.core_t0)
+        self.pclk = Clock("pclk", PCLK_PS * 1000, self.pclk_t0)
+        self.resets = []
+        self.apb = []
+        self.end_ns = 0
+        self.leak = [None] * N_CHAIN
+        self.notes = []
+
+        # first release, with the beat grid placed against the lanes
+        core_release = self.core.edge(58) + CORE_PS // 2
+        self.k5 = self.core.nth_after(core_release, constant("reset_leave"))
+        self.periods = lane_periods or [LOCKED_FS] * N_CHAIN
+        self.set_grid(self.k5)
+
+        self.rx_valid = [[0] * records for _ in range(N_CHAIN)]
+        self.rx_fixed = [dict() for _ in range(N_CHAIN)]
+        self.tx_records = [(0, 0)] * records
+        self.rx_records = [[] for _ in range(N_CHAIN)]
+
+        self.reset_at(0, core_release)
+        for which in range(1, 7):
+            self.reset_at(which, self.quiet(core_release - 8000, which))
+
+    def set_grid(self, k5):
+        """Place every lane and TX edge half way between the visibility edges of its decision."""
+        self.k5 = k5
+        self.rx_clock = []
+        for c in range(N_CHAIN):
+            pop = self.core.edge(k5 + constant("pop", c))
+            target = pop - 6 * CORE_PS
+            self.rx_clock.append((self.periods[c], target % (LOCKED_FS // 1000)))
+        decision = self.core.edge(k5 + constant("tx_decision"))
+        self.tx_clock = (LOCKED_FS, (decision - 6 * CORE_PS) % (LOCKED_FS // 1000))
+        self.rx_clocks = [Clock(f"rx{c}", *self.rx_clock[c]) for c in range(N_CHAIN)]
+        self.tx = Clock("tx", *self.tx_clock)
+
+    # time helpers
+
+    def clocks_of(self, which):
+        if which == 0:
+            return [self.core, self.pclk, self.tx] + self.rx_clocks
+        if 1 <= which <= 4:
+            return [self.core, self.rx_clocks[which - 1]]
+        if which == 5:
+            return [self.core, self.tx]
+        return [self.pclk]
+
+    def quiet(self, t, which, clearance=300):
+        """The first time at or after t that is clear of every edge of the reset's clocks."""
+        while any(clock.distance_to_edge(t) < clearance for clock in self.clocks_of(which)):
+            t += 50
+        return t
+
+    def reset_at(self, which, time, level=1):
+        self.resets.append((which, level, time))
+
+    def pulse(self, which, fall, length):
+        fall = self.quiet(fall, which)
+        rise = self.quiet(fall + length, which)
+        self.reset_at(which, fall, 0)
+        self.reset_at(which, rise, 1)
+        return fall, rise
+
+    def beat_ps(self, b):
+        return self.core.edge(self.k5 + 8 * b)
+
+    def beat_ns(self, b):
+        return self.beat_ps(b) // 1000
+
+    def record_at(self, clock, t_ps):
+        return clock.index_after(t_ps)
+
+    # stimulus
+
+    def tx_signal(self, k0, k1, low=12000, high=28000, valid=1):
+        for k in range(k0, min(k1, self.records)):
+            amplitude = self.rng.uniform(low, high)
+            angle = self.rng.uniform(0, 2 * math.pi)
+            i = max(-32768, min(32767, round(amplitude * math.cos(angle))))
+            q = max(-32768, min(32767, round(amplitude * math.sin(angle))))
+            self.tx_records[k] = (valid, arith.pack32(i, q) if valid else 0)
+
+    def lane_valid(self, c, k0, k1, pattern=None):
+        for k in range(k0, min(k1, self.records)):
+            self.rx_valid[c][k] = 1 if pattern is None else pattern(k)
+
+    def leakage(self, c, scale_tx=0.25, scale_tone=0.03, wanted=150.0, noise=20.0):
+        rng = self.rng
+        weights = [[cmath.rect(rng.uniform(0.3, 1.0) * scale_tx, rng.uniform(0, 2 * math.pi)) for _ in range(8)],
+                   [cmath.rect(rng.uniform(0.3, 1.0) * scale_tone, rng.uniform(0, 2 * math.pi)) for _ in range(8)]]
+        self.leak[c] = (weights, wanted, noise)
+
+    def synthesize(self, block):
+        """Fill lane data from the references that the first pass paired with each record."""
+        rx = []
+        for c in range(N_CHAIN):
+            lane = []
+            rng = random.Random(zlib.crc32(f"{self.name} {c}".encode()))
+            for k in range(self.records):
+                valid = self.rx_valid[c][k]
+                if not valid:
+                    lane.append((0, 0))
+                    continue
+                if k in self.rx_fixed[c]:
+                    lane.append((1, self.rx_fixed[c][k]))
+                    continue
+                leak = self.leak[c]
+                value = complex(0, 0)
+                wanted, noise = (150.0, 20.0) if leak is None else leak[1:]
+                if leak is not None and k in block.trace[c]:
+                    _, refs, _ = block.trace[c][k]
+                    for s in range(2):
+                        for w, (xi, xq) in zip(leak[0][s], refs[s]):
+                            value += w * complex(xi, xq)
+                value += wanted * complex(rng.choice((-1, 1)), rng.choice((-1, 1)))
+                value += complex(rng.gauss(0, noise), rng.gauss(0, noise))
+                i = max(-32768, min(32767, round(value.real)))
+                q = max(-32768, min(32767, round(value.imag)))
+                lane.append((1, arith.pack32(i, q)))
+            rx.append(lane)
+        self.rx_records = rx
+
+    # APB
+
+    def write(self, t_ns, addr, data, **options):
+        self.apb.append(Access(t_ns, True, addr, data, **options))
+        return t_ns + 200
+
+    def read(self, t_ns, addr, **options):
+        self.apb.append(Access(t_ns, False, addr, **options))
+        return t_ns + 200
+
+    def program(self, t_ns, c, mu=10, delay=None, fcws=None, enable=1):
+        if delay is not None:
+            t_ns = self.write(t_ns, delay_reg(c), delay)
+        for j, value in enumerate(fcws or []):
+            t_ns = self.write(t_ns, fcw_reg(c, j), value)
+        return self.write(t_ns, ctrl(c), (mu << 8) | enable)
+
+    def finish(self, t_ns, mus, status_mask=0xFFFFFFFF, clear_status=False):
+        """Disable every chain, read back every weight, then read STATUS."""
+        for c in range(N_CHAIN):
+            t_ns = self.write(t_ns, ctrl(c), mus[c] << 8)
+        t_ns += 400
+        self.readback_start = t_ns
+        for c in range(N_CHAIN):
+            for s in range(2):
+                for address in range(64):
+                    self.write(t_ns, REG_WADDR, (c << 12) | (s << 8) | address, timed=False)
+                    self.read(t_ns, REG_WDATA0, timed=False)
+                    self.read(t_ns, REG_WDATA1, timed=False)
+        self.read(t_ns, REG_STATUS, mask=status_mask, check="mask" if status_mask != 0xFFFFFFFF else "exact",
+                  timed=False)
+        if clear_status:
+            self.write(t_ns, REG_STATUS, 0x3FF, timed=False)
+            self.read(t_ns, REG_STATUS, timed=False)
+
+    def place(self):
+        """Move timed setting writes by whole pclk periods until every take-up has its margin."""
+        for _ in range(2000):
+            block = Block(self)
+            block.schedule_apb()
+            # The gain reaches four chains whose frame starts are one edge apart,
+            # which leaves a window only half a cycle wide above the margin.
+            bad = [int(item[2].split()[1]) for item in block.margins.items
+                   if item[1].endswith("take-up")
+                   and item[0] < (SAFE_MARGIN + 0.2 if item[1].startswith("gain") else PLACE_MARGIN)]
+            if not bad and not block.conflicts:
+                break
+            index = min(bad + block.conflicts)
+            shift = 7 if index not in block.conflicts else 50
+            for access in self.apb[index:]:
+                access.start_ns += shift
+        else:
+            raise RuntimeError(f"{self.name}: APB placement did not converge")
+        last = max(self.pclk.edge(a.done) for a in block.sc.apb) if self.apb else 0
+        self.end_ns = max(self.end_ns, last // 1000 + 500)
+
+
+# the runs
+
+def standard_setup(case, t_ns, mus, delays, tones, enable=1):
+    for c in range(N_CHAIN):
+        t_ns = case.program(t_ns, c, mus[c], delays[c], tones[c], enable)
+    return t_ns
+
+
+def tone_words(rng):
+    return [rng.randrange(1 << 24) for _ in range(8)]
+
+
+def run_workload():
+    beats = 6000
+    case = Case("workload", 101, beats + 2000)
+    rng = case.rng
+    mus = [11, 12, 11, 10]
+    delays = [5, 37, 100, 200]
+    tones = [tone_words(rng) for _ in range(N_CHAIN)]
+    case.tx_signal(0, case.records)
+    for c in range(N_CHAIN):
+        case.lane_valid(c, 0, beats + 60)
+        case.leakage(c)
+    t = case.beat_ns(20)
+    standard_setup(case, t, mus, delays, tones)
+    case.finish(case.beat_ns(beats + 100), mus)
+    case.measure = True
+    return case
+
+
+def run_gaps():
+    beats = 3000
+    case = Case("gaps", 202, beats + 1000)
+    rng = case.rng
+    mus = [10, 11, 10, 10]
+    delays = [3, 60, 11, 128]
+    tones = [tone_words(rng) for _ in range(N_CHAIN)]
+    case.tx_signal(0, case.records)
+    pause = case.record_at(case.tx, case.beat_ps(1200))
+    case.tx_signal(pause, pause + 300, valid=0)
+    case.tx_signal(pause + 500, pause + 501, valid=0)
+    gap_rng = random.Random(7)
+    case.lane_valid(0, 0, beats, lambda k: 1 if gap_rng.random() < 0.7 else 0)
+    case.lane_valid(1, 0, beats, lambda k: 1 if k % 23 == 0 else 0)
+    case.lane_valid(2, 0, beats, lambda k: 1 if (k % 63) < 50 else 0)
+    case.lane_valid(3, 0, beats)
+    case.rx_valid[3][beats - 1] = 0
+    case.rx_valid[3][beats + 40] = 1
+    for c in range(N_CHAIN):
+        case.leakage(c)
+    standard_setup(case, case.beat_ns(20), mus, delays, tones)
+    case.finish(case.beat_ns(beats + 120), mus)
+    return case
+
+
+def run_drift(beats):
+    slow = LOCKED_FS + LOCKED_FS * 20 // 1000000
+    fast = LOCKED_FS - LOCKED_FS * 20 // 1000000
+    case = Case("drift", 303, beats + 200, enforce=False,
+                lane_periods=[slow, fast, LOCKED_FS, LOCKED_FS])
+    rng = case.rng
+    mus = [12, 12, 12, 12]
+    tones = [tone_words(rng) for _ in range(N_CHAIN)]
+    # Start lane 0 just before and lane 1 just after its visibility edge, so
+    # that the first slip comes early in the run.
+    for c, offset in ((0, 2 * CORE_PS + 300), (1, 2 * CORE_PS - 300)):
+        pop = case.core.edge(case.k5 + constant("pop", c))
+        period, _ = case.rx_clock[c]
+        case.rx_clock[c] = (period, (pop - offset) % (LOCKED_FS // 1000))
+        case.rx_clocks[c] = Clock(f"rx{c}", *case.rx_clock[c])
+    case.tx_signal(0, case.records)
+    for c in range(N_CHAIN):
+        case.lane_valid(c, 0, beats)
+        case.leakage(c, scale_tx=0.1, scale_tone=0.01)
+    standard_setup(case, case.beat_ns(20), mus, [9, 9, 9, 9], tones)
+    case.finish(case.beat_ns(beats + 100), mus)
+    return case
+
+
+def run_delays():
+    beats = 3000
+    case = Case("delays", 404, beats + 800)
+    rng = case.rng
+    mus = [10, 10, 10, 10]
+    delays = [0, 255, 10, 255]
+    tones = [[0] * 8 for _ in range(N_CHAIN)]
+    case.tx_signal(0, case.records)
+    for c in range(N_CHAIN):
+        case.lane_valid(c, 0, beats)
+        case.leakage(c, scale_tone=0.0)
+    t = case.beat_ns(6)
+    for c in range(N_CHAIN):
+        t = case.write(t, delay_reg(c), delays[c])
+    for c in range(N_CHAIN):
+        t = case.write(t, ctrl(c), (mus[c] << 8) | 1)
+    t = case.write(case.beat_ns(1500), delay_reg(2), 200)
+    case.write(t, delay_reg(3), 0)
+    case.read(case.beat_ns(1560), delay_reg(2))
+    case.finish(case.beat_ns(beats + 100), mus)
+    return case
+
+
+def run_gain():
+    beats = 3200
+    case = Case("gain", 505, beats + 800)
+    rng = case.rng
+    mus = [10, 10, 10, 11]
+    delays = [4, 4, 20, 90]
+    tones = [tone_words(rng) for _ in range(N_CHAIN)]
+    case.tx_signal(0, case.records)
+    for c in range(N_CHAIN):
+        case.lane_valid(c, 0, beats)
+        case.leakage(c)
+    t = standard_setup(case, case.beat_ns(20), mus, delays, tones)
+    sequence = [(400, 2), (700, 5), (900, 2), (1300, 5), (1340, 5), (1600, 2), (2000, 3), (2300, 4), (2600, 3),
+                (2640, 4)]
+    for beat, gain in sequence:
+        case.write(case.beat_ns(beat), REG_GAIN, gain)
+    case.read(case.beat_ns(2700), REG_GAIN)
+    case.finish(case.beat_ns(beats + 100), mus)
+    return case
+
+
+def run_load():
+    beats = 2600
+    case = Case("load", 606, beats + 6000)
+    rng = case.rng
+    mus = [10, 12, 10, 10]
+    delays = [2, 8, 30, 64]
+    tones = [tone_words(rng) for _ in range(N_CHAIN)]
+    case.tx_signal(0, case.records)
+    for c in range(N_CHAIN):
+        case.lane_valid(c, 0, beats)
+        case.leakage(c)
+    standard_setup(case, case.beat_ns(20), mus, delays, tones)
+    t = case.write(case.beat_ns(800), ctrl(1), mus[1] << 8)
+    t += 300
+    load_start = t
+    for gain in range(8):
+        for s in range(2):
+            for k in range(8):
+                address = (gain << 3) | k
+                low = rng.randrange(1 << 32)
+                high = rng.randrange(1 << 32)
+                if gain == 0:
+                    word = arith.pack64(rng.randrange(-(1 << 29), 1 << 29), rng.randrange(-(1 << 29), 1 << 29))
+                    low, high = word & 0xFFFFFFFF, word >> 32
+                case.write(t, REG_WADDR, (1 << 12) | (s << 8) | address, timed=False)
+                case.write(t, REG_WDATA0, low, timed=False)
+                case.write(t, REG_WDATA1, high, timed=False)
+    resume = load_start + 384 * 70 + 2000
+    case.write(resume, ctrl(1), (mus[1] << 8) | 1)
+    resume_beat = (resume * 1000 - case.beat_ps(0)) // (8 * CORE_PS)
+    case.load_resume_beat = resume_beat
+    case.finish(case.beat_ns(max(beats, resume_beat + 400) + 100), mus)
+    for c in range(N_CHAIN):
+        case.lane_valid(c, 0, max(beats, resume_beat + 400))
+    return case
+
+
+def run_registers():
+    beats = 3600
+    case = Case("registers", 707, beats + 400)
+    rng = case.rng
+    case.tx_signal(0, case.records)
+    case.lane_valid(0, 0, beats)
+    case.lane_valid(2, 0, beats)
+    case.leakage(0)
+    case.leakage(2)
+    t = case.beat_ns(10)
+    t = case.read(t, REG_ID)
+    t = case.write(t, REG_ID, 0, check="exact")
+    for addr in (0x002, 0x00C, 0x01C, 0x020, 0x0FC, 0x128, 0x13C, 0x168, 0x200, 0x400, 0xFFC):
+        t = case.read(t, addr)
+        t = case.write(t, addr, 0xFFFFFFFF)
+    for addr, value in ((REG_GAIN, 0xFFFFFFFF), (REG_GAIN, 0x5), (REG_WADDR, 0xFFFFFFFF), (REG_WADDR, 0x1234),
+                        (REG_WDATA0, 0x89ABCDEF)):
+        t = case.write(t, addr, value)
+        if addr != REG_WDATA0:
+            t = case.read(t, addr)
+    for c in range(N_CHAIN):
+        for addr, value in ((ctrl(c), 0xFFFFFFFE), (delay_reg(c), 0xFFFFFFFF), (delay_reg(c), 3 + 40 * c)):
+            t = case.write(t, addr, value)
+            t = case.read(t, addr)
+        for j in range(8):
+            t = case.write(t, fcw_reg(c, j), rng.randrange(1 << 32))
+            t = case.read(t, fcw_reg(c, j))
+    for strobe in (0x0, 0x1, 0x7, 0xE, 0x8):
+        t = case.write(t, REG_GAIN, 0x2, strobe=strobe)
+        t = case.write(t, ctrl(1), 0x0A01, strobe=strobe)
+    t = case.read(t, REG_GAIN)
+    t = case.read(t, ctrl(1))
+    t = case.write(t, REG_GAIN, 0)
+    t = case.write(t, ctrl(0), (10 << 8) | 1)
+    t = case.write(t, ctrl(2), (11 << 8) | 1)
+    t += 300
+    t = case.write(t, REG_WADDR, 0x0005)
+    t = case.read(t, REG_WDATA0)
+    t = case.read(t, REG_WDATA1)
+    t = case.write(t, REG_WDATA0, 0x11111111)
+    t = case.write(t, REG_WDATA1, 0x22222222)
+    t = case.write(t, REG_WADDR, 0x1205)
+    t = case.read(t, REG_WDATA0)
+    t = case.write(t, REG_WDATA1, 0x33333333)
+    t = case.write(t, REG_WADDR, 0x1305)
+    t = case.read(t, REG_WDATA0)
+    t = case.write(t, REG_WADDR, 0x1105)
+    t = case.write(t, REG_WDATA0, 0x01234567)
+    t = case.write(t, REG_WDATA1, 0x00ABCDEF)
+    t = case.read(t, REG_WDATA0)
+    t = case.read(t, REG_WDATA1)
+    t = case.read(t, REG_STATUS)
+    t = case.write(t, REG_STATUS, 0xFFFFFFFF)
+    t = case.read(t, REG_STATUS)
+    t = case.read(t, REG_ID)
+    case.finish(max(case.beat_ns(beats + 100), t + 1000), [10, 0x1F, 11, 0x1F])
+    return case
+
+
+def run_resets():
+    beats = 5200
+    case = Case("resets", 808, beats + 800)
+    rng = case.rng
+    mus = [10, 10, 11, 10]
+    delays = [6, 30, 2, 75]
+    tones = [tone_words(rng) for _ in range(N_CHAIN)]
+    case.tx_signal(0, case.records)
+    for c in range(N_CHAIN):
+        case.lane_valid(c, 0, beats)
+        case.leakage(c)
+    standard_setup(case, case.beat_ns(20), mus, delays, tones)
+
+    # lane 1 alone, its read side entering reset between two pops
+    fall = aligned_fall(case, 1200, constant("pop", 1) + 4, 1, case.core)
+    case.pulse(1, fall, 100000)
+
+    # TX alone
+    case.pulse(5, aligned_fall(case, 1700, 4, 5, case.core), 80000)
+
+    # APB alone, with a read in the first pclk cycle after it
+    _, rise = case.pulse(6, case.beat_ps(2100) + 2000, 60000)
+    case.read(rise // 1000 + 1, ctrl(2), timed=False)
+
+    # core alone, with an access in its first pclk cycle after, then the settings again
+    fall = aligned_fall(case, 2500, 0, 0, case.core)
+    fall, rise = case.pulse(0, fall, 20000)
+    release = align_release(case, rise)
+    case.resets[-1] = (0, 1, release)
+    case.read(release // 1000 + 1, REG_GAIN, timed=False)
+    case.core_restart = release
+    k5 = case.core.nth_after(release, constant("reset_leave"))
+    restart = case.core.edge(k5 + 8 * 60) // 1000
+    standard_setup(case, restart, mus, delays, tones)
+    case.finish(case.beat_ns(beats + 100), mus)
+    return case
+
+
+def aligned_fall(case, beat, offset, which, clock):
+    """A reset fall whose reset_enter-th core edge is at the given offset of a beat."""
+    target = case.k5 + 8 * beat + offset - constant("reset_enter")
+    t = case.core.edge(target) + CORE_PS // 2
+    return case.quiet(t, which, clearance=200)
+
+
+def align_release(case, rise):
+    """Move a core release so that the new beat grid keeps the phase of the first."""
+    t = rise
+    while True:
+        t = case.quiet(t, 0, clearance=200)
+        k5 = case.core.nth_after(t, constant("reset_leave"))
+        if (k5 - case.k5) % 8 == 0:
+            return t
+        t += CORE_PS
+
+
+def run_resetmin():
+    beats = 4200
+    case = Case("resetmin", 909, beats + 600, enforce=False)
+    case.resets = []
+    minimum = {0: 5000, 1: 33000, 2: 33000, 3: 33000, 4: 33000, 5: 33000, 6: 40000}
+    for which, length in minimum.items():
+        case.reset_at(which, case.quiet(length, which), 1)
+    case.set_grid(case.core.nth_after(case.resets[0][2], constant("reset_leave")))
+    case.tx_signal(0, case.records)
+    windows = []
+    segment = 400
+    for n in range(9):
+        beat = 150 + segment * n
+        # Every reset at its minimum length, with the fall stepped across the
+        # eight core cycles of one lane write and through an APB handshake.
+        fall_ps = case.core.edge(case.k5 + 8 * beat) + n * (CORE_PS + 113)
+        edges = []
+        for which, length in minimum.items():
+            fall = case.quiet(fall_ps, which, clearance=150)
+            edges.append((fall, which, 0))
+            edges.append((case.quiet(fall + length, which, clearance=150), which, 1))
+        for time, which, level in edges:
+            case.reset_at(which, time, level)
+        windows.append((fall_ps, max(t for t, _, _ in edges)))
+        value = 0x123456 + n
+        case.write(fall_ps // 1000 - 25 + 3 * n, fcw_reg(n % 4, n % 8), value, timed=False)
+        case.read(windows[-1][1] // 1000 + 300, fcw_reg(n % 4, n % 8), check="either", other=value, timed=False)
+    case.resets.sort(key=lambda r: r[2])
+
+    # lanes idle around every reset, so that no residual is in flight when it falls
+    bounds = [(200000, windows[0][0] - 300000)]
+    for n, (fall, rise) in enumerate(windows):
+        stop = windows[n + 1][0] - 300000 if n + 1 < len(windows) else rise + 3000000
+        bounds.append((rise + 200000, stop))
+    for c in range(N_CHAIN):
+        for low, high in bounds:
+            case.lane_valid(c, case.record_at(case.rx_clocks[c], low), case.record_at(case.rx_clocks[c], high))
+
+    t = windows[-1][1] // 1000 + 800
+    case.leakage(0)
+    case.write(t, fcw_reg(0, 0), 0x0C0000)
+    case.write(t + 200, ctrl(0), (10 << 8) | 1)
+    case.finish(windows[-1][1] // 1000 + 3200, [10, 0, 0, 0])
+    return case
+
+
+def run_saturate():
+    beats = 2400
+    case = Case("saturate", 1010, beats + 800)
+    rng = case.rng
+    mus = [0, 31, 1, 5]
+    for k in range(case.records):
+        corner = rng.choice(((32767, 32767), (-32768, -32768), (32767, -32768), (-32768, 32767),
+                             (-32768, 0), (0, 32767)))
+        case.tx_records[k] = (1, arith.pack32(*corner))
+    for c in range(N_CHAIN):
+        case.lane_valid(c, 0, beats)
+        case.leakage(c, scale_tx=1.5, scale_tone=0.5, wanted=4000.0, noise=3000.0)
+    full = [0xFFFFFF, 0x800000, 0x7FFFFF, 0x000001, 0x400000, 0xC00000, 0x200000, 0x555555]
+    t = case.beat_ns(10)
+    for c in range(N_CHAIN):
+        t = case.write(t, delay_reg(c), 255 if c == 3 else c)
+        for j, value in enumerate(full):
+            t = case.write(t, fcw_reg(c, j), value)
+    for s in range(2):
+        for k in range(8):
+            value = (0x7FFFFFFF, 0x7FFFFFFF) if (k + s) % 2 == 0 else (-0x80000000, -0x80000000)
+            word = arith.pack64(*value)
+            t = case.write(t, REG_WADDR, (3 << 12) | (s << 8) | k)
+            t = case.write(t, REG_WDATA0, word & 0xFFFFFFFF)
+            t = case.write(t, REG_WDATA1, word >> 32)
+    for c in range(N_CHAIN):
+        t = case.write(t, ctrl(c), (mus[c] << 8) | 1)
+    case.finish(case.beat_ns(beats + 100), mus)
+    return case
+
+
+RUNS = {
+    "workload": run_workload,
+    "gaps": run_gaps,
+    "drift": lambda: run_drift(DRIFT_BEATS),
+    "delays": run_delays,
+    "gain": run_gain,
+    "load": run_load,
+    "registers": run_registers,
+    "resets": run_resets,
+    "resetmin": run_resetmin,
+    "saturate": run_saturate,
+}
+
+DRIFT_BEATS = 154000
