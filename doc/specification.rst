@@ -252,15 +252,19 @@ The reference model places every event on the beat grid with these offsets,
 which the RTL keeps. All are counted in ``core_clk`` edges from the start of
 beat ``b`` (edge ``E(5 + 8b)``):
 
-=============================================  ========
+=============================================  ===========
 Event                                          Edge
-=============================================  ========
+=============================================  ===========
 TX FIFO decision of beat b                     0
 history write of beat b                        0
 history read for chain c                       1 + c
-chain c pop decision of frame b                ``P_c`` (see the table in the README)
-chain c residual of frame b at the top port    ``P_c + 6``
-=============================================  ========
+``txh_valid`` sampled by chain c's input       7 + c
+chain c frame b, macro read of weight 0        11 + c
+chain c pop decision of frame b                22 + c
+chain c residual of frame b at the top port    28 + c
+=============================================  ===========
+
+The residual is valid at the port in the cycle that follows the edge given.
 
 A configuration write is taken up by the chain at the first frame start that
 follows the completion of its APB access by at least ``CFG_LAG`` edges, where

@@ -98,22 +98,12 @@ module brx_link #(
     res_data <= chain_res_data;
   end
 
-  // The port follows the chain output by exactly one register. The copies
-  // below only feed the assertions, so synthesis removes them.
-  logic        chain_res_seen;
-  logic [32:0] chain_res_copy;
-
+  // port one register behind the chain
   always_ff @(posedge clk) begin
-    chain_res_seen <= rst_n;
-    chain_res_copy <= {chain_res_valid, chain_res_data};
+    if (rst_n && $past(rst_n)) begin
+      a_res_valid : assert (res_valid === $past(chain_res_valid)) else $error("%m: res_valid differs from the chain output one edge earlier");
+      a_res_data : assert (res_data === $past(chain_res_data)) else $error("%m: res_data differs from the chain output one edge earlier");
+    end
   end
-
-  a_res_valid : assert property (@(posedge clk)
-    chain_res_seen |-> res_valid === chain_res_copy[32])
-    else $error("%m: res_valid differs from the chain output one edge earlier");
-
-  a_res_data : assert property (@(posedge clk)
-    res_data === chain_res_copy[31:0])
-    else $error("%m: res_data differs from the chain output one edge earlier");
 
 endmodule

@@ -149,25 +149,13 @@ module brx_wport
 
     assign wrd_data[64*s +: 64] = read_data[s];
 
-    // The macro pins follow the chain ports by exactly one register. The
-    // copies below only feed the assertions, so synthesis removes them.
-    logic        owned;
-    logic [6:0]  read_ports;
-    logic [70:0] write_ports;
-
+    // macro pins one register behind the chain
     always_ff @(posedge clk) begin
-      owned <= chain_owns;
-      read_ports <= {wrd_en[s], wrd_addr[6*s +: 6]};
-      write_ports <= {wwr_en[s], wwr_addr[6*s +: 6], wwr_data[64*s +: 64]};
+      if (rst_n && $past(chain_owns)) begin
+        a_read_pins : assert ({ram_rd_en, ram_rd_addr} === $past({wrd_en[s], wrd_addr[6*s +: 6]})) else $error("%m: weight read pins differ from the chain ports one edge earlier");
+        a_write_pins : assert ({ram_wr_en, ram_wr_addr, ram_wr_data} === $past({wwr_en[s], wwr_addr[6*s +: 6], wwr_data[64*s +: 64]})) else $error("%m: weight write pins differ from the chain ports one edge earlier");
+      end
     end
-
-    a_read_pins : assert property (@(posedge clk)
-      owned |-> {ram_rd_en, ram_rd_addr} === read_ports)
-      else $error("%m: weight read pins differ from the chain ports one edge earlier");
-
-    a_write_pins : assert property (@(posedge clk)
-      owned |-> {ram_wr_en, ram_wr_addr, ram_wr_data} === write_ports)
-      else $error("%m: weight write pins differ from the chain ports one edge earlier");
   end
 
   // answer stage
