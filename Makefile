@@ -1,0 +1,110 @@
+# Brisling-RXIC: synthesis, layout and sign-off of the chain partition and the top
+
+SHELL := /bin/bash
+.DELETE_ON_ERROR:
+.DEFAULT_GOAL := synth
+
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+SIGNOFF ?= signoff
+
+include tools/tools.mk
+include flow/flow.mk
+
+# RTL of each level, from its design description
+design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
+design_resets = $(shell python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); print(" ".join(r["port"] for r in [d["reset"]] + d.get("more_resets", [])))' $(1))
+TOP_RTL := $(call design_files,design.json)
+CHAIN_RTL := $(call design_files,designs/brx_chain.json)
+
+# Synthesis reads the macros' Liberty and leaves the partition to its own run.
+TOP_SYNTH_RTL := $(filter-out rtl/macros/%,$(TOP_RTL))
+CHAIN_SYNTH_RTL := $(filter-out rtl/macros/%,$(CHAIN_RTL))
+CHAIN_CLOCKS := core_clk rx_clk
+TOP_RESETS := $(call design_resets,design.json)
+CHAIN_RESETS := $(call design_resets,designs/brx_chain.json)
+
+SYNTH_CHAIN := build/synth_chain
+SYNTH_TOP := build/synth_top
+
+# Views of the placed partition for the top's synthesis, once they exist
+TOP_BLOCK_LIBS ?=
+
+# Stages rerun when the content of their inputs changes, not their dates. A
+# stamp holds the hashes of the inputs and the settings, and is rewritten
+# only when these differ.
+# $(1) stamp, $(2) input files, $(3) settings
+define content_stamp
+	@mkdir -p $(dir $(1))
+	@{ sha256sum $(2); echo '$(3)'; } > $(1).new
+	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+endef
+
+.PHONY: FORCE
+
+# synthesis
+CHAIN_SYNTH_SETTINGS = $(SYNTH_EFFORT) $(SYNTH_VT) $(SYNTH_THREADS) $(TOOL_VERSIONS)
+TOP_SYNTH_SETTINGS = $(SYNTH_EFFORT) $(SYNTH_VT) $(SYNTH_THREADS) $(TOOL_VERSIONS)
+
+$(SYNTH_CHAIN)/inputs.sha256: FORCE
+	$(call content_stamp,$@,$(CHAIN_SYNTH_RTL) constraints/brx_chain.sdc tools/synth.tcl tools/tools.mk,$(CHAIN_SYNTH_SETTINGS))
+
+$(SYNTH_TOP)/inputs.sha256: FORCE
+	$(call content_stamp,$@,$(TOP_SYNTH_RTL) constraints/brisling_rxic.sdc tools/synth.tcl tools/tools.mk $(TOP_BLOCK_LIBS),$(TOP_SYNTH_SETTINGS))
+
+$(SYNTH_CHAIN)/brx_chain.v: $(SYNTH_CHAIN)/inputs.sha256
+	$(call run_synth,brx_chain,$(SYNTH_CHAIN),$(CHAIN_SYNTH_RTL),constraints/brx_chain.sdc,,,$(CHAIN_RESETS))
+
+$(SYNTH_TOP)/brisling_rxic.v: $(SYNTH_TOP)/inputs.sha256
+	$(call run_synth,brisling_rxic,$(SYNTH_TOP),$(TOP_SYNTH_RTL),constraints/brisling_rxic.sdc,$(if $(TOP_BLOCK_LIBS),,brx_chain),$(TOP_BLOCK_LIBS),$(TOP_RESETS))
+
+.PHONY: synth synth-chain synth-top
+synth: synth-chain synth-top
+synth-chain: $(SYNTH_CHAIN)/brx_chain.v
+synth-top: $(SYNTH_TOP)/brisling_rxic.v
+
+# equivalence of the partition with its RTL
+# EQCHECK_NETLIST names the netlist to prove; with a stitched one from the
+# layout, set EQCHECK_SCAN=1 so that scan_en is held low and scan_out is left out.
+EQCHECK_NETLIST ?= $(SYNTH_CHAIN)/brx_chain.v
+EQCHECK_SCAN ?= 0
+EQCHECK_STAGES = $(if $(filter $(SYNTH_CHAIN)/brx_chain.v,$(EQCHECK_NETLIST)),$(SYNTH_CHAIN)/stages,)
+EQCHECK_DIR = $(or $(realpath $(SYNTH_CHAIN)),$(error $(SYNTH_CHAIN) is missing))/eqcheck
+
+$(SYNTH_CHAIN)/eqcheck.sha256: FORCE | $(EQCHECK_NETLIST)
+	$(call content_stamp,$@,$(CHAIN_SYNTH_RTL) $(EQCHECK_NETLIST) tools/tools.mk,$(EQCHECK_NETLIST) $(EQCHECK_SCAN) $(TOOL_VERSIONS))
+
+$(SYNTH_CHAIN)/eqcheck.pass: $(SYNTH_CHAIN)/eqcheck.sha256
+	@rm -f $@
+	$(call run_eqcheck,brx_chain,$(EQCHECK_DIR),$(addprefix $(CURDIR)/,$(CHAIN_SYNTH_RTL)),$(EQCHECK_NETLIST),$(EQCHECK_STAGES),$(CHAIN_CLOCKS),$(EQCHECK_SCAN))
+	@cp $(EQCHECK_DIR)/run.log $@
+
+.PHONY: eqcheck-chain
+eqcheck-chain: $(SYNTH_CHAIN)/eqcheck.pass
+
+# early sign-off runs on the synthesized netlists
+.PHONY: early-chain early-top
+early-chain: $(SYNTH_CHAIN)/brx_chain.v
+	$(SIGNOFF) run signoff/brx_chain.toml --early $<
+
+early-top: $(SYNTH_TOP)/brisling_rxic.v
+	$(SIGNOFF) run signoff/brisling_rxic.toml --early $<
+
+# continuous integration
+CI_CHAIN_STAGE := $(CHAIN_BUILD)/7_stitch
+.PHONY: test ci-bench ci-early ci-eqcheck
+
+ci-bench:
+	$(SIGNOFF) run signoff/brx_chain.toml --only lock,design,bench
+	$(SIGNOFF) run signoff/brisling_rxic.toml --only lock,design,bench
+
+$(CI_CHAIN_STAGE).v $(CI_CHAIN_STAGE).def: $(CI_CHAIN_STAGE).odb
+	$(call export_layout,$<,$(CI_CHAIN_STAGE).v,$(CI_CHAIN_STAGE).def)
+
+ci-early: $(CI_CHAIN_STAGE).def $(SYNTH_TOP)/brisling_rxic.v
+	$(SIGNOFF) run signoff/brx_chain.toml --early $(CI_CHAIN_STAGE).def
+	$(SIGNOFF) run signoff/brisling_rxic.toml --early $(SYNTH_TOP)/brisling_rxic.v
+
+ci-eqcheck: $(CI_CHAIN_STAGE).v
+	$(MAKE) eqcheck-chain EQCHECK_NETLIST=$(CI_CHAIN_STAGE).v EQCHECK_SCAN=1
+
+test: ci-bench ci-layout ci-early ci-eqcheck
