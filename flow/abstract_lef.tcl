@@ -1,0 +1,7 @@
+# Partition LEF abstract from the placed partition
+source [file join [file dirname [info script]] common.tcl]
+
+open_stage 8_detail_place
+
+file mkdir $::env(CHAIN_ABSTRACT)
+write_abstract_lef -bloat_occupied_layers $::env(CHAIN_ABSTRACT)/$design.lef

@@ -1,0 +1,77 @@
+# brx_chain layout settings
+
+set design brx_chain
+set macro_masters {}
+
+proc partition_lef {} {
+  return {}
+}
+
+proc partition_liberty {corner} {
+  return {}
+}
+
+# floorplan
+# The core comes from the first scan-inserted global placement (4,427 um2 of
+# cells and taps) with 16% for the tree and repair, at 58%: 8,854 um2 over the
+# strip's 215 rows.
+set site asap7sc7p5t
+set core_rows 215
+set core_sites 2824
+set core_margin 0.27
+set utilization_target 58.0
+set growth_allowance 1.16
+
+# routing layers
+set signal_layers M2-M5
+set clock_layers M4-M5
+set top_signal_layer M5
+set supply_pin_layer M5
+
+# pins, by edge, over shares of the edge's length
+set pin_layers_vertical {M3}
+set pin_layers_horizontal {M4}
+proc pin_groups {} {
+  return {
+    north 0.02 0.98 {rx_data* rx_valid rx_clk rx_rst_n}
+    south 0.02 0.32 {txh_data* txh_valid cfg_* gain*}
+    south 0.32 0.68 {wrd_* wwr_*}
+    south 0.68 0.98 {res_data* res_valid sts_* core_rst_n scan_*}
+  }
+}
+set centred_pins {core_clk south}
+
+# power grid
+set rail_width 0.018
+set m5_strap {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
+
+# taps
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# placement
+set place_density 0.62
+set picture_resolution 0.06
+set placed_setup_margin 0.0
+
+# scan
+set scan_chain_count [package_constant KP]
+set scan_chain_limit 250
+set scan_flop_pattern {^DFFHQNx([123])_ASAP7_75t_(R|L|SL)$}
+set scan_master_format {SDFHx%s_ASAP7_75t_%s}
+set lockup_master DLLx1_ASAP7_75t_R
+set scan_port_buffer BUFx2_ASAP7_75t_R
+set clock_pass_cells {
+  {^(BUF|HB|INV|CKINV)[A-Za-z0-9]*_ASAP7_75t_(R|L|SL)$} A
+  {^ICGx[A-Za-z0-9]*_ASAP7_75t_(R|L|SL)$} CLK
+}
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ*}
+
+# floorplan check
+set expected_macros 0
+set utilization_window [list [expr {$utilization_target - 4.0}] [expr {$utilization_target + 4.0}]]
+set channel_cells {}
+set channel_instances {}
+proc channel_areas {} {
+  return {}
+}

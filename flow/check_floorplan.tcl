@@ -1,0 +1,251 @@
+# Placed design and flow settings against the floorplan and scan targets
+source [file join [file dirname [info script]] common.tcl]
+
+if {![info exists check_stage]} {
+  set check_stage 8_detail_place
+  read_corner_liberty $::env(CORNER)
+  read_db $build_dir/$check_stage.odb
+}
+
+set failures 0
+set report [open $build_dir/check_floorplan.rpt.tmp w]
+puts $report "# $design at $check_stage, written by flow/check_floorplan.tcl (generated)"
+
+proc verdict {name passed detail} {
+  global failures report
+  set word [expr {$passed ? "PASS" : "FAIL"}]
+  if {!$passed} {
+    incr failures
+  }
+  puts $report "$word $name $detail"
+  puts "$word $name $detail"
+}
+
+set core [[block] getCoreArea]
+set die [[block] getDieArea]
+set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
+
+# outline and utilization
+set macro_area 0.0
+foreach inst [[block] getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    set macro_area [expr {$macro_area + [microns [$box dx]] * [microns [$box dy]]}]
+  }
+}
+set planned_area [expr {$core_rows * 0.27 * $core_sites * 0.054}]
+verdict outline [expr {abs($core_area - $planned_area) < 1.0}] \
+  [format "core %.3f x %.3f um, %.1f um2 planned" [microns [$core dx]] [microns [$core dy]] $planned_area]
+set utilization [expr {100.0 * [cell_area] / ($core_area - $macro_area)}]
+if {[info exists utilization_window]} {
+  set projected [expr {$utilization * $growth_allowance}]
+  lassign $utilization_window low high
+  verdict utilization [expr {$projected >= $low && $projected <= $high}] \
+    [format "placed %.1f%%, routed estimate %.1f%% (x%.2f), window %s to %s%%" $utilization $projected $growth_allowance $low $high]
+} else {
+  verdict utilization 1 [format "placed %.1f%% of the core outside macros, no window at this level" $utilization]
+}
+
+# macros: legal orientation, fixed, inside the core, on the grid, apart
+set grid [[ord::get_db_tech] getManufacturingGrid]
+set macros {}
+foreach inst [[block] getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros $inst
+  }
+}
+foreach inst $macros {
+  set name [$inst getName]
+  set box [$inst getBBox]
+  set orientation [$inst getOrient]
+  verdict macro_orientation/$name [expr {$orientation in {R0 R180 MX MY}}] $orientation
+  verdict macro_fixed/$name [expr {[$inst getPlacementStatus] in {FIRM LOCKED COVER}}] [$inst getPlacementStatus]
+  set inside [expr {[$box xMin] >= [$core xMin] && [$box yMin] >= [$core yMin] && [$box xMax] <= [$core xMax] && [$box yMax] <= [$core yMax]}]
+  set on_grid [expr {[$box xMin] % $grid == 0 && [$box yMin] % $grid == 0}]
+  verdict macro_place/$name [expr {$inside && $on_grid}] [format "(%.3f %.3f) inside %d on grid %d" [microns [$box xMin]] [microns [$box yMin]] $inside $on_grid]
+  foreach other $macros {
+    if {$other eq $inst || [$other getName] < $name} {
+      continue
+    }
+    set other_box [$other getBBox]
+    if {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax] && [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+      verdict macro_overlap/$name 0 "overlaps [$other getName]"
+    }
+  }
+}
+verdict macro_count [expr {[llength $macros] == $expected_macros}] "[llength $macros] macros, $expected_macros planned"
+
+# keep-outs: no cell in a macro halo, and only buffers, inverters, taps and
+# listed cells in a channel
+set halo [dbu [expr {[info exists macro_halo] ? $macro_halo : 0.0}]]
+set halo_hits 0
+set channel_hits {}
+set channels [channel_areas]
+foreach inst [[block] getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master isFiller] || ![$inst isPlaced]} {
+    continue
+  }
+  set box [$inst getBBox]
+  foreach macro $macros {
+    set macro_box [$macro getBBox]
+    if {[$box xMin] < [$macro_box xMax] + $halo && [$macro_box xMin] - $halo < [$box xMax] &&
+        [$box yMin] < [$macro_box yMax] + $halo && [$macro_box yMin] - $halo < [$box yMax] &&
+        ![string match TAPCELL* [$master getName]]} {
+      incr halo_hits
+    }
+  }
+  foreach area $channels {
+    lassign $area x0 y0 x1 y1
+    set x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+    set y [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+    if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1 && ![regexp $channel_cells [$master getName]] && ![regexp $channel_instances [$inst getName]]} {
+      lappend channel_hits [$inst getName]
+    }
+  }
+}
+verdict keep_out_halo [expr {$halo_hits == 0}] "$halo_hits cells within [microns $halo] um of a macro"
+verdict keep_out_channels [expr {[llength $channel_hits] == 0}] "[llength $channel_hits] logic cells in channels [lrange $channel_hits 0 4]"
+
+# pin sides
+set assigned {}
+foreach {edge from to patterns} [pin_groups] {
+  lassign [edge_span $edge $from $to] side begin end
+  foreach port [get_ports $patterns] {
+    set name [get_full_name $port]
+    lappend assigned $name
+    set bterm [[block] findBTerm $name]
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    set x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+    set y [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+    set on_edge [dict get [list top [expr {[$box yMax] == [$die yMax]}] bottom [expr {[$box yMin] == [$die yMin]}] \
+      left [expr {[$box xMin] == [$die xMin]}] right [expr {[$box xMax] == [$die xMax]}]] $side]
+    set along [expr {$side in {top bottom} ? $x : $y}]
+    if {!$on_edge || $along < $begin - 0.001 || $along > $end + 0.001} {
+      verdict pin_side/$name 0 [format "at (%.3f %.3f), planned %s %.1f to %.1f" $x $y $side $begin $end]
+    }
+  }
+}
+foreach {name edge} $centred_pins {
+  lappend assigned $name
+  lassign [edge_span $edge 0.5 0.5] side middle
+  set box [[lindex [[[block] findBTerm $name] getBPins] 0] getBBox]
+  set along [microns [expr {$side in {top bottom} ? ([$box xMin] + [$box xMax]) / 2 : ([$box yMin] + [$box yMax]) / 2}]]
+  verdict pin_centre/$name [expr {abs($along - $middle) < 1.0}] [format "%.3f from the %s edge's middle" [expr {$along - $middle}] $side]
+}
+set unplanned {}
+foreach bterm [[block] getBTerms] {
+  if {[$bterm getSigType] ni {POWER GROUND} && [$bterm getName] ni $assigned} {
+    lappend unplanned [$bterm getName]
+  }
+}
+verdict pin_sides [expr {[llength $unplanned] == 0}] "[llength $assigned] pins planned, unplanned: [lrange $unplanned 0 9]"
+
+# routing layers: settings against the locked limits, and pin shapes
+set limits [read_file $repo_dir/signoff/$design.limits.toml]
+regexp {top_layer\s*=\s*"(M[0-9])"} $limits -> limit_layer
+regexp {top_supply_layer\s*=\s*"(M[0-9])"} $limits -> limit_supply_layer
+set flow_top [lindex [split $signal_layers -] 1]
+verdict routing_layers [expr {$flow_top eq $limit_layer && $top_signal_layer eq $limit_layer}] \
+  "flow routes signals on $signal_layers, limit $limit_layer"
+set tech [ord::get_db_tech]
+set top_level [[$tech findLayer $limit_layer] getRoutingLevel]
+set high_pins {}
+set supply_layers {}
+foreach bterm [[block] getBTerms] {
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      set layer [$box getTechLayer]
+      if {[$bterm getSigType] in {POWER GROUND}} {
+        lappend supply_layers [$layer getName]
+      } elseif {[$layer getRoutingLevel] > $top_level} {
+        lappend high_pins [$bterm getName]
+      }
+    }
+  }
+}
+set supply_layers [lsort -unique $supply_layers]
+verdict pin_layers [expr {[llength $high_pins] == 0}] "signal pins above $limit_layer: [lrange [lsort -unique $high_pins] 0 9]"
+verdict supply_pin_layer [expr {$supply_layers eq $limit_supply_layer}] "supply pins on $supply_layers, limit $limit_supply_layer"
+
+# scan chains, traced from the scan inputs through SI, QN and lockup latches
+source $flow_dir/scan_trace.tcl
+
+set on_chain [dict create]
+set chains 0
+set longest 0
+set chain_faults {}
+foreach bterm [[block] getBTerms] {
+  if {![string match scan_in* [$bterm getName]] || [$bterm getNet] eq "NULL"} {
+    continue
+  }
+  set net [$bterm getNet]
+  if {[llength [next_on_chain $net]] == 0} {
+    continue
+  }
+  incr chains
+  set length 0
+  set previous_root ""
+  set last ""
+  while 1 {
+    set hops [next_on_chain $net]
+    if {[llength $hops] != 1} {
+      lappend chain_faults "[$bterm getName]: [llength $hops] scan loads on [$net getName]"
+      break
+    }
+    set inst [[lindex $hops 0] getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match scan_out_buffer* [$inst getName]]} {
+      if {![string match scan_out* [port_behind [[$inst findITerm Y] getNet]]]} {
+        lappend chain_faults "[$bterm getName]: end buffer drives no scan output"
+      }
+      break
+    }
+    if {[string match DLL* $master]} {
+      set net [[$inst findITerm Q] getNet]
+      set previous_root ""
+      continue
+    }
+    if {[dict exists $on_chain $inst]} {
+      lappend chain_faults "[$bterm getName]: [$inst getName] is on two chains"
+      break
+    }
+    dict set on_chain $inst [$bterm getName]
+    set root [clock_root $inst]
+    if {$previous_root ne "" && $root ne $previous_root} {
+      lappend chain_faults "[$bterm getName]: tree changes at [$inst getName] without a lockup latch"
+    }
+    set previous_root $root
+    set last $inst
+    incr length
+    set net [[$inst findITerm QN] getNet]
+  }
+  set longest [expr {max($longest, $length)}]
+  if {$length > $scan_chain_limit} {
+    lappend chain_faults "[$bterm getName]: $length flops"
+  }
+  if {$last ne "" && [synchronizer_first_stage $last]} {
+    lappend chain_faults "[$bterm getName]: ends on synchronizer first stage [$last getName]"
+  }
+}
+set scan_flops 0
+set async_on_chain {}
+foreach inst [[block] getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]]} {
+    incr scan_flops
+  }
+  if {[$inst findITerm RESETN] ne "NULL" && [$inst findITerm SI] ne "NULL"} {
+    lappend async_on_chain [$inst getName]
+  }
+}
+verdict scan_chain_count [expr {$chains == $scan_chain_count}] "$chains chains, $scan_chain_count planned"
+verdict scan_chain_length [expr {$longest <= $scan_chain_limit && $longest > 0}] "longest $longest flops, limit $scan_chain_limit"
+verdict scan_coverage [expr {[dict size $on_chain] == $scan_flops}] "[dict size $on_chain] of $scan_flops scan flops on chains"
+verdict scan_structure [expr {[llength $chain_faults] == 0}] "[llength $chain_faults] faults [lrange $chain_faults 0 4]"
+verdict scan_reset_synchronizers [expr {[llength $async_on_chain] == 0}] "asynchronous-reset flops on chains: $async_on_chain"
+
+close $report
+if {$failures > 0} {
+  error "check_floorplan: $failures checks failed, see $build_dir/check_floorplan.rpt.tmp"
+}
+file rename -force $build_dir/check_floorplan.rpt.tmp $build_dir/check_floorplan.rpt

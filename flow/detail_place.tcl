@@ -1,0 +1,58 @@
+# Port buffers, electrical repair, setup repair and legal placement
+source [file join [file dirname [info script]] common.tcl]
+
+open_stage 7_stitch
+
+estimate_parasitics -placement
+buffer_ports
+
+# scan_en and scan_mode are held by case analysis in the functional mode, and
+# their nets would keep every load without -case_ports.
+repair_design -case_ports
+
+# Timing repair here works on ideal clocks, so it leaves margin for the tree
+# and stays away from hold, which is repaired after the tree is built.
+repair_timing -setup -setup_margin $placed_setup_margin
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+estimate_parasitics -placement
+save_stage 8_detail_place
+write_def $build_dir/8_detail_place.def
+
+# placed timing at the slow corner
+file mkdir $build_dir/reports
+report_checks -path_delay max -group_path_count 20 -sort_by_slack -format full_clock_expanded \
+  -fields {slew capacitance fanout} -digits 1 > $build_dir/reports/placed_setup.rpt
+report_checks -path_delay min -group_path_count 5 -sort_by_slack -format full_clock_expanded -digits 1 > $build_dir/reports/placed_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build_dir/reports/placed_electrical.rpt
+set summary [open $build_dir/reports/placed_summary.rpt w]
+puts $summary "setup_wns_ps [picoseconds [sta::worst_slack_cmd max]]"
+puts $summary "setup_tns_ps [picoseconds [sta::total_negative_slack_cmd max]]"
+puts $summary "hold_wns_ps [picoseconds [sta::worst_slack_cmd min]]"
+puts $summary "hold_tns_ps [picoseconds [sta::total_negative_slack_cmd min]]"
+puts $summary "cell_area_um2 [format %.1f [cell_area]]"
+set core [[block] getCoreArea]
+set free_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
+foreach inst [[block] getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    set free_area [expr {$free_area - [microns [$box dx]] * [microns [$box dy]]}]
+  }
+}
+puts $summary "utilization_pct [format %.1f [expr {100.0 * [cell_area] / $free_area}]]"
+set vt_counts [dict create R 0 L 0 SL 0]
+set logic_cells 0
+foreach inst [[block] getInsts] {
+  if {[regexp {_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] -> vt] && ![string match TAPCELL* [[$inst getMaster] getName]]} {
+    dict incr vt_counts $vt
+    incr logic_cells
+  }
+}
+puts $summary "cells $logic_cells"
+puts $summary "slvt_pct [format %.1f [expr {100.0 * [dict get $vt_counts SL] / max($logic_cells, 1)}]]"
+close $summary
+
+# congestion estimate, not saved
+global_route -allow_congestion -congestion_report_file $build_dir/reports/placed_congestion.rpt -verbose

@@ -1,0 +1,241 @@
+# Scan chains stitched by location after the first global placement
+source [file join [file dirname [info script]] common.tcl]
+
+open_stage 6_global_place
+
+source $flow_dir/scan_trace.tcl
+
+# scan flops and their clock trees
+set flops {}
+foreach inst [[block] getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]]} {
+    lappend flops $inst
+    set root($inst) [clock_root $inst]
+  }
+}
+
+# A synchronizer's first stage is fed straight from a flop of another tree.
+# It goes into the chain just ahead of its second stage, so that its output
+# still reaches one flop only and no chain ends on it.
+set follower [dict create]
+set first_stages {}
+foreach flop $flops {
+  set source [flop_ahead [[$flop findITerm D] getNet]]
+  if {$source eq "NULL"} {
+    continue
+  }
+  set source_root [expr {[info exists root($source)] ? $root($source) : [clock_root $source]}]
+  if {$source_root eq $root($flop)} {
+    continue
+  }
+  lappend first_stages $flop
+  set next [flops_behind [[$flop findITerm QN] getNet]]
+  if {[llength $next] == 1 && $root([lindex $next 0]) eq $root($flop)} {
+    dict set follower $flop [lindex $next 0]
+  }
+}
+puts "scan stitch: [llength $first_stages] synchronizer first stages, [dict size $follower] paired"
+
+set followers [dict values $follower]
+set units_by_root [dict create]
+foreach flop $flops {
+  if {$flop in $followers} {
+    continue
+  }
+  set unit [list $flop]
+  if {[dict exists $follower $flop]} {
+    lappend unit [dict get $follower $flop]
+  }
+  dict lappend units_by_root $root($flop) $unit
+}
+
+# Order each tree's flops along columns, up one column and down the next, so
+# that a chain covers one strip of the core.
+set core [[block] getCoreArea]
+set column_width [expr {double([$core dx]) / $scan_chain_count}]
+proc serpentine_key {unit} {
+  global column_width core
+  set inst [lindex $unit 0]
+  lassign [$inst getLocation] x y
+  set column [expr {int(($x - [$core xMin]) / $column_width)}]
+  set height [expr {$column % 2 ? [$core yMax] - $y : $y - [$core yMin]}]
+  return [expr {$column * 1e9 + $height}]
+}
+
+set ordered {}
+foreach tree [lsort -command {apply {{a b} {
+    upvar units_by_root units
+    expr {[llength [dict get $units $b]] - [llength [dict get $units $a]]}
+  }}} [dict keys $units_by_root]] {
+  set keyed {}
+  foreach unit [dict get $units_by_root $tree] {
+    lappend keyed [list [serpentine_key $unit] $unit]
+  }
+  foreach pair [lsort -real -index 0 $keyed] {
+    lappend ordered [lindex $pair 1]
+  }
+  puts "scan stitch: tree $tree, [llength [dict get $units_by_root $tree]] units"
+}
+
+# chains of near-equal length
+set total [llength $flops]
+set length [expr {int(ceil(double($total) / $scan_chain_count))}]
+if {$length > $scan_chain_limit} {
+  error "$total scan flops in $scan_chain_count chains gives $length a chain, over $scan_chain_limit"
+}
+set chains {}
+set chain {}
+foreach unit $ordered {
+  if {[llength $chain] + [llength $unit] > $length && [llength $chains] < $scan_chain_count - 1} {
+    lappend chains $chain
+    set chain {}
+  }
+  lappend chain {*}$unit
+}
+lappend chains $chain
+
+# wiring
+set db [ord::get_db]
+set lockup_cell [$db findMaster $lockup_master]
+set buffer_cell [$db findMaster $scan_port_buffer]
+
+# whether a net is undriven or driven by a tie cell, through buffers
+proc tied_off {net} {
+  while {$net ne "NULL"} {
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} {
+      return 1
+    }
+    set master [[[$driver getInst] getMaster] getName]
+    if {[string match TIE* $master]} {
+      return 1
+    }
+    if {![regexp {^(BUF|HB)[A-Za-z0-9]*_ASAP7} $master]} {
+      return 0
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return 1
+}
+
+# Removes a net that drives nothing, with its driver, and so on backwards.
+proc remove_dead {net} {
+  if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
+    return
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      return
+    }
+  }
+  set inputs {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    foreach pin [$inst getITerms] {
+      if {[$pin isInputSignal] && [$pin getNet] ne "NULL"} {
+        lappend inputs [$pin getNet]
+      }
+    }
+    odb::dbInst_destroy $inst
+  }
+  odb::dbNet_destroy $net
+  foreach input [lsort -unique $inputs] {
+    remove_dead $input
+  }
+}
+
+# Scan ports that the netlist leaves free belong to this level's own chains;
+# the others already reach a partition.
+proc free_scan_ports {} {
+  set inputs {}
+  set outputs {}
+  foreach bterm [[block] getBTerms] {
+    set net [$bterm getNet]
+    if {[regexp {^scan_in\[([0-9]+)\]$} [$bterm getName] -> bit]} {
+      if {$net eq "NULL" || [llength [$net getITerms]] == 0} {
+        lappend inputs [list $bit $bterm]
+      }
+    } elseif {[regexp {^scan_out\[([0-9]+)\]$} [$bterm getName] -> bit]} {
+      if {[tied_off $net]} {
+        lappend outputs [list $bit $bterm]
+      }
+    }
+  }
+  return [list [lmap pair [lsort -integer -index 0 $inputs] {lindex $pair 1}] \
+    [lmap pair [lsort -integer -index 0 $outputs] {lindex $pair 1}]]
+}
+
+proc port_net {bterm} {
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create [block] "[$bterm getName]_net"]
+    $bterm connect $net
+  }
+  return $net
+}
+
+lassign [free_scan_ports] scan_inputs scan_outputs
+if {[llength $scan_inputs] != $scan_chain_count || [llength $scan_outputs] != $scan_chain_count} {
+  error "[llength $scan_inputs] free scan inputs and [llength $scan_outputs] free scan outputs for $scan_chain_count chains"
+}
+
+proc output_net {inst pin} {
+  set iterm [$inst findITerm $pin]
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create [block] "[$inst getName]_$pin"]
+    $iterm connect $net
+  }
+  return $net
+}
+
+proc place_beside {inst neighbour} {
+  lassign [$neighbour getLocation] x y
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+}
+
+set lockups 0
+set report [open $build_dir/scan_chains.txt w]
+puts $report "# scan chains of [[block] getName] as stitched by flow/scan_stitch.tcl (generated)"
+for {set index 0} {$index < [llength $chains]} {incr index} {
+  set chain [lindex $chains $index]
+  set net [port_net [lindex $scan_inputs $index]]
+  set previous ""
+  foreach flop $chain {
+    if {$previous ne "" && $root($flop) ne $root($previous)} {
+      set latch [odb::dbInst_create [block] $lockup_cell "scan_lockup_${index}_$lockups"]
+      [$latch findITerm D] connect $net
+      [$latch findITerm CLK] connect [[$previous findITerm CLK] getNet]
+      set net [output_net $latch Q]
+      place_beside $latch $previous
+      incr lockups
+    }
+    [$flop findITerm SI] connect $net
+    set net [output_net $flop QN]
+    set previous $flop
+  }
+
+  # The port leaves its netlist driver (a tie cell, perhaps buffered) for a
+  # buffer from the last flop.
+  set out_port [lindex $scan_outputs $index]
+  set old_net [$out_port getNet]
+  if {$old_net ne "NULL"} {
+    $out_port disconnect
+    remove_dead $old_net
+  }
+  set out_net [odb::dbNet_create [block] "scan_out_$index"]
+  $out_port connect $out_net
+  set buffer [odb::dbInst_create [block] $buffer_cell "scan_out_buffer_$index"]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $out_net
+  place_beside $buffer $previous
+
+  puts $report "chain $index in [[lindex $scan_inputs $index] getName] out [$out_port getName] length [llength $chain] first [[lindex $chain 0] getName] last [$previous getName]"
+  puts "scan stitch: chain $index, [llength $chain] flops"
+}
+close $report
+puts "scan stitch: [llength $chains] chains, $lockups lockup latches"
+
+global_connect
+save_stage 7_stitch

@@ -1,0 +1,41 @@
+# brisling_rxic power grid: M1 rails and M5 straps in the cell rows, M6 and M7
+# straps onto the partitions' M5 pins and the macros, M8 and M9 mesh with the
+# block's supply pins on M9
+source [file join [file dirname [info script]] .. common.tcl]
+
+open_stage 3_macros
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+define_pdn_grid -name core -voltage_domains CORE -pins $supply_pin_layer
+add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
+add_pdn_stripe -grid core -layer M5 {*}[strap_options $m5_strap]
+add_pdn_stripe -grid core -layer M6 {*}[strap_options $m6_strap]
+add_pdn_stripe -grid core -layer M7 {*}[strap_options $m7_strap]
+add_pdn_stripe -grid core -layer M8 {*}[strap_options $m8_strap]
+add_pdn_stripe -grid core -layer M9 {*}[strap_options $m9_strap]
+add_pdn_connect -grid core -layers {M1 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+# The default via arrays between these layers break the deck's cut spacing.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch $m6_m7_cut_pitch
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $m8_m9_cut_pitch
+
+# partitions: their M5 supply pins meet the top's M6 straps
+define_pdn_grid -name partitions -voltage_domains CORE -macro -cells $partition_master -halo {0 0 0 0}
+add_pdn_connect -grid partitions -layers {M5 M6}
+
+# SRAMs: M4 supply pins under the M5 straps
+define_pdn_grid -name srams -voltage_domains CORE -macro -cells $macro_masters \
+  -halo [lrepeat 4 $macro_halo]
+add_pdn_connect -grid srams -layers {M4 M5}
+
+pdngen
+
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+save_stage 4_pdn

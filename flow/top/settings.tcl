@@ -1,0 +1,114 @@
+# brisling_rxic layout settings
+
+set design brisling_rxic
+set macro_masters {fakeregfile_64x64 fakeram_256x64}
+set partition_master brx_chain
+
+proc partition_lef {} {
+  return [list $::env(CHAIN_ABSTRACT)/brx_chain.lef]
+}
+
+proc partition_liberty {corner} {
+  return [list $::env(CHAIN_ABSTRACT)/brx_chain_$corner.lib]
+}
+
+# floorplan: 340 rows of 12923 sites, 0.27 um to the die edge
+set site asap7sc7p5t
+set core_margin 0.27
+set core_rows 340
+set core_sites 12923
+set band_height 30.24
+set west_column 32.076
+set channel 10.044
+set partition_row_y $band_height
+
+# routing layers; M8 and M9 carry power only
+set signal_layers M2-M7
+set clock_layers M4-M7
+set top_signal_layer M7
+set supply_pin_layer M9
+
+proc partition_width {} {
+  global partition_master
+  return [microns [[[ord::get_db] findMaster $partition_master] getWidth]]
+}
+
+proc partition_x {index} {
+  global west_column channel
+  return [expr {$west_column + $index * ([partition_width] + $channel)}]
+}
+
+# pins: lanes over their chain, residuals under it, TX west, the rest east
+set pin_layers_vertical {M5 M7}
+set pin_layers_horizontal {M4 M6}
+set centred_pins {core_clk east}
+
+proc pin_groups {} {
+  set die_width [microns [[[block] getDieArea] dx]]
+  set groups {}
+  for {set chain 0} {$chain < [package_constant N_CHAIN]} {incr chain} {
+    set from [expr {[partition_x $chain] / $die_width}]
+    set to [expr {([partition_x $chain] + [partition_width]) / $die_width}]
+    lappend groups north $from $to [list rx_data$chain* rx_valid$chain rx_clk$chain rx_rst_n$chain]
+    lappend groups south $from $to [list res_data$chain* res_valid$chain]
+  }
+  lappend groups west 0.05 0.95 {tx_*}
+  lappend groups east 0.02 0.98 {apb_* pclk core_rst_n scan_*}
+  return $groups
+}
+
+# macros: weight banks upright under their chain with their pin edges facing
+# each other, the history SRAM upright in the west column facing east
+set macro_row_y 1.08
+set weight_bank_gap 30.0
+set weight_bank_pattern {wport([0-9]+).*slice\\?\[([0-9]+)}
+set history_pattern {txh_sram}
+set history_location {2.16 1.08}
+set macro_halo 1.0
+
+# power grid
+set rail_width 0.018
+set m5_strap {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
+set m6_strap {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
+set m7_strap {width 0.544 spacing 0.48 pitch 10.8 offset 1.0}
+set m8_strap {width 1.6 spacing 1.6 pitch 21.6 offset 2.0}
+set m9_strap {width 1.6 spacing 1.6 pitch 21.6 offset 2.0}
+set m6_m7_cut_pitch 0.078
+set m8_m9_cut_pitch 0.114
+
+# taps
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# placement
+set place_density 0.55
+set picture_resolution 0.25
+set placed_setup_margin 0.0
+
+# scan
+set scan_chain_count [package_constant KT]
+set scan_chain_limit 250
+set scan_flop_pattern {^DFFHQNx([123])_ASAP7_75t_(R|L|SL)$}
+set scan_master_format {SDFHx%s_ASAP7_75t_%s}
+set lockup_master DLLx1_ASAP7_75t_R
+set scan_port_buffer BUFx2_ASAP7_75t_R
+set clock_pass_cells {
+  {^(BUF|HB|INV|CKINV)[A-Za-z0-9]*_ASAP7_75t_(R|L|SL)$} A
+  {^ICGx[A-Za-z0-9]*_ASAP7_75t_(R|L|SL)$} CLK
+}
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ*}
+
+# floorplan check
+set expected_macros [expr {[package_constant N_CHAIN] * (1 + [package_constant N_SLICE]) + 1}]
+set channel_cells {^(BUF|HB|INV|CKINV|TAPCELL)[A-Za-z0-9]*_ASAP7}
+set channel_instances {clk_?mux}
+proc channel_areas {} {
+  global partition_row_y channel
+  set top [expr {$partition_row_y + [microns [[[ord::get_db] findMaster brx_chain] getHeight]]}]
+  set areas {}
+  for {set chain 0} {$chain < [package_constant N_CHAIN] - 1} {incr chain} {
+    set left [expr {[partition_x $chain] + [partition_width]}]
+    lappend areas [list $left $partition_row_y [expr {$left + $channel}] $top]
+  }
+  return $areas
+}
