@@ -131,6 +131,15 @@ if {$mode eq "func"} {
     set_false_path -hold -from [get_clocks $from] -to [get_clocks $to]
   }
 
+  # A scan chain that passes from the TX domain to the APB domain does so
+  # through a lockup latch, and only shift mode uses that hop. In functional
+  # mode it is still a path between asynchronous clocks, bounded like the rest.
+  foreach {from to} {tx_clk pclk pclk tx_clk} {
+    set_max_delay $core_period -ignore_clock_latency -from [get_clocks $from] -to [get_clocks $to]
+    # no hold relation between asynchronous clocks
+    set_false_path -hold -from [get_clocks $from] -to [get_clocks $to]
+  }
+
   # scan outputs
   # Functional mode needs no more than a settled value at the scan outputs,
   # 100 ps before the end of the period. A chain that ends in another domain

@@ -77,6 +77,19 @@ verdict macro_count [expr {[llength $macros] == $expected_macros}] "[llength $ma
 
 # keep-outs: no cell in a macro halo, and only buffers, inverters, taps and
 # listed cells in a channel
+# Synthesis flattens the test clock muxes, so they are known by their inputs:
+# scan_clk and a lane clock port.
+proc test_clock_mux {inst} {
+  set inputs {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$iterm isOutputSignal]} {
+      lappend inputs [$net getName]
+    }
+  }
+  return [expr {[lsearch -exact $inputs scan_clk] >= 0 && [lsearch -glob $inputs rx_clk*] >= 0}]
+}
+
 set halo [dbu [expr {[info exists macro_halo] ? $macro_halo : 0.0}]]
 set halo_hits 0
 set channel_hits {}
@@ -99,7 +112,8 @@ foreach inst [[block] getInsts] {
     lassign $area x0 y0 x1 y1
     set x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
     set y [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
-    if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1 && ![regexp $channel_cells [$master getName]] && ![regexp $channel_instances [$inst getName]]} {
+    if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1 && ![regexp $channel_cells [$master getName]] && ![regexp $channel_instances [$inst getName]] &&
+        ![test_clock_mux $inst]} {
       lappend channel_hits [$inst getName]
     }
   }
@@ -189,6 +203,10 @@ foreach bterm [[block] getBTerms] {
   set last ""
   while 1 {
     set hops [next_on_chain $net]
+    # repair can replace the end buffer by its own
+    if {[llength $hops] == 0 && $length > 0 && [scan_out_behind $net] ne ""} {
+      break
+    }
     if {[llength $hops] != 1} {
       lappend chain_faults "[$bterm getName]: [llength $hops] scan loads on [$net getName]"
       break

@@ -90,7 +90,7 @@ proc synchronizer_first_stage {flop} {
 }
 
 # the next scan cell on a chain: an SI pin, a lockup latch or the end buffer,
-# through any buffers that repair put on the way
+# through any buffers or inverter pairs that repair put on the way
 proc next_on_chain {net} {
   set found {}
   foreach iterm [$net getITerms] {
@@ -103,7 +103,7 @@ proc next_on_chain {net} {
     if {($pin eq "SI" && [string match SDFH* $master]) || ($pin eq "D" && [string match DLL* $master]) ||
         [string match scan_out_buffer* [$inst getName]]} {
       lappend found $iterm
-    } elseif {[regexp {^(BUF|HB)[A-Za-z0-9]*_ASAP7} $master]} {
+    } elseif {[regexp {^(BUF|HB|INV)[A-Za-z0-9]*_ASAP7} $master]} {
       lappend found {*}[next_on_chain [[$inst findITerm Y] getNet]]
     }
   }
@@ -119,6 +119,25 @@ proc port_behind {net} {
     set inst [$iterm getInst]
     if {![$iterm isOutputSignal] && [regexp {^(BUF|HB)[A-Za-z0-9]*_ASAP7} [[$inst getMaster] getName]]} {
       return [port_behind [[$inst findITerm Y] getNet]]
+    }
+  }
+  return ""
+}
+
+# the scan output port that a chain's last net reaches through buffers, if any
+proc scan_out_behind {net} {
+  foreach bterm [$net getBTerms] {
+    if {[string match scan_out* [$bterm getName]]} {
+      return [$bterm getName]
+    }
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isOutputSignal] && [regexp {^(BUF|HB|INV)[A-Za-z0-9]*_ASAP7} [[$inst getMaster] getName]]} {
+      set port [scan_out_behind [[$inst findITerm Y] getNet]]
+      if {$port ne ""} {
+        return $port
+      }
     }
   }
   return ""

@@ -13,11 +13,11 @@ proc partition_liberty {corner} {
 
 # floorplan
 # The core comes from the first scan-inserted global placement (4,427 um2 of
-# cells and taps) with 16% for the tree and repair, at 58%: 8,854 um2 over the
-# strip's 215 rows.
+# cells and taps) with 16% for the tree and repair, at 58%: 8,854 um2, laid
+# out 136 x 65 um so that the block stays near 6:1.
 set site asap7sc7p5t
-set core_rows 215
-set core_sites 2824
+set core_rows 241
+set core_sites 2519
 set core_margin 0.27
 set utilization_target 58.0
 set growth_allowance 1.16

@@ -12,11 +12,11 @@ proc partition_liberty {corner} {
   return [list $::env(CHAIN_ABSTRACT)/brx_chain_$corner.lib]
 }
 
-# floorplan: 340 rows of 12923 sites, 0.27 um to the die edge
+# floorplan: 360 rows of 11713 sites, 0.27 um to the die edge
 set site asap7sc7p5t
 set core_margin 0.27
-set core_rows 340
-set core_sites 12923
+set core_rows 360
+set core_sites 11713
 set band_height 30.24
 set west_column 32.076
 set channel 10.044

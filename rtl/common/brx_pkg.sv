@@ -5,8 +5,8 @@ package brx_pkg;
   localparam int N_SLICE = 2;
 
   // scan chains in one partition and in the top
-  localparam int KP = 14;
-  localparam int KT = 18;
+  localparam int KP = 31;
+  localparam int KT = 27;
   localparam int NS = 4 * KP + KT;
 
   // chains in the block
