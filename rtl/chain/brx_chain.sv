@@ -309,16 +309,16 @@ module brx_chain
   end
 
   // pop to partition output, and the figure at the start of a run of residuals
-  assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1) res_valid == $past(pop_valid, 5)) else $error("brx_chain: residual not 5 edges after a valid pop");
+  assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1 || core_rst_n !== 1'b1) res_valid == $past(pop_valid, 5)) else $error("brx_chain: residual not 5 edges after a valid pop");
 
-  assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1) !(res_valid && !$past(res_valid, 8)) || $past(pop_valid, 5)) if (res_valid && !$past(res_valid, 8)) $display("FIGURE rx_to_residual_cycles %0d", brx_pkg::POP_TO_PORT_EDGES);
+  assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1 || core_rst_n !== 1'b1) !(res_valid && !$past(res_valid, 8)) || $past(pop_valid, 5)) if ($sampled(res_valid) && !$past(res_valid, 8)) $display("FIGURE rx_to_residual_cycles %0d", brx_pkg::POP_TO_PORT_EDGES);
 
   // weight write 19 edges after its read, per slice
   for (genvar s = 0; s < N_SLICE; s++) begin : g_loop_check
-    assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1) wwr_en[s] |-> $past(wrd_en[s], 19) && $past(wrd_addr[6*s +: 6], 19) == wwr_addr[6*s +: 6]) else $error("brx_chain: weight write of slice %0d not 19 edges after its read", s);
+    assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1 || core_rst_n !== 1'b1) wwr_en[s] |-> $past(wrd_en[s], 19) && $past(wrd_addr[6*s +: 6], 19) == wwr_addr[6*s +: 6]) else $error("brx_chain: weight write of slice %0d not 19 edges after its read", s);
   end
 
-  assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1) !(wwr_en[0] && wwr_addr[2:0] == 3'd0 && !$past(wwr_en[0], 8)) || ($past(wrd_en[0], 19) && $past(wrd_addr[5:0], 19) == wwr_addr[5:0])) if (wwr_en[0] && wwr_addr[2:0] == 3'd0 && !$past(wwr_en[0], 8)) $display("FIGURE weight_loop_cycles %0d", brx_pkg::WEIGHT_LOOP_EDGES + 1);
+  assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1 || core_rst_n !== 1'b1) !(wwr_en[0] && wwr_addr[2:0] == 3'd0 && !$past(wwr_en[0], 8)) || ($past(wrd_en[0], 19) && $past(wrd_addr[5:0], 19) == wwr_addr[5:0])) if ($sampled(wwr_en[0]) && $sampled(wwr_addr[2:0]) == 3'd0 && !$past(wwr_en[0], 8)) $display("FIGURE weight_loop_cycles %0d", brx_pkg::WEIGHT_LOOP_EDGES + 1);
 
   assert property (@(posedge core_clk) N_SLICE == 1 || N_SLICE == 2) else $error("brx_chain: references exist for one or two slices only");
 

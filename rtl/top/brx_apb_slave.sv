@@ -70,11 +70,9 @@ module brx_apb_slave (
     .tone      (tone)
   );
 
-  logic setup;
   logic fail_now;
   logic id_read;
 
-  assign setup = psel && !penable;
   assign fail_now = !core_up || !hit || (pwrite && (pstrb != 4'hF || is_id));
   assign id_read = is_id && !pwrite;
 
@@ -89,8 +87,10 @@ module brx_apb_slave (
     end
     else begin
       case (state)
+        // An access whose setup phase fell in the slave's reset is taken up
+        // from its access phase, one wait state later, so that it cannot hang.
         IDLE: begin
-          if (setup) begin
+          if (psel) begin
             if (fail_now || id_read) begin
               state <= DONE;
               pready <= 1'b1;
@@ -147,13 +147,13 @@ module brx_apb_slave (
 
   // held fields, stable while req is high
   always_ff @(posedge pclk) begin
-    if (state == IDLE && setup) begin
+    if (state == IDLE && psel) begin
       req_addr <= paddr;
       req_wdata <= pwdata;
       req_write <= pwrite;
     end
   end
 
-  wire unused_ok = &{1'b0, is_gain, is_status, is_waddr, is_wdata0, is_wdata1, is_ctrl, is_delay, is_fcw, chain, tone};
+  wire unused_ok = &{1'b0, penable, is_gain, is_status, is_waddr, is_wdata0, is_wdata1, is_ctrl, is_delay, is_fcw, chain, tone};
 
 endmodule

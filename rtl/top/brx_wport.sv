@@ -94,7 +94,6 @@ module brx_wport
 
   for (genvar s = 0; s < N_SLICE; s++) begin : g_slice
     logic        engine_here;
-    logic        chain_owns;
     logic        ram_rd_en;
     logic [5:0]  ram_rd_addr;
     logic [63:0] ram_rd_data;
@@ -103,7 +102,6 @@ module brx_wport
     logic [63:0] ram_wr_data;
 
     assign engine_here = (op_rd || op_wr) && (op_all || (op_chain == 2'(CHAIN) && op_slice == 2'(s)));
-    assign chain_owns = rst_n && !engine_here;
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -150,8 +148,10 @@ module brx_wport
     assign wrd_data[64*s +: 64] = read_data[s];
 
     // macro pins one register behind the chain
+    // The engine's ownership is taken from its bus registers, since the
+    // sampled past of a gate output differs between simulators.
     always_ff @(posedge clk) begin
-      if (rst_n && $past(chain_owns)) begin
+      if (rst_n && $past(rst_n) && !(($past(op_rd) || $past(op_wr)) && ($past(op_all) || ($past(op_chain) == 2'(CHAIN) && $past(op_slice) == 2'(s))))) begin
         a_read_pins : assert ({ram_rd_en, ram_rd_addr} === $past({wrd_en[s], wrd_addr[6*s +: 6]})) else $error("%m: weight read pins differ from the chain ports one edge earlier");
         a_write_pins : assert ({ram_wr_en, ram_wr_addr, ram_wr_data} === $past({wwr_en[s], wwr_addr[6*s +: 6], wwr_data[64*s +: 64]})) else $error("%m: weight write pins differ from the chain ports one edge earlier");
       end
