@@ -37,7 +37,7 @@ class Access:
     """One APB access of a scenario. check: exact, either or mask."""
 
     def __init__(self, start_ns, write, addr, data=0, strobe=0xF, check="exact", other=0, mask=0xFFFFFFFF,
-                 timed=True):
+                 timed=True, anchored=False):
         self.start_ns = start_ns
         self.write = write
         self.addr = addr
@@ -47,6 +47,11 @@ class Access:
         self.other = other
         self.mask = mask
         self.timed = timed
+        self.anchored = anchored
+        self.clear_plan()
+
+    def clear_plan(self):
+        """Forget the outcome of an earlier pass, since placement moves the access."""
         self.setup = None
         self.done = None
         self.exec_edge = None
@@ -54,6 +59,8 @@ class Access:
         self.read_value = None
         self.abandoned = False
         self.core_access = False
+        self.weight_macro = False
+        self.ack_edge = None
 
 
 class Chain:
@@ -94,6 +101,8 @@ class Block:
                                    ResetDomain(self.rx_clocks[c], [core_line, self.lines[1 + c]]),
                                    ResetDomain(self.core, [core_line, self.lines[1 + c]]), self.margins)
                          for c in range(N_CHAIN)]
+        for fifo in [self.tx_fifo] + self.rx_fifos:
+            fifo.read_domain.hold_for_writer(fifo.write_domain)
         self.epochs = []
         ranges = self.core_domain.ranges
         for i, (_, leave, *_rest) in enumerate(ranges):
@@ -142,6 +151,9 @@ class Block:
 
     def schedule_apb(self):
         self.conflicts = []
+        self.shadow_epoch = None
+        for access in self.sc.apb:
+            access.clear_plan()
         previous_done = None
         for index, access in enumerate(self.sc.apb):
             start = access.start_ns * 1000
@@ -203,12 +215,29 @@ class Block:
         access.core_access = True
         ack_edge = exec_edge + constant("apb_ack")
         kind = target[0]
+        # Shadow copies of WADDR and the enables, in access order, give the
+        # weight accesses their chain and whether they are refused.
+        if self.shadow_epoch != epoch:
+            self.shadow_epoch = epoch
+            self.shadow_waddr = 0
+            self.shadow_enable = [0] * N_CHAIN
+        if access.write and kind == REG_WADDR:
+            self.shadow_waddr = access.data & 0x333F
+        if access.write and kind == "ctrl":
+            self.shadow_enable[target[1]] = access.data & 1
+        if kind in (REG_WDATA0, REG_WDATA1):
+            chain = (self.shadow_waddr >> 12) & 3
+            refused = ((self.shadow_waddr >> 8) & 3) >= N_SLICE or self.shadow_enable[chain]
+            macro = (kind == REG_WDATA0) != access.write
+            if macro and not refused:
+                access.weight_macro = True
+                ack_edge = exec_edge + constant("weight_answer", chain)
         if access.write and kind in ("ctrl", "fcw", "delay", REG_GAIN):
             ack_edge = self._plan_setting(where, access, target, t_request, exec_edge, ack_edge)
         if epoch[1] is not None and ack_edge + 8 >= epoch[1]:
             raise RuntimeError(f"{self.sc.name}: {where} is cut by the core reset")
-        t_ack = self.core.edge(ack_edge)
-        access.done = seen_at(self.pclk, t_ack) + constant("apb_ready") - 1
+        access.ack_edge = ack_edge
+        access.done = seen_at(self.pclk, self.core.edge(ack_edge)) + constant("apb_ready") - 1
         self.push(exec_edge, 0, self.apb_core, index, access, target)
 
     def _pclk_reset_margin(self, where, check_edge):
@@ -244,7 +273,7 @@ class Block:
         frame, previous = self.frame_start_after(exec_edge + lag, chain)
         self.takeup_margin(f"{kind} take-up", where, t_request, lag, frame, previous)
         if kind == "ctrl":
-            return frame + constant("ctrl_ack")
+            return max(exec_edge + constant("ctrl_settle"), frame + constant("ctrl_ack"))
         return ack_edge
 
     # core-side register access
@@ -275,12 +304,12 @@ class Block:
             slc = (st.waddr >> 8) & 3
             address = st.waddr & 0x3F
             self._weight_margin(index, k, chain)
-            if not self.enabled_at(chain, k) and not self.drained(chain, k):
-                raise RuntimeError(f"{self.sc.name}: APB {index} waits for chain {chain} to drain")
-            if slc >= N_SLICE or self.enabled_at(chain, k):
+            if slc >= N_SLICE or st.ctrl[chain] & 1:
                 access.error = True
                 access.read_value = 0
                 return
+            if access.weight_macro and not self.drained(chain, k):
+                raise RuntimeError(f"{self.sc.name}: APB {index} waits for chain {chain} to drain")
             if access.write and kind == REG_WDATA0:
                 st.staged = value
                 access.read_value = 0
@@ -339,11 +368,14 @@ class Block:
         return value
 
     def drained(self, c, k):
-        return not self.enabled_at(c, k) and k > self.chains[c].last_write_edge
+        """The drained bit of chain c as a register access at edge k sees it."""
+        return (not self.enabled_at(c, k - constant("enable_status_lag"))
+                and k >= self.chains[c].last_write_edge + constant("write_status_lag"))
 
     def drain_changes(self, c):
         chain = self.chains[c]
-        return [edge for edge, _ in chain.enable_log[1:]] + [chain.last_write_edge + 1]
+        return ([edge + constant("enable_status_lag") for edge, _ in chain.enable_log[1:]]
+                + [chain.last_write_edge + constant("write_status_lag")])
 
     def drained_bits(self, k):
         return sum(1 << c for c in range(N_CHAIN) if self.drained(c, k))
@@ -383,10 +415,11 @@ class Block:
         if entry is not None:
             x = entry[2]
             self.tx_trace[entry[0]] = b
+        decision = edge + constant("tx_decision")
         if under:
-            self._sticky(edge, 8)
+            self._sticky(decision + constant("tx_status_lag"), 8)
         if over:
-            self._sticky(edge, 9)
+            self._sticky(decision + constant("tx_status_lag"), 9)
         self.words[b + 1] = arith.history_word(x)
         self.words.pop(b - 300, None)
         if b == 0:
@@ -400,7 +433,14 @@ class Block:
         self.push(edge + 8, 1, self.beat, b + 1)
 
     def _sticky(self, edge, bit):
+        """Set a sticky bit at the edge at which the register block takes the event."""
         self.sticky_log.append((edge, bit))
+        self.push(edge, -1, self._set_sticky, bit)
+
+    def _set_sticky(self, edge, bit):
+        start, end = self.epoch
+        if end is not None and edge >= end:
+            return
         self.state.sticky |= 1 << bit
 
     def frame_start(self, edge, c, b, word):
@@ -414,7 +454,6 @@ class Block:
             enable = value & 1
             if enable != ch.enable:
                 ch.enable_log.append((edge, enable))
-                ch.recent = []
             ch.enable = enable
             ch.mu = (value >> 8) & 0x1F
         while st.fcw_log[c] and st.fcw_log[c][0][0] <= edge:
@@ -436,11 +475,15 @@ class Block:
             return
         entry, under, over = self.rx_fifos[c].decide(edge)
         if under:
-            self._sticky(edge, c)
+            self._sticky(edge + constant("rx_status_lag"), c)
         if over:
-            self._sticky(edge, 4 + c)
+            self._sticky(edge + constant("rx_status_lag"), 4 + c)
         ch = self.chains[c]
         ch.recent = [item for item in ch.recent if item[0] >= b - 2]
+        # A disabled frame clears the forwarding in its own update slot, which
+        # comes after the last update of the frames before it.
+        if not enable:
+            ch.recent = []
         if entry is None or not entry[1]:
             return
         record, _, sample = entry

@@ -159,6 +159,9 @@ def main():
                 print(f"  MARGIN {margin:.2f} < {SAFE_MARGIN}: {kind}, {where}")
             if violations:
                 failed = True
+        for fifo in [block.tx_fifo] + block.rx_fifos:
+            if fifo.overwritten:
+                problems.append(f"{fifo.name} write side overwrites unread entries at its edges {fifo.overwritten[:4]}")
         for problem in problems:
             print("  PROBLEM " + problem)
             failed = True

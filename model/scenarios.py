@@ -176,15 +176,34 @@ class Case:
             t_ns = self.write(t_ns, fcw_reg(c, j), value)
         return self.write(t_ns, ctrl(c), (mu << 8) | enable)
 
+    def weights_touched(self):
+        """Weight addresses per (chain, slice): the gain states written and every loaded word."""
+        gains = {0}
+        waddr = 0
+        touched = {(c, s): set() for c in range(N_CHAIN) for s in range(2)}
+        for access in self.apb:
+            if not access.write or access.strobe != 0xF:
+                continue
+            if access.addr == REG_GAIN:
+                gains.add(access.data & 7)
+            elif access.addr == REG_WADDR:
+                waddr = access.data
+            elif access.addr == REG_WDATA1 and (waddr >> 8) & 3 < 2:
+                touched[((waddr >> 12) & 3, (waddr >> 8) & 3)].add(waddr & 0x3F)
+        for addresses in touched.values():
+            addresses.update(8 * gain + k for gain in gains for k in range(8))
+        return touched
+
     def finish(self, t_ns, mus, status_mask=0xFFFFFFFF, clear_status=False):
-        """Disable every chain, read back every weight, then read STATUS."""
+        """Disable every chain, read back the weights that the run used, then read STATUS."""
+        touched = self.weights_touched()
         for c in range(N_CHAIN):
             t_ns = self.write(t_ns, ctrl(c), mus[c] << 8)
         t_ns += 400
         self.readback_start = t_ns
         for c in range(N_CHAIN):
             for s in range(2):
-                for address in range(64):
+                for address in sorted(touched[(c, s)]):
                     self.write(t_ns, REG_WADDR, (c << 12) | (s << 8) | address, timed=False)
                     self.read(t_ns, REG_WDATA0, timed=False)
                     self.read(t_ns, REG_WDATA1, timed=False)
@@ -208,7 +227,12 @@ class Case:
                 break
             index = min(bad + block.conflicts)
             shift = 7 if index not in block.conflicts else 50
+            if self.apb[index].anchored:
+                raise RuntimeError(f"{self.name}: APB {index} is anchored to a reset and cannot move")
+            # Accesses anchored to a reset keep their time, and so do the ones after them.
             for access in self.apb[index:]:
+                if access.anchored:
+                    break
                 access.start_ns += shift
         else:
             raise RuntimeError(f"{self.name}: APB placement did not converge")
@@ -457,14 +481,16 @@ def run_resets():
 
     # APB alone, with a read in the first pclk cycle after it
     _, rise = case.pulse(6, case.beat_ps(2100) + 2000, 60000)
-    case.read(rise // 1000 + 1, ctrl(2), timed=False)
+    case.read(rise // 1000 + 1, ctrl(2), timed=False, anchored=True)
 
     # core alone, with an access in its first pclk cycle after, then the settings again
-    fall = aligned_fall(case, 2500, 0, 0, case.core)
+    # The core enters reset half way between the residual edges of two beats.
+    between = (constant("pop", 0) + constant("residual") - 2) % 8
+    fall = aligned_fall(case, 2500, between, 0, case.core)
     fall, rise = case.pulse(0, fall, 20000)
     release = align_release(case, rise)
     case.resets[-1] = (0, 1, release)
-    case.read(release // 1000 + 1, REG_GAIN, timed=False)
+    case.read(release // 1000 + 1, REG_GAIN, timed=False, anchored=True)
     case.core_restart = release
     k5 = case.core.nth_after(release, constant("reset_leave"))
     restart = case.core.edge(k5 + 8 * 60) // 1000

@@ -2,31 +2,39 @@
 
 import bisect
 
-# Pipeline constants. Every value below that depends on the RTL's pipeline is
-# provisional until it is calibrated against the design. Core offsets are
-# core_clk edges counted from the start of beat b, which is edge E(5 + 8b).
-# pclk offsets are pclk edges counted from the setup edge of an access.
+# Pipeline constants, calibrated against the RTL. Core offsets are core_clk
+# edges counted from the start of beat b, which is edge E(5 + 8b). pclk offsets
+# are pclk edges counted from the edge after which the bench drives the setup
+# phase of an access. "exec" is the core edge at which the register block
+# accepts a request, the first edge T with the request launched before T - 2 periods.
 PIPELINE = {
     "tx_decision": (0, "TX FIFO decision of beat b"),
     "history_write": (0, "history write of beat b"),
     "history_read": ((1, 2, 3, 4), "history read for chain c in beat b"),
-    "frame_start": ((9, 10, 11, 12), "chain c frame start of frame b, where settings and the gain are taken up"),
-    "pop": ((20, 21, 22, 23), "chain c pop decision of frame b (P_c)"),
+    "frame_start": ((8, 9, 10, 11), "chain c frame start of frame b, where CTRL and the gain are taken up"),
+    "pop": ((22, 23, 24, 25), "chain c pop decision of frame b (P_c)"),
     "residual": (6, "residual at the top port, edges after the pop"),
-    "weight_write_end": (26, "last weight write of a frame, edges after the frame start"),
-    "ctrl_lag": (6, "CTRL is taken up at the first frame start at least this many edges after the core sees the request"),
-    "fcw_lag": (6, "the same for FCW"),
-    "gain_lag": (4, "the same for GAIN, through the registered gain bus"),
-    "delay_lag": (3, "DELAY is taken up at the first beat start at least this many edges after the core sees the request"),
+    "weight_write_end": (29, "macro write of weight 7, edges after the frame start"),
+    "ctrl_lag": (8, "CTRL is taken up at the first frame start at least this many edges after exec"),
+    "fcw_lag": (7, "FCW is loaded one edge after the frame start, so it is taken up at the first frame start at least this many edges after exec"),
+    "gain_lag": (7, "GAIN, through its register and the gain bus, is taken up at the first frame start at least this many edges after exec"),
+    "delay_lag": (7, "DELAY is taken up at the first beat start at least this many edges after exec"),
     "sync_stages": (2, "synchronizer stages of every crossing: written at t is seen at edge T when t < T - 2 periods"),
+    "fifo_full_seen": (11, "entries seen by a FIFO write side, through its view of the read pointer, at which it stops writing"),
     "reset_enter": (3, "first edge of a domain in reset, counted after the reset falls"),
     "reset_leave": (5, "first edge of a domain out of reset, counted after the reset rises"),
     "apb_request": (2, "pclk edge after the setup edge at which the request leaves the APB slave"),
-    "apb_core_check": (2, "pclk edge after the setup edge at which the slave looks at the core reset"),
-    "apb_ack": (1, "core edges from the core's access to the acknowledge"),
-    "apb_ready": (1, "pclk edges from the synchronized acknowledge to the completing edge"),
-    "ctrl_ack": (1, "core edges from the CTRL take-up to the acknowledge"),
-    "bank_clear": (66, "core edges from the first edge out of reset until the weight banks are clear"),
+    "apb_core_check": (1, "pclk edge after the setup edge at which the slave looks at the core reset"),
+    "apb_ack": (1, "core edges from exec to the acknowledge of a register access"),
+    "apb_ready": (2, "pclk edges from the synchronized acknowledge to the edge that completes the access"),
+    "ctrl_settle": (26, "core edges from exec to the earliest acknowledge of a CTRL write"),
+    "ctrl_ack": (6, "core edges from the CTRL take-up to the acknowledge, once the chain reports the new enable"),
+    "weight_answer": ((14, 12, 10, 8), "core edges from exec to the acknowledge of a weight macro access to chain c"),
+    "rx_status_lag": (6, "core edges from an RX FIFO decision to its sticky bit in STATUS"),
+    "tx_status_lag": (5, "core edges from a TX FIFO decision to its sticky bit in STATUS"),
+    "enable_status_lag": (5, "core edges from an enable take-up to the drained bit seen by a register access"),
+    "write_status_lag": (4, "core edges from the last weight write to the drained bit seen by a register access"),
+    "bank_clear": (72, "core edges from the first edge out of reset until the register block accepts a request"),
 }
 
 
@@ -129,6 +137,24 @@ class ResetDomain:
                     self.ranges.append((enter, leave, line.name, fall, rise))
         self.ranges.sort(key=lambda r: r[0])
 
+    def hold_for_writer(self, writer):
+        """Keep a FIFO read side in reset until it has seen its write side leave reset.
+
+        The read side clears its pointer while it sees the write side's reset
+        through a synchronizer, so it runs its first decision at the first edge
+        that sees the write side's first edge out of reset.
+        """
+        held = []
+        for enter, leave, name, fall, rise in self.ranges:
+            for _, w_leave, w_name, w_fall, _ in writer.ranges:
+                if w_name == name and w_fall == fall and leave is not None:
+                    if w_leave is None:
+                        leave = None
+                    else:
+                        leave = max(leave, seen_at(self.clock, writer.clock.edge(w_leave)))
+            held.append((enter, leave, name, fall, rise))
+        self.ranges = held
+
     def in_reset(self, k):
         for enter, leave, *_ in self.ranges:
             if enter <= k and (leave is None or k < leave):
@@ -197,6 +223,7 @@ class AsyncFifo:
         self.write_in_reset = True
         self.read_in_reset = True
         self.dropped = []
+        self.overwritten = []
         self.under = 0
         self.over = 0
 
@@ -225,11 +252,16 @@ class AsyncFifo:
             seen = bisect.bisect_left(self.read_times, horizon)
             consumed = self.read_events[seen - 1][1] if seen else 0
             stored = len(self.writes) - consumed
-            if stored >= self.DEPTH - 1:
+            full = constant("fifo_full_seen")
+            if stored >= full - 1:
                 self._full_margin(stored, seen, horizon)
-            if stored >= self.DEPTH:
+            if stored >= full:
                 self.dropped.append(k)
                 continue
+            # The write side's limit is above the memory depth, so check that no unread entry is overwritten.
+            now = bisect.bisect_left(self.read_times, t)
+            if len(self.writes) - (self.read_events[now - 1][1] if now else 0) >= self.DEPTH:
+                self.overwritten.append(k)
             valid, data = self.record(k)
             self.writes.append((k, valid, data if valid else 0))
             self.write_times.append(t)
@@ -270,8 +302,8 @@ class AsyncFifo:
             self.refill = True
             self.read_events = []
             self.read_times = []
-            if self.writes and not self.write_in_reset:
-                raise RuntimeError(f"{self.name}: read side left reset after the write side")
+            if self.write_in_reset:
+                raise RuntimeError(f"{self.name}: read side left reset at edge {k} before its write side")
         sync = constant("sync_stages")
         horizon = t - sync * self.core.period_ps
         visible = bisect.bisect_left(self.write_times, horizon)

@@ -15,7 +15,8 @@ module brx_tb;
 
   // bench timing
   localparam longint DRIVE_DELAY_PS = 100;
-  localparam int APB_TIMEOUT_CYCLES = 2000;
+  // The longest access (a weight access behind a drain) takes under 20 pclk cycles.
+  localparam int APB_TIMEOUT_CYCLES = 200;
   localparam longint WATCHDOG_MIN_NS = 2000;
 
   // A residual only counts towards cycles_per_residual once its lane has been
@@ -121,6 +122,7 @@ module brx_tb;
   logic [63:0]  reset_record  [MAX_RESETS];
 
   string  run_name = "";
+  string  cases_root = "";
   string  case_dir = "";
   int     max_errors = 1;
   int     error_count = 0;
@@ -202,8 +204,8 @@ module brx_tb;
     if (!finished) begin
       finished = 1'b1;
       $display("BENCH FAIL %s", reason);
-      $error("BENCH FAIL %s", reason);
-      $finish;
+      // $fatal, so that the exit status shows the failure even with a raised error limit
+      $fatal(1, "BENCH FAIL %s", reason);
     end
     // Hold the caller so that nothing after a failure runs.
     wait (finished == 1'b0);
@@ -400,7 +402,9 @@ module brx_tb;
     if (!$value$plusargs("test=%s", run_name))
       fail("no +test=<run> given");
     void'($value$plusargs("max_errors=%d", max_errors));
-    case_dir = {"tests/cases/", run_name};
+    cases_root = "tests/cases";
+    void'($value$plusargs("cases=%s", cases_root));
+    case_dir = {cases_root, "/", run_name};
     load_case();
 
     // record 0 of each lane is sampled by its first edge
