@@ -100,9 +100,16 @@ ci-bench:
 $(CI_CHAIN_STAGE).v $(CI_CHAIN_STAGE).def: $(CI_CHAIN_STAGE).odb
 	$(call export_layout,$<,$(CI_CHAIN_STAGE).v,$(CI_CHAIN_STAGE).def)
 
-ci-early: $(CI_CHAIN_STAGE).def $(SYNTH_TOP)/brisling_rxic.v
+CI_TOP_STAGE := $(TOP_BUILD)/7_stitch
+
+$(CI_TOP_STAGE).v $(CI_TOP_STAGE).def: $(CI_TOP_STAGE).odb
+	$(call export_layout,$<,$(CI_TOP_STAGE).v,$(CI_TOP_STAGE).def)
+
+# Both levels are judged on their stitched placement, so that the scan hops
+# that the constraints bound exist.
+ci-early: $(CI_CHAIN_STAGE).def $(CI_TOP_STAGE).def
 	$(SIGNOFF) run signoff/brx_chain.toml --early $(CI_CHAIN_STAGE).def
-	$(SIGNOFF) run signoff/brisling_rxic.toml --early $(SYNTH_TOP)/brisling_rxic.v
+	$(SIGNOFF) run signoff/brisling_rxic.toml --early $(CI_TOP_STAGE).def
 
 ci-eqcheck: $(CI_CHAIN_STAGE).v
 	$(MAKE) eqcheck-chain EQCHECK_NETLIST=$(CI_CHAIN_STAGE).v EQCHECK_SCAN=1
