@@ -67,7 +67,9 @@ synth-top: $(SYNTH_TOP)/brisling_rxic.v
 # layout, set EQCHECK_SCAN=1 so that scan_en is held low and scan_out is left out.
 EQCHECK_NETLIST ?= $(SYNTH_CHAIN)/brx_chain.v
 EQCHECK_SCAN ?= 0
-EQCHECK_STAGES = $(if $(filter $(SYNTH_CHAIN)/brx_chain.v,$(EQCHECK_NETLIST)),$(SYNTH_CHAIN)/stages,)
+# The synthesis stages guide the search for a layout netlist too, since the
+# layout keeps every register's name.
+EQCHECK_STAGES = $(SYNTH_CHAIN)/stages
 EQCHECK_DIR = $(or $(realpath $(SYNTH_CHAIN)),$(error $(SYNTH_CHAIN) is missing))/eqcheck
 
 $(SYNTH_CHAIN)/eqcheck.sha256: FORCE | $(EQCHECK_NETLIST)
