@@ -93,11 +93,22 @@ early-top: $(SYNTH_TOP)/brisling_rxic.v
 
 # continuous integration
 CI_CHAIN_STAGE := $(CHAIN_BUILD)/7_stitch
-.PHONY: test ci-bench ci-early ci-eqcheck
+CI_STEPS := bench-chain bench-top mutants-chain mutants-top ci-layout layout-checks ci-early ci-eqcheck
+.PHONY: test ci-bench $(CI_STEPS)
 
-ci-bench:
-	$(SIGNOFF) run signoff/brx_chain.toml --only lock,design,bench
-	$(SIGNOFF) run signoff/brisling_rxic.toml --only lock,design,bench
+bench-chain:
+	$(SIGNOFF) run signoff/brx_chain.toml --only lock,design,bench --out build/signoff/ci_bench_chain
+
+bench-top:
+	$(SIGNOFF) run signoff/brisling_rxic.toml --only lock,design,bench --out build/signoff/ci_bench_top
+
+mutants-chain:
+	$(SIGNOFF) run signoff/brx_chain.toml --only coverage,mutants --out build/signoff/ci_mutants_chain
+
+mutants-top:
+	$(SIGNOFF) run signoff/brisling_rxic.toml --only coverage,mutants --out build/signoff/ci_mutants_top
+
+ci-bench: bench-chain bench-top
 
 $(CI_CHAIN_STAGE).v $(CI_CHAIN_STAGE).def: $(CI_CHAIN_STAGE).odb
 	$(call export_layout,$<,$(CI_CHAIN_STAGE).v,$(CI_CHAIN_STAGE).def)
@@ -116,4 +127,12 @@ ci-early: $(CI_CHAIN_STAGE).def $(CI_TOP_STAGE).def
 ci-eqcheck: $(CI_CHAIN_STAGE).v
 	$(MAKE) eqcheck-chain EQCHECK_NETLIST=$(CI_CHAIN_STAGE).v EQCHECK_SCAN=1
 
-test: ci-bench ci-layout ci-early ci-eqcheck
+# Every step runs, and the closing line counts them.
+test:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "FAILED: $$step"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
