@@ -9,6 +9,7 @@ SIGNOFF ?= signoff
 
 include tools/tools.mk
 include flow/flow.mk
+include scripts/checks.mk
 
 # RTL of each level, from its design description
 design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))

@@ -1,0 +1,136 @@
+# The project's own checks of the final layouts, beside the sign-off command
+
+include tools/checks.mk
+
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+CHECKS_DIR := build/checks
+CHECK_CORNERS := SS TT FF
+
+# final layouts of both levels; a corner's SPEF replaces % in its pattern
+CHECK_CHAIN_DEF ?= build/chain/final.def
+CHECK_TOP_DEF ?= build/top/final.def
+CHECK_CHAIN_NETLIST ?= build/chain/final.v
+CHECK_TOP_NETLIST ?= build/top/final.v
+CHECK_CHAIN_SPEF ?= build/chain/final_%.spef
+CHECK_TOP_SPEF ?= build/top/final_%.spef
+CHECK_CHAIN_LEF ?= build/chain/abstract/brx_chain.lef
+
+# limits, from the Targets of the Brisling-RXIC requirements
+PARTITION_SKEW_PS := 80
+PARTITION_INSERTION_PS := 350
+FLAT_SKEW_PS := 100
+FLAT_INSERTION_PS := 595
+HOLD_BUFFER_LIMIT_PCT := 8
+SLVT_LIMIT_PCT := 25
+UTILIZATION_TARGET_PCT := 58
+CHANNEL_LIMIT_UM := 12
+SCAN_CHAIN_LIMIT := 250
+
+# The utilization window is the floorplan check's, 4 points either side of the target.
+UTILIZATION_TOLERANCE_PCT := 4
+
+KIT_LEF_DIR = $(PLATFORM_DIR)/lef
+CHECK_LEFS = $(foreach vt,R L SL,$(KIT_LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(KIT_LEF_DIR)/fakeram_256x64.lef $(KIT_LEF_DIR)/fakeregfile_64x64.lef $(CHECK_CHAIN_LEF)
+CHECK_CELL_LEFS = $(foreach vt,R L SL,$(KIT_LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+
+flat_settings = PLATFORM_DIR=$(PLATFORM_DIR) CORNER=$(1) TOP_NETLIST=$(CHECK_TOP_NETLIST) CHAIN_NETLIST=$(CHECK_CHAIN_NETLIST) \
+  TOP_SPEF=$(subst %,$(1),$(CHECK_TOP_SPEF)) CHAIN_SPEF=$(subst %,$(1),$(CHECK_CHAIN_SPEF)) \
+  TOP_SDC_FILE=constraints/brisling_rxic.sdc
+
+.PHONY: checks check-flat-timing check-clock check-hold-buffers check-slvt check-utilization check-scan check-reset
+checks: check-flat-timing check-clock check-hold-buffers check-slvt check-utilization check-scan check-reset
+
+# flat timing: func, shift with scan_en held as sign-off holds it, and shift
+# with scan_en free as the flow repairs it, each corner in its own session
+FLAT_VIEWS := func:0 shift:0 shift:1
+flat_result = $(CHECKS_DIR)/flat/$(word 1,$(subst :, ,$(1)))$(if $(filter 1,$(word 2,$(subst :, ,$(1)))),_scan_en_free)_$(2)
+
+check-flat-timing:
+	@mkdir -p $(CHECKS_DIR)/flat
+	$(foreach view,$(FLAT_VIEWS),$(foreach corner,$(CHECK_CORNERS),\
+	  @rm -f $(call flat_result,$(view),$(corner)).txt$(newline)\
+	  $(call run_check_timer,scripts/flat_timing.tcl,$(call flat_result,$(view),$(corner)).log,\
+	    $(call flat_settings,$(corner)) SIGNOFF_MODE=$(word 1,$(subst :, ,$(view))) \
+	    SCAN_EN_FREE=$(word 2,$(subst :, ,$(view))) RESULT_FILE=$(call flat_result,$(view),$(corner)).txt)$(newline)))
+	python3 scripts/collect.py --name "flat timing" \
+	  $(foreach view,$(FLAT_VIEWS),$(foreach corner,$(CHECK_CORNERS),$(call flat_result,$(view),$(corner)).txt))
+
+# core_clk skew and insertion, in each partition copy and flat
+check-clock:
+	@mkdir -p $(CHECKS_DIR)/clock
+	$(foreach corner,$(CHECK_CORNERS),\
+	  @rm -f $(CHECKS_DIR)/clock/$(corner).txt$(newline)\
+	  $(call run_check_timer,scripts/clock_tree.tcl,$(CHECKS_DIR)/clock/$(corner).log,\
+	    $(call flat_settings,$(corner)) SIGNOFF_MODE=func RESULT_FILE=$(CHECKS_DIR)/clock/$(corner).txt \
+	    PARTITION_SKEW_PS=$(PARTITION_SKEW_PS) PARTITION_INSERTION_PS=$(PARTITION_INSERTION_PS) \
+	    FLAT_SKEW_PS=$(FLAT_SKEW_PS) FLAT_INSERTION_PS=$(FLAT_INSERTION_PS))$(newline))
+	python3 scripts/collect.py --name "core_clk skew and insertion" $(foreach corner,$(CHECK_CORNERS),$(CHECKS_DIR)/clock/$(corner).txt)
+
+# hold-buffer area for the hand-off
+check-hold-buffers:
+	@mkdir -p $(CHECKS_DIR)
+	python3 scripts/hold_buffer_area.py --level brx_chain=$(CHECK_CHAIN_DEF) --level brisling_rxic=$(CHECK_TOP_DEF) \
+	  $(addprefix --lef ,$(CHECK_LEFS)) --pattern '$(HOLD_BUFFER_PATTERN)' --limit $(HOLD_BUFFER_LIMIT_PCT) \
+	  --report $(CHECKS_DIR)/hold_buffer_area.rst
+
+check-slvt:
+	python3 scripts/slvt_share.py --level brx_chain=$(CHECK_CHAIN_DEF) --level brisling_rxic=$(CHECK_TOP_DEF) \
+	  $(addprefix --lef ,$(CHECK_LEFS)) --limit $(SLVT_LIMIT_PCT)
+
+check-utilization:
+	python3 scripts/utilization.py --partition $(CHECK_CHAIN_DEF) --top $(CHECK_TOP_DEF) $(addprefix --lef ,$(CHECK_LEFS)) \
+	  --master brx_chain --copies 4 --target $(UTILIZATION_TARGET_PCT) --tolerance $(UTILIZATION_TOLERANCE_PCT) \
+	  --channel $(CHANNEL_LIMIT_UM)
+
+# scan chains, traced and then shifted in simulation, for the partition alone
+# and for the top with its four partitions
+CHECK_CELL_MODELS := $(CHECKS_DIR)/cells/asap7_cells.v
+chain_count = $$(python3 -c 'import json, sys; print(len(json.load(open(sys.argv[1]))["chains"]))' $(1))
+
+$(CHECK_CELL_MODELS): scripts/cell_models.py scripts/layout.py
+	@mkdir -p $(dir $@)
+	python3 scripts/cell_models.py --models $(PLATFORM_DIR)/verilog/stdcell $(addprefix --lef ,$(CHECK_CELL_LEFS)) --output $@
+
+check-scan: $(CHECK_CELL_MODELS)
+	@mkdir -p $(CHECKS_DIR)/scan
+	python3 scripts/scan_chains.py --top brx_chain --netlist $(CHECK_CHAIN_NETLIST) --limit $(SCAN_CHAIN_LIMIT) \
+	  --json $(CHECKS_DIR)/scan/brx_chain.json > $(CHECKS_DIR)/scan/brx_chain_chains.txt \
+	  || { tail -n 25 $(CHECKS_DIR)/scan/brx_chain_chains.txt; exit 1; }
+	tail -n 1 $(CHECKS_DIR)/scan/brx_chain_chains.txt
+	python3 scripts/scan_chains.py --top brisling_rxic --netlist $(CHECK_TOP_NETLIST) --netlist $(CHECK_CHAIN_NETLIST) \
+	  --partition brx_chain --limit $(SCAN_CHAIN_LIMIT) --json $(CHECKS_DIR)/scan/brisling_rxic.json \
+	  > $(CHECKS_DIR)/scan/brisling_rxic_chains.txt || { tail -n 25 $(CHECKS_DIR)/scan/brisling_rxic_chains.txt; exit 1; }
+	tail -n 1 $(CHECKS_DIR)/scan/brisling_rxic_chains.txt
+	@rm -f $(CHECKS_DIR)/scan/*.trace
+	$(call run_check_simulation,$(CHECK_CELL_MODELS) $(CHECK_CHAIN_NETLIST) scripts/scan_shift_tb.sv,scan_shift_tb,\
+	  -DSCAN_PARTITION -DSCAN_CHAINS=$(call chain_count,$(CHECKS_DIR)/scan/brx_chain.json) \
+	  +trace=$(CHECKS_DIR)/scan/brx_chain.trace,$(CHECKS_DIR)/scan/brx_chain_shift.log)
+	python3 scripts/scan_shift_check.py --chains $(CHECKS_DIR)/scan/brx_chain.json \
+	  --trace $(CHECKS_DIR)/scan/brx_chain.trace --limit $(SCAN_CHAIN_LIMIT) > $(CHECKS_DIR)/scan/brx_chain_shift.txt \
+	  || { grep -v '^PASS' $(CHECKS_DIR)/scan/brx_chain_shift.txt; exit 1; }
+	tail -n 1 $(CHECKS_DIR)/scan/brx_chain_shift.txt
+	$(call run_check_simulation,$(CHECK_CELL_MODELS) scripts/scan_shift_macros.sv $(CHECK_TOP_NETLIST) $(CHECK_CHAIN_NETLIST) \
+	  scripts/scan_shift_tb.sv,scan_shift_tb,-DSCAN_CHAINS=$(call chain_count,$(CHECKS_DIR)/scan/brisling_rxic.json) \
+	  +trace=$(CHECKS_DIR)/scan/brisling_rxic.trace,$(CHECKS_DIR)/scan/brisling_rxic_shift.log)
+	python3 scripts/scan_shift_check.py --chains $(CHECKS_DIR)/scan/brisling_rxic.json \
+	  --trace $(CHECKS_DIR)/scan/brisling_rxic.trace --limit $(SCAN_CHAIN_LIMIT) > $(CHECKS_DIR)/scan/brisling_rxic_shift.txt \
+	  || { grep -v '^PASS' $(CHECKS_DIR)/scan/brisling_rxic_shift.txt; exit 1; }
+	tail -n 1 $(CHECKS_DIR)/scan/brisling_rxic_shift.txt
+
+# control outputs after reset, on the RTL and on the final netlists
+CHECK_RTL = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' design.json)
+CHECK_MACRO_MODELS := rtl/macros/fakeram_256x64.sv rtl/macros/fakeregfile_64x64.sv
+
+check-reset: $(CHECK_CELL_MODELS)
+	$(call run_check_simulation,$(CHECK_RTL) $(CHECK_MACRO_MODELS) scripts/reset_xcheck_tb.sv,reset_xcheck_tb,,\
+	  $(CHECKS_DIR)/reset/rtl.log)
+	grep '^PASS reset four-state' $(CHECKS_DIR)/reset/rtl.log | sed 's/^PASS /PASS RTL /'
+	$(call run_check_simulation,$(CHECK_CELL_MODELS) rtl/common/brx_pkg.sv $(CHECK_MACRO_MODELS) $(CHECK_TOP_NETLIST) \
+	  $(CHECK_CHAIN_NETLIST) scripts/reset_xcheck_tb.sv,reset_xcheck_tb,,$(CHECKS_DIR)/reset/netlist.log)
+	grep '^PASS reset four-state' $(CHECKS_DIR)/reset/netlist.log | sed 's/^PASS /PASS netlist /'
+
+define newline
+
+
+endef

@@ -1,0 +1,70 @@
+# The block read flat: top and partition netlists, one corner's parasitics
+
+proc require_input {name {kind value}} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} {
+    puts "FAIL: $name is not set"
+    exit 1
+  }
+  set value $::env($name)
+  if {$kind eq "file" && ![file readable $value]} {
+    puts "FAIL: $name names $value, which cannot be read"
+    exit 1
+  }
+  return $value
+}
+
+set corner [require_input CORNER]
+set mode [require_input SIGNOFF_MODE]
+set platform_dir [require_input PLATFORM_DIR]
+set top_netlist [require_input TOP_NETLIST file]
+set chain_netlist [require_input CHAIN_NETLIST file]
+set top_spef [require_input TOP_SPEF file]
+set chain_spef [require_input CHAIN_SPEF file]
+set top_sdc [require_input TOP_SDC_FILE file]
+set partition_master brx_chain
+set_thread_count [require_input CHECK_THREADS]
+
+# kit and macro timing views of this corner
+# The partition's own Liberty is never read here, or it would stand in for
+# the partition's netlist as a leaf cell. Every file that a pattern matches is
+# read, as the layout reads them (FF has two of SIMPLE RVT).
+set lib_dir $platform_dir/lib/NLDM
+set liberty {}
+foreach vt {RVT LVT SLVT} {
+  foreach pattern [list {*}[lmap group {AO INVBUF OA SIMPLE} {string cat asap7sc7p5t_${group}_${vt}_${corner}_nldm_2*.lib.gz}] \
+                     asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib] {
+    set files [glob -nocomplain $lib_dir/$pattern]
+    if {[llength $files] == 0} {
+      puts "FAIL: no kit Liberty file matches $lib_dir/$pattern"
+      exit 1
+    }
+    lappend liberty {*}[lsort $files]
+  }
+}
+# The SRAMs have a typical view only, which serves every corner.
+lappend liberty $lib_dir/fakeram_256x64.lib $lib_dir/fakeregfile_64x64.lib
+foreach file $liberty {
+  read_liberty $file
+}
+
+# netlists, linked with the hierarchy kept for read_spef -path
+read_verilog $chain_netlist
+read_verilog $top_netlist
+link_design -hier brisling_rxic
+
+set partitions [lsort [lmap cell [get_cells -filter "ref_name == $partition_master" *] {get_full_name $cell}]]
+if {[llength $partitions] != 4} {
+  puts "FAIL: [llength $partitions] instances of $partition_master in the top, 4 planned: $partitions"
+  exit 1
+}
+
+# constraints of the top, read as after the tree
+set ::clock_tree_built 1
+set ::env(SIGNOFF_MODE) $mode
+read_sdc $top_sdc
+
+# parasitics: the top's own, then each partition copy under its instance
+read_spef $top_spef
+foreach partition $partitions {
+  read_spef -path $partition $chain_spef
+}
