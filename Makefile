@@ -137,3 +137,8 @@ test:
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# testbench cases from the reference model
+.PHONY: cases
+cases:
+	python3 model/gen_cases.py

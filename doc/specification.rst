@@ -411,3 +411,29 @@ test enable on ``scan_en``. The flow repairs shift-mode hold with ``scan_en``
 free and ``scan_mode`` at 1; the project's flat timing checks shift mode the
 same way on the final parasitics at every corner, so that no scan flop behind a
 clock gate goes unclocked.
+
+Targets
+-------
+
+The block signs off at 983.04 MHz when every level meets these targets. The
+sign-off command measures most of them; the project's own checks
+(``make checks``) measure the rest.
+
+=======================================  ==================================================  ==========================
+Target                                   Limit                                               Measured by
+=======================================  ==================================================  ==========================
+setup and hold, both modes               slack >= 0 at SS, TT and FF with 5% OCV, per level  sign-off, flat timing check
+                                         and flat across the hierarchy
+hold buffers                             under 8% of standard-cell area per level            hold-buffer check
+``core_clk`` skew                        80 ps in a partition, 100 ps flat                   clock check
+``core_clk`` insertion                   350 ps in a partition, 595 ps from the block pin    clock check
+SLVT                                     at most 25% of cells per level                      SLVT check
+partition utilization                    58% routed (cells and taps over the core)           utilization check
+channels between partitions              at most 12 um                                       utilization check
+routing layers                           partition M1-M5, top M1-M7, M8 and M9 for power     sign-off routing
+static IR drop                           3% per rail: 2.0% in a partition, 1.0% in the top   sign-off ir
+scan chains                              at most 250 flops, inside one level                 scan check
+throughput                               one residual per chain every 8 cycles               bench ``cycles_per_residual``
+weight loop                              at most 24 cycles                                   bench ``weight_loop_cycles``
+RX to residual                           at most 20 cycles                                   bench ``rx_to_residual_cycles``
+=======================================  ==================================================  ==========================
