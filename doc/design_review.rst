@@ -5,7 +5,7 @@ The plan was reviewed twice before design work, by reviewers who had only the
 requirements and the plan. Each row is a failing case that they showed, the fix
 now in the specification, and the test or run that covers it. Severity is
 *function* (wrong results), *target* (a limit missed as measured, or a closure
-round lost) or *minor*. A covering item marked *planned* is not built yet.
+round lost) or *minor*. 
 
 First review
 ------------
@@ -37,7 +37,7 @@ First review
      - Frames on any cycle read and wrote one weight address in one cycle.
      - function
      - Frames on the beat grid; 19 is not a multiple of 8.
-     - macro model assertion, every run
+     - weight macro model assertion, every run
    * - R4
      - Forwarding by address undid APB weight loads and lost updates across
        gain changes.
@@ -50,8 +50,8 @@ First review
        weights; weight banks unset at power-up.
      - function
      - Zero TX entries, fill counter, bank clear after the core reset.
-     - bench runs ``delays``, ``gaps``, ``resetmin``; four-state simulation
-       (planned)
+     - bench runs ``delays``, ``gaps``, ``resetmin``; four-state reset check
+       (``make check-reset``)
    * - R6
      - The gain state crossed from ``pclk`` unsynchronized and an APB reset
        moved it.
@@ -74,7 +74,7 @@ First review
      - The partition outline was sized before scan and repair.
      - target
      - Outline from the scan-inserted placement with allowance, 58% routed.
-     - floorplan check in CI; utilization script (planned)
+     - floorplan check in CI; utilization check (``make check-utilization``)
    * - R10
      - The history SRAM did not fit the band upright.
      - target
@@ -84,12 +84,13 @@ First review
      - M7 runs north-south in ASAP7.
      - target
      - Trunk and buses on M6, M7 for drops and straps.
-     - top routing and clock script (planned)
+     - top routing; clock check (``make check-clock``)
    * - R12
      - Shift-mode hold behind clock gates was not repaired.
      - target
      - The flow repairs shift with ``scan_en`` free.
-     - shift-mode timing at FF (planned)
+     - shift-mode timing at FF in sign-off; flat timing check with
+       ``scan_en`` free
    * - R13
      - Latency, free slots, tone reads, term definitions and the FIFO drift
        rule were misstated.
@@ -101,7 +102,7 @@ First review
      - none
      - Not adopted: ``cells`` is a ceiling and clock figures need the
        project's own script at every corner.
-     - clock script (planned)
+     - clock check (``make check-clock``)
 
 Second review
 -------------
@@ -123,7 +124,8 @@ Second review
      - The project's flat timing also runs shift with ``scan_en`` free and
        ``scan_mode`` at 1 on final parasitics at every corner, and fails on an
        unclocked scan flop.
-     - flat timing script (planned)
+     - flat timing check (``make check-flat-timing``), seen to fail on a
+       scan flop with its clock tied off
    * - S2
      - A reset synchronizer's output falls at any time on assertion and reaches
        running synchronous logic (FIFO pointers, valid bits) inside its setup
