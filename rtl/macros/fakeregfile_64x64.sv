@@ -40,8 +40,23 @@ module fakeregfile_64x64 (
     end
   end
 
+  // The check starts once both enables have been seen low, which the design's
+  // reset does, because before it the enable registers hold their power-up
+  // values.
+  logic checking;
+
+  initial begin
+    checking = 1'b0;
+  end
+
+  always_ff @(posedge rclk) begin
+    if (ren_in === 1'b0 && wen_in === 1'b0) begin
+      checking <= 1'b1;
+    end
+  end
+
   // Both clocks are the same net in the design, so the check runs on the read clock.
-  a_no_collide : assert property (@(posedge rclk) !collide)
+  a_no_collide : assert property (@(posedge rclk) checking |-> !collide)
     else $error("fakeregfile_64x64 %m: read and write of address %0d on one edge", $sampled(raddr_in));
 
 endmodule
