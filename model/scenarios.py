@@ -427,11 +427,15 @@ def run_registers():
         for j in range(8):
             t = case.write(t, fcw_reg(c, j), rng.randrange(1 << 32))
             t = case.read(t, fcw_reg(c, j))
+    # A refused write still leaves its fields on the handshake, so WADDR gets
+    # new low bits here and is read back unchanged.
     for strobe in (0x0, 0x1, 0x7, 0xE, 0x8):
         t = case.write(t, REG_GAIN, 0x2, strobe=strobe)
         t = case.write(t, ctrl(1), 0x0A01, strobe=strobe)
+        t = case.write(t, REG_WADDR, 0x002B, strobe=strobe)
     t = case.read(t, REG_GAIN)
     t = case.read(t, ctrl(1))
+    t = case.read(t, REG_WADDR)
     t = case.write(t, REG_GAIN, 0)
     t = case.write(t, ctrl(0), (10 << 8) | 1)
     t = case.write(t, ctrl(2), (11 << 8) | 1)
@@ -472,9 +476,11 @@ def run_resets():
         case.leakage(c)
     standard_setup(case, case.beat_ns(20), mus, delays, tones)
 
-    # lane 1 alone, its read side entering reset between two pops
-    fall = aligned_fall(case, 1200, constant("pop", 1) + 4, 1, case.core)
-    case.pulse(1, fall, 100000)
+    # each lane alone, its read side entering reset between two pops, with
+    # valid samples all through so that every dropped one shows
+    for c in range(N_CHAIN):
+        fall = aligned_fall(case, 1200 + 100 * c, constant("pop", c) + 4, 1 + c, case.core)
+        case.pulse(1 + c, fall, 100000)
 
     # TX alone
     case.pulse(5, aligned_fall(case, 1700, 4, 5, case.core), 80000)
