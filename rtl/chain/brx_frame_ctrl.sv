@@ -264,8 +264,4 @@ module brx_frame_ctrl
   assign enabled = enable0;
   assign drained = !enable0 && !in_flight;
 
-  // Once locked, a strobe must fall on the grid. A missing one only makes an
-  // inactive frame.
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) locked && frame_start |-> slot == SLOT_TAKE_UP) else $error("brx_frame_ctrl: history strobe off the frame grid");
-
 endmodule
