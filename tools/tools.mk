@@ -42,7 +42,7 @@ DROP_SCAN_OUT = import re, sys; \
 # its inputs one folder below.
 # $(1) top, $(2) work folder, $(3) RTL files, $(4) netlist, $(5) stages,
 # $(6) clocks, $(7) 1 if the netlist has stitched scan chains
-define run_eqcheck
+define run_equiv
 	@rm -rf $(2) && mkdir -p $(2)/in
 	$(GATESYN) ref --top $(1) $(foreach lib,$(KIT_SS_LIBS),--lib $(lib)) \
 	  $(if $(filter 1,$(7)),--remove-port scan_out) \
