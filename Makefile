@@ -64,25 +64,25 @@ synth-chain: $(SYNTH_CHAIN)/brx_chain.v
 synth-top: $(SYNTH_TOP)/brisling_rxic.v
 
 # equivalence of the partition with its RTL
-# EQCHECK_NETLIST names the netlist to prove; with a stitched one from the
-# layout, set EQCHECK_SCAN=1 so that scan_en is held low and scan_out is left out.
-EQCHECK_NETLIST ?= $(SYNTH_CHAIN)/brx_chain.v
-EQCHECK_SCAN ?= 0
+# EQUIV_NETLIST names the netlist to prove; with a stitched one from the
+# layout, set EQUIV_SCAN=1 so that scan_en is held low and scan_out is left out.
+EQUIV_NETLIST ?= $(SYNTH_CHAIN)/brx_chain.v
+EQUIV_SCAN ?= 0
 # The synthesis stages guide the search for a layout netlist too, since the
 # layout keeps every register's name.
-EQCHECK_STAGES = $(SYNTH_CHAIN)/stages
-EQCHECK_DIR = $(or $(realpath $(SYNTH_CHAIN)),$(error $(SYNTH_CHAIN) is missing))/eqcheck
+EQUIV_STAGES = $(SYNTH_CHAIN)/stages
+EQUIV_DIR = $(or $(realpath $(SYNTH_CHAIN)),$(error $(SYNTH_CHAIN) is missing))/equiv
 
-$(SYNTH_CHAIN)/eqcheck.sha256: FORCE | $(EQCHECK_NETLIST)
-	$(call content_stamp,$@,$(CHAIN_SYNTH_RTL) $(EQCHECK_NETLIST) tools/tools.mk,$(EQCHECK_NETLIST) $(EQCHECK_SCAN) $(TOOL_VERSIONS))
+$(SYNTH_CHAIN)/equiv.sha256: FORCE | $(EQUIV_NETLIST)
+	$(call content_stamp,$@,$(CHAIN_SYNTH_RTL) $(EQUIV_NETLIST) tools/tools.mk,$(EQUIV_NETLIST) $(EQUIV_SCAN) $(TOOL_VERSIONS))
 
-$(SYNTH_CHAIN)/eqcheck.pass: $(SYNTH_CHAIN)/eqcheck.sha256
+$(SYNTH_CHAIN)/equiv.pass: $(SYNTH_CHAIN)/equiv.sha256
 	@rm -f $@
-	$(call run_eqcheck,brx_chain,$(EQCHECK_DIR),$(addprefix $(CURDIR)/,$(CHAIN_SYNTH_RTL)),$(EQCHECK_NETLIST),$(EQCHECK_STAGES),$(CHAIN_CLOCKS),$(EQCHECK_SCAN))
-	@cp $(EQCHECK_DIR)/run.log $@
+	$(call run_equiv,brx_chain,$(EQUIV_DIR),$(addprefix $(CURDIR)/,$(CHAIN_SYNTH_RTL)),$(EQUIV_NETLIST),$(EQUIV_STAGES),$(CHAIN_CLOCKS),$(EQUIV_SCAN))
+	@cp $(EQUIV_DIR)/run.log $@
 
-.PHONY: eqcheck-chain
-eqcheck-chain: $(SYNTH_CHAIN)/eqcheck.pass
+.PHONY: equiv-chain
+equiv-chain: $(SYNTH_CHAIN)/equiv.pass
 
 # early sign-off runs on the synthesized netlists
 .PHONY: early-chain early-top
@@ -94,7 +94,7 @@ early-top: $(SYNTH_TOP)/brisling_rxic.v
 
 # continuous integration
 CI_CHAIN_STAGE := $(CHAIN_BUILD)/7_stitch
-CI_STEPS := bench-chain bench-top mutants-chain mutants-top ci-layout layout-checks ci-early ci-eqcheck
+CI_STEPS := bench-chain bench-top mutants-chain mutants-top ci-layout layout-checks ci-early ci-equiv
 .PHONY: test ci-bench $(CI_STEPS)
 
 bench-chain:
@@ -125,8 +125,8 @@ ci-early: $(CI_CHAIN_STAGE).def $(CI_TOP_STAGE).def
 	$(SIGNOFF) run signoff/brx_chain.toml --early $(CI_CHAIN_STAGE).def
 	$(SIGNOFF) run signoff/brisling_rxic.toml --early $(CI_TOP_STAGE).def
 
-ci-eqcheck: $(CI_CHAIN_STAGE).v
-	$(MAKE) eqcheck-chain EQCHECK_NETLIST=$(CI_CHAIN_STAGE).v EQCHECK_SCAN=1
+ci-equiv: $(CI_CHAIN_STAGE).v
+	$(MAKE) equiv-chain EQUIV_NETLIST=$(CI_CHAIN_STAGE).v EQUIV_SCAN=1
 
 # Every step runs, and the closing line counts them.
 test:
