@@ -131,15 +131,6 @@ if {$mode eq "func"} {
     set_false_path -hold -from [get_clocks $from] -to [get_clocks $to]
   }
 
-  # A scan chain that passes from the TX domain to the APB domain does so
-  # through a lockup latch, and only shift mode uses that hop. In functional
-  # mode it is still a path between asynchronous clocks, bounded like the rest.
-  foreach {from to} {tx_clk pclk pclk tx_clk} {
-    set_max_delay $core_period -ignore_clock_latency -from [get_clocks $from] -to [get_clocks $to]
-    # no hold relation between asynchronous clocks
-    set_false_path -hold -from [get_clocks $from] -to [get_clocks $to]
-  }
-
   # scan outputs
   # Functional mode needs no more than a settled value at the scan outputs,
   # 100 ps before the end of the period. A chain that ends in another domain
@@ -158,5 +149,14 @@ if {$mode eq "func"} {
   set_input_delay {*}$outside -min 0.0 $inputs
   set_output_delay {*}$outside -max 5000.0 [all_outputs]
   set_output_delay {*}$outside -min 0.0 [all_outputs]
+
+  # With scan_mode at 1 each test clock mux passes scan_clk alone, but the
+  # timer still follows an arc from the functional clock through the mux's
+  # redundant term and infers a clock gating check against scan_clk there.
+  # The inputs that the functional clock ports drive (the mux, or the port
+  # buffer ahead of it) are cut in this mode.
+  # Each port's net keeps the port's name in the layout.
+  set functional_clock_nets [get_nets {core_clk rx_clk0 rx_clk1 rx_clk2 rx_clk3 tx_clk pclk}]
+  set_disable_timing [get_pins -of_objects $functional_clock_nets -filter "direction == input"]
 
 }

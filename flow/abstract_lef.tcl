@@ -1,7 +1,7 @@
-# Partition LEF abstract from the placed partition
+# Partition LEF abstract from the routed partition
 source [file join [file dirname [info script]] common.tcl]
 
-open_stage 8_detail_place
+open_stage final
 
 file mkdir $::env(CHAIN_ABSTRACT)
 write_abstract_lef -bloat_occupied_layers $::env(CHAIN_ABSTRACT)/$design.lef

@@ -145,7 +145,10 @@ foreach {name edge} $centred_pins {
   lassign [edge_span $edge 0.5 0.5] side middle
   set box [[lindex [[[block] findBTerm $name] getBPins] 0] getBBox]
   set along [microns [expr {$side in {top bottom} ? ([$box xMin] + [$box xMax]) / 2 : ([$box yMin] + [$box yMax]) / 2}]]
-  verdict pin_centre/$name [expr {abs($along - $middle) < 1.0}] [format "%.3f from the %s edge's middle" [expr {$along - $middle}] $side]
+  set on_edge [dict get [list top [expr {[$box yMax] == [$die yMax]}] bottom [expr {[$box yMin] == [$die yMin]}] \
+    left [expr {[$box xMin] == [$die xMin]}] right [expr {[$box xMax] == [$die xMax]}]] $side]
+  verdict pin_centre/$name [expr {$on_edge && abs($along - $middle) < 1.0}] \
+    [format "%.3f from the %s edge's middle, %s" [expr {$along - $middle}] $side [expr {$on_edge ? "on that edge" : "not on that edge"}]]
 }
 set unplanned {}
 foreach bterm [[block] getBTerms] {

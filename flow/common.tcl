@@ -26,6 +26,17 @@ source $flow_dir/$level/settings.tcl
 
 set_thread_count $::env(PNR_THREADS)
 
+# Additions of the layout tool in use live beside its other files. A stage
+# calls hook NAME at a fixed point, and a missing hook does nothing.
+proc hook {name} {
+  if {[info commands ::hook_$name] ne ""} {
+    ::hook_$name
+  }
+}
+if {[info exists ::env(PNR_HOOKS)] && [file exists $::env(PNR_HOOKS)]} {
+  source $::env(PNR_HOOKS)
+}
+
 # kit views
 set vt_tags {R L SL}
 set lef_files [list $platform_dir/lef/asap7_tech_1x_201209.lef]
@@ -102,6 +113,24 @@ proc open_stage {name} {
   set_routing_layers -signal $::signal_layers -clock $::clock_layers
 }
 
+# The slow and fast corners in one session, for repair after the tree. Each
+# corner reads its own views of the partition too.
+set repair_corners {slow SS fast FF}
+
+proc open_stage_corners {name} {
+  global build_dir repair_corners
+  define_corners {*}[dict keys $repair_corners]
+  dict for {corner tag} $repair_corners {
+    foreach file [concat [liberty_files $tag] [partition_liberty $tag]] {
+      read_liberty -corner $corner $file
+    }
+  }
+  read_db $build_dir/$name.odb
+  read_constraints
+  set_wire_values
+  set_routing_layers -signal $::signal_layers -clock $::clock_layers
+}
+
 proc save_stage {name} {
   global build_dir
   write_db $build_dir/$name.odb.tmp
@@ -151,4 +180,117 @@ proc edge_span {edge from to} {
   set side [dict get {north top south bottom west left east right} $edge]
   set length [microns [expr {$side in {top bottom} ? [$die dx] : [$die dy]}]]
   return [list $side [expr {$from * $length}] [expr {$to * $length}]]
+}
+
+# clock skew and insertion of each propagated clock, at the session's corners
+proc report_clock_tree_figures {path} {
+  file mkdir [file dirname $path]
+  foreach clock [lsort [lmap object [all_clocks] {get_name $object}]] {
+    report_clock_skew -clock $clock -digits 1 > $path.$clock.skew.rpt
+    report_clock_latency -clock $clock -digits 1 > $path.$clock.latency.rpt
+  }
+}
+
+# worst setup and hold of the session, for the stage's report
+proc report_timing_summary {path} {
+  file mkdir [file dirname $path]
+  report_checks -path_delay max -group_path_count 10 -sort_by_slack -format full_clock_expanded \
+    -fields {slew capacitance fanout} -digits 1 > $path.setup.rpt
+  report_checks -path_delay min -group_path_count 10 -sort_by_slack -format full_clock_expanded -digits 1 > $path.hold.rpt
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $path.electrical.rpt
+  set summary [open $path.summary.rpt w]
+  puts $summary "setup_wns_ps [picoseconds [sta::worst_slack_cmd max]]"
+  puts $summary "setup_tns_ps [picoseconds [sta::total_negative_slack_cmd max]]"
+  puts $summary "hold_wns_ps [picoseconds [sta::worst_slack_cmd min]]"
+  puts $summary "hold_tns_ps [picoseconds [sta::total_negative_slack_cmd min]]"
+  puts $summary "cell_area_um2 [format %.1f [cell_area]]"
+  puts $summary "hold_buffers [hold_buffer_count]"
+  close $summary
+  puts [read_file $path.summary.rpt]
+}
+
+proc hold_buffer_count {} {
+  set count 0
+  foreach inst [[block] getInsts] {
+    if {[string match hold* [$inst getName]]} {
+      incr count
+    }
+  }
+  return $count
+}
+
+# scan_en must reach its flops through a buffer tree, not as one long net
+proc report_scan_enable_tree {path} {
+  set port_net [[[block] findBTerm scan_en] getNet]
+  set report [open $path w]
+  set nets [list $port_net]
+  set level 0
+  while {[llength $nets] > 0} {
+    set next {}
+    set loads 0
+    set largest 0
+    foreach net $nets {
+      set count 0
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          continue
+        }
+        incr count
+        set master [[$iterm getInst] getMaster]
+        if {[regexp {^(BUF|INV|HB)} [$master getName]]} {
+          set output [[$iterm getInst] findITerm Y]
+          if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+            lappend next [$output getNet]
+          }
+        }
+      }
+      incr loads $count
+      set largest [expr {max($largest, $count)}]
+    }
+    puts $report "level $level nets [llength $nets] loads $loads largest_fanout $largest"
+    set nets $next
+    incr level
+  }
+  close $report
+  puts [read_file $path]
+}
+
+# clock arrival at each SRAM clock pin against the registers on its clock net's
+# parent tree, at the session's latest corner
+proc report_sram_clocks {path} {
+  global macro_masters sram_clock_pins
+  set report [open $path w]
+  puts $report "# macro clock pin, its arrival, and the latest arrival among the registers wired to the macro (ps)"
+  foreach inst [[block] getInsts] {
+    if {[[$inst getMaster] getName] ni $macro_masters} {
+      continue
+    }
+    set registers {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [[$iterm getMTerm] getSigType] ne "SIGNAL"} {
+        continue
+      }
+      foreach other [$net getITerms] {
+        set flop [$other getInst]
+        if {$flop ne $inst && [[$flop getMaster] isSequential] && [$flop findITerm CLK] ne "NULL"} {
+          lappend registers "[$flop getName]/CLK"
+        }
+      }
+    }
+    set latest 0.0
+    foreach name [lsort -unique $registers] {
+      set latest [expr {max($latest, [get_property [get_pins $name] arrival_max_rise])}]
+    }
+    foreach pin $sram_clock_pins {
+      set pin_name "[$inst getName]/$pin"
+      if {[$inst findITerm $pin] eq "NULL"} {
+        continue
+      }
+      set arrival [get_property [get_pins $pin_name] arrival_max_rise]
+      puts $report [format "%s %.1f registers %.1f lead %.1f" $pin_name $arrival $latest [expr {$latest - $arrival}]]
+    }
+  }
+  close $report
+  puts [read_file $path]
 }

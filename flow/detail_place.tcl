@@ -6,6 +6,30 @@ open_stage 7_stitch
 estimate_parasitics -placement
 buffer_ports
 
+# Port buffering skips inputs held by case analysis, such as the scan inputs
+# that pass straight to a partition. Each input that still meets logic gets
+# its buffer here. Clock ports get theirs with the tree.
+foreach bterm [[block] getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set name [$bterm getName]
+  if {[regexp {clk} $name]} {
+    continue
+  }
+  set buffered 1
+  foreach iterm [$net getITerms] {
+    if {![regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} {
+      set buffered 0
+    }
+  }
+  if {!$buffered} {
+    set safe [string map {[ _ ] _} $name]
+    insert_buffer -net [$net getName] -buffer_cell $scan_port_buffer -buffer_name ${safe}_input_buffer -net_name ${safe}_buffered
+  }
+}
+
 # scan_en and scan_mode are held by case analysis in the functional mode, and
 # their nets would keep every load without -case_ports.
 repair_design -case_ports

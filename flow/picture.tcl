@@ -1,4 +1,4 @@
-# Placement picture from the placed DEF
+# Layout picture of a level from its DEF
 source [file join [file dirname [info script]] common.tcl]
 
 foreach file $lef_files {
@@ -7,8 +7,12 @@ foreach file $lef_files {
 foreach file [partition_lef] {
   read_lef $file
 }
-read_def $build_dir/8_detail_place.def
+set stage $::env(PICTURE_STAGE)
+read_def $build_dir/$stage.def
 
-# cells and macros only: the grid's straps would hide them
+# cells and macros only: the grid's straps and the wires would hide them
+if {[info exists ::env(PICTURE_RESOLUTION)]} {
+  set picture_resolution $::env(PICTURE_RESOLUTION)
+}
 save_image -resolution $picture_resolution \
-  -display_option {Layers/* 0} -display_option {Instances/Physical/* 0} $build_dir/placement.png
+  -display_option {Layers/* 0} -display_option {Instances/Physical/* 0} $build_dir/$stage.png

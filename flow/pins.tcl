@@ -8,7 +8,9 @@ open_stage 1_floorplan
 foreach {name edge} $centred_pins {
   lassign [edge_span $edge 0.5 0.5] side position
   set layer [expr {$side in {top bottom} ? [lindex $pin_layers_vertical 0] : [lindex $pin_layers_horizontal 0]}]
-  set location [expr {$side in {top bottom} ? [list $position 0.0] : [list 0.0 $position]}]
+  set die [[block] getDieArea]
+  set location [dict get [list bottom [list $position 0.0] top [list $position [microns [$die yMax]]] \
+    left [list 0.0 $position] right [list [microns [$die xMax]] $position]] $side]
   place_pin -pin_name $name -layer $layer -location $location -force_to_die_boundary
 }
 

@@ -62,18 +62,18 @@ proc serpentine_key {unit} {
   return [expr {$column * 1e9 + $height}]
 }
 
-set ordered {}
-foreach tree [lsort -command {apply {{a b} {
+# each tree's units in serpentine order, smallest tree first
+set trees [lsort -command {apply {{a b} {
     upvar units_by_root units
-    expr {[llength [dict get $units $b]] - [llength [dict get $units $a]]}
-  }}} [dict keys $units_by_root]] {
+    expr {[llength [dict get $units $a]] - [llength [dict get $units $b]]}
+  }}} [dict keys $units_by_root]]
+set ordered_by_tree [dict create]
+foreach tree $trees {
   set keyed {}
   foreach unit [dict get $units_by_root $tree] {
     lappend keyed [list [serpentine_key $unit] $unit]
   }
-  foreach pair [lsort -real -index 0 $keyed] {
-    lappend ordered [lindex $pair 1]
-  }
+  dict set ordered_by_tree $tree [lmap pair [lsort -real -index 0 $keyed] {lindex $pair 1}]
   puts "scan stitch: tree $tree, [llength [dict get $units_by_root $tree]] units"
 }
 
@@ -83,16 +83,123 @@ set length [expr {int(ceil(double($total) / $scan_chain_count))}]
 if {$length > $scan_chain_limit} {
   error "$total scan flops in $scan_chain_count chains gives $length a chain, over $scan_chain_limit"
 }
-set chains {}
-set chain {}
-foreach unit $ordered {
-  if {[llength $chain] + [llength $unit] > $length && [llength $chains] < $scan_chain_count - 1} {
-    lappend chains $chain
-    set chain {}
-  }
-  lappend chain {*}$unit
+
+# The flops of the smaller trees open the first chains, in shares short of a
+# whole chain, and the main tree fills the rest. Every chain then ends on the
+# main tree. A chain that ended in a lane, TX or APB domain would carry that
+# domain's data to a scan output timed on core_clk in functional mode, an
+# unsynchronized crossing.
+set main_units [dict get $ordered_by_tree [lindex $trees end]]
+set other_units {}
+foreach tree [lrange $trees 0 end-1] {
+  lappend other_units {*}[dict get $ordered_by_tree $tree]
 }
-lappend chains $chain
+set other_flops [llength [concat {*}$other_units]]
+set pieces [expr {int(ceil(double($other_flops) / ($length - 4)))}]
+set share [expr {$pieces > 0 ? int(ceil(double($other_flops) / $pieces)) : 0}]
+
+proc unit_x {unit} {
+  return [lindex [[lindex $unit 0] getLocation] 0]
+}
+
+if {[info exists scan_chain_order] && $scan_chain_order eq "across"} {
+  # Every chain runs across the whole level and back, so that it starts and
+  # ends next to the scan ports on the east edge. The main tree's flops are dealt
+  # in order of x to the chain that is shortest so far. A smaller tree's flops
+  # go in whole blocks, one to a chain, placed in the chain where they stand,
+  # which costs two lockup latches a block.
+  set half [expr {$length / 2}]
+  set block_index 0
+  for {set index 0} {$index < $scan_chain_count} {incr index} {
+    set items($index) {}
+    set filled($index) 0
+  }
+  foreach tree [lrange $trees 0 end-1] {
+    set units [lsort -command {apply {{a b} {expr {[unit_x $a] < [unit_x $b] ? -1 : [unit_x $a] > [unit_x $b]}}}} \
+      [dict get $units_by_root $tree]]
+    set tree_flops [llength [concat {*}$units]]
+    set per_block [expr {int(ceil(double($tree_flops) / int(ceil(double($tree_flops) / $half))))}]
+    set block {}
+    foreach unit $units {
+      lappend block $unit
+      if {[llength [concat {*}$block]] >= $per_block || $unit eq [lindex $units end]} {
+        set middle [expr {([unit_x [lindex $block 0]] + [unit_x [lindex $block end]]) / 2.0}]
+        lappend items($block_index) [list $middle $block other]
+        incr filled($block_index) [llength [concat {*}$block]]
+        incr block_index
+        set block {}
+      }
+    }
+  }
+  if {$block_index > $scan_chain_count} {
+    error "scan stitch: $block_index blocks of smaller trees for $scan_chain_count chains"
+  }
+  foreach unit [lsort -command {apply {{a b} {expr {[unit_x $a] < [unit_x $b] ? -1 : [unit_x $a] > [unit_x $b]}}}} $main_units] {
+    set shortest 0
+    for {set index 1} {$index < $scan_chain_count} {incr index} {
+      if {$filled($index) < $filled($shortest)} {
+        set shortest $index
+      }
+    }
+    lappend items($shortest) [list [unit_x $unit] [list $unit] main]
+    incr filled($shortest) [llength $unit]
+  }
+  set chains {}
+  for {set index 0} {$index < $scan_chain_count} {incr index} {
+    # Every other item goes out westwards, the rest come back east, so that
+    # the chain both starts and ends near the scan ports.
+    set outward {}
+    set homeward {}
+    set position 0
+    foreach item [lsort -real -index 0 $items($index)] {
+      if {$position % 2} {
+        set outward [linsert $outward 0 $item]
+      } else {
+        lappend homeward $item
+      }
+      incr position
+    }
+    set ordered_items [concat $outward $homeward]
+    # the last item must be of the main tree
+    if {[lindex $ordered_items end 2] ne "main"} {
+      set last_main [lsearch -index 2 -exact -all $ordered_items main]
+      set position [lindex $last_main end]
+      set moved [lindex $ordered_items $position]
+      set ordered_items [concat [lreplace $ordered_items $position $position] [list $moved]]
+    }
+    set chain {}
+    foreach item $ordered_items {
+      foreach unit [lindex $item 1] {
+        lappend chain {*}$unit
+      }
+    }
+    if {[llength $chain] > $scan_chain_limit} {
+      error "scan stitch: chain $index has [llength $chain] flops, over $scan_chain_limit"
+    }
+    lappend chains $chain
+  }
+} else {
+  set chains {}
+  for {set index 0} {$index < $scan_chain_count} {incr index} {
+    set chain {}
+    while {[llength $other_units] > 0 && [llength $chain] < $share} {
+      lappend chain {*}[lindex $other_units 0]
+      set other_units [lrange $other_units 1 end]
+    }
+    while {[llength $main_units] > 0} {
+      set unit [lindex $main_units 0]
+      if {$index < $scan_chain_count - 1 && [llength $chain] + [llength $unit] > $length} {
+        break
+      }
+      lappend chain {*}$unit
+      set main_units [lrange $main_units 1 end]
+    }
+    lappend chains $chain
+  }
+  if {[llength $other_units] > 0 || [llength $main_units] > 0} {
+    error "scan stitch: [llength $other_units] and [llength $main_units] units left over"
+  }
+}
 
 # wiring
 set db [ord::get_db]
@@ -195,12 +302,31 @@ proc place_beside {inst neighbour} {
   $inst setPlacementStatus PLACED
 }
 
+# just inside the core next to a port's pin
+proc place_at_port {inst bterm} {
+  set core [[block] getCoreArea]
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set x [expr {max([$core xMin], min([$core xMax] - [dbu 1.0], ([$box xMin] + [$box xMax]) / 2))}]
+  set y [expr {max([$core yMin], min([$core yMax] - [dbu 1.0], ([$box yMin] + [$box yMax]) / 2))}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+}
+
 set lockups 0
 set report [open $build_dir/scan_chains.txt w]
 puts $report "# scan chains of [[block] getName] as stitched by flow/scan_stitch.tcl (generated)"
 for {set index 0} {$index < [llength $chains]} {incr index} {
   set chain [lindex $chains $index]
-  set net [port_net [lindex $scan_inputs $index]]
+
+  # The placer's port buffering skips the scan inputs, which are held by case
+  # analysis in functional mode, so each gets its buffer here.
+  set in_port [lindex $scan_inputs $index]
+  set buffer [odb::dbInst_create [block] $buffer_cell "scan_in_buffer_$index"]
+  [$buffer findITerm A] connect [port_net $in_port]
+  set net [odb::dbNet_create [block] "scan_in_$index"]
+  [$buffer findITerm Y] connect $net
+  place_at_port $buffer $in_port
+  $buffer setDoNotTouch 1
   set previous ""
   foreach flop $chain {
     if {$previous ne "" && $root($flop) ne $root($previous)} {
@@ -230,6 +356,7 @@ for {set index 0} {$index < [llength $chains]} {incr index} {
   [$buffer findITerm A] connect $net
   [$buffer findITerm Y] connect $out_net
   place_beside $buffer $previous
+  $buffer setDoNotTouch 1
 
   puts $report "chain $index in [[lindex $scan_inputs $index] getName] out [$out_port getName] length [llength $chain] first [[lindex $chain 0] getName] last [$previous getName]"
   puts "scan stitch: chain $index, [llength $chain] flops"

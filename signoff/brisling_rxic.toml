@@ -2,6 +2,8 @@
 
 include = "signoff/brisling_rxic.limits.toml"
 design = "design.json"
+# The top's drc and lvs read the partitions' layout too, so its tools get twice the time.
+patience = 2
 
 [files]
 synth = "build/synth_top/brisling_rxic.v"
@@ -48,6 +50,17 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched after the floorplan, and the RTL ties the top's scan_out low"
 
+# Lockup latches join a chain's TX or APB flops to its core_clk flops.
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches (DLLx1) where a scan chain passes from one clock tree to the next"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_penable", "apb_pprot"]
+reason = "the APB slave starts each access on apb_psel in its setup phase, so the enable that follows is not needed, and it decodes no protection attributes"
+
 # clock domain crossings
 [[crossing]]
 scheme = "synchroniser"
@@ -69,8 +82,18 @@ scheme = "synchroniser"
 from = ["u_apb.req", "u_regs.ack"]
 reason = "APB request and acknowledge levels of the handshake between pclk and core_clk"
 
+# The raw core and lane resets also go into each partition, which holds its
+# own synchronizers for them. Those are judged in the partition's own run.
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "rx_rst_n*"]
+to = ["u_chain*"]
+modes = ["func"]
+reason = "each partition synchronizes core_rst_n and its lane reset itself, in the synchronizers that its own run checks"
+
+# The lane resets go only into the partitions, so they are listed above alone.
 [[crossing]]
 scheme = "reset"
-from = ["core_rst_n", "rx_rst_n*", "tx_rst_n", "apb_presetn"]
+from = ["core_rst_n", "tx_rst_n", "apb_presetn"]
 modes = ["func"]
 reason = "asynchronous resets from outside, each into its own synchronizer in every domain it clears"

@@ -80,6 +80,19 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched after the floorplan, and the RTL ties scan_out low"
 
+# Lockup latches join a chain's rx_clk flops to its core_clk flops.
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches (DLLx1) where a scan chain passes from one clock tree to the next"
+
+# The chain keeps 24 bits of the configuration word, the widest setting (an
+# NCO frequency word); the top drives all 32.
+[[allow]]
+what = "unread_input"
+names = ["cfg_wdata[24]", "cfg_wdata[25]", "cfg_wdata[26]", "cfg_wdata[27]", "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]"]
+reason = "the configuration bus is 32 bits wide and the chain's settings use its lower 24"
+
 # clock domain crossings
 [[crossing]]
 scheme = "synchroniser"

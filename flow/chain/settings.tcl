@@ -75,3 +75,19 @@ set channel_instances {}
 proc channel_areas {} {
   return {}
 }
+
+# clock tree
+# LVT buffers keep the insertion of a 6,700-flop tree near 145 ps at SS, and
+# the skew bound leaves a reserve for routing inside the 80 ps limit.
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_max_skew 50
+
+# repair after the tree
+set setup_margin 5
+set hold_margin 10
+
+# routing
+set layer_adjustment 0.25
+# Fill must match the threshold implant of its neighbours, so every flavour is offered.
+set fill_cells {DECAPx10_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx4_ASAP7_75t_* DECAPx2_ASAP7_75t_* DECAPx1_ASAP7_75t_* FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}

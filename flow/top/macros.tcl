@@ -8,8 +8,10 @@ set core [[block] getCoreArea]
 set core_x [microns [$core xMin]]
 set core_y [microns [$core yMin]]
 
+# The placer moves each macro the least it can to bring its pins onto the
+# routing tracks of their layers.
 proc place_fixed {inst x y orientation} {
-  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
   $inst setPlacementStatus FIRM
 }
 

@@ -12,12 +12,17 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 define_pdn_grid -name core -voltage_domains CORE -pins $supply_pin_layer
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
+add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M5 {*}[strap_options $m5_strap]
 add_pdn_stripe -grid core -layer M6 {*}[strap_options $m6_strap]
 add_pdn_stripe -grid core -layer M7 {*}[strap_options $m7_strap]
 add_pdn_stripe -grid core -layer M8 {*}[strap_options $m8_strap]
 add_pdn_stripe -grid core -layer M9 {*}[strap_options $m9_strap]
-add_pdn_connect -grid core -layers {M1 M5}
+# The rails on M1 and M2 are joined along their length, as in the kit's own
+# grid. Vias straight from M1 to M5 leave V1 cuts without an M2 end cap,
+# closer together than the deck allows at their corners.
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 # The default via arrays between these layers break the deck's cut spacing.
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch $m6_m7_cut_pitch

@@ -88,6 +88,7 @@ set placed_setup_margin 0.0
 # scan
 set scan_chain_count [package_constant KT]
 set scan_chain_limit 250
+set scan_chain_order across
 set scan_flop_pattern {^DFFHQNx([123])_ASAP7_75t_(R|L|SL)$}
 set scan_master_format {SDFHx%s_ASAP7_75t_%s}
 set lockup_master DLLx1_ASAP7_75t_R
@@ -112,3 +113,41 @@ proc channel_areas {} {
   }
   return $areas
 }
+
+# clock tree
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_max_skew 40
+set sram_clock_pins {wclk rclk clk}
+# The weight macros need 50 ps of hold on their inputs. Their clock pins hang
+# this many levels above the leaf that clocks their own registers, about
+# 60 ps earlier at SS, so that skew and not hold buffers pays for it.
+set sram_clock_lead_levels 4
+set sram_clock_buffer BUFx16f_ASAP7_75t_L
+set clock_ports {core_clk rx_clk0 rx_clk1 rx_clk2 rx_clk3 tx_clk pclk}
+set clock_port_buffer BUFx4_ASAP7_75t_L
+# The core_clk trunk runs at double width and spacing on M6, with M7 drops,
+# for this many levels below the test clock mux.
+set trunk_levels 3
+set trunk_layers M6-M7
+
+# In shift mode scan_clk reaches the smaller trees' muxes through chains of
+# these, until their registers are within the tolerance of core_clk's.
+set scan_delay_buffer BUFx4_ASAP7_75t_R
+set scan_balance_tolerance 15
+
+# repair after the tree
+set setup_margin 5
+set hold_margin 10
+
+# Shift-mode hold between the trees came out up to 66 ps worse on extracted
+# wires than on the placement's estimate, so that repair aims further. A
+# margin of 40 ps there took 6,200 hold buffers, 20 ps about half of that.
+set shift_hold_margin 20
+
+# routing
+set layer_adjustment 0.25
+set route_repair_hooks {quiet_block_nets}
+set eco_hold_margin 5
+# Fill must match the threshold implant of its neighbours, so every flavour is offered.
+set fill_cells {DECAPx10_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx4_ASAP7_75t_* DECAPx2_ASAP7_75t_* DECAPx1_ASAP7_75t_* FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}

@@ -1,0 +1,1 @@
+# brx_chain ECO edits on the routed partition: none so far

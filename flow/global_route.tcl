@@ -1,0 +1,51 @@
+# Global route, repair on routed estimates, fill and antenna check
+source [file join [file dirname [info script]] common.tcl]
+
+set ::clock_tree_built 1
+open_stage_corners 11_shift_repair
+
+set_global_routing_layer_adjustment $signal_layers $layer_adjustment
+file mkdir $build_dir/reports
+global_route -congestion_report_file $build_dir/reports/congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_timing_summary $build_dir/reports/global_route_before
+
+# Repair moves cells, so the routes of the nets it touches are redone at the end.
+global_route -start_incremental
+
+if {[info exists route_repair_hooks]} {
+  foreach name $route_repair_hooks {
+    hook $name
+  }
+}
+
+# The shift-mode hold buffers are marked so that functional repair leaves
+# them. The mark also keeps repair_design off their nets, whose slew then
+# went unrepaired, so it is lifted for that step alone.
+set kept {}
+foreach inst [[block] getInsts] {
+  if {[$inst isDoNotTouch]} {
+    lappend kept $inst
+    $inst setDoNotTouch 0
+  }
+}
+repair_design -case_ports
+foreach inst $kept {
+  $inst setDoNotTouch 1
+}
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_repair.rpt
+
+# Fill goes in before detailed routing, because decap cells placed among
+# routed wires can break spacing to them.
+filler_placement $fill_cells
+global_connect
+check_placement
+
+repair_antennas -jumper_only
+estimate_parasitics -global_routing
+report_timing_summary $build_dir/reports/global_route
+write_guides $build_dir/12_global_route.guide
+save_stage 12_global_route

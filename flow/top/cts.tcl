@@ -1,0 +1,207 @@
+# brisling_rxic clock trees: the core_clk trunk from the east pin to the four
+# partition clock pins and the band's registers, the SRAM clock pins taken
+# early, and small trees for the lane, TX and APB clocks
+source [file join [file dirname [info script]] .. common.tcl]
+
+open_stage 8_detail_place
+estimate_parasitics -placement
+
+# SRAM clock pins
+# The tree builder would put the SRAMs on one macro tree of their own, far
+# ahead of the registers. They come off the tree here and are hung on it
+# afterwards, near the registers that talk to them.
+set sram_clocks {}
+foreach inst [[block] getInsts] {
+  if {[[$inst getMaster] getName] ni $macro_masters} {
+    continue
+  }
+  foreach pin $sram_clock_pins {
+    set iterm [$inst findITerm $pin]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+      lappend sram_clocks $iterm
+      $iterm disconnect
+    }
+  }
+}
+puts "cts: [llength $sram_clocks] SRAM clock pins taken off the tree"
+
+# Test clock muxes
+# Each clock port feeds one test clock mux, and the tree starts behind it. The
+# muxes stand next to their ports (the lane muxes in the channel beside their
+# chain), so that the way from the pin to the tree is short.
+proc mux_of {port} {
+  set net [[[block] findBTerm $port] getNet]
+  set insts [lsort -unique [lmap iterm [$net getITerms] {$iterm getInst}]]
+  if {[llength $insts] != 1} {
+    error "cts: $port feeds [llength $insts] cells, not one test clock mux"
+  }
+  return [lindex $insts 0]
+}
+
+proc output_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getNet]
+    }
+  }
+  error "cts: [$inst getName] drives nothing"
+}
+
+set core [[block] getCoreArea]
+set tree_roots {}
+foreach port $clock_ports {
+  set mux [mux_of $port]
+  set pin [lindex [[[block] findBTerm $port] getBPins] 0]
+  set box [$pin getBBox]
+  set x [expr {max([$core xMin], min([$core xMax] - [dbu 2.0], ([$box xMin] + [$box xMax]) / 2))}]
+  set y [expr {max([$core yMin], min([$core yMax] - [dbu 2.0], ([$box yMin] + [$box yMax]) / 2))}]
+  if {[regexp {^rx_clk([0-9]+)$} $port -> chain]} {
+    set channel [expr {min($chain, [package_constant N_CHAIN] - 2)}]
+    set x [dbu [expr {[partition_x $channel] + [partition_width] + $channel / 2.0}]]
+  }
+  $mux setLocation $x $y
+  $mux setPlacementStatus PLACED
+  lappend tree_roots [[output_net $mux] getName]
+
+  # A buffer at the pin gives the port the driver that sign-off asks of
+  # every switching port.
+  insert_buffer -net $port -buffer_cell $clock_port_buffer -buffer_name ${port}_port_buffer \
+    -net_name ${port}_mux -location [list [microns $x] [microns $y]]
+}
+detailed_placement
+
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew \
+  -clk_nets $tree_roots
+
+# The net that clocks most of the registers wired to an instance's pins
+proc register_leaf_net {inst} {
+  set counts [dict create]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [[$iterm getMTerm] getSigType] ne "SIGNAL"} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      set flop [$other getInst]
+      if {$flop eq $inst || ![[$flop getMaster] isSequential]} {
+        continue
+      }
+      set clock [$flop findITerm CLK]
+      if {$clock ne "NULL" && [$clock getNet] ne "NULL"} {
+        dict incr counts [$clock getNet]
+      }
+    }
+  }
+  set best NULL
+  set most 0
+  dict for {net count} $counts {
+    if {$count > $most} {
+      set best $net
+      set most $count
+    }
+  }
+  if {$best ne "NULL"} {
+    return $best
+  }
+
+  # The history SRAM is reached through logic: take the clock of the nearest
+  # register of its own unit, which runs on the same clock.
+  set unit [lindex [split [$inst getName] .] 0].
+  lassign [$inst getLocation] x y
+  set nearest Inf
+  foreach flop [[block] getInsts] {
+    set clock [$flop findITerm CLK]
+    if {![string match $unit* [$flop getName]] || ![[$flop getMaster] isSequential] || $clock eq "NULL" || [$clock getNet] eq "NULL"} {
+      continue
+    }
+    lassign [$flop getLocation] flop_x flop_y
+    set distance [expr {abs($flop_x - $x) + abs($flop_y - $y)}]
+    if {$distance < $nearest} {
+      set nearest $distance
+      set best [$clock getNet]
+    }
+  }
+  return $best
+}
+
+# The net that feeds the buffer driving a clock net, or the net itself at a root
+proc parent_net {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set input [[$iterm getInst] findITerm A]
+      if {$input ne "NULL" && [$input getNet] ne "NULL"} {
+        return [$input getNet]
+      }
+    }
+  }
+  return $net
+}
+
+# Each SRAM gets a buffer of its own, fed from a level above the leaf that
+# clocks its registers, so that its pins add no load to the tree.
+set sram_buffer_master [[ord::get_db] findMaster $sram_clock_buffer]
+foreach inst [lsort -unique [lmap iterm $sram_clocks {$iterm getInst}]] {
+  set net [register_leaf_net $inst]
+  if {$net eq "NULL"} {
+    error "cts: no register next to [$inst getName]"
+  }
+  for {set step 0} {$step < $sram_clock_lead_levels} {incr step} {
+    set net [parent_net $net]
+  }
+  set name [string map {. _ \\ {} [ _ ] _} [$inst getName]]
+  set buffer [odb::dbInst_create [block] $sram_buffer_master sram_clkbuf_$name]
+  set leaf [odb::dbNet_create [block] sram_clknet_$name]
+  $leaf setSigType CLOCK
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $leaf
+  foreach iterm $sram_clocks {
+    if {[$iterm getInst] eq $inst} {
+      $iterm connect $leaf
+    }
+  }
+  set box [$inst getBBox]
+  $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {[$box yMax] + [dbu 1.5]}]
+  $buffer setPlacementStatus PLACED
+  puts "cts: [$inst getName] clocked from [$net getName]"
+}
+
+# core_clk trunk
+set trunk_nets {}
+set nets [list [[[block] findBTerm core_clk] getNet]]
+for {set level 0} {$level <= $trunk_levels && [llength $nets] > 0} {incr level} {
+  set next {}
+  foreach net $nets {
+    lappend trunk_nets $net
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {[$iterm isOutputSignal] || [$master isBlock] || [$master isSequential]} {
+        continue
+      }
+      foreach other [[$iterm getInst] getITerms] {
+        if {[$other isOutputSignal] && [$other getNet] ne "NULL"} {
+          lappend next [$other getNet]
+        }
+      }
+    }
+  }
+  set nets [lsort -unique $next]
+}
+create_ndr -name clock_trunk -width {M6:M7 *2} -spacing {M6:M7 *2}
+foreach net $trunk_nets {
+  assign_ndr -ndr clock_trunk -net [$net getName]
+}
+set ::clock_trunk_nets [lmap net $trunk_nets {$net getName}]
+set ::clock_trunk_layers $trunk_layers
+hook clock_trunk
+puts "cts: [llength $trunk_nets] trunk nets at double width and spacing"
+
+set ::clock_tree_built 1
+read_constraints
+estimate_parasitics -placement
+detailed_placement
+check_placement
+
+estimate_parasitics -placement
+report_clock_tree_figures $build_dir/reports/cts
+report_sram_clocks $build_dir/reports/cts.sram_clocks.rpt
+save_stage 9_cts
