@@ -1,0 +1,34 @@
+Runs
+====
+
+Every layout run that decided something, newest last. Timing is the worst
+slack over the modes and corners named, in ps; hold is the worst hold slack.
+Overflow is the global route's total, DRC the router's markers and then the
+deck's markers beyond those that stock blocks have. Area is standard-cell area
+without fill (the top's own cells, partitions as abstracts).
+
+==================================  ===============  ==========  =======  ==============  ========  =========  ==========
+Run                                 Stage reached    WNS         TNS      Hold            Overflow  DRC        Area um2
+==================================  ===============  ==========  =======  ==============  ========  =========  ==========
+``brx_chain`` placement             detail place     +22.0 SS    0        +8.7            0         n/a        4,473
+``brisling_rxic`` placement         detail place     +69.8 SS    0        +26.0           0         n/a        4,031
+``brx_chain`` sign-off 1            GDS, judged      met         0        -6.8 shift SS   0         0 / 55     n/a
+``brx_chain`` sign-off 2            GDS, judged      +44.7       0        +0.7 shift FF   0         0 / 0      4,575
+``brisling_rxic`` layout 1          routed           -1,242      -46,885  -3.5            1,582     0 / n/a    5,638
+``brisling_rxic`` check 3           GDS, partial     +38.2       0        -65.8 shift SS  0         0 / n/a    5,008
+``brisling_rxic`` layout, final     GDS              +147.0      0        -12.5 func FF   0         0 / n/a    4,410
+``brx_chain`` sign-off 3            GDS, judged      +33.7       0        -0.5 shift FF   0         0 / 0      4,553
+``brisling_rxic`` sign-off 1        GDS, judged      +95.2       0        -121.2 shift SS 0         0 / 0      4,241
+==================================  ===============  ==========  =======  ==============  ========  =========  ==========
+
+The sign-off rows give sign-off's figures, the other rows the flow's own on
+extracted or estimated wires. Records:
+
+- *First placement of both levels* (``placement.rst``)
+- *Partition sign-off, first two whole runs* (``brx_chain_signoff.rst``)
+- *Top layout, from placement to GDS* (``brisling_rxic_layout.rst``)
+- *Sign-off of both levels on the final layouts* (``signoff_final.rst``)
+
+Pictures of the routed levels: ``brx_chain_routed.png`` and
+``brisling_rxic_routed.png`` (``make run-pictures``). Both are drawn from the
+routed DEF with the cells only, wires and straps hidden.
