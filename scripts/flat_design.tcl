@@ -63,6 +63,19 @@ set ::clock_tree_built 1
 set ::env(SIGNOFF_MODE) $mode
 read_sdc $top_sdc
 
+# The partitions bound their own lane-to-core crossings, which the top's
+# constraints do not hold because the top sees no such path. Flat, each copy's
+# lane clock is the top's rx_clk of that chain.
+if {$mode eq "func"} {
+  set core_period [get_property [get_clocks core_clk] period]
+  foreach lane {rx_clk0 rx_clk1 rx_clk2 rx_clk3} {
+    foreach {from to} [list $lane core_clk core_clk $lane] {
+      set_max_delay $core_period -ignore_clock_latency -from [get_clocks $from] -to [get_clocks $to]
+      set_false_path -hold -from [get_clocks $from] -to [get_clocks $to]
+    }
+  }
+}
+
 # parasitics: the top's own, then each partition copy under its instance
 read_spef $top_spef
 foreach partition $partitions {
