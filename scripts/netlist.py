@@ -21,6 +21,8 @@ class Module:
         self.ports = []
         self.widths = {}
         self.instances = []
+        self.assigns = []
+        self.alias = {}
 
 
 def parse(paths):
@@ -59,6 +61,14 @@ def parse(paths):
                 header = until(";")
                 module.ports = [word for word in header if re.match(r"[A-Za-z_]", word)]
             elif token == "endmodule":
+                # The layout joins an inner net to a port by assign: the inner
+                # net takes the port's name.
+                for left, right in module.assigns:
+                    left_bits = bits(module, left)
+                    right_bits = bits(module, right)
+                    if len(left_bits) != len(right_bits) or any(bit.startswith("constant:") for bit in right_bits):
+                        raise InputError(f"{path}: assign {' '.join(left)} in {module.name} is not a plain join")
+                    module.alias.update(zip(right_bits, left_bits))
                 modules[module.name] = module
                 module = None
             elif module is None:
@@ -74,7 +84,11 @@ def parse(paths):
                     if word != ",":
                         module.widths[word] = width
             elif token == "assign":
-                raise InputError(f"{path}: assign in {module.name} is not read")
+                words = until(";")
+                if "=" not in words:
+                    raise InputError(f"{path}: assign in {module.name} has no '='")
+                split = words.index("=")
+                module.assigns.append((words[:split], words[split + 1:]))
             else:
                 master = token
                 name = take()
@@ -142,7 +156,7 @@ def bits(module, expression):
             else:
                 result.append(word)
             index += 1
-    return result
+    return [module.alias.get(bit, bit) for bit in result]
 
 
 def port_bits(module, port):
