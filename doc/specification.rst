@@ -406,11 +406,14 @@ The partition has ``KP`` chains and the top ``KT``, so that ``NS = 4 KP + KT``;
 both are package constants set from the first flop count at about 220 flops a
 chain. ASAP7's SDFH flop has only QN, so chains invert. Chains are ordered by
 clock tree and stitched by placement, with a lockup latch (``DLLx1``) wherever
-a chain passes from one tree to another. Clock gates are ICG cells with their
-test enable on ``scan_en``. The flow repairs shift-mode hold with ``scan_en``
-free and ``scan_mode`` at 1; the project's flat timing checks shift mode the
-same way on the final parasitics at every corner, so that no scan flop behind a
-clock gate goes unclocked.
+a chain passes from one tree to another.
+
+Neither level has clock gates yet, so shift-mode hold is repaired and signed
+off with ``scan_en`` held at 1, as sign-off holds it. A clock gate added later
+must be an ICG cell with its test enable on ``scan_en``, and then shift mode
+must be repaired with ``scan_en`` free. The project's flat timing check runs
+shift mode both ways on the final parasitics at every corner and fails on any
+scan flop without a clock.
 
 Targets
 -------
