@@ -12,3 +12,13 @@ proc hook_clock_trunk {} {
 proc hook_quiet_block_nets {} {
   set_signoff_parts -noise_cures 0
 }
+
+# Aimed at zero or more, hold repair also pads every endpoint that meets hold
+# narrowly, against coupling and variation, by up to 3% of the cell area a
+# call where the tree skews on purpose. Sign-off's hold already carries the
+# constraints' uncertainty and derates, and the flow adds its margins to that
+# uncertainty, so the repair aims just under zero, which leaves the padding
+# out. At the top the padding had taken over half of the hold buffers.
+proc hook_hold_aim {} {
+  return -0.01
+}
