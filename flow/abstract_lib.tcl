@@ -12,7 +12,7 @@ set ::env(SDC_NO_DRIVERS) 1
 set ::clock_tree_built 1
 read_constraints
 set_wire_values
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+time_extracted_wires abstract_$corner
 
 file mkdir $::env(CHAIN_ABSTRACT)
 write_timing_model -library_name ${design}_$corner -cell_name $design $::env(CHAIN_ABSTRACT)/${design}_$corner.lib

@@ -131,6 +131,30 @@ proc open_stage_corners {name} {
   set_routing_layers -signal $::signal_layers -clock $::clock_layers
 }
 
+# Hold repair to a margin over the constraints' hold uncertainty. The margin
+# is carried as further uncertainty while the repair runs, and the repair
+# aims at zero over it (or where the layout tool's hook says).
+proc repair_hold {margin} {
+  global hold_uncertainty
+  set aim 0.0
+  if {[info commands ::hook_hold_aim] ne ""} {
+    set aim [::hook_hold_aim]
+  }
+  set_clock_uncertainty -hold [expr {$hold_uncertainty + $margin}] [all_clocks]
+  repair_timing -hold -hold_margin $aim
+  set_clock_uncertainty -hold $hold_uncertainty [all_clocks]
+}
+
+# Extraction reaches the timer only through a SPEF, which every corner of
+# the session reads.
+proc time_extracted_wires {name} {
+  global platform_dir build_dir
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  file mkdir $build_dir/parasitics
+  write_spef $build_dir/parasitics/$name.spef
+  read_spef $build_dir/parasitics/$name.spef
+}
+
 proc save_stage {name} {
   global build_dir
   write_db $build_dir/$name.odb.tmp

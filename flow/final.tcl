@@ -3,13 +3,13 @@
 source [file join [file dirname [info script]] common.tcl]
 
 set ::clock_tree_built 1
-open_stage_corners 14_eco
+open_stage_corners 15_shift_eco
 global_connect
 
 write_def $build_dir/final.def
 write_verilog $build_dir/final.v
 save_stage final
 
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+time_extracted_wires final
 report_timing_summary $build_dir/reports/final
 report_clock_tree_figures $build_dir/reports/final

@@ -17,9 +17,9 @@ TOP_BUILD := build/top
 CHAIN_ABSTRACT := $(CHAIN_BUILD)/abstract
 
 LAYOUT_STAGES := 1_floorplan 2_pins 3_macros 4_pdn 5_scan_swap 6_global_place 7_stitch 8_detail_place \
-  9_cts 10_repair 11_shift_repair 12_global_route 13_detail_route 14_eco
+  9_cts 10_repair 11_shift_repair 12_global_route 13_detail_route 14_eco 15_shift_eco
 STAGE_SCRIPTS = floorplan pins $(1)/macros $(1)/pdn scan_swap global_place scan_stitch detail_place \
-  $(1)/cts repair shift_repair global_route detail_route eco
+  $(1)/cts repair shift_repair global_route detail_route eco shift_eco
 STAGE_INDEXES := $(shell seq 1 $(words $(LAYOUT_STAGES)))
 LAST_STAGE := $(lastword $(LAYOUT_STAGES))
 ABSTRACT_CORNERS := SS TT FF
@@ -49,7 +49,7 @@ $(2)/stamps/$(word $(3),$(LAYOUT_STAGES)).sha256: FORCE \
     $(if $(filter 1,$(3)),$(4) $(6),$(2)/$(word $(3),$(LAYOUT_INPUTS)).odb)
 	$$(call content_stamp,$$@,$$(filter-out FORCE,$$^) $(5) flow/$(word $(3),$(call STAGE_SCRIPTS,$(1))).tcl \
 	  flow/$(1)/settings.tcl $(if $(filter eco,$(word $(3),$(call STAGE_SCRIPTS,$(1)))),flow/$(1)/eco_edits.tcl) \
-	  $(if $(filter shift_repair,$(word $(3),$(call STAGE_SCRIPTS,$(1)))),$(wildcard flow/$(1)/shift_clocks.tcl)) \
+	  $(if $(filter shift_repair shift_eco,$(word $(3),$(call STAGE_SCRIPTS,$(1)))),$(wildcard flow/$(1)/shift_clocks.tcl)) \
 	  $(FLOW_COMMON),$(FLOW_SETTINGS))
 
 $(2)/$(word $(3),$(LAYOUT_STAGES)).odb: $(2)/stamps/$(word $(3),$(LAYOUT_STAGES)).sha256

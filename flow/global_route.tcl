@@ -34,7 +34,7 @@ foreach inst $kept {
   $inst setDoNotTouch 1
 }
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_repair.rpt
 

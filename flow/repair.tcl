@@ -7,7 +7,7 @@ estimate_parasitics -placement
 
 repair_design -case_ports
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 detailed_placement
 check_placement
 

@@ -1,4 +1,5 @@
-# Hold repair in scan shift, with scan_mode and scan_en at 1 as sign-off has them
+# Shift-mode repair: scan_clk balance, slew and hold, with scan_mode and scan_en
+# at 1 as sign-off has them
 source [file join [file dirname [info script]] common.tcl]
 
 # scan_en is held at 1 here, not left free. Freeing it only matters behind a
@@ -16,16 +17,30 @@ estimate_parasitics -placement
 repair_clock_nets
 estimate_parasitics -placement
 if {[file exists $flow_dir/$level/shift_clocks.tcl]} {
+  set scan_balance_stage placement
   source $flow_dir/$level/shift_clocks.tcl
+  detailed_placement
+  estimate_parasitics -placement
 }
 
 foreach inst [[block] getInsts] {
   set before([$inst getName]) 1
 }
-if {![info exists shift_hold_margin]} {
-  set shift_hold_margin $hold_margin
+
+# Nets that only shift mode drives, such as the scan inputs into the
+# partitions, are constant under functional case analysis, so functional
+# repair never sees their slew.
+repair_design -slew_margin $shift_slew_margin
+
+# A level that balances scan_clk again on the routed layout repairs shift
+# hold there alone, because the skews between its trees are still estimates
+# here.
+if {![info exists shift_hold_routed_only] || !$shift_hold_routed_only} {
+  if {![info exists shift_hold_margin]} {
+    set shift_hold_margin $hold_margin
+  }
+  repair_hold $shift_hold_margin
 }
-repair_timing -hold -hold_margin $shift_hold_margin
 detailed_placement
 
 # Functional-mode repair holds scan_en at 0 and sees no path through these

@@ -12,15 +12,20 @@ proc partition_liberty {corner} {
 }
 
 # floorplan
-# The core comes from the first scan-inserted global placement (4,427 um2 of
-# cells and taps) with 16% for the tree and repair, at 58%: 8,854 um2, laid
-# out 136 x 65 um so that the block stays near 6:1.
+# The first outline (136.0 x 65.07 um) came from the scan-inserted global
+# placement with 16% for the tree and repair. Routed, the cells and taps took
+# 4,552.7 um2 of it, 51.8%. The outline is now set from that figure at the 58%
+# target with the height kept: 4,552.7 / 0.58 / 65.07 = 120.6 um of core
+# width, 2,234 sites.
 set site asap7sc7p5t
 set core_rows 241
-set core_sites 2519
+set core_sites 2234
 set core_margin 0.27
 set utilization_target 58.0
-set growth_allowance 1.16
+# The floorplan check projects the routed utilization from the placed cells.
+# On the first outline the cells grew from 4,425.6 um2 at the stitched
+# placement to 4,552.7 um2 routed, by 3%, and not by the 16% planned.
+set growth_allowance 1.03
 
 # routing layers
 set signal_layers M2-M5
@@ -86,6 +91,11 @@ set clock_max_skew 50
 # repair after the tree
 set setup_margin 5
 set hold_margin 10
+set shift_slew_margin 10
+
+# The shift-mode ECO repairs hold on extracted wires, so it aims only a little
+# past zero.
+set shift_eco_hold_margin 5
 
 # routing
 set layer_adjustment 0.25

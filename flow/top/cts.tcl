@@ -157,10 +157,21 @@ foreach inst [lsort -unique [lmap iterm $sram_clocks {$iterm getInst}]] {
   foreach iterm $sram_clocks {
     if {[$iterm getInst] eq $inst} {
       $iterm connect $leaf
+      set pin_box [$iterm getBBox]
     }
   }
+
+  # The buffer stands in the rows beside the clock pin. Above a weight bank
+  # it was pushed to the end of the short rows under the partition, fed by
+  # the rails from one side only, where sign-off read the band's worst drop.
   set box [$inst getBBox]
-  $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {[$box yMax] + [dbu 1.5]}]
+  set gap [dbu [expr {$macro_halo + 1.0}]]
+  if {[$pin_box xMin] - [$box xMin] < [$box xMax] - [$pin_box xMax]} {
+    set x [expr {[$box xMin] - $gap - [$sram_buffer_master getWidth]}]
+  } else {
+    set x [expr {[$box xMax] + $gap}]
+  }
+  $buffer setLocation $x [$pin_box yMin]
   $buffer setPlacementStatus PLACED
   puts "cts: [$inst getName] clocked from [$net getName]"
 }

@@ -5,9 +5,9 @@
 # extraction comes after it.
 remove_fillers
 global_route -start_incremental
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+time_extracted_wires eco_before
 report_timing_summary $build_dir/reports/eco_before
-repair_timing -hold -hold_margin $eco_hold_margin
+repair_hold $eco_hold_margin
 
 detailed_placement
 global_route -end_incremental

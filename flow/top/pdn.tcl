@@ -33,10 +33,19 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $m8_m9_cut_pitch
 define_pdn_grid -name partitions -voltage_domains CORE -macro -cells $partition_master -halo {0 0 0 0}
 add_pdn_connect -grid partitions -layers {M5 M6}
 
-# SRAMs: M4 supply pins under the M5 straps
+# SRAMs: M5 straps of their own over each macro, onto its M4 supply pins and
+# up to the core's M6 straps. With the core's M5 straps alone, one pair
+# crossed each weight bank, and its current met M6 through six vias. Straps
+# of the macro grid on M6 would take the core's M6 and M7 straps off the
+# macro. The grid has no halo, so that the core's M5 straps come up to the
+# macro's edges: with a halo of 1 um, the row between a weight bank and its
+# partition lost its nearest straps, and the SRAM clock buffer there
+# dropped 1.15%.
 define_pdn_grid -name srams -voltage_domains CORE -macro -cells $macro_masters \
-  -halo [lrepeat 4 $macro_halo]
+  -halo {0 0 0 0}
+add_pdn_stripe -grid srams -layer M5 {*}[strap_options $sram_m5_strap]
 add_pdn_connect -grid srams -layers {M4 M5}
+add_pdn_connect -grid srams -layers {M5 M6}
 
 pdngen
 

@@ -12,11 +12,14 @@ proc partition_liberty {corner} {
   return [list $::env(CHAIN_ABSTRACT)/brx_chain_$corner.lib]
 }
 
-# floorplan: 360 rows of 11713 sites, 0.27 um to the die edge
+# floorplan: 360 rows, 0.27 um to the die edge
+# The width is the west column, four partitions with three channels between
+# them, and the east column of 24.57 um. Each partition is 121.176 um wide
+# (its LEF), so the core is 570.942 um, 10573 sites.
 set site asap7sc7p5t
 set core_margin 0.27
 set core_rows 360
-set core_sites 11713
+set core_sites 10573
 set band_height 30.24
 set west_column 32.076
 set channel 10.044
@@ -67,12 +70,19 @@ set history_location {2.16 1.08}
 set macro_halo 1.0
 
 # power grid
+# Sign-off feeds each partition's current in at the middle of each of its M5
+# supply pins. With the first M6 straps that current ran along the pins for
+# up to 2.7 um, 6 mV of drop, so the M6 straps are offset to cross the
+# partitions' middle row. The band's cells and SRAMs draw most of the top's
+# own current, and the M6, M7 and M8 pitches below are those at which its
+# drop came under the limit (1.72% at 5.4, 10.8 and 21.6 um).
 set rail_width 0.018
 set m5_strap {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
-set m6_strap {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
-set m7_strap {width 0.544 spacing 0.48 pitch 10.8 offset 1.0}
-set m8_strap {width 1.6 spacing 1.6 pitch 21.6 offset 2.0}
+set m6_strap {width 0.288 spacing 0.096 pitch 2.7 offset 2.998}
+set m7_strap {width 0.544 spacing 0.48 pitch 5.4 offset 1.0}
+set m8_strap {width 1.6 spacing 1.6 pitch 10.8 offset 2.0}
 set m9_strap {width 1.6 spacing 1.6 pitch 21.6 offset 2.0}
+set sram_m5_strap {width 0.12 spacing 0.072 pitch 1.08 offset 0.3}
 set m6_m7_cut_pitch 0.078
 set m8_m9_cut_pitch 0.114
 
@@ -140,10 +150,19 @@ set scan_balance_tolerance 15
 set setup_margin 5
 set hold_margin 10
 
-# Shift-mode hold between the trees came out up to 66 ps worse on extracted
-# wires than on the placement's estimate, so that repair aims further. A
-# margin of 40 ps there took 6,200 hold buffers, 20 ps about half of that.
-set shift_hold_margin 20
+# The scan inputs run from the east edge to the partitions through the band,
+# where their routed repeater nets came out up to a third slower than the
+# placement estimate (0.44 ns against the 0.32 ns limit at a margin of 10%).
+set shift_slew_margin 40
+set shift_eco_slew_margin 10
+
+# Shift-mode hold is repaired on the routed layout alone, after scan_clk is
+# balanced there again. At placement the scan_clk wires to the test clock
+# muxes came out up to 310 ps slower than routed, and hold repair there
+# bought about 2,400 hold buffers against skews that the routed balance then
+# removed.
+set shift_hold_routed_only 1
+set shift_eco_hold_margin 5
 
 # routing
 set layer_adjustment 0.25

@@ -125,13 +125,38 @@ foreach port $clock_ports {
   }
   dict set muxes $port $inst
 }
-set target 0.0
-dict for {port mux} $muxes {
-  set target [expr {max($target, [mean_arrival $mux])}]
+# Placement balances every tree to the latest one and only adds buffers,
+# since its wires are estimates. On the routed layout the core_clk tree is
+# the reference, and the other chains grow or shrink to meet it. The wires
+# stay as extracted there: the delay buffers sit at their mux, so the short
+# nets between them carry next to no wire.
+if {$scan_balance_stage eq "routed"} {
+  set target [mean_arrival [dict get $muxes core_clk]]
+} else {
+  set target 0.0
+  dict for {port mux} $muxes {
+    set target [expr {max($target, [mean_arrival $mux])}]
+  }
 }
-puts "shift clocks: latest tree at [format %.1f $target] ps"
+puts "shift clocks: $scan_balance_stage target [format %.1f $target] ps"
+
+proc refresh_wires {} {
+  if {$::scan_balance_stage eq "placement"} {
+    estimate_parasitics -placement
+  }
+}
+
+# chain buffers in order from scan_clk to the mux
+proc delay_chain {port} {
+  set chain {}
+  for {set index 0} {[[block] findInst "scan_delay_${port}_$index"] ne "NULL"} {incr index} {
+    lappend chain [[block] findInst "scan_delay_${port}_$index"]
+  }
+  return $chain
+}
 
 set delay_master [[ord::get_db] findMaster $scan_delay_buffer]
+set touched_nets {}
 foreach port $clock_ports {
   set mux [dict get $muxes $port]
   set pins [scan_clock_pins $mux]
@@ -139,11 +164,14 @@ foreach port $clock_ports {
     error "shift clocks: scan_clk does not reach the $port mux"
   }
   set start_arrival [mean_arrival $mux]
-  set added 0
-  while {[mean_arrival $mux] < $target - $scan_balance_tolerance && $added < 60} {
+  set chain [delay_chain $port]
+  set start_length [llength $chain]
+
+  while {[mean_arrival $mux] < $target - $scan_balance_tolerance && [llength $chain] < 60} {
+    set index [llength $chain]
     set net [[lindex $pins 0] getNet]
-    set buffer [odb::dbInst_create [block] $delay_master "scan_delay_${port}_$added"]
-    set delayed [odb::dbNet_create [block] "scan_delay_${port}_net$added"]
+    set buffer [odb::dbInst_create [block] $delay_master "scan_delay_${port}_$index"]
+    set delayed [odb::dbNet_create [block] "scan_delay_${port}_net$index"]
     [$buffer findITerm A] connect $net
     [$buffer findITerm Y] connect $delayed
     foreach pin $pins {
@@ -154,10 +182,28 @@ foreach port $clock_ports {
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
     $buffer setDoNotTouch 1
-    incr added
-    estimate_parasitics -placement
+    lappend chain $buffer
+    lappend touched_nets $net
+    refresh_wires
   }
-  puts [format "shift clocks: %s registers from %.1f to %.1f ps with %d buffers" $port $start_arrival [mean_arrival $mux] $added]
+
+  # Only the routed balance takes buffers out, last first.
+  while {$scan_balance_stage eq "routed" && [mean_arrival $mux] > $target + $scan_balance_tolerance
+      && [llength $chain] > 0} {
+    set buffer [lindex $chain end]
+    set delayed [[$buffer findITerm Y] getNet]
+    set net [[$buffer findITerm A] getNet]
+    foreach pin $pins {
+      $pin disconnect
+      $pin connect $net
+    }
+    $buffer setDoNotTouch 0
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $delayed
+    set chain [lrange $chain 0 end-1]
+    lappend touched_nets $net
+  }
+
+  puts [format "shift clocks: %s registers from %.1f to %.1f ps, %d delay buffers, was %d" \
+    $port $start_arrival [mean_arrival $mux] [llength $chain] $start_length]
 }
-detailed_placement
-estimate_parasitics -placement

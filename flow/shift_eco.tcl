@@ -1,0 +1,89 @@
+# Shift-mode ECO on the routed database: scan_clk balance and hold, with
+# scan_mode and scan_en at 1 as sign-off has them, on extracted parasitics
+source [file join [file dirname [info script]] common.tcl]
+
+set ::env(SIGNOFF_MODE) shift
+set ::clock_tree_built 1
+open_stage_corners 14_eco
+
+# One round: repair on the extracted wires, then place and route the changes.
+# Incremental routing hands the timer the global routes again, so the
+# extraction comes after it.
+proc shift_eco_round {round} {
+  global build_dir flow_dir level fill_cells signal_layers shift_eco_hold_margin shift_eco_slew_margin
+  global scan_balance_stage touched_nets
+
+  remove_fillers
+  global_route -start_incremental
+  time_extracted_wires shift_eco_round$round
+  report_timing_summary $build_dir/reports/shift_eco_round$round
+
+  set touched_nets {}
+  if {$round == 1 && [file exists $flow_dir/$level/shift_clocks.tcl]} {
+    set scan_balance_stage routed
+    uplevel #0 [list source $flow_dir/$level/shift_clocks.tcl]
+  }
+
+  foreach inst [[block] getInsts] {
+    set before([$inst getName]) 1
+  }
+
+  # At the top the scan inputs into the partitions are constant in
+  # functional mode, so their repeaters from the shift repair are sized on
+  # placement estimates alone. Their kept mark is lifted for the slew repair,
+  # as at global route.
+  if {[info exists shift_eco_slew_margin]} {
+    set kept_cells {}
+    foreach inst [[block] getInsts] {
+      if {[$inst isDoNotTouch]} {
+        lappend kept_cells $inst
+        $inst setDoNotTouch 0
+      }
+    }
+    repair_design -slew_margin $shift_eco_slew_margin
+    foreach inst $kept_cells {
+      $inst setDoNotTouch 1
+    }
+  }
+  repair_hold $shift_eco_hold_margin
+
+  # Functional-mode stages see no path through these, as in the shift repair.
+  set kept 0
+  foreach inst [[block] getInsts] {
+    if {![info exists before([$inst getName])]} {
+      $inst setDoNotTouch 1
+      incr kept
+    }
+  }
+  puts "shift ECO round $round: $kept new cells kept"
+
+  detailed_placement
+  check_placement
+
+  # The nets whose loads the balance moved are routed again from scratch.
+  foreach net [lsort -unique $touched_nets] {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  filler_placement $fill_cells
+  global_connect
+
+  lassign [split $signal_layers -] bottom_layer top_layer
+  detailed_route -output_drc $build_dir/reports/shift_eco_route_drc.rpt \
+    -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
+}
+
+# The routed wires of a round's changes can move hold by 20 ps at the fast
+# corner and push a rerouted repeater net over the slew limit, so rounds go
+# on while extraction still shows either.
+for {set round 1} {$round <= 4} {incr round} {
+  shift_eco_round $round
+  time_extracted_wires shift_eco
+  report_timing_summary $build_dir/reports/shift_eco
+  if {[sta::worst_slack_cmd min] >= 0.0 && [sta::max_slew_violation_count] == 0} {
+    break
+  }
+}
+save_stage 15_shift_eco
