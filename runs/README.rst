@@ -19,6 +19,9 @@ Run                                 Stage reached    WNS         TNS      Hold  
 ``brisling_rxic`` layout, final     GDS              +147.0      0        -12.5 func FF   0         0 / n/a    4,410
 ``brx_chain`` sign-off 3            GDS, judged      +33.7       0        -0.5 shift FF   0         0 / 0      4,553
 ``brisling_rxic`` sign-off 1        GDS, judged      +95.2       0        -121.2 shift SS 0         0 / 0      4,241
+``brx_chain`` sign-off 4            GDS, judged      +51.5       0        +9.8 func FF    not kept  0 / 0      4,574
+``brx_chain`` sign-off 5            GDS, judged      +48.2       0        +8.5 shift FF   1         0 / 0      4,585
+``brisling_rxic`` sign-off 2        GDS, judged      +56.0       0        +9.6 shift FF   3,615     0 / 0      3,961
 ==================================  ===============  ==========  =======  ==============  ========  =========  ==========
 
 The sign-off rows give sign-off's figures, the other rows the flow's own on
@@ -28,6 +31,11 @@ extracted or estimated wires. Records:
 - *Partition sign-off, first two whole runs* (``brx_chain_signoff.rst``)
 - *Top layout, from placement to GDS* (``brisling_rxic_layout.rst``)
 - *Sign-off of both levels on the final layouts* (``signoff_final.rst``)
+- *Closing the sign-off items of both levels* (``closing.rst``)
+
+The top's overflow of sign-off 2 is the global route's figure against the
+capacity less the layer adjustment. Every such edge still had free tracks,
+and the router finished with no violation.
 
 Pictures of the routed levels: ``brx_chain_routed.png`` and
 ``brisling_rxic_routed.png`` (``make run-pictures``). Both are drawn from the
