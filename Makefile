@@ -142,3 +142,13 @@ test:
 .PHONY: cases
 cases:
 	python3 model/gen_cases.py
+
+# Every level from the RTL to GDS, then the sign-off command on each level in
+# turn, the partition first, and the project's own checks on the parasitics
+# that those runs extracted.
+.PHONY: signoff
+signoff:
+	$(MAKE) chain-final chain-abstract top-final
+	$(SIGNOFF) run signoff/brx_chain.toml
+	$(SIGNOFF) run signoff/brisling_rxic.toml
+	$(MAKE) -k checks CHECK_CHAIN_SPEF=build/signoff/brx_chain/parasitics/%.spef CHECK_TOP_SPEF=build/signoff/brisling_rxic/parasitics/%.spef

@@ -10,7 +10,9 @@ contract).
 Hand-off views
 --------------
 
-``make`` builds every view from the repository. The block is delivered as:
+``make signoff`` builds every level from the repository and judges it. The
+block is delivered as the views below. The block's own LEF and Liberty are not
+built yet; the partition's are (``make chain-abstract``).
 
 ==================  =====================================================
 View                Contents

@@ -8,44 +8,72 @@ weights by sign-error LMS on the residual. It is built in ASAP7 at
 983.04 MHz as one top level (`brisling_rxic`) and one hardened chain
 partition (`brx_chain`) placed four times, with nine SRAM macros.
 
-![brisling_rxic placed](runs/brisling_rxic_placed.png)
+![brisling_rxic routed](runs/brisling_rxic_routed.png)
 
 The design is described in `doc/`: the specification (*Brisling-RXIC
 specification*), the ports and registers (*Brisling-RXIC interface*), the
-verification plan and the design review table.
+integration notes, the verification plan and the design review table.
 
 ## Status
 
-The design is **not signed off**. Both levels pass their testbench, coverage
-and mutant checks and are placed on their floorplans within the placed-timing
-goal; the clock trees, routing, GDS and whole sign-off runs are in progress and
-their misses are listed in `signoff/pending` as they are found.
+The partition `brx_chain` is **signed off** (SIGNOFF PASS, 26 checks, run 5
+in `runs/closing.rst`, commit 279870d). The block `brisling_rxic` is **not
+signed off**: its last whole run is SIGNOFF OPEN with 28 checks passed and one
+item open, a slew of 0.339 ns against 0.32 ns on one scan-input repeater. The
+project's flat timing check also fails in shift mode (hold -43.4 ps at FF)
+on the partitions' lane-to-core synchronizers. Both items stand in
+`signoff/pending`.
+
+The RTL is frozen at commit 2a2262d. After it, an RTL change needs a reason
+from a sign-off report, a review row or a failing test.
 
 ## Targets and measured results
 
-| Target | Limit | Measured | Run | Commit |
-|---|---|---|---|---|
-| throughput, `cycles_per_residual` | at most 8 | 8 | sign-off bench, run workload | 66ee556 |
-| weight loop, `weight_loop_cycles` | at most 24 | 20 | sign-off bench, every run | 66ee556 |
-| RX to residual, `rx_to_residual_cycles` | at most 20 | 6 | sign-off bench, every run | 66ee556 |
-| line and branch coverage | 90% | partition 100% and 99.7%; top passes | sign-off coverage | 5966f82 |
-| mutants caught | 85% (all), 70% (control) | partition 100% and 80%; top passes | sign-off mutants | 5966f82 |
-| placed setup slack at SS | no worse than -51 ps | partition +22 ps, top +70 ps | `runs/placement.rst` | 8410d73 |
-| SLVT share | at most 25% | partition 5.1%, top 5.4% (placed) | `runs/placement.rst` | 8410d73 |
-| partition utilization | 58% routed | 50.5% placed, 58.6% projected | `runs/placement.rst` | 8410d73 |
-| channels | at most 12 um | 10.04 um | floorplan check | 8410d73 |
-| scan chains | at most 250 flops | 218 (partition), 213 (top) | floorplan check | 8410d73 |
-| setup and hold, SS/TT/FF, both modes | slack >= 0 | open: no routed sign-off yet | | |
-| hold buffers | under 8% | open | | |
-| `core_clk` skew and insertion | 80/350 ps, 100/595 ps | open | | |
-| static IR drop | 2.0% partition, 1.0% top | open | | |
+Sign-off figures are from the last whole runs (partition run 5, top run 2,
+commit 279870d, `runs/closing.rst`); the own checks are from `make checks` on
+the same layouts (`runs/checks.rst`); bench figures are from the sign-off
+bench at both levels (commit 66ee556 onwards).
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| throughput, `cycles_per_residual` | at most 8 | 8 | bench, run workload |
+| weight loop, `weight_loop_cycles` | at most 24 | 20 | bench, every run |
+| RX to residual, `rx_to_residual_cycles` | at most 20 | 6 | bench, every run |
+| setup, both modes, SS/TT/FF, per level | slack >= 0 | partition +48.2 ps, top +56.0 ps | sign-off slack |
+| hold, both modes, SS/TT/FF, per level | slack >= 0 | partition +8.5 ps, top +9.6 ps (shift, FF) | sign-off slack |
+| setup and hold, flat, func | slack >= 0 | setup +47.6 ps (SS), hold +13.1 ps (FF) | flat timing check |
+| setup and hold, flat, shift | slack >= 0 | **hold -43.4 ps (FF)**, open | flat timing check |
+| hold buffers | under 8% | partition 1.97%, top 6.06% | `runs/hold_buffer_area.rst` |
+| `core_clk` skew | 80 ps partition, 100 ps flat | 9.1 ps, 66.0 ps | clock check |
+| `core_clk` insertion | 350 ps partition, 595 ps flat | 142.0 ps, 547.7 ps (SS) | clock check |
+| SLVT | at most 25% | partition 4.30%, top 4.21% | SLVT check |
+| partition utilization | 58% routed | 58.77% | utilization check |
+| channels | at most 12 um | 10.044 um | utilization check |
+| layers | M1-M5, M1-M7, M8-M9 power | met | sign-off routing |
+| static IR drop | 2.0% partition, 1.0% top | 0.25%, 0.80% | sign-off ir |
+| scan chains | at most 250, inside one level | 218 longest, 151 chains | scan check |
+| slew, capacitance, fanout | Liberty and SDC | **top: 1 pin at 0.339 ns**, open | sign-off electrical |
+| DRC, LVS, antennas | clean | clean at both levels | sign-off drc, lvs |
+| coverage, lines and branches | 90% | partition 100% and 99.7%; top passes | sign-off coverage |
+| mutants (all, control) | 85%, 70% | partition 100%, 80%; top 90%, 95% | sign-off mutants |
+
+The block is 571.5 x 97.7 um (5.85:1) and draws 148.4 mW on the workload at TT,
+of which 135.4 mW is the SRAMs' estimated power. Figures that rest on the
+SRAMs' typical-only views or their assumed power are estimates.
+
+Open besides the two items above: the design has no clock gates yet (so
+shift-mode repair holds `scan_en` at 1, as sign-off does); no bench run enters
+shift mode, so one top mutant in a test clock mux survives; the top's global
+route reports 3,615 tracks over the derated capacity, with a clean detailed
+route.
 
 ## Size
 
 The first synthesis set `N_SLICE` (MAC slices per chain) to **2**. The block
-then has about 119,000 synthesized cells (4 x 25,500 + 17,031) and about
-133,600 placed cells (4 x 27,074 + 25,276), against the planned 116,000; one
-slice would give about 95,000 placed cells and three about 170,000.
+then has about 119,000 synthesized cells (4 x 25,500 + 17,031) and 140,739
+placed cells on the final layouts (4 x 28,451 + 26,935, with the clock trees
+and repair), against the planned 116,000. One slice would give about 82,000
+synthesized cells and three about 155,000, so two is the nearest.
 
 | Unit | Cells | Flops |
 |---|---|---|
@@ -71,8 +99,11 @@ Counts are from `make synth-chain synth-top` (summary.txt of each level).
     make test        # the CI checks; closes with "N passed, N failed"
     make synth       # both levels
     make chain-place chain-abstract top-place layout-checks
+    make signoff     # both levels to GDS, sign-off of each, own checks
     make checks      # the project's own checks of the final layouts
     make cases       # regenerates tests/cases/ from the reference model
+
+`make signoff` rebuilds both levels to GDS and runs the sign-off command and the own checks on them (about 45 minutes).
 
 `make test` runs, at both levels, the sign-off command's lock, design and
 bench checks, then coverage and mutants; the partition's flow through scan
