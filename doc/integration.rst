@@ -32,7 +32,7 @@ them is an estimate, and the constraints derate them by 10% at every corner.
 Placement in the row
 --------------------
 
-The block is a strip about 633 x 98 um. The RX lanes enter on the north edge,
+The block is a strip of 571.5 x 97.7 um. The RX lanes enter on the north edge,
 each over its chain (chain 0 to the west), and the residuals leave on the south
 edge under their chain. The TX interface enters on the west edge, and APB,
 ``core_clk``, the resets and the scan ports on the east edge. Routing inside the

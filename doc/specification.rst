@@ -345,7 +345,7 @@ the west column next to the TX FIFO and term generator.
     north  (RX DFE)     rx ports over each chain
     +--------+-----------+----+-----------+----+-----------+----+-----------+------+
     | TX     | u_chain0  | ch | u_chain1  | ch | u_chain2  | ch | u_chain3  | APB  |
-    | FIFO   | 136 x 65  |    |           |    |           |    |           | clk  |
+    | FIFO   | 121 x 65  |    |           |    |           |    |           | clk  |
     | terms  |           |    |           |    |           |    |           | rst  |
     | TXH    +-----------+----+-----------+----+-----------+----+-----------+ scan |
     | SRAM   |  W0a  ports  W0b |  W1a  W1b   |  W2a  W2b   |  W3a  W3b     |      |
@@ -355,21 +355,23 @@ the west column next to the TX FIFO and term generator.
 ======================================  ========================================
 Item                                    Value
 ======================================  ========================================
-partition core                          136 x 65 um (8,850 um2)
+partition core                          120.6 x 65.1 um (7,850 um2)
 channel between partitions              10 um (at most 12)
 band                                    30 um
 west column                             32 um
 east column                             about 24 um
-block                                   about 633 x 98 um (6.5:1)
+block                                   571.5 x 97.7 um (5.85:1)
 ======================================  ========================================
 
 The partition core was first estimated from 25,000 cells of 0.13 um2, scan
 adding about 12% and the tree and repair about 16%, at 58% routed utilization
 (standard cells and taps over the core): 25,000 x 0.13 x 1.12 x 1.16 / 0.58 =
 7,280 um2. The first scan-inserted placement of the real netlist held
-4,427 um2 of cells and taps, so the core is 4,427 x 1.16 / 0.58 = 8,854 um2.
-It is laid out 136 x 65 um, taller than the first plan of 126 x 58 um, so
-that the block stays near 6:1. It is set again after the first full pass.
+4,427 um2 of cells and taps, so the first core was 4,427 x 1.16 / 0.58 =
+8,854 um2, laid out 136 x 65 um. The first full pass reached only 51.8%
+routed, because the tree and repair grew the cells by 3% and not 16%, so the
+core was set again from the routed cell area: 120.6 x 65.1 um, which routes at
+58.8%. The height is kept, so the block stays near 6:1.
 
 The history and configuration buses run east on M6 and are re-registered in
 the band at most every 150 um. Lanes enter north over their chain, residuals
