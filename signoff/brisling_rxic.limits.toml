@@ -107,3 +107,9 @@ max = 24
 [[goal]]
 figure = "bench_max_rx_to_residual_cycles"
 max = 20
+
+# outline at RTL freeze: four partitions at 58% utilization with three
+# 10 um channels, the 30 um band, the west and east columns (571.5 x 97.7 um)
+[[goal]]
+figure = "die_area_um2"
+max = 55857

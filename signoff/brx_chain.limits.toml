@@ -38,3 +38,9 @@ ir_drop_pct = 2.0
 [routing]
 top_layer = "M5"
 top_supply_layer = "M5"
+
+# outline at RTL freeze: the core that holds the routed cells and taps at
+# 58% utilization (120.6 x 65.07 um) with its 0.27 um margin
+[[goal]]
+figure = "die_area_um2"
+max = 7951
