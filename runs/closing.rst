@@ -82,13 +82,9 @@ repair at global route              3,170        250.2      ``u_tx.u_fifo.entry`
 ==================================  ===========  =========  =================================================
 
 Most of them were padding. Whenever hold repair aims at zero or more, the
-layout tool also pads every endpoint that meets hold narrowly, by up to 3% of
-the cell area a call where the tree skews on purpose::
-
-    [INFO RSZ-0033] No hold violations found.
-    [INFO RSZ-9495] 2394 endpoints meet hold too narrowly for coupling and variation. They are
-    padded for up to 0.6 % of the area (3 % under skew on purpose); ...
-    [INFO RSZ-0032] Inserted 2756 hold buffers.
+router's repair also pads every endpoint that meets hold narrowly, by up to 3%
+of the cell area a call where the tree skews on purpose. The repair's own
+messages for this are kept with the tool layer's log excerpts.
 
 Sign-off's hold already holds the constraints' 8 ps of hold uncertainty and
 the 5% derates, so the flow now carries its margins as extra hold
