@@ -410,12 +410,87 @@ chain. ASAP7's SDFH flop has only QN, so chains invert. Chains are ordered by
 clock tree and stitched by placement, with a lockup latch (``DLLx1``) wherever
 a chain passes from one tree to another.
 
-Neither level has clock gates yet, so shift-mode hold is repaired and signed
-off with ``scan_en`` held at 1, as sign-off holds it. A clock gate added later
-must be an ICG cell with its test enable on ``scan_en``, and then shift mode
-must be repaired with ``scan_en`` free. The project's flat timing check runs
-shift mode both ways on the final parasitics at every corner and fails on any
-scan flop without a clock.
+Every scan flop behind a clock gate still shifts, because the gate's test
+enable is ``scan_en`` (see Clock gating). Shift-mode hold is therefore repaired
+with ``scan_en`` free and ``scan_mode`` at 1, while sign-off holds ``scan_en``
+at 1 by case analysis. The project's flat timing check runs shift mode both ways
+on the final parasitics at every corner and fails on any scan flop without a
+clock.
+
+Clock gating
+------------
+
+Most registers outside the MAC pipeline load once a beat or less: the
+forwarding entries, the tap line, the NCO phases and frequency words, the FIFO
+entries, the settings and the history buses. We gate their clocks with the
+kit's integrated clock gate (``ICGx1``), always through the ``brx_clkgate``
+wrapper. A group is gated when it has at least 8 flops that load under one
+enable. Each group gets its own gate in its own clock domain, and the gate is
+placed next to the group.
+
+Gating must not move any cycle. A gated group loads in exactly the cycles in
+which it loaded before, with the same data, so the ports, the model and the
+bench see no change. The gate's enable may open in more cycles than the group
+loads in, and the register then keeps its own load condition behind the gated
+clock, so it still loads only when it did before. Every synchronous clear of a
+group (a reset, a chain disable, a bank clear) is part of its enable, so a
+gated group still loads during a reset or a clear. The forwarding entries'
+age bits, which the chain disable clears, are not part of the entries' gated
+group.
+
+The enable of every gate is a register output of the gate's own clock, or such
+an output ORed with that domain's synchronized reset. Where the load condition
+today is a decode (an entry index, a settings address, a slot number), the
+decode is made one cycle earlier into a one-hot enable register, so that no
+logic other than the reset OR sits between the register and the gate. An
+enable is never taken from the first stage of a synchronizer, because the
+enable register and the synchronizer's next stage could resolve a metastable
+value differently and lose a load. Where a load is qualified by a synchronized
+signal, the enable is built from the last synchronizer stage or later, or it
+is a superset that does not depend on that signal at all.
+
+The gate samples its enable while the clock is low (the ICG is a latch with
+precontrol). Its clock pin sees the edge 85 to 130 ps before the flops behind
+it at SS (40 to 60 ps at TT and FF), because the gated subtree of one or two
+buffer levels sits below it. With a registered enable this leaves at least
+580 ps of setup slack at SS for a local enable register and about 470 ps for
+the history and configuration bus stages, whose enable comes from the previous
+stage up to 150 um away (figures from the kit's SS Liberty, with the skew
+that the Clock plan allows). A group whose enable cannot be registered this
+way, or whose gate has less than 300 ps of setup slack at SS at placement,
+stays ungated.
+
+The test enable of every gate is ``scan_en``. In shift mode the gate passes
+every clock edge, so every scan flop shifts. In functional mode ``scan_en`` is
+0 and the gate follows its enable. Lockup latches and reset synchronizers are
+never gated.
+
+The clock tree builder treats each gate as a tree cell. It drives the gate's
+clock pin from the main tree and builds a subtree below the gated clock,
+balanced against the ungated flops of the same clock, so the skew targets of
+the Clock plan cover gated and ungated flops together.
+
+=================================  ====================  ==========  ================================================
+Group                              Flops per instance    Clock       Enable register
+=================================  ====================  ==========  ================================================
+forwarding entry (slice, entry)    67 each, 16 a chain   core_clk    one-hot store index, one cycle ahead
+reference tap line                 256                   core_clk    beat shift strobe
+chain history word                 64                    core_clk    ``txh_valid``, from the top's last bus stage
+NCO frequency words in effect      192                   core_clk    frequency take-up strobe
+NCO phase accumulators             96 low, 96 high       core_clk    step and high-half step strobes
+frequency settings in the chain    24 each, 8 a chain    core_clk    one-hot settings address, one cycle ahead
+RX FIFO entry                      33 each, 8 a chain    rx_clk<c>   one-hot write pointer, reset to entry 0
+TX FIFO entry                      33 each, 8            tx_clk      one-hot write pointer, reset to entry 0
+history read register              64 each, 4            core_clk    one-hot load slot 2+c, decoded in slot 1+c
+history bus stage                  64 each, 16           core_clk    valid bit of the stage before
+configuration bus stage            28 each, 16           core_clk    write bit of the stage before
+frequency settings in the top      24 each, 32           core_clk    one-hot settings address, one cycle ahead
+=================================  ====================  ==========  ================================================
+
+The MAC pipeline, the weight and term delay lines, the LMS update, the weight
+port registers next to the macros and the term generator load in every cycle
+and stay ungated. The table lists the groups that the RTL gates. The other
+groups of 8 flops or more stay ungated for the reasons below.
 
 Targets
 -------
