@@ -10,6 +10,7 @@ SIGNOFF ?= signoff
 include tools/tools.mk
 include flow/flow.mk
 include scripts/checks.mk
+include flow/handoff.mk
 
 # RTL of each level, from its design description
 design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
@@ -151,4 +152,5 @@ signoff:
 	$(MAKE) chain-final chain-abstract top-final
 	$(SIGNOFF) run signoff/brx_chain.toml
 	$(SIGNOFF) run signoff/brisling_rxic.toml
+	$(MAKE) handoff
 	$(MAKE) -k checks CHECK_CHAIN_SPEF=build/signoff/brx_chain/parasitics/%.spef CHECK_TOP_SPEF=build/signoff/brisling_rxic/parasitics/%.spef

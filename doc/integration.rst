@@ -1,101 +1,279 @@
 Brisling-RXIC integration notes
 ===============================
 
-These notes are for the team that places Brisling-RXIC in the modem's
-baseband row. The ports and registers are in the interface description
-(*Brisling-RXIC interface*), and the timing on the beat grid is in the
-specification (*Brisling-RXIC specification*, Time base and Bench timing
-contract).
+Brisling-RXIC is a strip of 571.482 x 97.74 um that sits in the modem's
+baseband row between the RX DFE to the north and the demodulator to the south.
+It holds one top level (``brisling_rxic``) with nine SRAM macros and four
+copies of the hardened chain partition (``brx_chain``). We hand over views of
+both levels. The ports and registers are described in *Brisling-RXIC
+interface*, and the timing on the beat grid in *Brisling-RXIC specification*.
 
-Hand-off views
---------------
+Every measured figure here comes from the layouts of commit 279870d and names
+the run record that holds it. The partition is signed off on those layouts.
+The block is not: its last sign-off run is open on one slew pin, and the flat
+timing check fails in shift mode (see Open items).
 
-``make signoff`` builds every level from the repository and judges it. The
-block is delivered as the views below. The block's own LEF and Liberty are not
-built yet; the partition's are (``make chain-abstract``).
+Views
+-----
 
-==================  =====================================================
-View                Contents
-==================  =====================================================
-GDS                 the block, with the four partitions and nine macros
-LEF                 the block's abstract, supply pins on M9
-Liberty             SS, TT and FF, each written with only its corner loaded
-netlist             the final Verilog netlist of each level
-SPEF                parasitics of each level at each corner
-SDC                 ``constraints/brisling_rxic.sdc`` (``func`` and ``shift``)
-hold-buffer report  hold-buffer area against standard-cell area, per level
-==================  =====================================================
+``make handoff`` writes the views of each level into
+``build/handoff/<level>/``, from the final layout and the parasitics that
+sign-off extracted, and reads each one back before it lists them with their
+checksums in ``build/handoff/views.sha256``.
 
-The SRAM macros have typical timing views only, so every figure that rests on
-them is an estimate, and the constraints derate them by 10% at every corner.
+=============================  ===============================================================
+File                           Contents
+=============================  ===============================================================
+``<level>.gds``                the merged layout; the block's holds the four partitions
+``<level>.lef``                abstract: pins, obstructions on every layer, supply pins
+``<level>_SS.lib`` (TT, FF)    timing view of one corner, written with only that corner loaded
+``<level>.v``                  final netlist
+``<level>_SS.spef`` (TT, FF)   sign-off's parasitics of the level's own nets
+``<level>_func.sdc``           constraints of the functional mode
+``<level>_shift.sdc``          constraints of scan shift
+``<level>_hold_buffers.rst``   hold-buffer area against the 8% budget, by stage and endpoint
+=============================  ===============================================================
 
-Placement in the row
---------------------
+The constraints stand alone. They were written from a timing session on the
+final layout, so a budget that counts from the mean clock arrival appears as
+a plain ``set_input_delay`` or ``set_output_delay`` that refers to one named
+register (see Port budgets). They source no script and name no path on our
+machines.
 
-The block is a strip of 571.5 x 97.7 um. The RX lanes enter on the north edge,
-each over its chain (chain 0 to the west), and the residuals leave on the south
-edge under their chain. The TX interface enters on the west edge, and APB,
-``core_clk``, the resets and the scan ports on the east edge. Routing inside the
-block uses M1 to M7; M8 and M9 carry power, and the supply pins are on M9.
+The kit has no layout for the SRAM macros (``fakeram_256x64``,
+``fakeregfile_64x64``), so their cells in the GDS are empty and are judged
+at their pins.
 
-The static IR-drop limit of 3% per rail is shared out: 2.0% inside a
-partition and 1.0% in the top. The drop from the bumps to the block's M9 pins
-comes on top of this and is the integrator's.
+Outline and pins
+----------------
+
+The block is 571.482 x 97.74 um and the partition 121.176 x 65.61 um. Both
+LEFs obstruct every layer that their level uses over the whole outline, so
+nothing may be routed across either of them.
+
+================  ============================================================  ========
+Edge              Block ports                                                   Layers
+================  ============================================================  ========
+north             ``rx_data<c>``, ``rx_valid<c>``, ``rx_clk<c>``,               M5, M7
+                  ``rx_rst_n<c>``, each group over its chain
+south             ``res_data<c>``, ``res_valid<c>``, each group under its        M5, M7
+                  chain
+west              ``tx_data``, ``tx_valid``, ``tx_clk``, ``tx_rst_n``           M4, M6
+east              APB, ``pclk``, ``core_clk``, ``core_rst_n``, scan             M4, M6
+================  ============================================================  ========
+
+The partition has its lane (``rx_*``) on the north edge and every other pin
+on the south edge, all on M3.
+
+The partitions stand in a row above a band of top logic, with 10.044 um
+channels between them. Each is placed unrotated (R0) at these origins:
+
+==============  ==============  ================
+Instance        x (um)          y (um)
+==============  ==============  ================
+``u_chain0``    32.076          30.24
+``u_chain1``    163.296         30.24
+``u_chain2``    294.516         30.24
+``u_chain3``    425.736         30.24
+==============  ==============  ================
+
+Power
+-----
+
+The block's supply pins are straps on M9 over its full height, 1.6 um wide,
+27 for each net at a pitch of 21.6 um. Their left edges are at
+x = 4.67 + 21.6 n um for ``VDD`` and x = 1.47 + 21.6 n um for ``VSS``
+(n = 0 to 26). M8 and M9 inside the block carry power only. The partition's
+supply pins are M5 straps, 0.12 um wide at a pitch of 5.4 um, which the
+block's M6 straps meet.
+
+The static IR-drop limit is 3% per rail, split between the levels because
+their drops add: 2.0% inside a partition and 1.0% in the top. Sign-off read
+0.25% in the partition (partition run five) and 0.80% in the top (top run
+two), both in *Closing the sign-off items of both levels*. The drop from the
+bumps to the block's M9 pins is the integrator's and comes on top of the 3%.
+Each 64x64 SRAM was taken at 2.0 mW and the 256x64 at 3.0 mW, which are
+estimates.
 
 Clocks
 ------
 
-``core_clk`` must be 983.04 MHz, with 3% setup uncertainty. Its insertion
-delay from the block pin is at most 595 ps. The lane clocks ``rx_clk0`` to
-``rx_clk3`` and ``tx_clk`` are nominally ``core_clk / 8`` but asynchronous;
-each lane may drift by tens of ppm, which the FIFOs absorb by dropping or
-repeating a frame and setting a sticky status bit. ``pclk`` is 100 MHz and
-asynchronous to the rest.
+All functional clocks are asynchronous to each other. Setup uncertainty is 3%
+of each period and hold uncertainty 8 ps.
+
+==============  ================================  ==========  =================================================
+Clock           Source, pin                       Period      Measured at commit 279870d
+==============  ================================  ==========  =================================================
+``core_clk``    sample-rate PLL, east             1.01725 ns  insertion from the block pin 547.7 ps at SS
+                                                              (416.4 at TT, 342.8 at FF), skew 66.0 ps over
+                                                              the block; inside a partition 142.0 to
+                                                              143.4 ps of insertion and 7.0 to 9.1 ps of skew
+``rx_clk<c>``   lane receiver c, north            8.138 ns    not measured by a check of ours
+``tx_clk``      transmit DFE, west                8.138 ns    not measured by a check of ours
+``pclk``        APB fabric, east                  10 ns       not measured by a check of ours
+``scan_clk``    test controller, east             10 ns       not measured by a check of ours
+==============  ================================  ==========  =================================================
+
+The ``core_clk`` figures are from the clock check in *Own checks on the final
+layouts*, against limits of 595 ps of insertion and 100 ps of skew from the
+block pin, and 350 ps and 80 ps inside a partition. Skew there is the spread
+of the late clock arrivals over the ``core_clk`` registers. The weight macros'
+clock pins are left out, because they are taken about 60 ps early on purpose.
+
+The lane clocks and ``tx_clk`` are nominally ``core_clk / 8``. A lane that
+drifts makes its FIFO drop or repeat one sample and set a sticky status bit.
+
+Modes
+-----
+
+The block has two modes, and a constraint file for each:
+
+- ``func``: ``scan_mode``, ``scan_en``, ``scan_clk`` and every ``scan_in``
+  bit must be held at 0. The constraints assume this by case analysis.
+- ``shift``: ``scan_mode`` and ``scan_en`` are 1. A test clock mux at each
+  clock's entry in the top passes ``scan_clk`` in place of every functional
+  clock, and every synchronized reset is held inactive. The functional clock
+  ports are not timed in this mode, and ``scan_mode`` is static.
+
+No capture mode is constrained or signed off.
 
 Port budgets
 ------------
 
-===================  =============  ==========================================
-Ports                Clock          Budget
-===================  =============  ==========================================
-``rx_*<c>``          ``rx_clk<c>``  input 3.3 ns after the clock pin
-``tx_*``             ``tx_clk``     input 4.1 ns after the clock pin
-``res_*<c>``         ``core_clk``   output 460 ps, from the mean clock arrival
-``apb_*``            ``pclk``       input and output 5.0 ns
-scan                 ``scan_clk``   input and output 5.0 ns in shift
-===================  =============  ==========================================
+Minimum input and output delays are 0 throughout. Every input is
+characterized with a ``BUFx4_ASAP7_75t_R`` driver and every output with a
+5 fF load.
 
-Every input is characterized with a ``BUFx4_ASAP7_75t_R`` driver and every
-output with a 5 fF load.
+=========================  =====================================  ==============  =======================  ====================
+Interface                  Ports                                  Clock           Budget                   Counted from
+=========================  =====================================  ==============  =======================  ====================
+RX lane c, north           ``rx_data<c>``, ``rx_valid<c>``        ``rx_clk<c>``   input 3.3 ns             the clock pin
+TX, west                   ``tx_data``, ``tx_valid``              ``tx_clk``      input 4.1 ns             the clock pin
+residual c, south          ``res_data<c>``, ``res_valid<c>``      ``core_clk``    output 460 ps            mean clock arrival
+APB, east                  ``apb_*``, ``apb_presetn`` included    ``pclk``        input and output 5.0 ns  mean clock arrival
+scan outputs in ``func``   ``scan_out``                           ``core_clk``    output 100 ps            mean clock arrival
+every port in ``shift``    all but the clock ports                ``scan_clk``    input and output 5.0 ns  mean clock arrival
+=========================  =====================================  ==============  =======================  ====================
 
-Reset and start-up
-------------------
+The lanes and the TX interface bring their clock with their data, so their
+budgets count from the clock pin. The other budgets count from the mean
+clock arrival at the block's registers. In the hand-off constraints this is
+written as ``-reference_pin`` on the clock pin of the register nearest that
+mean at SS, TT and FF together. On the layouts of commit 279870d these
+registers are ``u_link2.u_cfg_data.stage[3][16]$_DFF_P_/CLK`` (``core_clk``),
+``u_apb.req_wdata[25]$_DFFE_PP_/CLK`` (``pclk``) and
+``u_regs.fcw[3][32]$_DFFE_PP_/CLK`` (``scan_clk``).
 
-Each clock domain has its own active-low reset, asserted asynchronously and
-released through a synchronizer. Hold each reset for at least its minimum
-length (specification, Resets). After ``core_rst_n`` is released, the block
-clears all weight banks, which takes about 70 ``core_clk`` cycles; register
-accesses wait during that time.
+The raw resets ``core_rst_n``, ``rx_rst_n<c>`` and ``tx_rst_n`` only clear
+the first two stages of their synchronizers. Their delay from the port is
+bounded to one ``core_clk`` period and has no hold check. ``apb_presetn`` is
+timed as an APB input.
 
-A typical start-up sequence over APB is:
+The partition's budgets follow from the top's. Every partition port on
+``core_clk`` is registered on both sides, with the top's register next to the
+pin, so the outside takes 150 ps of the period on inputs and on outputs. The
+lane keeps the top's 3.3 ns against ``rx_clk``. In ``shift`` the outside
+takes 6.0 ns at every port, the top's 5.0 ns and 1.0 ns for the wiring
+across the band.
 
-1. release ``core_rst_n``, ``apb_presetn``, ``tx_rst_n`` and the lane resets,
+Resets
+------
+
+Each clock domain has its own active-low reset. It is asserted
+asynchronously and released through a synchronizer in every domain that it
+clears (*Brisling-RXIC specification*, Resets). A reset must be held low for
+at least:
+
+=================  ==========  ===================================
+Reset              Minimum     Clears
+=================  ==========  ===================================
+``core_rst_n``     5 ns        all core logic and the weight banks
+``rx_rst_n<c>``    33 ns       both sides of chain c's RX FIFO
+``tx_rst_n``       33 ns       both sides of the TX FIFO
+``apb_presetn``    40 ns       the APB slave
+=================  ==========  ===================================
+
+The resets may be released in any order. After ``core_rst_n`` is released,
+the top clears every weight bank, and no register access completes before
+that is done, about 70 ``core_clk`` cycles later (4 for the synchronizer and
+64 for the clear). An APB access while the core is in reset ends at once with
+``apb_pslverr``. A typical start-up is therefore:
+
+1. release all resets, ``core_rst_n`` no later than the first APB access,
 2. write ``DELAY`` of each chain with the TX-to-RX delay of its path,
-3. write the eight ``FCW`` words of each chain with the spur frequencies
-   (``FCW = f / 122.88 MHz * 2^24``),
+3. write the eight ``FCW`` words of each chain (``FCW = f / 122.88 MHz * 2^24``),
 4. write ``GAIN`` with the PA gain state,
 5. write ``CTRL`` of each chain with ``mu`` and the enable bit.
-
-Weights can be loaded before the enable (``WADDR``, ``WDATA0``, ``WDATA1``)
-and read back only while their chain is disabled. A change of PA gain state is
-a single ``GAIN`` write: each chain takes it up at a frame start.
 
 Scan
 ----
 
-In shift mode (``scan_mode`` = 1, ``scan_en`` = 1) ``scan_clk`` replaces every
-functional clock at the block's test muxes, and every synchronized reset is
-held inactive. The block has ``NS`` = 151 chains of at most 218 flops:
-``scan_in[31c + k]`` and ``scan_out[31c + k]`` for chain k of partition c, and
-the last 27 for the top. Chains invert (the scan flops have only an inverted
-output) and change clock tree only through a lockup latch.
+The block has 151 chains (``NS = 4 KP + KT`` with ``KP = 31`` and
+``KT = 27``). The figures below are from the scan check in *Own checks on the
+final layouts*, which traced every chain in the netlists and shifted all of
+them in simulation.
+
+===================  ===============================  =======  =========  ================================
+Chains               Ports                            Flops    Lockups    Output against input
+===================  ===============================  =======  =========  ================================
+partition c, 0-30    ``scan_in[31c + k]`` to          194-218  one each   same polarity
+                     ``scan_out[31c + k]``                     in k = 0
+                                                               and 1
+top, 27 chains       ``scan_in[124]`` to ``[150]``,   212-214  two each   inverted on 124 to 136 and
+                     same index out                            in 124     138 to 144, same on 137 and
+                                                               to 127     145 to 150
+===================  ===============================  =======  =========  ================================
+
+The scan flops have only an inverted output, so the polarity of a chain
+depends on its length and the cells between them. A lockup latch
+(``DLLx1``) joins two clock trees wherever a chain passes from one to the
+next. The two stages of each reset synchronizer that have an asynchronous
+reset are on no chain.
+
+The test controller shifts as follows:
+
+1. set ``scan_mode`` to 1 while ``scan_clk`` is low, and keep it there for
+   the whole test,
+2. set ``scan_en`` to 1,
+3. clock ``scan_clk`` at up to 100 MHz, with ``scan_in`` and ``scan_out``
+   timed as in Port budgets,
+4. after 218 rising edges every chain holds a new pattern and has shifted
+   out its old one.
+
+What the views assume
+---------------------
+
+- The SRAM macros have typical timing views only. The constraints derate them
+  by 10% at every corner, and every figure that rests on them, including the
+  block's timing views, is an estimate.
+- The timing views are of the ``func`` mode. They have no arcs for
+  ``scan_in``, ``scan_en`` or ``scan_mode``, which that mode holds at 0, so
+  shift mode must be timed on the netlist and parasitics with the ``shift``
+  constraints.
+- The views were written without input drivers, and their arcs carry no
+  derate. Timed with the constraints' 5% derates, each view came within
+  1.2 ps of its own level at every port and corner (*Hand-off views*).
+- A view states the reset bounds as setup checks against its clock pin, where
+  the constraints ignore the clock latency. Through the view the raw resets
+  look up to 207 ps better than they are (``tx_rst_n`` at SS, *Hand-off
+  views*). They keep over 200 ps of slack either way.
+- The partition's own views, with which the top was laid out and signed off,
+  were written on the layout flow's extraction. Against sign-off's parasitics
+  they put the partition's outputs up to 10.0 ps late at SS and 4.5 ps at FF,
+  so the top's hold on paths from those outputs looked up to 9.8 ps (SS) and
+  4.1 ps (FF) better than it is (*Hand-off views*). The hand-off views of the
+  partition are written on sign-off's parasitics.
+- In shift mode both clock pins of a partition see ``scan_clk`` through
+  different test muxes. A timing view cannot tie the two together, so only
+  the flat timing of both netlists shows the paths between them.
+
+Open items
+----------
+
+These stand in ``signoff/pending`` at commit 279870d:
+
+- One repeater of a scan input in the top's band has a slew of 0.339 ns
+  against 0.32 ns (top run two, *Closing the sign-off items of both levels*).
+- The flat timing check misses hold in shift mode by 43.4 ps at FF on the
+  partitions' lane-to-core synchronizer first stages (*Own checks on the
+  final layouts*). Functional mode passes flat at SS, TT and FF.
