@@ -15,7 +15,7 @@ CHECK_CHAIN_SPEF ?= build/chain/final_%.spef
 CHECK_TOP_SPEF ?= build/top/final_%.spef
 CHECK_CHAIN_LEF ?= build/chain/abstract/brx_chain.lef
 
-# limits, from the Targets of the Brisling-RXIC requirements
+# limits, from the Targets of the Brisling-RXIC specification
 PARTITION_SKEW_PS := 80
 PARTITION_INSERTION_PS := 350
 FLAT_SKEW_PS := 100
@@ -38,8 +38,8 @@ flat_settings = PLATFORM_DIR=$(PLATFORM_DIR) CORNER=$(1) TOP_NETLIST=$(CHECK_TOP
   TOP_SPEF=$(subst %,$(1),$(CHECK_TOP_SPEF)) CHAIN_SPEF=$(subst %,$(1),$(CHECK_CHAIN_SPEF)) \
   TOP_SDC_FILE=constraints/brisling_rxic.sdc
 
-.PHONY: checks check-flat-timing check-clock check-hold-buffers check-slvt check-utilization check-scan check-reset
-checks: check-flat-timing check-clock check-hold-buffers check-slvt check-utilization check-scan check-reset
+.PHONY: checks check-flat-timing check-clock check-clock-gating check-hold-buffers check-slvt check-utilization check-scan check-reset
+checks: check-flat-timing check-clock check-clock-gating check-hold-buffers check-slvt check-utilization check-scan check-reset
 
 # flat timing: func, shift with scan_en held as sign-off holds it, and shift
 # with scan_en free as the flow repairs it, each corner in its own session
@@ -66,6 +66,12 @@ check-clock:
 	    PARTITION_SKEW_PS=$(PARTITION_SKEW_PS) PARTITION_INSERTION_PS=$(PARTITION_INSERTION_PS) \
 	    FLAT_SKEW_PS=$(FLAT_SKEW_PS) FLAT_INSERTION_PS=$(FLAT_INSERTION_PS))$(newline))
 	python3 scripts/collect.py --name "core_clk skew and insertion" $(foreach corner,$(CHECK_CORNERS),$(CHECKS_DIR)/clock/$(corner).txt)
+
+# clock gates, the flops behind each and the gated share of each level
+check-clock-gating:
+	@mkdir -p $(CHECKS_DIR)
+	set -o pipefail; python3 scripts/clock_gating.py --top brx_chain --netlist $(CHECK_CHAIN_NETLIST) | tee $(CHECKS_DIR)/clock_gating_brx_chain.txt | tail -n 2
+	set -o pipefail; python3 scripts/clock_gating.py --top brisling_rxic --netlist $(CHECK_TOP_NETLIST) | tee $(CHECKS_DIR)/clock_gating_brisling_rxic.txt | tail -n 2
 
 # hold-buffer area for the hand-off
 check-hold-buffers:
@@ -119,11 +125,12 @@ check-scan: $(CHECK_CELL_MODELS)
 	tail -n 1 $(CHECKS_DIR)/scan/brisling_rxic_shift.txt
 
 # control outputs after reset, on the RTL and on the final netlists
+# The RTL's clock gates are kit cells, so the RTL run reads the cell models too.
 CHECK_RTL = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' design.json)
 CHECK_MACRO_MODELS := rtl/macros/fakeram_256x64.sv rtl/macros/fakeregfile_64x64.sv
 
 check-reset: $(CHECK_CELL_MODELS)
-	$(call run_check_simulation,$(CHECK_RTL) $(CHECK_MACRO_MODELS) scripts/reset_xcheck_tb.sv,reset_xcheck_tb,,\
+	$(call run_check_simulation,$(CHECK_CELL_MODELS) $(CHECK_RTL) $(CHECK_MACRO_MODELS) scripts/reset_xcheck_tb.sv,reset_xcheck_tb,,\
 	  $(CHECKS_DIR)/reset/rtl.log)
 	grep '^PASS reset four-state' $(CHECKS_DIR)/reset/rtl.log | sed 's/^PASS /PASS RTL /'
 	$(call run_check_simulation,$(CHECK_CELL_MODELS) rtl/common/brx_pkg.sv $(CHECK_MACRO_MODELS) $(CHECK_TOP_NETLIST) \

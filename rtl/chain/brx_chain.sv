@@ -42,10 +42,11 @@ module brx_chain
   output logic [64*N_SLICE-1:0]   wwr_data
 );
 
-  // Scan chains are stitched by the flow, which also connects scan_en.
+  // Scan chains are stitched by the flow, which also connects scan_en to the
+  // scan flops. Here it reaches only the clock gates.
   /* verilator lint_off UNUSEDSIGNAL */
   logic          scan_unused;
-  assign scan_unused = scan_en ^ (^scan_in);
+  assign scan_unused = ^scan_in;
   /* verilator lint_on UNUSEDSIGNAL */
   assign scan_out = '0;
 
@@ -86,6 +87,7 @@ module brx_chain
   logic [3:0]            cfg_addr_q;
   logic [23:0]           cfg_wdata_q;
   logic [2:0]            gain_q;
+  logic [7:0]            fcw_select;
   logic [N_SLICE-1:0][63:0] weight_read;
 
   always_ff @(posedge core_clk) begin
@@ -94,20 +96,36 @@ module brx_chain
       cfg_we_q <= 1'b0;
       cfg_addr_q <= 4'd0;
       gain_q <= 3'd0;
+      fcw_select <= 8'd0;
     end else begin
       frame_start <= txh_valid;
       cfg_we_q <= cfg_we;
       cfg_addr_q <= cfg_addr;
       gain_q <= gain;
+      for (int j = 0; j < 8; j++) begin
+        fcw_select[j] <= cfg_we && cfg_addr == CFG_FCW0 + 4'(j);
+      end
     end
   end
 
   always_ff @(posedge core_clk) begin
-    if (txh_valid) begin
-      history_word <= txh_data;
-    end
     cfg_wdata_q <= cfg_wdata[23:0];
     weight_read <= wrd_data;
+  end
+
+  // The history word is gated by txh_valid itself, which comes straight from
+  // the top's last bus register.
+  logic history_clk;
+
+  brx_clkgate u_history_gate (
+    .clk     (core_clk),
+    .enable  (txh_valid),
+    .scan_en (scan_en),
+    .gclk    (history_clk)
+  );
+
+  always_ff @(posedge history_clk) begin
+    history_word <= txh_data;
   end
 
   // RX lane FIFO
@@ -121,6 +139,7 @@ module brx_chain
   brx_afifo u_rx_fifo (
     .wclk    (rx_clk),
     .wrst_n  (fifo_wrst_n),
+    .scan_en (scan_en),
     .wdata   ({rx_valid, rx_valid ? rx_data : 32'd0}),
     .rclk    (core_clk),
     .rrst_n  (fifo_rrst_n),
@@ -155,6 +174,7 @@ module brx_chain
   logic             store_write;
   logic [2:0]       store_gain;
   logic [2:0]       store_index;
+  logic [7:0]       store_select;
   logic             write_out;
   logic             enabled;
   logic             drained;
@@ -162,10 +182,13 @@ module brx_chain
   brx_frame_ctrl u_frame_ctrl (
     .clk            (core_clk),
     .rst_n          (rst_n),
+    .scan_en        (scan_en),
+    .history_valid  (txh_valid),
     .frame_start    (frame_start),
     .cfg_we         (cfg_we_q),
     .cfg_addr       (cfg_addr_q),
     .cfg_wdata      (cfg_wdata_q),
+    .fcw_select     (fcw_select),
     .gain           (gain_q),
     .pop_req        (pop_req),
     .pop_valid      (pop_valid),
@@ -190,6 +213,7 @@ module brx_chain
     .store_write    (store_write),
     .store_gain     (store_gain),
     .store_index    (store_index),
+    .store_select   (store_select),
     .write_out      (write_out),
     .enabled        (enabled),
     .drained        (drained)
@@ -215,17 +239,19 @@ module brx_chain
   logic [31:0] tone_term;
 
   brx_taps u_taps (
-    .clk    (core_clk),
-    .rst_n  (rst_n),
-    .word   (history_word),
-    .shift  (tap_shift),
-    .select (tap_select),
-    .term   (tap_term)
+    .clk     (core_clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .word    (history_word),
+    .shift   (tap_shift),
+    .select  (tap_select),
+    .term    (tap_term)
   );
 
   brx_nco u_nco (
     .clk         (core_clk),
     .rst_n       (rst_n),
+    .scan_en     (scan_en),
     .fcw_setting (fcw_setting),
     .fcw_load    (fcw_load),
     .step        (nco_step),
@@ -246,6 +272,7 @@ module brx_chain
     brx_slice u_slice (
       .clk          (core_clk),
       .rst_n        (rst_n),
+      .scan_en      (scan_en),
       .weight_read  (weight_read[s]),
       .mac_enable   (read_enable_delay[3]),
       .term         (s == 0 ? tap_term : tone_term),
@@ -266,6 +293,7 @@ module brx_chain
       .store_write  (store_write),
       .store_gain   (store_gain),
       .store_index  (store_index),
+      .store_select (store_select),
       .wwr_en       (wwr_en[s]),
       .wwr_addr     (wwr_addr[6*s +: 6]),
       .wwr_data     (wwr_data[64*s +: 64])
@@ -277,6 +305,7 @@ module brx_chain
   // residual
   brx_residual u_residual (
     .clk         (core_clk),
+    .scan_en     (scan_en),
     .load_sum    (load_sum),
     .load_error  (load_error),
     .sample      (fifo_rdata[31:0]),

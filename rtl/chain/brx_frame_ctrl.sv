@@ -9,14 +9,17 @@ module brx_frame_ctrl
 (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
 
   // edge -3: the history strobe, one cycle after the partition pin
+  input  logic             history_valid,
   input  logic             frame_start,
 
   // registered configuration bus and gain state
   input  logic             cfg_we,
   input  logic [3:0]       cfg_addr,
   input  logic [23:0]      cfg_wdata,
+  input  logic [7:0]       fcw_select,
   input  logic [2:0]       gain,
 
   // RX FIFO
@@ -51,6 +54,7 @@ module brx_frame_ctrl
   output logic             store_write,
   output logic [2:0]       store_gain,
   output logic [2:0]       store_index,
+  output logic [7:0]       store_select,
 
   // status
   input  logic             write_out,
@@ -73,15 +77,17 @@ module brx_frame_ctrl
   logic [2:0] slot;
   logic       locked;
   logic       frame_shift;
+  logic [2:0] slot_next;
 
   assign frame_shift = frame_start || slot == SLOT_TAKE_UP;
+  assign slot_next = frame_shift ? SLOT_TAKE_UP + 3'd1 : slot + 3'd1;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       slot <= 3'd0;
       locked <= 1'b0;
     end else begin
-      slot <= frame_shift ? SLOT_TAKE_UP + 3'd1 : slot + 3'd1;
+      slot <= slot_next;
       locked <= locked || frame_start;
     end
   end
@@ -94,16 +100,28 @@ module brx_frame_ctrl
     if (!rst_n) begin
       ctrl_enable <= 1'b0;
       ctrl_mu <= 5'd0;
-      fcw_setting <= '0;
-    end else if (cfg_we) begin
-      if (cfg_addr == CFG_CTRL) begin
-        ctrl_enable <= cfg_wdata[0];
-        ctrl_mu <= cfg_wdata[12:8];
-      end
-      for (int j = 0; j < 8; j++) begin
-        if (cfg_addr == CFG_FCW0 + 4'(j)) begin
-          fcw_setting[j] <= cfg_wdata[23:0];
-        end
+    end else if (cfg_we && cfg_addr == CFG_CTRL) begin
+      ctrl_enable <= cfg_wdata[0];
+      ctrl_mu <= cfg_wdata[12:8];
+    end
+  end
+
+  // frequency settings, one gate each
+  for (genvar j = 0; j < 8; j++) begin : g_fcw_setting
+    logic setting_clk;
+
+    brx_clkgate u_gate (
+      .clk     (clk),
+      .enable  (fcw_select[j] || !rst_n),
+      .scan_en (scan_en),
+      .gclk    (setting_clk)
+    );
+
+    always_ff @(posedge setting_clk) begin
+      if (!rst_n) begin
+        fcw_setting[j] <= 24'd0;
+      end else begin
+        fcw_setting[j] <= cfg_wdata;
       end
     end
   end
@@ -126,16 +144,50 @@ module brx_frame_ctrl
   logic [4:0] mu2;
   logic [2:0] gain2;
   logic       valid2;
+  logic       active0_next;
+
+  assign active0_next = frame_shift ? frame_start : active0;
+
+  // Strobes registered one cycle ahead, each equal to its slot decode, so
+  // that they can drive clock gate enables.
+  logic shift_due;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      shift_due <= 1'b0;
+      tap_shift <= 1'b0;
+      nco_step <= 1'b0;
+      fcw_load <= 1'b0;
+      load_sum <= 1'b0;
+      load_error <= 1'b0;
+    end else begin
+      shift_due <= history_valid || slot_next == SLOT_TAKE_UP;
+      tap_shift <= slot_next == SLOT_TAP_SHIFT && active0_next;
+      nco_step <= slot_next == SLOT_NCO_STEP && active0_next;
+      fcw_load <= slot_next == SLOT_FCW_LOAD;
+      load_sum <= slot_next == SLOT_SUM;
+      load_error <= slot_next == SLOT_ERROR;
+    end
+  end
+
+  logic context_clk;
+
+  brx_clkgate u_context_gate (
+    .clk     (clk),
+    .enable  (shift_due || !rst_n),
+    .scan_en (scan_en),
+    .gclk    (context_clk)
+  );
 
   // The gain state moves only after three frames in the current one.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge context_clk) begin
     if (!rst_n) begin
       active0 <= 1'b0;
       enable0 <= 1'b0;
       mu0 <= 5'd0;
       gain0 <= 3'd0;
       dwell <= 2'd0;
-    end else if (frame_shift) begin
+    end else begin
       active0 <= frame_start;
       if (frame_start) begin
         enable0 <= ctrl_enable;
@@ -150,29 +202,36 @@ module brx_frame_ctrl
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge context_clk) begin
     if (!rst_n) begin
       active1 <= 1'b0;
       enable1 <= 1'b0;
       mu1 <= 5'd0;
       gain1 <= 3'd0;
-      valid1 <= 1'b0;
       active2 <= 1'b0;
       enable2 <= 1'b0;
       mu2 <= 5'd0;
       gain2 <= 3'd0;
       valid2 <= 1'b0;
-    end else if (frame_shift) begin
+    end else begin
       active1 <= active0;
       enable1 <= enable0;
       mu1 <= mu0;
       gain1 <= gain0;
-      valid1 <= 1'b0;
       active2 <= active1;
       enable2 <= enable1;
       mu2 <= mu1;
       gain2 <= gain1;
       valid2 <= valid1;
+    end
+  end
+
+  // The sample valid bit also loads at the pop, so it stays on the free clock.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      valid1 <= 1'b0;
+    end else if (frame_shift) begin
+      valid1 <= 1'b0;
     end else if (slot == SLOT_VALID) begin
       valid1 <= active1 && pop_valid;
     end
@@ -184,9 +243,6 @@ module brx_frame_ctrl
   assign read_index = slot + 3'd3;
   assign tone_select = slot + 3'd2;
   assign tap_select = slot + 3'd7;
-  assign tap_shift = slot == SLOT_TAP_SHIFT && active0;
-  assign fcw_load = slot == SLOT_FCW_LOAD;
-  assign nco_step = slot == SLOT_NCO_STEP && active0;
 
   // pop request, high in the cycle that ends with edge 11
   always_ff @(posedge clk) begin
@@ -198,8 +254,6 @@ module brx_frame_ctrl
   end
 
   assign acc_first = slot == SLOT_ACC_FIRST;
-  assign load_sum = slot == SLOT_SUM;
-  assign load_error = slot == SLOT_ERROR;
   assign residual_valid = slot == SLOT_RESIDUAL && active2 && valid2;
 
   // LMS tokens: edge 14+k from context 2, then two register stages to 16+k
@@ -227,6 +281,7 @@ module brx_frame_ctrl
       carry_write <= '0;
       carry_gain <= '0;
       carry_index <= '0;
+      store_select <= 8'd0;
     end else begin
       token_frame <= active2;
       token_enable <= enable2;
@@ -239,6 +294,7 @@ module brx_frame_ctrl
       carry_write <= {carry_write[0], token_frame && token_enable && token_valid};
       carry_gain <= {carry_gain[0], token_gain};
       carry_index <= {carry_index[0], token_index};
+      store_select <= carry_write[0] ? 8'd1 << carry_index[0] : 8'd0;
     end
   end
 

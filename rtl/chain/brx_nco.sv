@@ -6,6 +6,7 @@
 module brx_nco (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
   input  logic [7:0][23:0] fcw_setting,
   input  logic             fcw_load,
   input  logic             step,
@@ -15,36 +16,70 @@ module brx_nco (
 
   // frequency words in effect
   logic [7:0][23:0] fcw;
+  logic             fcw_clk;
 
-  always_ff @(posedge clk) begin
+  brx_clkgate u_fcw_gate (
+    .clk     (clk),
+    .enable  (fcw_load || !rst_n),
+    .scan_en (scan_en),
+    .gclk    (fcw_clk)
+  );
+
+  always_ff @(posedge fcw_clk) begin
     if (!rst_n) begin
       fcw <= '0;
-    end else if (fcw_load) begin
+    end else begin
       fcw <= fcw_setting;
     end
   end
 
-  // phase accumulators
+  // phase accumulators, low halves and carries, then high halves a cycle later
   logic [7:0][11:0] phase_low;
   logic [7:0][11:0] phase_high;
   logic [7:0]       carry;
   logic             step_high;
+  logic             low_clk;
+  logic             high_clk;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      phase_low <= '0;
-      phase_high <= '0;
-      carry <= '0;
       step_high <= 1'b0;
     end else begin
       step_high <= step;
+    end
+  end
+
+  brx_clkgate u_low_gate (
+    .clk     (clk),
+    .enable  (step || !rst_n),
+    .scan_en (scan_en),
+    .gclk    (low_clk)
+  );
+
+  brx_clkgate u_high_gate (
+    .clk     (clk),
+    .enable  (step_high || !rst_n),
+    .scan_en (scan_en),
+    .gclk    (high_clk)
+  );
+
+  always_ff @(posedge low_clk) begin
+    if (!rst_n) begin
+      phase_low <= '0;
+      carry <= '0;
+    end else begin
       for (int j = 0; j < 8; j++) begin
-        if (step) begin
-          {carry[j], phase_low[j]} <= 13'(phase_low[j]) + 13'(fcw[j][11:0]);
-        end
-        if (step_high) begin
-          phase_high[j] <= phase_high[j] + fcw[j][23:12] + 12'(carry[j]);
-        end
+        {carry[j], phase_low[j]} <= 13'(phase_low[j]) + 13'(fcw[j][11:0]);
+      end
+    end
+  end
+
+  always_ff @(posedge high_clk) begin
+    if (!rst_n) begin
+      phase_high <= '0;
+    end else begin
+      for (int j = 0; j < 8; j++) begin
+        phase_high[j] <= phase_high[j] + fcw[j][23:12] + 12'(carry[j]);
       end
     end
   end

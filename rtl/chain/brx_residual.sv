@@ -3,6 +3,7 @@ module brx_residual
   import brx_pkg::*;
 (
   input  logic                         clk,
+  input  logic                         scan_en,
   input  logic                         load_sum,
   input  logic                         load_error,
   input  logic [31:0]                  sample,
@@ -41,14 +42,20 @@ module brx_residual
   logic signed [25:0] difference_q;
   logic [5:0]         round_i;
   logic [5:0]         round_q;
+  logic               sum_clk;
 
-  always_ff @(posedge clk) begin
-    if (load_sum) begin
-      difference_i <= coarse_i;
-      difference_q <= coarse_q;
-      round_i <= fine_i[21:16];
-      round_q <= fine_q[21:16];
-    end
+  brx_clkgate u_sum_gate (
+    .clk     (clk),
+    .enable  (load_sum),
+    .scan_en (scan_en),
+    .gclk    (sum_clk)
+  );
+
+  always_ff @(posedge sum_clk) begin
+    difference_i <= coarse_i;
+    difference_q <= coarse_q;
+    round_i <= fine_i[21:16];
+    round_q <= fine_q[21:16];
   end
 
   // saturate to 16 bits
@@ -74,10 +81,17 @@ module brx_residual
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (load_error) begin
-      error <= {error_i, error_q};
-    end
+  logic error_clk;
+
+  brx_clkgate u_error_gate (
+    .clk     (clk),
+    .enable  (load_error),
+    .scan_en (scan_en),
+    .gclk    (error_clk)
+  );
+
+  always_ff @(posedge error_clk) begin
+    error <= {error_i, error_q};
   end
 
 endmodule

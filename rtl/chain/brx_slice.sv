@@ -7,6 +7,7 @@
 module brx_slice (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               scan_en,
 
   // edge 2+k: weight read, reference and whether the read was enabled
   input  logic [63:0]        weight_read,
@@ -29,12 +30,13 @@ module brx_slice (
   input  logic               error_neg_i,
   input  logic               error_neg_q,
 
-  // edge 16+k token
+  // edge 16+k token, and the one-hot store index a cycle ahead of it
   input  logic               store_frame,
   input  logic               store_enable,
   input  logic               store_write,
   input  logic [2:0]         store_gain,
   input  logic [2:0]         store_index,
+  input  logic [7:0]         store_select,
   output logic               wwr_en,
   output logic [5:0]         wwr_addr,
   output logic [63:0]        wwr_data
@@ -217,10 +219,20 @@ module brx_slice (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (store_write) begin
-      entry_value[store_index] <= {updated_i, updated_q};
-      entry_gain[store_index] <= store_gain;
+  // entry values and gain states, one gate each
+  for (genvar k = 0; k < 8; k++) begin : g_entry
+    logic entry_clk;
+
+    brx_clkgate u_gate (
+      .clk     (clk),
+      .enable  (store_select[k]),
+      .scan_en (scan_en),
+      .gclk    (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry_value[k] <= {updated_i, updated_q};
+      entry_gain[k] <= store_gain;
     end
   end
 

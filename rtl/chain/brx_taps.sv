@@ -2,6 +2,7 @@
 module brx_taps (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic [63:0] word,
   input  logic        shift,
   input  logic [2:0]  select,
@@ -9,11 +10,19 @@ module brx_taps (
 );
 
   logic [3:0][63:0] tap;
+  logic             tap_clk;
 
-  always_ff @(posedge clk) begin
+  brx_clkgate u_tap_gate (
+    .clk     (clk),
+    .enable  (shift || !rst_n),
+    .scan_en (scan_en),
+    .gclk    (tap_clk)
+  );
+
+  always_ff @(posedge tap_clk) begin
     if (!rst_n) begin
       tap <= '0;
-    end else if (shift) begin
+    end else begin
       tap <= {tap[2:0], word};
     end
   end

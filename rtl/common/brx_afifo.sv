@@ -7,6 +7,7 @@
 module brx_afifo (
   input  logic        wclk,
   input  logic        wrst_n,
+  input  logic        scan_en,
   input  logic [32:0] wdata,
   input  logic        rclk,
   input  logic        rrst_n,
@@ -30,7 +31,7 @@ module brx_afifo (
     return bin;
   endfunction
 
-  logic [32:0] entry [8];
+  logic [7:0][32:0] entry;
   logic [3:0]  read_bin;
   logic [3:0]  read_gray;
 
@@ -54,19 +55,38 @@ module brx_afifo (
   assign read_bin_at_write = gray_to_bin(read_gray_at_write);
   assign full = (write_bin - read_bin_at_write) >= 4'd11;
 
+  // write pointer, also as one entry strobe per slot
+  logic [7:0] write_select;
+
   always_ff @(posedge wclk) begin
     if (!wrst_n) begin
       write_bin <= 4'd0;
       write_gray <= 4'd0;
+      write_select <= 8'd1;
     end else if (!full) begin
       write_bin <= write_bin + 4'd1;
       write_gray <= bin_to_gray(write_bin + 4'd1);
+      write_select <= {write_select[6:0], write_select[7]};
     end
   end
 
-  always_ff @(posedge wclk) begin
-    if (wrst_n && !full) begin
-      entry[write_bin[2:0]] <= wdata;
+  // The gate of the entry at the write pointer is open in reset and while the
+  // FIFO is seen full too, because full comes from a synchronizer and can't be
+  // registered a cycle ahead. The entry keeps its own write condition.
+  for (genvar i = 0; i < 8; i++) begin : g_entry
+    logic entry_clk;
+
+    brx_clkgate u_gate (
+      .clk     (wclk),
+      .enable  (write_select[i]),
+      .scan_en (scan_en),
+      .gclk    (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      if (wrst_n && !full) begin
+        entry[i] <= wdata;
+      end
     end
   end
 

@@ -185,6 +185,7 @@ module brisling_rxic
   brx_tx_intake u_tx (
     .tx_clk      (tx_clk_mux),
     .tx_rst_n    (tx_write_rst_n),
+    .scan_en     (scan_en),
     .tx_data     (tx_data),
     .tx_valid    (tx_valid),
     .clk         (core_clk_mux),
@@ -204,12 +205,13 @@ module brisling_rxic
   // history
   logic [31:0] delay_east;
   logic [31:0] delay_west;
-  logic [63:0] hist_data [4];
+  logic [3:0][63:0] hist_data;
   logic [3:0]  hist_valid;
 
   brx_txh u_txh (
     .clk        (core_clk_mux),
     .rst_n      (core_rst_sync_n),
+    .scan_en    (scan_en),
     .slot       (slot),
     .term       (term),
     .delay      (delay_west),
@@ -303,6 +305,7 @@ module brisling_rxic
   brx_regs u_regs (
     .clk            (core_clk_mux),
     .rst_n          (core_rst_sync_n),
+    .scan_en        (scan_en),
     .req            (req_core),
     .req_addr       (req_addr),
     .req_wdata      (req_wdata),
@@ -353,6 +356,7 @@ module brisling_rxic
   brx_link #(.STAGES(BUS_STAGES)) u_link0 (
     .clk             (core_clk_mux),
     .rst_n           (core_rst_sync_n),
+    .scan_en         (scan_en),
     .hist_data       (hist_data[0]),
     .hist_valid      (hist_valid[0]),
     .txh_data        (txh_data[0]),
@@ -440,6 +444,7 @@ module brisling_rxic
   brx_link #(.STAGES(BUS_STAGES)) u_link1 (
     .clk             (core_clk_mux),
     .rst_n           (core_rst_sync_n),
+    .scan_en         (scan_en),
     .hist_data       (hist_data[1]),
     .hist_valid      (hist_valid[1]),
     .txh_data        (txh_data[1]),
@@ -527,6 +532,7 @@ module brisling_rxic
   brx_link #(.STAGES(BUS_STAGES)) u_link2 (
     .clk             (core_clk_mux),
     .rst_n           (core_rst_sync_n),
+    .scan_en         (scan_en),
     .hist_data       (hist_data[2]),
     .hist_valid      (hist_valid[2]),
     .txh_data        (txh_data[2]),
@@ -614,6 +620,7 @@ module brisling_rxic
   brx_link #(.STAGES(BUS_STAGES)) u_link3 (
     .clk             (core_clk_mux),
     .rst_n           (core_rst_sync_n),
+    .scan_en         (scan_en),
     .hist_data       (hist_data[3]),
     .hist_valid      (hist_valid[3]),
     .txh_data        (txh_data[3]),

@@ -6,6 +6,7 @@ module brx_link #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // history word from its read register
   input  logic [63:0] hist_data,
@@ -37,38 +38,93 @@ module brx_link #(
   output logic        res_valid
 );
 
-  // history bus
-  brx_pipe #(.WIDTH(64), .DEPTH(STAGES)) u_txh_data (
-    .clk (clk),
-    .d   (hist_data),
-    .q   (txh_data)
-  );
+  // History bus. A stage's word loads only with the valid bit of the stage
+  // before it, so between words every stage holds the last one.
+  logic [STAGES-1:0] txh_stage_valid;
+  logic [STAGES-1:0][63:0] txh_stage_data;
 
-  brx_pipe_rst #(.WIDTH(1), .DEPTH(STAGES)) u_txh_valid (
-    .clk   (clk),
-    .rst_n (rst_n),
-    .d     (hist_valid),
-    .q     (txh_valid)
-  );
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      txh_stage_valid <= '0;
+    end
+    else begin
+      txh_stage_valid <= {txh_stage_valid[STAGES-2:0], hist_valid};
+    end
+  end
 
-  // configuration bus and gain
-  logic [23:0] cfg_data;
+  for (genvar i = 0; i < STAGES; i++) begin : g_txh_stage
+    logic        load;
+    logic [63:0] word;
+    logic        stage_clk;
 
-  brx_pipe_rst #(.WIDTH(1), .DEPTH(STAGES)) u_cfg_we (
-    .clk   (clk),
-    .rst_n (rst_n),
-    .d     (set_we),
-    .q     (cfg_we)
-  );
+    if (i == 0) begin : g_first
+      assign load = hist_valid;
+      assign word = hist_data;
+    end
+    else begin : g_later
+      assign load = txh_stage_valid[i-1];
+      assign word = txh_stage_data[i-1];
+    end
 
-  brx_pipe #(.WIDTH(28), .DEPTH(STAGES)) u_cfg_data (
-    .clk (clk),
-    .d   ({set_addr, set_data}),
-    .q   ({cfg_addr, cfg_data})
-  );
+    brx_clkgate u_gate (
+      .clk     (clk),
+      .enable  (load),
+      .scan_en (scan_en),
+      .gclk    (stage_clk)
+    );
 
-  assign cfg_wdata = {8'd0, cfg_data};
+    always_ff @(posedge stage_clk) begin
+      txh_stage_data[i] <= word;
+    end
+  end
 
+  assign txh_data = txh_stage_data[STAGES-1];
+  assign txh_valid = txh_stage_valid[STAGES-1];
+
+  // configuration bus, each stage gated by the write bit before it
+  logic [STAGES-1:0] cfg_stage_we;
+  logic [STAGES-1:0][27:0] cfg_stage_data;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cfg_stage_we <= '0;
+    end
+    else begin
+      cfg_stage_we <= {cfg_stage_we[STAGES-2:0], set_we};
+    end
+  end
+
+  for (genvar i = 0; i < STAGES; i++) begin : g_cfg_stage
+    logic        load;
+    logic [27:0] word;
+    logic        stage_clk;
+
+    if (i == 0) begin : g_first
+      assign load = set_we;
+      assign word = {set_addr, set_data};
+    end
+    else begin : g_later
+      assign load = cfg_stage_we[i-1];
+      assign word = cfg_stage_data[i-1];
+    end
+
+    brx_clkgate u_gate (
+      .clk     (clk),
+      .enable  (load),
+      .scan_en (scan_en),
+      .gclk    (stage_clk)
+    );
+
+    always_ff @(posedge stage_clk) begin
+      cfg_stage_data[i] <= word;
+    end
+  end
+
+  assign cfg_we = cfg_stage_we[STAGES-1];
+  assign cfg_addr = cfg_stage_data[STAGES-1][27:24];
+  assign cfg_wdata = {8'd0, cfg_stage_data[STAGES-1][23:0]};
+
+  // gain
   brx_pipe_rst #(.WIDTH(3), .DEPTH(STAGES)) u_gain (
     .clk   (clk),
     .rst_n (rst_n),

@@ -10,6 +10,7 @@ module brx_regs
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // handshake
   input  logic        req,
@@ -109,8 +110,8 @@ module brx_regs
   logic [31:0] weight_high;
   logic [3:0]  ctrl_enable;
   logic [4:0]  ctrl_mu [4];
-  logic [7:0]  delay_reg [4];
-  logic [23:0] fcw [4][8];
+  logic [3:0][7:0]       delay_reg;
+  logic [3:0][7:0][23:0] fcw;
 
   logic [3:0] chain_under;
   logic [3:0] chain_over;
@@ -196,18 +197,10 @@ module brx_regs
       op_wr <= 1'b0;
       set_we <= 4'd0;
       gain <= 3'd0;
-      weight_addr <= 6'd0;
-      weight_slice <= 2'd0;
-      weight_chain <= 2'd0;
-      weight_low <= 32'd0;
       weight_high <= 32'd0;
       ctrl_enable <= 4'd0;
       for (int c = 0; c < 4; c++) begin
         ctrl_mu[c] <= 5'd0;
-        delay_reg[c] <= 8'd0;
-        for (int j = 0; j < 8; j++) begin
-          fcw[c][j] <= 24'd0;
-        end
       end
     end
     else begin
@@ -255,19 +248,7 @@ module brx_regs
             if (is_gain) begin
               gain <= acc_wdata[2:0];
             end
-            if (is_waddr) begin
-              weight_addr <= acc_wdata[5:0];
-              weight_slice <= acc_wdata[9:8];
-              weight_chain <= acc_wdata[13:12];
-            end
-            if (is_wdata0) begin
-              weight_low <= acc_wdata;
-            end
-            if (is_delay) begin
-              delay_reg[chain] <= acc_wdata[7:0];
-            end
             if (is_fcw) begin
-              fcw[chain][tone] <= acc_wdata[23:0];
               set_we[chain] <= 1'b1;
             end
             if (is_ctrl) begin
@@ -362,12 +343,163 @@ module brx_regs
     end
   end
 
-  // settings bus
+  // Clock gate enables of the settings, registered at the edge that starts
+  // EXEC from the request being accepted, so each is high exactly in the EXEC
+  // cycle in which its group loads.
+  logic        req_hit;
+  logic        req_is_id;
+  logic        req_is_gain;
+  logic        req_is_status;
+  logic        req_is_waddr;
+  logic        req_is_wdata0;
+  logic        req_is_wdata1;
+  logic        req_is_ctrl;
+  logic        req_is_delay;
+  logic        req_is_fcw;
+  logic [1:0]  req_chain;
+  logic [2:0]  req_tone;
+  logic        exec_next;
+  logic        exec_select;
+  logic        weight_low_select;
+  logic        waddr_select;
+  logic [3:0]  delay_select;
+  logic [3:0][7:0] fcw_select;
+
+  brx_reg_decode u_request_decode (
+    .addr      (req_addr),
+    .hit       (req_hit),
+    .is_id     (req_is_id),
+    .is_gain   (req_is_gain),
+    .is_status (req_is_status),
+    .is_waddr  (req_is_waddr),
+    .is_wdata0 (req_is_wdata0),
+    .is_wdata1 (req_is_wdata1),
+    .is_ctrl   (req_is_ctrl),
+    .is_delay  (req_is_delay),
+    .is_fcw    (req_is_fcw),
+    .chain     (req_chain),
+    .tone      (req_tone)
+  );
+
+  assign exec_next = state == IDLE && req && armed && !clearing;
+
   always_ff @(posedge clk) begin
-    if (state == EXEC) begin
-      set_addr <= is_ctrl ? CFG_CTRL : CFG_FCW0 + 4'(tone);
-      set_data <= is_ctrl ? {11'd0, acc_wdata[12:8], 7'd0, acc_wdata[0]} : acc_wdata[23:0];
+    if (!rst_n) begin
+      exec_select <= 1'b0;
+      weight_low_select <= 1'b0;
+      waddr_select <= 1'b0;
+      delay_select <= 4'd0;
+      fcw_select <= '0;
+    end
+    else begin
+      exec_select <= exec_next;
+      weight_low_select <= exec_next && req_write && req_is_wdata0 && !weight_refused;
+      waddr_select <= exec_next && req_write && req_is_waddr;
+      for (int c = 0; c < 4; c++) begin
+        delay_select[c] <= exec_next && req_write && req_is_delay && req_chain == 2'(c);
+        for (int j = 0; j < 8; j++) begin
+          fcw_select[c][j] <= exec_next && req_write && req_is_fcw && req_chain == 2'(c) && req_tone == 3'(j);
+        end
+      end
     end
   end
+
+  // settings bus
+  logic set_clk;
+
+  brx_clkgate u_set_gate (
+    .clk     (clk),
+    .enable  (exec_select),
+    .scan_en (scan_en),
+    .gclk    (set_clk)
+  );
+
+  always_ff @(posedge set_clk) begin
+    set_addr <= is_ctrl ? CFG_CTRL : CFG_FCW0 + 4'(tone);
+    set_data <= is_ctrl ? {11'd0, acc_wdata[12:8], 7'd0, acc_wdata[0]} : acc_wdata[23:0];
+  end
+
+  // weight address and low data word
+  logic waddr_clk;
+  logic weight_low_clk;
+
+  brx_clkgate u_waddr_gate (
+    .clk     (clk),
+    .enable  (waddr_select || !rst_n),
+    .scan_en (scan_en),
+    .gclk    (waddr_clk)
+  );
+
+  always_ff @(posedge waddr_clk) begin
+    if (!rst_n) begin
+      weight_addr <= 6'd0;
+      weight_slice <= 2'd0;
+      weight_chain <= 2'd0;
+    end
+    else begin
+      weight_addr <= acc_wdata[5:0];
+      weight_slice <= acc_wdata[9:8];
+      weight_chain <= acc_wdata[13:12];
+    end
+  end
+
+  brx_clkgate u_weight_low_gate (
+    .clk     (clk),
+    .enable  (weight_low_select || !rst_n),
+    .scan_en (scan_en),
+    .gclk    (weight_low_clk)
+  );
+
+  always_ff @(posedge weight_low_clk) begin
+    if (!rst_n) begin
+      weight_low <= 32'd0;
+    end
+    else begin
+      weight_low <= acc_wdata;
+    end
+  end
+
+  // delays and frequency words of each chain, one gate per register
+  for (genvar c = 0; c < 4; c++) begin : g_chain
+    logic delay_clk;
+
+    brx_clkgate u_delay_gate (
+      .clk     (clk),
+      .enable  (delay_select[c] || !rst_n),
+      .scan_en (scan_en),
+      .gclk    (delay_clk)
+    );
+
+    always_ff @(posedge delay_clk) begin
+      if (!rst_n) begin
+        delay_reg[c] <= 8'd0;
+      end
+      else begin
+        delay_reg[c] <= acc_wdata[7:0];
+      end
+    end
+
+    for (genvar j = 0; j < 8; j++) begin : g_fcw
+      logic fcw_clk;
+
+      brx_clkgate u_gate (
+        .clk     (clk),
+        .enable  (fcw_select[c][j] || !rst_n),
+        .scan_en (scan_en),
+        .gclk    (fcw_clk)
+      );
+
+      always_ff @(posedge fcw_clk) begin
+        if (!rst_n) begin
+          fcw[c][j] <= 24'd0;
+        end
+        else begin
+          fcw[c][j] <= acc_wdata[23:0];
+        end
+      end
+    end
+  end
+
+  wire unused_ok = &{1'b0, req_hit, req_is_id, req_is_gain, req_is_status, req_is_wdata1, req_is_ctrl};
 
 endmodule

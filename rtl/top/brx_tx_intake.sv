@@ -3,6 +3,7 @@
 module brx_tx_intake (
   input  logic        tx_clk,
   input  logic        tx_rst_n,
+  input  logic        scan_en,
   input  logic [31:0] tx_data,
   input  logic        tx_valid,
   input  logic        clk,
@@ -24,6 +25,7 @@ module brx_tx_intake (
   brx_afifo u_fifo (
     .wclk    (tx_clk),
     .wrst_n  (tx_rst_n),
+    .scan_en (scan_en),
     .wdata   (wdata),
     .rclk    (clk),
     .rrst_n  (rd_rst_n),

@@ -10,10 +10,11 @@ module brx_txh
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic [2:0]  slot,
   input  logic [63:0] term,
   input  logic [31:0] delay,
-  output logic [63:0] read_data [4],
+  output logic [3:0][63:0] read_data,
   output logic [3:0]  read_valid
 );
 
@@ -32,14 +33,55 @@ module brx_txh
 
   assign read_chain = slot[1:0];
 
-  // beat count, fill count, delays in effect and the SRAM control pins
+  // slot strobes registered one cycle ahead, for the clock gates
+  logic       beat_end;
+  logic [3:0] read_select;
+
   always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      beat_end <= 1'b0;
+      read_select <= 4'd0;
+    end
+    else begin
+      beat_end <= slot == 3'd6;
+      for (int c = 0; c < 4; c++) begin
+        read_select[c] <= slot == 3'(c + 1);
+      end
+    end
+  end
+
+  // beat count, fill count and delays in effect, once a beat
+  logic beat_clk;
+
+  brx_clkgate u_beat_gate (
+    .clk     (clk),
+    .enable  (beat_end || !rst_n),
+    .scan_en (scan_en),
+    .gclk    (beat_clk)
+  );
+
+  always_ff @(posedge beat_clk) begin
     if (!rst_n) begin
       beat <= 8'd0;
       written <= 9'd0;
       for (int c = 0; c < 4; c++) begin
         delay_beat[c] <= 8'd0;
       end
+    end
+    else begin
+      beat <= beat + 8'd1;
+      if (written != 9'(TXH_DEPTH)) begin
+        written <= written + 9'd1;
+      end
+      for (int c = 0; c < 4; c++) begin
+        delay_beat[c] <= delay[8*c +: 8];
+      end
+    end
+  end
+
+  // SRAM control pins
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
       primed <= 1'b0;
       ram_ce <= 1'b1;
       ram_we <= 1'b1;
@@ -48,13 +90,6 @@ module brx_txh
     else begin
       primed <= 1'b1;
       if (slot == 3'd7) begin
-        beat <= beat + 8'd1;
-        if (written != 9'(TXH_DEPTH)) begin
-          written <= written + 9'd1;
-        end
-        for (int c = 0; c < 4; c++) begin
-          delay_beat[c] <= delay[8*c +: 8];
-        end
         ram_ce <= 1'b1;
         ram_we <= 1'b1;
         ram_addr <= beat + 8'd1;
@@ -93,11 +128,18 @@ module brx_txh
   );
 
   // read registers, chain c in slot 2+c
-  always_ff @(posedge clk) begin
-    for (int c = 0; c < 4; c++) begin
-      if (slot == 3'(c + 2)) begin
-        read_data[c] <= zero[c] ? 64'd0 : ram_rdata;
-      end
+  for (genvar c = 0; c < 4; c++) begin : g_read
+    logic read_clk;
+
+    brx_clkgate u_gate (
+      .clk     (clk),
+      .enable  (read_select[c]),
+      .scan_en (scan_en),
+      .gclk    (read_clk)
+    );
+
+    always_ff @(posedge read_clk) begin
+      read_data[c] <= zero[c] ? 64'd0 : ram_rdata;
     end
   end
 
