@@ -49,6 +49,52 @@ foreach flop $flops {
   dict lappend units_by_root $root($flop) $unit
 }
 
+# Registers behind one clock gate sit on a branch of their own, and a scan
+# hop between two branches is timed across most of the tree. The registers of
+# each gate therefore follow each other in a chain.
+proc clock_gate_of {unit} {
+  set net [[[lindex $unit 0] findITerm CLK] getNet]
+  while {$net ne "NULL"} {
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^ICGx} $master]} {
+      return [$inst getName]
+    }
+    if {![regexp {^BUF} $master]} {
+      return ""
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return ""
+}
+
+# Each gate's units move up to the place of the gate's first unit.
+proc group_by_gate {units} {
+  set by_gate [dict create]
+  foreach unit $units {
+    set gate [clock_gate_of $unit]
+    if {$gate ne ""} {
+      dict lappend by_gate $gate $unit
+    }
+  }
+  set grouped {}
+  set done [dict create]
+  foreach unit $units {
+    set gate [clock_gate_of $unit]
+    if {$gate eq ""} {
+      lappend grouped $unit
+    } elseif {![dict exists $done $gate]} {
+      lappend grouped {*}[dict get $by_gate $gate]
+      dict set done $gate 1
+    }
+  }
+  return $grouped
+}
+
 # Order each tree's flops along columns, up one column and down the next, so
 # that a chain covers one strip of the core.
 set core [[block] getCoreArea]
@@ -73,7 +119,7 @@ foreach tree $trees {
   foreach unit [dict get $units_by_root $tree] {
     lappend keyed [list [serpentine_key $unit] $unit]
   }
-  dict set ordered_by_tree $tree [lmap pair [lsort -real -index 0 $keyed] {lindex $pair 1}]
+  dict set ordered_by_tree $tree [group_by_gate [lmap pair [lsort -real -index 0 $keyed] {lindex $pair 1}]]
   puts "scan stitch: tree $tree, [llength [dict get $units_by_root $tree]] units"
 }
 
@@ -134,15 +180,38 @@ if {[info exists scan_chain_order] && $scan_chain_order eq "across"} {
   if {$block_index > $scan_chain_count} {
     error "scan stitch: $block_index blocks of smaller trees for $scan_chain_count chains"
   }
-  foreach unit [lsort -command {apply {{a b} {expr {[unit_x $a] < [unit_x $b] ? -1 : [unit_x $a] > [unit_x $b]}}}} $main_units] {
+  # A gate's units go to one chain together, in pieces of at most half a
+  # chain, in order of x.
+  set main_items {}
+  set gate_units [dict create]
+  foreach unit $main_units {
+    set gate [clock_gate_of $unit]
+    if {$gate eq ""} {
+      lappend main_items [list [unit_x $unit] [list $unit]]
+    } else {
+      dict lappend gate_units $gate $unit
+    }
+  }
+  dict for {gate units} $gate_units {
+    set units [lsort -command {apply {{a b} {expr {[unit_x $a] < [unit_x $b] ? -1 : [unit_x $a] > [unit_x $b]}}}} $units]
+    set pieces [expr {int(ceil(double([llength [concat {*}$units]]) / $half))}]
+    set per_piece [expr {int(ceil(double([llength $units]) / $pieces))}]
+    for {set start 0} {$start < [llength $units]} {incr start $per_piece} {
+      set piece [lrange $units $start [expr {$start + $per_piece - 1}]]
+      set middle [expr {([unit_x [lindex $piece 0]] + [unit_x [lindex $piece end]]) / 2.0}]
+      lappend main_items [list $middle $piece]
+    }
+  }
+  foreach item [lsort -real -index 0 $main_items] {
     set shortest 0
     for {set index 1} {$index < $scan_chain_count} {incr index} {
       if {$filled($index) < $filled($shortest)} {
         set shortest $index
       }
     }
-    lappend items($shortest) [list [unit_x $unit] [list $unit] main]
-    incr filled($shortest) [llength $unit]
+    lassign $item x units
+    lappend items($shortest) [list $x $units main]
+    incr filled($shortest) [llength [concat {*}$units]]
   }
   set chains {}
   for {set index 0} {$index < $scan_chain_count} {incr index} {
