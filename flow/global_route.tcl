@@ -4,7 +4,9 @@ source [file join [file dirname [info script]] common.tcl]
 set ::clock_tree_built 1
 open_stage_corners 11_shift_repair
 
-set_global_routing_layer_adjustment $signal_layers $layer_adjustment
+foreach {layers adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layers $adjustment
+}
 file mkdir $build_dir/reports
 global_route -congestion_report_file $build_dir/reports/congestion.rpt -verbose
 estimate_parasitics -global_routing

@@ -98,6 +98,6 @@ set shift_slew_margin 10
 set shift_eco_hold_margin 5
 
 # routing
-set layer_adjustment 0.25
+set layer_adjustments {M2-M5 0.25}
 # Fill must match the threshold implant of its neighbours, so every flavour is offered.
 set fill_cells {DECAPx10_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx4_ASAP7_75t_* DECAPx2_ASAP7_75t_* DECAPx1_ASAP7_75t_* FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}

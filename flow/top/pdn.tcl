@@ -1,6 +1,4 @@
-# brisling_rxic power grid: M1 rails and M5 straps in the cell rows, M6 and M7
-# straps onto the partitions' M5 pins and the macros, M8 and M9 mesh with the
-# block's supply pins on M9
+# brisling_rxic power grid
 source [file join [file dirname [info script]] .. common.tcl]
 
 open_stage 3_macros
@@ -33,19 +31,23 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $m8_m9_cut_pitch
 define_pdn_grid -name partitions -voltage_domains CORE -macro -cells $partition_master -halo {0 0 0 0}
 add_pdn_connect -grid partitions -layers {M5 M6}
 
-# SRAMs: M5 straps of their own over each macro, onto its M4 supply pins and
-# up to the core's M6 straps. With the core's M5 straps alone, one pair
-# crossed each weight bank, and its current met M6 through six vias. Straps
-# of the macro grid on M6 would take the core's M6 and M7 straps off the
-# macro. The grid has no halo, so that the core's M5 straps come up to the
-# macro's edges: with a halo of 1 um, the row between a weight bank and its
-# partition lost its nearest straps, and the SRAM clock buffer there
-# dropped 1.15%.
+# SRAMs: a grid of their own from M5, onto the macros' M4 supply pins, up to
+# the core's M8. With the core's M5 straps alone, one pair crossed each weight
+# bank, and its current met M6 through six vias. The macro grid's M6 and M7
+# take the place of the core's over the macro, so that its M6 pitch is set
+# for the SRAM's current alone. The grid has no halo, so that the core's M5
+# straps come up to the macro's edges: with a halo of 1 um, the row between a
+# weight bank and its partition lost its nearest straps, and the SRAM clock
+# buffer there dropped 1.15%.
 define_pdn_grid -name srams -voltage_domains CORE -macro -cells $macro_masters \
   -halo {0 0 0 0}
 add_pdn_stripe -grid srams -layer M5 {*}[strap_options $sram_m5_strap]
+add_pdn_stripe -grid srams -layer M6 {*}[strap_options $sram_m6_strap]
+add_pdn_stripe -grid srams -layer M7 {*}[strap_options $sram_m7_strap]
 add_pdn_connect -grid srams -layers {M4 M5}
 add_pdn_connect -grid srams -layers {M5 M6}
+add_pdn_connect -grid srams -layers {M6 M7} -cut_pitch $m6_m7_cut_pitch
+add_pdn_connect -grid srams -layers {M7 M8}
 
 pdngen
 

@@ -71,18 +71,21 @@ set macro_halo 1.0
 
 # power grid
 # Sign-off feeds each partition's current in at the middle of each of its M5
-# supply pins. With the first M6 straps that current ran along the pins for
-# up to 2.7 um, 6 mV of drop, so the M6 straps are offset to cross the
-# partitions' middle row. The band's cells and SRAMs draw most of the top's
-# own current, and the M6, M7 and M8 pitches below are those at which its
-# drop came under the limit (1.72% at 5.4, 10.8 and 21.6 um).
+# supply pins, so one M6 strap in every pitch crosses the partitions' middle
+# row. The band's own current comes down from dense M8 and M9 straps, which
+# carry no signals, through M7 and M6 to M5 straps every 2.7 um. Over a
+# weight bank only M6 runs east and west, so the core's M6 straps keep a
+# pitch of 5.4 um, and each SRAM gets M6 straps of its own at 4.5 um. At
+# 9.0 um the SRAMs' pins dropped 1.12%, at 4.5 um 0.72%.
 set rail_width 0.018
-set m5_strap {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
-set m6_strap {width 0.288 spacing 0.096 pitch 2.7 offset 2.998}
+set m5_strap {width 0.12 spacing 0.072 pitch 2.7 offset 0.3}
+set m6_strap {width 0.288 spacing 0.096 pitch 5.4 offset 2.998}
 set m7_strap {width 0.544 spacing 0.48 pitch 5.4 offset 1.0}
-set m8_strap {width 1.6 spacing 1.6 pitch 10.8 offset 2.0}
-set m9_strap {width 1.6 spacing 1.6 pitch 21.6 offset 2.0}
+set m8_strap {width 1.6 spacing 1.6 pitch 6.48 offset 2.0}
+set m9_strap {width 1.6 spacing 1.6 pitch 10.8 offset 2.0}
 set sram_m5_strap {width 0.12 spacing 0.072 pitch 1.08 offset 0.3}
+set sram_m6_strap {width 0.288 spacing 0.096 pitch 4.5 offset 2.0}
+set sram_m7_strap {width 0.544 spacing 0.48 pitch 5.4 offset 1.0}
 set m6_m7_cut_pitch 0.078
 set m8_m9_cut_pitch 0.114
 
@@ -165,7 +168,11 @@ set shift_hold_routed_only 1
 set shift_eco_hold_margin 5
 
 # routing
-set layer_adjustment 0.25
+# A weight bank blocks M1 to M4 over all but 2 um of the band's height, so
+# the band's east-west wires cross the banks on M6 alone. M6 and M7 carry
+# long straight wires and no cell pins, so they keep a smaller reserve for
+# the detailed router than the layers below.
+set layer_adjustments {M2-M5 0.2 M6-M7 0.1}
 set route_repair_hooks {quiet_block_nets}
 set eco_hold_margin 5
 # Fill must match the threshold implant of its neighbours, so every flavour is offered.
