@@ -69,7 +69,7 @@
     },
     {
       "port": "scan_clk",
-      "period_ns": null,
+      "period_ns": 10.0,
       "target_ns": 10.0
     }
   ],
@@ -131,7 +131,8 @@
       "+test=registers",
       "+test=resets",
       "+test=resetmin",
-      "+test=saturate"
+      "+test=saturate",
+      "+test=scan"
     ],
     "timescale": "1ns/1ps"
   },

@@ -77,7 +77,8 @@
       "+test=registers",
       "+test=resets",
       "+test=resetmin",
-      "+test=saturate"
+      "+test=saturate",
+      "+test=scan"
     ],
     "timescale": "1ns/1ps"
   },

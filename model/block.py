@@ -4,8 +4,8 @@ import heapq
 
 import arith
 from arith import N_SLICE, N_TONE, N_WEIGHT
-from timing import (AsyncFifo, Clock, Margins, ResetDomain, ResetLine, constant,
-                    seen_at)
+from timing import (AsyncFifo, Clock, Margins, ResetDomain, ResetLine, ScheduledClock,
+                    constant, seen_at)
 
 N_CHAIN = 4
 N_GAIN = 8
@@ -33,11 +33,19 @@ def decode(addr):
     return None
 
 
+def scheduled(scenario, name, period_fs, t0):
+    """The clock that a domain sees, through the test clock mux where the case switches scan_mode."""
+    segments = getattr(scenario, "schedules", {}).get(name)
+    if segments:
+        return ScheduledClock(name, segments)
+    return Clock(name, period_fs, t0)
+
+
 class Access:
     """One APB access of a scenario. check: exact, either or mask."""
 
     def __init__(self, start_ns, write, addr, data=0, strobe=0xF, check="exact", other=0, mask=0xFFFFFFFF,
-                 timed=True, anchored=False):
+                 timed=True, anchored=False, cycles=False, after_clear=False, tight=None):
         self.start_ns = start_ns
         self.write = write
         self.addr = addr
@@ -48,6 +56,9 @@ class Access:
         self.mask = mask
         self.timed = timed
         self.anchored = anchored
+        self.cycles = cycles
+        self.after_clear = after_clear
+        self.tight = tight
         self.clear_plan()
 
     def clear_plan(self):
@@ -59,6 +70,7 @@ class Access:
         self.read_value = None
         self.abandoned = False
         self.core_access = False
+        self.waited = False
         self.weight_macro = False
         self.ack_edge = None
 
@@ -83,13 +95,14 @@ class Block:
     def __init__(self, scenario, enforce=True):
         self.sc = scenario
         self.margins = Margins(enforce)
-        self.core = Clock("core_clk", scenario.core_period_ps * 1000, scenario.core_t0)
-        self.rx_clocks = [Clock(f"rx_clk{c}", *scenario.rx_clock[c]) for c in range(N_CHAIN)]
-        self.tx_clock = Clock("tx_clk", *scenario.tx_clock)
-        self.pclk = Clock("pclk", scenario.pclk_period_ps * 1000, scenario.pclk_t0)
+        self.core = scheduled(scenario, "core_clk", scenario.core_period_ps * 1000, scenario.core_t0)
+        self.rx_clocks = [scheduled(scenario, f"rx_clk{c}", *scenario.rx_clock[c]) for c in range(N_CHAIN)]
+        self.tx_clock = scheduled(scenario, "tx_clk", *scenario.tx_clock)
+        self.pclk = scheduled(scenario, "pclk", scenario.pclk_period_ps * 1000, scenario.pclk_t0)
         self.lines = [ResetLine(name) for name in RESET_NAMES]
         for which, level, time in scenario.resets:
-            self.lines[which].add(level, time)
+            if which < len(RESET_NAMES):
+                self.lines[which].add(level, time)
         core_line = self.lines[0]
         self.core_domain = ResetDomain(self.core, [core_line])
         self.core_in_pclk = ResetDomain(self.pclk, [core_line])
@@ -139,6 +152,18 @@ class Block:
         b = max(0, -(-(k_eff - start - offset) // 8))
         return start + 8 * b + offset, start + 8 * (b - 1) + offset if b > 0 else None
 
+    def tight_edge(self, index, where, access, t_request, exec_edge, target):
+        """Record whether an access placed on purpose at zero margin reaches the core at the target edge.
+
+        The request must also cross clear of the synchronizer's sampling edge,
+        so that the edge is exact in the bench.
+        """
+        period = self.core.period_ps
+        seen = t_request + constant("sync_stages") * period
+        clearance = (self.core.edge(exec_edge) - seen) / period
+        ok = exec_edge == target and 0.2 <= clearance <= 0.8
+        self.tight.append((index, where, access.tight, exec_edge, target, clearance, ok))
+
     def takeup_margin(self, kind, where, t_request, lag, frame_edge, previous_edge):
         period = self.core.period_ps
         seen = t_request + constant("sync_stages") * period
@@ -151,6 +176,7 @@ class Block:
 
     def schedule_apb(self):
         self.conflicts = []
+        self.tight = []
         self.shadow_epoch = None
         for access in self.sc.apb:
             access.clear_plan()
@@ -210,7 +236,11 @@ class Block:
             return
         if epoch is None:
             raise RuntimeError(f"{self.sc.name}: {where} reaches the core while it is in reset")
-        exec_edge = max(exec_edge, epoch[0] + constant("bank_clear"))
+        cleared = epoch[0] + constant("bank_clear")
+        access.waited = exec_edge < cleared
+        if access.cycles and access.waited:
+            self.margins.add("request against the bank clear", where, cleared - exec_edge - 1)
+        exec_edge = max(exec_edge, cleared)
         access.exec_edge = exec_edge
         access.core_access = True
         ack_edge = exec_edge + constant("apb_ack")
@@ -225,6 +255,9 @@ class Block:
             self.shadow_waddr = access.data & 0x333F
         if access.write and kind == "ctrl":
             self.shadow_enable[target[1]] = access.data & 1
+        if kind == REG_STATUS and access.tight is not None:
+            _, bit, event_edge = access.tight
+            self.tight_edge(index, where, access, t_request, exec_edge, event_edge - 1)
         if kind in (REG_WDATA0, REG_WDATA1):
             chain = (self.shadow_waddr >> 12) & 3
             refused = ((self.shadow_waddr >> 8) & 3) >= N_SLICE or self.shadow_enable[chain]
@@ -233,11 +266,17 @@ class Block:
                 access.weight_macro = True
                 ack_edge = exec_edge + constant("weight_answer", chain)
         if access.write and kind in ("ctrl", "fcw", "delay", REG_GAIN):
-            ack_edge = self._plan_setting(where, access, target, t_request, exec_edge, ack_edge)
+            ack_edge = self._plan_setting(index, where, access, target, t_request, exec_edge, ack_edge)
         if epoch[1] is not None and ack_edge + 8 >= epoch[1]:
             raise RuntimeError(f"{self.sc.name}: {where} is cut by the core reset")
         access.ack_edge = ack_edge
         access.done = seen_at(self.pclk, self.core.edge(ack_edge)) + constant("apb_ready") - 1
+        # The bench checks the length of this access, so its acknowledge must
+        # cross to pclk clear of the synchronizer's sampling edge.
+        if access.cycles and not self.core.borrowed(ack_edge):
+            sampled = self.core.edge(ack_edge) + constant("sync_stages") * self.pclk.period_ps
+            self.margins.add("acknowledge into pclk", where,
+                             self.pclk.distance_to_edge(sampled) / self.core.period_ps)
         self.push(exec_edge, 0, self.apb_core, index, access, target)
 
     def _pclk_reset_margin(self, where, check_edge):
@@ -253,7 +292,7 @@ class Block:
             if self.pclk.edge(access.setup) <= fall <= self.pclk.edge(last_edge):
                 access.abandoned = True
 
-    def _plan_setting(self, where, access, target, t_request, exec_edge, ack_edge):
+    def _plan_setting(self, index, where, access, target, t_request, exec_edge, ack_edge):
         kind, chain, tone = target
         if kind == REG_GAIN:
             lag = constant("gain_lag")
@@ -267,7 +306,14 @@ class Block:
             b = max(0, -(-(exec_edge + lag - start) // 8))
             frame = start + 8 * b
             previous = frame - 8 if b > 0 else None
-            self.takeup_margin("delay take-up", where, t_request, lag, frame, previous)
+            if access.tight == "miss":
+                # one edge too late for the beat start before the take-up
+                self.tight_edge(index, where, access, t_request, exec_edge, previous - lag + 1)
+            elif access.tight == "make":
+                # just in time for the take-up
+                self.tight_edge(index, where, access, t_request, exec_edge, frame - lag)
+            else:
+                self.takeup_margin("delay take-up", where, t_request, lag, frame, previous)
             return ack_edge
         lag = constant("ctrl_lag" if kind == "ctrl" else "fcw_lag")
         frame, previous = self.frame_start_after(exec_edge + lag, chain)
@@ -289,7 +335,8 @@ class Block:
                 st.gain_reg = value & 7
             access.read_value = st.gain_reg
         elif kind == REG_STATUS:
-            self._status_margin(index, k)
+            if access.tight is None:
+                self._status_margin(index, k)
             if access.write:
                 access.read_value = 0
                 st.sticky &= ~(value & 0x3FF)

@@ -24,6 +24,8 @@ def apb_record(access):
     first = access.data if access.write else access.read_value
     second = 0
     error = 1 if access.error else 0
+    if access.cycles and not error:
+        second = access.done - access.setup - 1
     if not access.write:
         if error:
             op, first, second = 4, 0, 0
@@ -71,6 +73,8 @@ def check_apb(case, block):
             problems.append(f"APB {index} never reached the core")
         if not access.write and access.read_value is None:
             problems.append(f"APB {index} has no read value")
+        if access.after_clear and (access.error or not access.waited):
+            problems.append(f"APB {index} does not reach the core while the bank clear runs")
         late = access.start_ns >= getattr(case, "readback_start", 1 << 40)
         if late and not access.write and access.error:
             problems.append(f"APB {index} fails in the end-of-run checks")
@@ -80,7 +84,7 @@ def check_apb(case, block):
 def emit(case, block, folder):
     os.makedirs(folder, exist_ok=True)
     records = case.records
-    params = [0] * 23
+    params = [0] * 24
     params[0] = MAGIC
     params[1] = case.core_period_ps
     params[2] = case.core_t0
@@ -97,6 +101,7 @@ def emit(case, block, folder):
     params[20] = len(case.apb)
     params[21] = len(case.resets)
     params[22] = records
+    params[23] = len(case.clock_changes)
     write_hex(os.path.join(folder, "params.hex"), 32, params)
     for c in range(N_CHAIN):
         write_hex(os.path.join(folder, f"rx{c}.hex"), 33, [(v << 32) | d for v, d in case.rx_records[c]])
@@ -105,6 +110,8 @@ def emit(case, block, folder):
     write_hex(os.path.join(folder, "apb.hex"), 128, [apb_record(a) for a in case.apb])
     resets = sorted(case.resets, key=lambda r: r[2])
     write_hex(os.path.join(folder, "resets.hex"), 64, [(w << 56) | (level << 48) | t for w, level, t in resets])
+    changes = sorted(case.clock_changes, key=lambda r: (r[1], r[0]))
+    write_hex(os.path.join(folder, "clocks.hex"), 96, [(w << 88) | (t << 40) | period for w, t, period in changes])
 
 
 def convergence(case, block):
@@ -159,9 +166,20 @@ def main():
                 print(f"  MARGIN {margin:.2f} < {SAFE_MARGIN}: {kind}, {where}")
             if violations:
                 failed = True
+        for index, where, kind, exec_edge, target, clearance, ok in block.tight:
+            print(f"  zero-margin access {where} ({kind[0] if isinstance(kind, tuple) else kind}): "
+                  f"core edge {exec_edge}, target {target}, request {clearance:.2f} cycles clear of sampling")
+            if not ok:
+                problems.append(f"APB {index} misses its target edge {target}")
+            if isinstance(kind, tuple) and (kind[2], kind[1]) not in block.sticky_log:
+                problems.append(f"APB {index} has no event on bit {kind[1]} at edge {kind[2]}")
         for fifo in [block.tx_fifo] + block.rx_fifos:
-            if fifo.overwritten:
-                problems.append(f"{fifo.name} write side overwrites unread entries at its edges {fifo.overwritten[:4]}")
+            if fifo.stale_pops:
+                problems.append(f"{fifo.name} pops overwritten entries at core edges {fifo.stale_pops[:4]}")
+            if fifo.crowded:
+                problems.append(f"{fifo.name} decides with more than 8 entries at core edges {fifo.crowded[:4]}")
+            if fifo.borrowed_decisions:
+                print(f"  {fifo.name} decisions on scan_clk (edge, entries, action, record): {fifo.borrowed_decisions}")
         for problem in problems:
             print("  PROBLEM " + problem)
             failed = True

@@ -7,9 +7,13 @@ import zlib
 
 import arith
 from block import N_CHAIN, REG_GAIN, REG_ID, REG_STATUS, REG_WADDR, REG_WDATA0, REG_WDATA1, Access, Block
-from timing import Clock, SAFE_MARGIN, constant
+from timing import Clock, SAFE_MARGIN, ScheduledClock, constant
 
 CORE_PS = 1017
+SCAN_PS = 10000
+SCAN_MODE = 7
+CLOCK_INDEX = {"core_clk": 0, "rx_clk0": 1, "rx_clk1": 2, "rx_clk2": 3, "rx_clk3": 4, "tx_clk": 5, "pclk": 6,
+               "scan_clk": 7}
 LOCKED_FS = 8 * CORE_PS * 1000
 PCLK_PS = 10000
 PLACE_MARGIN = SAFE_MARGIN + 0.5
@@ -44,6 +48,8 @@ class Case:
         self.end_ns = 0
         self.leak = [None] * N_CHAIN
         self.notes = []
+        self.schedules = {}
+        self.clock_changes = []
 
         # first release, with the beat grid placed against the lanes
         core_release = self.core.edge(58) + CORE_PS // 2
@@ -72,6 +78,69 @@ class Case:
         self.tx_clock = (LOCKED_FS, (decision - 6 * CORE_PS) % (LOCKED_FS // 1000))
         self.rx_clocks = [Clock(f"rx{c}", *self.rx_clock[c]) for c in range(N_CHAIN)]
         self.tx = Clock("tx", *self.tx_clock)
+
+    # scan mode
+
+    def scan_window(self, core_last, lane_last, tx_last, scan_edges):
+        """Stop every functional clock after the given edges, run scan_clk in scan mode, and restart.
+
+        scan_mode changes only while every clock is low. The lanes and TX
+        restart at the distance from their decisions that set_grid gives them.
+        """
+        def stop_after(clock, k):
+            return clock.edge(k) + (clock.edge(k + 1) - clock.edge(k)) * 3 // 4
+
+        stops = {"core_clk": stop_after(self.core, core_last), "tx_clk": stop_after(self.tx, tx_last)}
+        for c in range(N_CHAIN):
+            stops[f"rx_clk{c}"] = stop_after(self.rx_clocks[c], lane_last[c])
+        stops["pclk"] = stop_after(self.pclk, self.pclk.index_after(stops["core_clk"]) - 1)
+        switch = max(stops.values()) + 300
+        scan_first = switch + 2000
+        scan_stop = scan_first + (scan_edges - 1) * SCAN_PS + 7000
+        leave = scan_stop + 500
+
+        first_after = core_last + scan_edges + 1
+        core_resume = leave + 1500
+        resumed = Clock("core_clk", CORE_PS * 1000, core_resume - first_after * CORE_PS)
+        starts = {"core_clk": core_resume, "pclk": leave + 3000}
+        for c in range(N_CHAIN):
+            starts[f"rx_clk{c}"] = self.lane_phase(resumed, first_after, constant("pop", c), leave + 1000,
+                                                   self.rx_clock[c][0])
+        starts["tx_clk"] = self.lane_phase(resumed, first_after, constant("tx_decision"), leave + 1000,
+                                           self.tx_clock[0])
+
+        periods = {"core_clk": CORE_PS * 1000, "pclk": PCLK_PS * 1000, "tx_clk": self.tx_clock[0]}
+        firsts = {"core_clk": self.core_t0, "pclk": self.pclk_t0, "tx_clk": self.tx_clock[1]}
+        for c in range(N_CHAIN):
+            periods[f"rx_clk{c}"] = self.rx_clock[c][0]
+            firsts[f"rx_clk{c}"] = self.rx_clock[c][1]
+        for name, index in CLOCK_INDEX.items():
+            if name == "scan_clk":
+                continue
+            self.clock_changes.append((index, stops[name], 0))
+            self.clock_changes.append((index, starts[name], periods[name]))
+            self.schedules[name] = [(firsts[name], periods[name], stops[name], False),
+                                    (scan_first, SCAN_PS * 1000, scan_stop, True),
+                                    (starts[name], periods[name], None, False)]
+        self.clock_changes.append((CLOCK_INDEX["scan_clk"], scan_first, SCAN_PS * 1000))
+        self.clock_changes.append((CLOCK_INDEX["scan_clk"], scan_stop, 0))
+        self.reset_at(SCAN_MODE, switch, 1)
+        self.reset_at(SCAN_MODE, leave, 0)
+
+        self.core = ScheduledClock("core_clk", self.schedules["core_clk"])
+        self.pclk = ScheduledClock("pclk", self.schedules["pclk"])
+        self.tx = ScheduledClock("tx_clk", self.schedules["tx_clk"])
+        self.rx_clocks = [ScheduledClock(f"rx_clk{c}", self.schedules[f"rx_clk{c}"]) for c in range(N_CHAIN)]
+        return switch, leave
+
+    def lane_phase(self, core, first, offset, earliest, period_fs):
+        """First edge at or after earliest, six core cycles before a decision at the given beat offset."""
+        k = first
+        while (k - self.k5 - offset) % 8:
+            k += 1
+        target = core.edge(k) - 6 * CORE_PS
+        period = period_fs // 1000
+        return target + period * (-(-(earliest - target) // period))
 
     # time helpers
 
@@ -223,10 +292,13 @@ class Case:
             bad = [int(item[2].split()[1]) for item in block.margins.items
                    if item[1].endswith("take-up")
                    and item[0] < (SAFE_MARGIN + 0.2 if item[1].startswith("gain") else PLACE_MARGIN)]
-            if not bad and not block.conflicts:
+            # An access placed at zero margin on purpose moves by one pclk
+            # period at a time until it reaches the core at its target edge.
+            off_target = [item[0] for item in block.tight if not item[-1]]
+            if not bad and not block.conflicts and not off_target:
                 break
-            index = min(bad + block.conflicts)
-            shift = 7 if index not in block.conflicts else 50
+            index = min(bad + block.conflicts + off_target)
+            shift = 50 if index in block.conflicts else 7 if index in bad else 10
             if self.apb[index].anchored:
                 raise RuntimeError(f"{self.name}: APB {index} is anchored to a reset and cannot move")
             # Accesses anchored to a reset keep their time, and so do the ones after them.
@@ -299,13 +371,13 @@ def run_drift(beats):
     slow = LOCKED_FS + LOCKED_FS * 20 // 1000000
     fast = LOCKED_FS - LOCKED_FS * 20 // 1000000
     case = Case("drift", 303, beats + 200, enforce=False,
-                lane_periods=[slow, fast, LOCKED_FS, LOCKED_FS])
+                lane_periods=[slow, fast, LOCKED_FS, fast])
     rng = case.rng
     mus = [12, 12, 12, 12]
     tones = [tone_words(rng) for _ in range(N_CHAIN)]
-    # Start lane 0 just before and lane 1 just after its visibility edge, so
-    # that the first slip comes early in the run.
-    for c, offset in ((0, 2 * CORE_PS + 300), (1, 2 * CORE_PS - 300)):
+    # Start lane 0 just before and lanes 1 and 3 just after their visibility
+    # edges, so that the first slip comes early in the run.
+    for c, offset in ((0, 2 * CORE_PS + 300), (1, 2 * CORE_PS - 300), (3, 2 * CORE_PS - 500)):
         pop = case.core.edge(case.k5 + constant("pop", c))
         period, _ = case.rx_clock[c]
         case.rx_clock[c] = (period, (pop - offset) % (LOCKED_FS // 1000))
@@ -315,8 +387,44 @@ def run_drift(beats):
         case.lane_valid(c, 0, beats)
         case.leakage(c, scale_tx=0.1, scale_tone=0.01)
     standard_setup(case, case.beat_ns(20), mus, [9, 9, 9, 9], tones)
+    status_read_before(case, 3, beats)
     case.finish(case.beat_ns(beats + 100), mus)
     return case
+
+
+def status_read_before(case, c, beats):
+    """A STATUS read one edge before the register block takes the first FIFO event of chain c.
+
+    pclk is given the phase that puts a request there, clear of the sampling
+    edge, so the read shows the event's lag to the exact edge.
+    """
+    case.rx_records = [[(v, 0) for v in lane] for lane in case.rx_valid]
+    block = Block(case)
+    start = block.epochs[0][0]
+    fifo = block.rx_fifos[c]
+    event = None
+    for b in range(beats):
+        entry, under, over = fifo.decide(start + 8 * b + constant("pop", c))
+        if under or over:
+            event = (start + 8 * b + constant("pop", c) + constant("rx_status_lag"), 4 * over + c)
+            break
+    if event is None:
+        raise RuntimeError(f"{case.name}: lane {c} has no FIFO event")
+    edge, bit = event
+    period = case.core_period_ps
+    request = case.core.edge(edge - 1) - 2 * period - period // 2
+    for step in range(10):
+        t0 = (request - 250 + 50 * step) % PCLK_PS
+        pclk = Clock("pclk", PCLK_PS * 1000, t0)
+        if all(pclk.distance_to_edge(t) >= 300 for which, _, t in case.resets if which in (0, 6)):
+            break
+    else:
+        raise RuntimeError(f"{case.name}: no pclk phase keeps the resets clear")
+    case.pclk_t0 = t0
+    case.pclk = pclk
+    setup = pclk.index_after(request - 260) - constant("apb_request")
+    case.read(pclk.edge(setup) // 1000, REG_STATUS, check="mask", mask=1 << bit, timed=False, anchored=True,
+              tight=("event", bit, edge))
 
 
 def run_delays():
@@ -335,8 +443,10 @@ def run_delays():
         t = case.write(t, delay_reg(c), delays[c])
     for c in range(N_CHAIN):
         t = case.write(t, ctrl(c), (mus[c] << 8) | 1)
-    t = case.write(case.beat_ns(1500), delay_reg(2), 200)
-    case.write(t, delay_reg(3), 0)
+    # Both changes reach the core at zero margin, one edge too late for a
+    # beat and one just in time, so a take-up one edge off moves a beat.
+    t = case.write(case.beat_ns(1500), delay_reg(2), 200, tight="miss")
+    case.write(t, delay_reg(3), 0, tight="make")
     case.read(case.beat_ns(1560), delay_reg(2))
     case.finish(case.beat_ns(beats + 100), mus)
     return case
@@ -425,6 +535,7 @@ def run_registers():
             t = case.write(t, addr, value)
             t = case.read(t, addr)
         for j in range(8):
+            t = case.read(t, fcw_reg(c, j))
             t = case.write(t, fcw_reg(c, j), rng.randrange(1 << 32))
             t = case.read(t, fcw_reg(c, j))
     # A refused write still leaves its fields on the handshake, so WADDR gets
@@ -489,18 +600,32 @@ def run_resets():
     _, rise = case.pulse(6, case.beat_ps(2100) + 2000, 60000)
     case.read(rise // 1000 + 1, ctrl(2), timed=False, anchored=True)
 
-    # core alone, with an access in its first pclk cycle after, then the settings again
+    # core alone, then the settings again
     # The core enters reset half way between the residual edges of two beats.
     between = (constant("pop", 0) + constant("residual") - 2) % 8
     fall = aligned_fall(case, 2500, between, 0, case.core)
     fall, rise = case.pulse(0, fall, 20000)
     release = align_release(case, rise)
     case.resets[-1] = (0, 1, release)
-    case.read(release // 1000 + 1, REG_GAIN, timed=False, anchored=True)
     case.core_restart = release
+
+    # A weight write in the first pclk cycle after the release is refused,
+    # because the slave still sees the core in reset. The next one starts on
+    # the first cycle that the slave accepts, reaches the core while the
+    # bank clear runs, and must wait for the clear and then keep its value.
+    # WADDR and the staged low half are back at zero, so both go to weight 0
+    # of slice 0 of chain 0 in gain state 0.
+    case.write(release // 1000 + 1, REG_WDATA1, 0x7F000000, timed=False, anchored=True)
+    accepted = case.pclk.nth_after(release, constant("reset_leave")) - constant("apb_core_check")
+    case.write(case.pclk.edge(accepted) // 1000, REG_WDATA1, 0x00400000, timed=False, anchored=True, cycles=True,
+               after_clear=True)
+    case.read(case.pclk.edge(accepted) // 1000, REG_WDATA0, timed=False, anchored=True)
+    case.read(case.pclk.edge(accepted) // 1000, REG_WDATA1, timed=False, anchored=True)
     k5 = case.core.nth_after(release, constant("reset_leave"))
     restart = case.core.edge(k5 + 8 * 60) // 1000
-    standard_setup(case, restart, mus, delays, tones)
+    t = case.write(restart, delay_reg(3), 200)
+    t = case.write(t, ctrl(3), (mus[3] << 8) | 1)
+    standard_setup(case, t, mus, delays, tones)
     case.finish(case.beat_ns(beats + 100), mus)
     return case
 
@@ -600,6 +725,49 @@ def run_saturate():
     return case
 
 
+def run_scan():
+    beats = 2200
+    case = Case("scan", 1111, beats + 400)
+    rng = case.rng
+    mus = [11, 10, 11, 10]
+    delays = [14, 21, 9, 40]
+    tones = [tone_words(rng) for _ in range(N_CHAIN)]
+    case.tx_signal(0, case.records)
+    for c in range(N_CHAIN):
+        case.lane_valid(c, 0, case.records)
+        case.leakage(c)
+    # Lane 2 leaves reset three of its periods after the others, so that its
+    # write pointer is at entry 3 when the write side sees the FIFO full in
+    # the window below.
+    case.resets = [(which, level, case.quiet(t + 3 * LOCKED_FS // 1000, which) if which == 3 else t)
+                   for which, level, t in case.resets]
+    standard_setup(case, case.beat_ns(20), mus, delays, tones)
+
+    # The 11 edges of the window start in slot 7 of a beat, which gives each
+    # FIFO at most two decisions in it. The lanes and TX stop a few beats
+    # early, so that each FIFO's decision on a record written on scan_clk sees
+    # 7 or 8 entries. One write more or less then pops another record or
+    # trips the FIFO's occupancy assertion, and no decision sees more than 8.
+    beat = 1400
+    lane_early = (1, 2, 2, 3)
+    tx_early = 2
+    core_last = case.k5 + 8 * beat + 6
+    lane_last = [case.rx_clocks[c].index_after(case.core.edge(case.k5 + 8 * (beat - lane_early[c]) + c) - 1)
+                 for c in range(N_CHAIN)]
+    tx_last = case.tx.index_after(case.core.edge(case.k5 + 8 * (beat - tx_early) + 2) - 1)
+    switch, leave = case.scan_window(core_last, lane_last, tx_last, 11)
+    case.read(switch // 1000 + 1, delay_reg(1), timed=False, anchored=True, cycles=True)
+
+    # Lanes 0, 1 and 3 and TX hold more entries than they can take after the
+    # window, so they are reset as soon as the functional clocks are back.
+    # Lane 2 runs on and re-centres by itself, and its write side must start
+    # again at the entry after the one it stopped at.
+    for which in (1, 2, 4, 5):
+        case.pulse(which, leave + 300, 60000)
+    case.finish(case.beat_ns(beats + 100), mus)
+    return case
+
+
 RUNS = {
     "workload": run_workload,
     "gaps": run_gaps,
@@ -611,6 +779,7 @@ RUNS = {
     "resets": run_resets,
     "resetmin": run_resetmin,
     "saturate": run_saturate,
+    "scan": run_scan,
 }
 
 DRIFT_BEATS = 154000

@@ -1,41 +1,92 @@
 """Clock edges, reset synchronizers, FIFO crossings and APB timing of the block."""
 
 import bisect
+import os
+import re
 
-# Pipeline constants, calibrated against the RTL. Core offsets are core_clk
-# edges counted from the start of beat b, which is edge E(5 + 8b). pclk offsets
-# are pclk edges counted from the edge after which the bench drives the setup
-# phase of an access. "exec" is the core edge at which the register block
-# accepts a request, the first edge T with the request launched before T - 2 periods.
-PIPELINE = {
-    "tx_decision": (0, "TX FIFO decision of beat b"),
-    "history_write": (0, "history write of beat b"),
-    "history_read": ((1, 2, 3, 4), "history read for chain c in beat b"),
-    "frame_start": ((8, 9, 10, 11), "chain c frame start of frame b, where CTRL and the gain are taken up"),
-    "pop": ((22, 23, 24, 25), "chain c pop decision of frame b (P_c)"),
-    "residual": (6, "residual at the top port, edges after the pop"),
-    "weight_write_end": (29, "macro write of weight 7, edges after the frame start"),
-    "ctrl_lag": (8, "CTRL is taken up at the first frame start at least this many edges after exec"),
-    "fcw_lag": (7, "FCW is loaded one edge after the frame start, so it is taken up at the first frame start at least this many edges after exec"),
-    "gain_lag": (7, "GAIN, through its register and the gain bus, is taken up at the first frame start at least this many edges after exec"),
-    "delay_lag": (7, "DELAY is taken up at the first beat start at least this many edges after exec"),
-    "sync_stages": (2, "synchronizer stages of every crossing: written at t is seen at edge T when t < T - 2 periods"),
-    "fifo_full_seen": (11, "entries seen by a FIFO write side, through its view of the read pointer, at which it stops writing"),
-    "reset_enter": (3, "first edge of a domain in reset, counted after the reset falls"),
-    "reset_leave": (5, "first edge of a domain out of reset, counted after the reset rises"),
-    "apb_request": (2, "pclk edge after the setup edge at which the request leaves the APB slave"),
-    "apb_core_check": (1, "pclk edge after the setup edge at which the slave looks at the core reset"),
-    "apb_ack": (1, "core edges from exec to the acknowledge of a register access"),
-    "apb_ready": (2, "pclk edges from the synchronized acknowledge to the edge that completes the access"),
-    "ctrl_settle": (26, "core edges from exec to the earliest acknowledge of a CTRL write"),
-    "ctrl_ack": (6, "core edges from the CTRL take-up to the acknowledge, once the chain reports the new enable"),
-    "weight_answer": ((14, 12, 10, 8), "core edges from exec to the acknowledge of a weight macro access to chain c"),
-    "rx_status_lag": (6, "core edges from an RX FIFO decision to its sticky bit in STATUS"),
-    "tx_status_lag": (5, "core edges from a TX FIFO decision to its sticky bit in STATUS"),
-    "enable_status_lag": (5, "core edges from an enable take-up to the drained bit seen by a register access"),
-    "write_status_lag": (4, "core edges from the last weight write to the drained bit seen by a register access"),
-    "bank_clear": (72, "core edges from the first edge out of reset until the register block accepts a request"),
-}
+SPECIFICATION = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "doc", "specification.rst")
+SECTION = "Bench timing contract"
+CHAINS = 4
+
+# Pipeline constants that the model uses. They are read from the table in the
+# specification's bench timing contract, which may hold more rows.
+REQUIRED = (
+    "tx_decision", "history_write", "history_read", "frame_start", "pop", "residual", "weight_write_end",
+    "ctrl_lag", "fcw_lag", "gain_lag", "delay_lag", "sync_stages", "fifo_full_seen", "reset_enter",
+    "reset_leave", "apb_request", "apb_core_check", "apb_ack", "apb_ready", "ctrl_settle", "ctrl_ack",
+    "weight_answer", "rx_status_lag", "tx_status_lag", "enable_status_lag", "write_status_lag", "bank_clear",
+)
+
+
+class PipelineTableError(Exception):
+    pass
+
+
+def parse_edges(text):
+    """An edge count, or a count per chain such as '1 + c' or '14 - 2c'."""
+    match = re.fullmatch(r"(\d+)(?:\s*([+-])\s*(\d*)\s*c)?", text)
+    if not match:
+        return None
+    base = int(match.group(1))
+    if match.group(2) is None:
+        return base
+    step = int(match.group(3) or 1) * (1 if match.group(2) == "+" else -1)
+    return tuple(base + step * c for c in range(CHAINS))
+
+
+def load_pipeline(path=SPECIFICATION):
+    """Read the pipeline constants from the bench timing table of the specification."""
+    with open(path) as handle:
+        lines = handle.read().splitlines()
+    heading = [i for i in range(len(lines) - 1)
+               if lines[i].strip() == SECTION and re.fullmatch(r"~+", lines[i + 1].strip())]
+    if len(heading) != 1:
+        raise PipelineTableError(f"{path}: {len(heading)} sections named '{SECTION}', expected one")
+    start = heading[0] + 2
+    end = next((i for i in range(start, len(lines) - 1)
+                if lines[i].strip() and re.fullmatch(r"([-~=^])\1+", lines[i + 1].strip())), len(lines))
+    borders = [i for i in range(start, end) if re.fullmatch(r"=+( +=+)+", lines[i])]
+    if len(borders) != 3:
+        raise PipelineTableError(f"{path}: the section '{SECTION}' has {len(borders)} table borders, expected 3")
+    columns = [match.start() for match in re.finditer(r"=+", lines[borders[0]])]
+    if len(columns) != 3:
+        raise PipelineTableError(f"{path}: the table in '{SECTION}' has {len(columns)} columns, expected 3")
+
+    table = {}
+    problems = []
+    name = None
+    for number in range(borders[1] + 1, borders[2]):
+        line = lines[number]
+        if not line.strip():
+            continue
+        cells = [line[columns[0]:columns[1]].strip(), line[columns[1]:columns[2]].strip(),
+                 line[columns[2]:].strip()]
+        if not cells[0]:
+            if name is None or cells[1]:
+                problems.append(f"line {number + 1}: a continuation line without a constant: {line.strip()!r}")
+            else:
+                value, text = table[name]
+                table[name] = (value, f"{text} {cells[2]}")
+            continue
+        key = re.fullmatch(r"``(\w+)``", cells[0])
+        value = parse_edges(cells[1])
+        if key is None or value is None:
+            problems.append(f"line {number + 1}: cannot read {line.strip()!r}")
+            name = None
+            continue
+        name = key.group(1)
+        if name in table:
+            problems.append(f"line {number + 1}: {name} is given twice")
+        table[name] = (value, cells[2])
+    missing = [key for key in REQUIRED if key not in table]
+    if missing:
+        problems.append("missing rows: " + ", ".join(missing))
+    if problems:
+        raise PipelineTableError(f"{path}, table in '{SECTION}': " + "; ".join(problems))
+    return table
+
+
+PIPELINE = load_pipeline()
 
 
 def constant(name, index=None):
@@ -87,6 +138,85 @@ class Clock:
         after = self.edge(k) - t
         before = t - self.edge(k - 1) if k > 0 else after
         return min(after, before)
+
+    def horizon(self, k, stages):
+        """Writes before this time are seen by a decision at edge k through the synchronizer."""
+        return self.edge(k) - stages * self.period_ps
+
+    def synchronized(self, t, stages):
+        """First edge whose synchronized copy shows an event launched at time t."""
+        return self.index_after(t + int(stages * self.period_ps))
+
+    def borrowed(self, k):
+        return False
+
+    def synchronous(self, k, stages):
+        """A synchronizer that samples at edges k - stages to k runs on scan_clk with its source."""
+        return False
+
+
+class ScheduledClock(Clock):
+    """A clock that stops and restarts, with edges counted on across the gaps.
+
+    segments: (first edge in ps, period in fs, stop in ps or None, borrowed),
+    in time order. A segment has no rising edge at or after its stop. Edges of
+    a borrowed segment come from scan_clk through the test clock mux, so they
+    coincide with the edges of every other domain and carry no margin.
+    """
+
+    def __init__(self, name, segments):
+        self.name = name
+        self.segments = []
+        first = 0
+        for t0, period_fs, stop, borrowed in segments:
+            if stop is None:
+                count = None
+            else:
+                count = 0
+                while t0 + (count * period_fs) // 1000 < stop:
+                    count += 1
+            self.segments.append((first, t0, period_fs, count, borrowed))
+            if count is None:
+                break
+            first += count
+        super().__init__(name, segments[0][1], segments[0][0])
+
+    def _segment_of_index(self, k):
+        for segment in reversed(self.segments):
+            if k >= segment[0]:
+                return segment
+        raise ValueError(f"{self.name}: no edge {k}")
+
+    def edge(self, k):
+        first, t0, period_fs, count, _ = self._segment_of_index(k)
+        if count is not None and k - first >= count:
+            raise ValueError(f"{self.name}: edge {k} lies past the last segment")
+        return t0 + ((k - first) * period_fs) // 1000
+
+    def index_after(self, t):
+        for first, t0, period_fs, count, _ in self.segments:
+            if t < t0:
+                return first
+            j = ((t - t0) * 1000) // period_fs
+            while t0 + (j * period_fs) // 1000 <= t:
+                j += 1
+            while j > 0 and t0 + ((j - 1) * period_fs) // 1000 > t:
+                j -= 1
+            if count is None or j < count:
+                return first + j
+        raise ValueError(f"{self.name}: no edge after {t} ps")
+
+    def horizon(self, k, stages):
+        return self.edge(k - stages)
+
+    def synchronized(self, t, stages):
+        return self.index_after(t) + stages
+
+    def borrowed(self, k):
+        return self._segment_of_index(k)[4]
+
+    def synchronous(self, k, stages):
+        return any(self.borrowed(j) for j in range(max(0, k - stages), k + 1))
 
 
 class ResetLine:
@@ -224,6 +354,9 @@ class AsyncFifo:
         self.read_in_reset = True
         self.dropped = []
         self.overwritten = []
+        self.stale_pops = []
+        self.crowded = []
+        self.borrowed_decisions = []
         self.under = 0
         self.over = 0
 
@@ -248,17 +381,19 @@ class AsyncFifo:
                 self.write_in_reset = True
                 continue
             self.write_in_reset = False
-            horizon = t - sync * self.writer.period_ps
+            horizon = self.writer.horizon(k, sync)
             seen = bisect.bisect_left(self.read_times, horizon)
             consumed = self.read_events[seen - 1][1] if seen else 0
             stored = len(self.writes) - consumed
             full = constant("fifo_full_seen")
-            if stored >= full - 1:
+            if stored >= full - 1 and not self.writer.synchronous(k, sync):
                 self._full_margin(stored, seen, horizon)
             if stored >= full:
                 self.dropped.append(k)
                 continue
-            # The write side's limit is above the memory depth, so check that no unread entry is overwritten.
+            # The write side's limit is above the memory depth, so an unread
+            # entry can be overwritten. That is recorded here, and a pop of one
+            # is a fault of the case.
             now = bisect.bisect_left(self.read_times, t)
             if len(self.writes) - (self.read_events[now - 1][1] if now else 0) >= self.DEPTH:
                 self.overwritten.append(k)
@@ -280,7 +415,7 @@ class AsyncFifo:
         """Read-side decision at core edge k. Returns (entry or None, under, over)."""
         t = self.core.edge(k)
         self.catch_up(t)
-        if not self.refill:
+        if not self.refill and not self.core.borrowed(k):
             # A core reset clears the residual path too, so only a lane or TX reset can split a frame.
             for enter in self.read_domain.entries(skip=("core_rst_n",)):
                 if abs(k - enter) < 16:
@@ -305,15 +440,25 @@ class AsyncFifo:
             if self.write_in_reset:
                 raise RuntimeError(f"{self.name}: read side left reset at edge {k} before its write side")
         sync = constant("sync_stages")
-        horizon = t - sync * self.core.period_ps
+        horizon = self.core.horizon(k, sync)
         visible = bisect.bisect_left(self.write_times, horizon)
         n = visible - self.rptr
         result = fifo_decision(self.refill, n)
-        self._read_margin(n, visible, horizon, result)
+        if not self.core.synchronous(k, sync):
+            self._read_margin(n, visible, horizon, result)
+        # The RTL asserts that a decision never sees more entries than the memory holds.
+        if n > self.DEPTH:
+            self.crowded.append((k, n))
         refill, consumed, pops, under, over = result
         entry = None
         if pops:
-            entry = self.writes[self.rptr + consumed - 1]
+            index = self.rptr + consumed - 1
+            entry = self.writes[index]
+            if bisect.bisect_left(self.write_times, t) > index + self.DEPTH:
+                self.stale_pops.append((k, index))
+        if self.core.borrowed(k):
+            action = "over" if over else "under" if under else "pop" if pops else "wait"
+            self.borrowed_decisions.append((k, n, action, entry[0] if entry else None))
         self.rptr += consumed
         self.refill = refill
         if consumed:
@@ -345,4 +490,4 @@ def apb_request_time(pclk, setup_index):
 
 def seen_at(clock, time):
     """First edge of clock whose synchronized copy shows an event launched at time."""
-    return clock.index_after(time + int(constant("sync_stages") * clock.period_ps))
+    return clock.synchronized(time, constant("sync_stages"))

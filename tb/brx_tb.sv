@@ -10,7 +10,9 @@ module brx_tb;
   localparam int MAX_RESIDUALS = 262144;
   localparam int MAX_APB = 4096;
   localparam int MAX_RESETS = 1024;
-  localparam int PARAM_WORDS = 23;
+  localparam int PARAM_WORDS = 24;
+  localparam int MAX_CLOCK_CHANGES = 64;
+  localparam int CHANGES_PER_CLOCK = 8;
   localparam logic [31:0] CASE_MAGIC = 32'hB5C0_0001;
 
   // bench timing
@@ -30,7 +32,8 @@ module brx_tb;
   localparam int CLK_RX0 = 1;
   localparam int CLK_TX = 5;
   localparam int CLK_PCLK = 6;
-  localparam int N_CLOCKS = 7;
+  localparam int CLK_SCAN = 7;
+  localparam int N_CLOCKS = 8;
 
   // design ports
   wire                     core_clk;
@@ -57,7 +60,7 @@ module brx_tb;
   wire  [31:0]             apb_prdata;
   wire                     apb_pready;
   wire                     apb_pslverr;
-  logic                    scan_clk;
+  wire                     scan_clk;
   logic                    scan_mode;
   logic                    scan_en;
   logic [NS-1:0]           scan_in;
@@ -120,6 +123,7 @@ module brx_tb;
   logic [31:0]  res_record    [N_CHAIN * MAX_RESIDUALS];
   logic [127:0] apb_record    [MAX_APB];
   logic [63:0]  reset_record  [MAX_RESETS];
+  logic [95:0]  clock_record  [MAX_CLOCK_CHANGES];
 
   string  run_name = "";
   string  cases_root = "";
@@ -135,6 +139,7 @@ module brx_tb;
   int     apb_count = 0;
   int     reset_count = 0;
   int     sample_count = 0;
+  int     clock_change_count = 0;
 
   bit     loaded = 1'b0;
   bit     clocks_run = 1'b0;
@@ -143,6 +148,9 @@ module brx_tb;
   int     apb_index = 0;
   longint clock_first_ps [N_CLOCKS];
   longint clock_period_fs [N_CLOCKS];
+  int     clock_changes [N_CLOCKS];
+  logic [CHANGES_PER_CLOCK-1:0][63:0] clock_change_ps [N_CLOCKS];
+  logic [CHANGES_PER_CLOCK-1:0][63:0] clock_change_fs [N_CLOCKS];
 
   int     lane_edge [N_CHAIN];
   int     tx_edge = 0;
@@ -156,35 +164,64 @@ module brx_tb;
   bit     gap_measured = 1'b0;
 
   // clocks
-  brx_tb_clock u_core_clock (
+  brx_tb_clock #(.CHANGES(CHANGES_PER_CLOCK)) u_core_clock (
     .run       (clocks_run),
     .first_ps  (clock_first_ps[CLK_CORE]),
     .period_fs (clock_period_fs[CLK_CORE]),
+    .changes   (clock_changes[CLK_CORE]),
+    .change_ps (clock_change_ps[CLK_CORE]),
+    .change_fs (clock_change_fs[CLK_CORE]),
     .clk       (core_clk)
   );
 
   for (genvar c = 0; c < N_CHAIN; c++) begin : g_rx_clock
-    brx_tb_clock u_rx_clock (
+    brx_tb_clock #(.CHANGES(CHANGES_PER_CLOCK)) u_rx_clock (
       .run       (clocks_run),
       .first_ps  (clock_first_ps[CLK_RX0 + c]),
       .period_fs (clock_period_fs[CLK_RX0 + c]),
+      .changes   (clock_changes[CLK_RX0 + c]),
+      .change_ps (clock_change_ps[CLK_RX0 + c]),
+      .change_fs (clock_change_fs[CLK_RX0 + c]),
       .clk       (rx_clk[c])
     );
   end
 
-  brx_tb_clock u_tx_clock (
+  brx_tb_clock #(.CHANGES(CHANGES_PER_CLOCK)) u_tx_clock (
     .run       (clocks_run),
     .first_ps  (clock_first_ps[CLK_TX]),
     .period_fs (clock_period_fs[CLK_TX]),
+    .changes   (clock_changes[CLK_TX]),
+    .change_ps (clock_change_ps[CLK_TX]),
+    .change_fs (clock_change_fs[CLK_TX]),
     .clk       (tx_clk)
   );
 
-  brx_tb_clock u_pclk_clock (
+  brx_tb_clock #(.CHANGES(CHANGES_PER_CLOCK)) u_pclk_clock (
     .run       (clocks_run),
     .first_ps  (clock_first_ps[CLK_PCLK]),
     .period_fs (clock_period_fs[CLK_PCLK]),
+    .changes   (clock_changes[CLK_PCLK]),
+    .change_ps (clock_change_ps[CLK_PCLK]),
+    .change_fs (clock_change_fs[CLK_PCLK]),
     .clk       (pclk)
   );
+
+  brx_tb_clock #(.CHANGES(CHANGES_PER_CLOCK)) u_scan_clock (
+    .run       (clocks_run),
+    .first_ps  (clock_first_ps[CLK_SCAN]),
+    .period_fs (clock_period_fs[CLK_SCAN]),
+    .changes   (clock_changes[CLK_SCAN]),
+    .change_ps (clock_change_ps[CLK_SCAN]),
+    .change_fs (clock_change_fs[CLK_SCAN]),
+    .clk       (scan_clk)
+  );
+
+  // The clock that each domain sees, as the test clock muxes pass it. The case
+  // changes scan_mode only while every clock is low.
+  wire               core_clock_seen = scan_mode ? scan_clk : core_clk;
+  wire [N_CHAIN-1:0] lane_clock_seen = scan_mode ? {N_CHAIN{scan_clk}} : rx_clk;
+  wire               tx_clock_seen = scan_mode ? scan_clk : tx_clk;
+  wire               apb_clock_seen = scan_mode ? scan_clk : pclk;
 
   // time and reporting
   // Inside an expression, $realtime is taken as an integer by Verilator 5.046 and
@@ -262,6 +299,29 @@ module brx_tb;
     return "";
   endfunction
 
+  // clock changes, each clock's in time order
+  task automatic load_clock_changes();
+    logic [95:0] record;
+    int          clock;
+    longint      previous_ps [N_CLOCKS];
+    for (int i = 0; i < N_CLOCKS; i++) begin
+      clock_changes[i] = 0;
+      previous_ps[i] = -1;
+    end
+    for (int i = 0; i < clock_change_count; i++) begin
+      record = clock_record[i];
+      clock = int'(record[95:88]);
+      if ($isunknown(record) || clock >= N_CLOCKS || clock_changes[clock] >= CHANGES_PER_CLOCK
+          || longint'(record[87:40]) <= previous_ps[clock]
+          || (record[39:0] != 40'd0 && record[39:0] < 40'(2 * (DRIVE_DELAY_PS + 1) * 1000)))
+        fail($sformatf("clocks.hex record %0d cannot be used: %h", i, record));
+      clock_change_ps[clock][clock_changes[clock]] = 64'(record[87:40]);
+      clock_change_fs[clock][clock_changes[clock]] = 64'(record[39:0]);
+      clock_changes[clock] = clock_changes[clock] + 1;
+      previous_ps[clock] = longint'(record[87:40]);
+    end
+  endtask
+
   task automatic load_case();
     string  problem;
     string  path;
@@ -308,7 +368,7 @@ module brx_tb;
     clock_first_ps[CLK_TX] = longint'(params[12]);
     clock_period_fs[CLK_PCLK] = longint'(params[13]) * 1000;
     clock_first_ps[CLK_PCLK] = longint'(params[14]);
-    for (int i = 0; i < N_CLOCKS; i++)
+    for (int i = 0; i < CLK_SCAN; i++)
       if (clock_period_fs[i] < 2 * (DRIVE_DELAY_PS + 1) * 1000)
         fail($sformatf("%s: clock %0d has a period of %0d fs", path, i, clock_period_fs[i]));
 
@@ -320,6 +380,7 @@ module brx_tb;
     apb_count = int'(params[20]);
     reset_count = int'(params[21]);
     sample_count = int'(params[22]);
+    clock_change_count = int'(params[23]);
 
     // record files
     for (int c = 0; c < N_CHAIN; c++) begin
@@ -339,6 +400,9 @@ module brx_tb;
     problem = check_file("resets.hex", reset_count, MAX_RESETS);
     if (problem != "")
       fail(problem);
+    problem = check_file("clocks.hex", clock_change_count, MAX_CLOCK_CHANGES);
+    if (problem != "")
+      fail(problem);
 
     for (int c = 0; c < N_CHAIN; c++) begin
       if (sample_count > 0)
@@ -354,6 +418,9 @@ module brx_tb;
       $readmemh({case_dir, "/apb.hex"}, apb_record, 0, apb_count - 1);
     if (reset_count > 0)
       $readmemh({case_dir, "/resets.hex"}, reset_record, 0, reset_count - 1);
+    if (clock_change_count > 0)
+      $readmemh({case_dir, "/clocks.hex"}, clock_record, 0, clock_change_count - 1);
+    load_clock_changes();
 
     total = 0;
     for (int c = 0; c < N_CHAIN; c++)
@@ -390,13 +457,13 @@ module brx_tb;
     apb_pwdata = 32'd0;
     apb_pstrb = 4'd0;
     apb_pprot = 3'd0;
-    scan_clk = 1'b0;
     scan_mode = 1'b0;
     scan_en = 1'b0;
     scan_in = '0;
     for (int i = 0; i < N_CLOCKS; i++) begin
       clock_first_ps[i] = 0;
-      clock_period_fs[i] = 1000000;
+      clock_period_fs[i] = (i == CLK_SCAN) ? 0 : 1000000;
+      clock_changes[i] = 0;
     end
 
     if (!$value$plusargs("test=%s", run_name))
@@ -447,7 +514,7 @@ module brx_tb;
     for (int i = 0; i < reset_count; i++) begin
       record = reset_record[i];
       at_ps = longint'(record[47:0]);
-      if ($isunknown(record) || record[63:56] > 8'd6 || record[55:48] > 8'd1 || at_ps < previous_ps)
+      if ($isunknown(record) || record[63:56] > 8'd7 || record[55:48] > 8'd1 || at_ps < previous_ps)
         fail($sformatf("resets.hex record %0d cannot be used: %h", i, record));
       previous_ps = at_ps;
       wait_until_ps(at_ps);
@@ -458,7 +525,12 @@ module brx_tb;
         8'd3: rx_rst_n[2] = record[48];
         8'd4: rx_rst_n[3] = record[48];
         8'd5: tx_rst_n = record[48];
-        default: apb_presetn = record[48];
+        8'd6: apb_presetn = record[48];
+        default: begin
+          if ({core_clk, rx_clk, tx_clk, pclk, scan_clk} !== '0)
+            fail($sformatf("resets.hex record %0d changes scan_mode while a clock is high", i));
+          scan_mode = record[48];
+        end
       endcase
     end
   end
@@ -482,7 +554,7 @@ module brx_tb;
 
   // lane and TX records, driven after the previous edge
   for (genvar c = 0; c < N_CHAIN; c++) begin : g_lane
-    always @(posedge rx_clk[c]) begin
+    always @(posedge lane_clock_seen[c]) begin
       if (loaded) begin
         if (rx_valid[c] === 1'b1 && rx_rst_n[c] === 1'b1 && core_rst_n === 1'b1) begin
           if (!stretch_on[c]) begin
@@ -514,7 +586,7 @@ module brx_tb;
     for (int c = 0; c < N_CHAIN; c++)
       close_stretch(c);
 
-  always @(posedge tx_clk) begin
+  always @(posedge tx_clock_seen) begin
     if (loaded) begin
       tx_edge = tx_edge + 1;
       #(real'(DRIVE_DELAY_PS) / 1000.0);
@@ -556,7 +628,7 @@ module brx_tb;
     end
   endtask
 
-  always @(posedge core_clk) begin
+  always @(posedge core_clock_seen) begin
     if (loaded) begin
       core_edge = core_edge + 1;
       if (core_released)
@@ -631,7 +703,7 @@ module brx_tb;
           apb_idle();
         end
         do
-          @(posedge pclk);
+          @(posedge apb_clock_seen);
         while (now_ps() < start_ps || apb_presetn !== 1'b1);
       end
 
@@ -643,7 +715,7 @@ module brx_tb;
       apb_pwrite = (operation == 4'd1);
       apb_pwdata = (operation == 4'd1) ? value_a : 32'd0;
       apb_pstrb = (operation == 4'd1) ? strobes : 4'd0;
-      @(posedge pclk);
+      @(posedge apb_clock_seen);
 
       // access phase
       abandoned = (apb_presetn !== 1'b1);
@@ -652,7 +724,7 @@ module brx_tb;
         #(real'(DRIVE_DELAY_PS) / 1000.0);
         apb_penable = 1'b1;
         forever begin
-          @(posedge pclk);
+          @(posedge apb_clock_seen);
           access_cycles++;
           if (apb_presetn !== 1'b1) begin
             abandoned = 1'b1;
@@ -686,6 +758,8 @@ module brx_tb;
                          where, error_expected, error_seen, access_cycles));
       if (address == 12'h000 && operation != 4'd1 && access_cycles != 1)
         report($sformatf("%s expected ID in the first access cycle seen %0d cycles", where, access_cycles));
+      if (operation <= 4'd2 && value_b != 32'd0 && access_cycles != int'(value_b))
+        report($sformatf("%s expected an access phase of %0d cycles seen %0d", where, value_b, access_cycles));
       if (operation != 4'd1 && error_expected == 1'b0) begin
         case (operation)
           4'd2:
