@@ -40,17 +40,25 @@ module fakeregfile_64x64 (
     end
   end
 
-  // The check starts once both enables have been seen low, which the design's
-  // reset does, because before it the enable registers hold their power-up
-  // values.
-  logic checking;
+  // The check starts once both enables have been low for eight edges in a
+  // row, which the design's reset does. A netlist that starts from random
+  // register values can show one quiet edge by chance before its reset.
+  logic       checking;
+  logic [3:0] quiet;
 
   initial begin
     checking = 1'b0;
+    quiet = 4'd0;
   end
 
   always_ff @(posedge rclk) begin
     if (ren_in === 1'b0 && wen_in === 1'b0) begin
+      quiet <= quiet == 4'd8 ? quiet : quiet + 4'd1;
+    end
+    else begin
+      quiet <= 4'd0;
+    end
+    if (quiet == 4'd8) begin
       checking <= 1'b1;
     end
   end

@@ -20,7 +20,7 @@ module brx_txh
 
   logic [7:0]  beat;
   logic [8:0]  written;
-  logic [7:0]  delay_beat [4];
+  logic [3:0][7:0] delay_beat;
   logic        primed;
   logic        ram_ce;
   logic        ram_we;
@@ -50,30 +50,46 @@ module brx_txh
     end
   end
 
-  // beat count, fill count and delays in effect, once a beat
-  logic beat_clk;
+  // beat and fill count, once a beat
+  logic count_clk;
 
-  brx_clkgate u_beat_gate (
+  brx_clkgate u_count_gate (
     .clk     (clk),
     .enable  (beat_end || !rst_n),
     .scan_en (scan_en),
-    .gclk    (beat_clk)
+    .gclk    (count_clk)
   );
 
-  always_ff @(posedge beat_clk) begin
+  always_ff @(posedge count_clk) begin
     if (!rst_n) begin
       beat <= 8'd0;
       written <= 9'd0;
-      for (int c = 0; c < 4; c++) begin
-        delay_beat[c] <= 8'd0;
-      end
     end
     else begin
       beat <= beat + 8'd1;
       if (written != 9'(TXH_DEPTH)) begin
         written <= written + 9'd1;
       end
-      for (int c = 0; c < 4; c++) begin
+    end
+  end
+
+  // Delays in effect, one gate per chain, because each chain's register
+  // is placed between its DELAY register and the read address logic.
+  for (genvar c = 0; c < 4; c++) begin : g_delay
+    logic delay_clk;
+
+    brx_clkgate u_gate (
+      .clk     (clk),
+      .enable  (beat_end || !rst_n),
+      .scan_en (scan_en),
+      .gclk    (delay_clk)
+    );
+
+    always_ff @(posedge delay_clk) begin
+      if (!rst_n) begin
+        delay_beat[c] <= 8'd0;
+      end
+      else begin
         delay_beat[c] <= delay[8*c +: 8];
       end
     end
