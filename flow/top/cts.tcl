@@ -1,6 +1,4 @@
-# brisling_rxic clock trees: the core_clk trunk from the east pin to the four
-# partition clock pins and the band's registers, the SRAM clock pins taken
-# early, and small trees for the lane, TX and APB clocks
+# brisling_rxic clock trees
 source [file join [file dirname [info script]] .. common.tcl]
 
 open_stage 8_detail_place
@@ -38,17 +36,7 @@ proc mux_of {port} {
   return [lindex $insts 0]
 }
 
-proc output_net {inst} {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [$iterm getNet]
-    }
-  }
-  error "cts: [$inst getName] drives nothing"
-}
-
 set core [[block] getCoreArea]
-set tree_roots {}
 foreach port $clock_ports {
   set mux [mux_of $port]
   set pin [lindex [[[block] findBTerm $port] getBPins] 0]
@@ -61,7 +49,6 @@ foreach port $clock_ports {
   }
   $mux setLocation $x $y
   $mux setPlacementStatus PLACED
-  lappend tree_roots [[output_net $mux] getName]
 
   # A buffer at the pin gives the port the driver that sign-off asks of
   # every switching port.
@@ -70,8 +57,12 @@ foreach port $clock_ports {
 }
 detailed_placement
 
-clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew \
-  -clk_nets $tree_roots
+# The tree builder starts each tree at its clock's port and goes through the
+# test clock mux, and it builds and balances a tree below every clock gate.
+# Given the mux outputs as its nets, it left the nets behind the gates as they
+# were: one gate then drove 64 registers 100 um apart with a 176 ps edge, and
+# a partition's clock pin came 48 ps after another's.
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew
 
 # The net that clocks most of the registers wired to an instance's pins
 proc register_leaf_net {inst} {
