@@ -144,11 +144,27 @@ if {$mode eq "func"} {
   set outside [at_mean_arrival scan_clk]
   # The functional clock ports only reach the test muxes here, and are timed
   # as inputs like the rest.
-  set inputs [delete_from_list [all_inputs] [get_ports scan_clk]]
+  set inputs [delete_from_list [all_inputs] [get_ports [concat scan_clk $async_resets]]]
+  # The test controller times the inputs from the mean arrival over the whole
+  # block, partitions included, and ours came out 12 to 26 ps later than
+  # that. Inputs may therefore change 40 ps before our mean. Flat timing of
+  # the block sets flat_block, since its mean is then the block's own.
+  set block_mean_lead 40.0
+  if {[info exists ::flat_block] && $::flat_block} {
+    set block_mean_lead 0.0
+  }
   set_input_delay {*}$outside -max 5000.0 $inputs
-  set_input_delay {*}$outside -min 0.0 $inputs
+  set_input_delay {*}$outside -min [expr {-$block_mean_lead}] $inputs
+
   set_output_delay {*}$outside -max 5000.0 [all_outputs]
   set_output_delay {*}$outside -min 0.0 [all_outputs]
+
+  # asynchronous resets
+  # As in functional mode, each raw reset only clears the first two stages of
+  # its synchronizers, so its delay is bounded to one core_clk period.
+  set_max_delay $core_period -ignore_clock_latency -from [get_ports $async_resets]
+  # Asynchronous assertion has no hold relation to scan_clk either.
+  set_false_path -hold -from [get_ports $async_resets]
 
   # With scan_mode at 1 each test clock mux passes scan_clk alone, but the
   # timer still follows an arc from the functional clock through the mux's

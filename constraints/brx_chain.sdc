@@ -46,10 +46,25 @@ if {$mode eq "func"} {
   set_clock_uncertainty -setup 244.14 [get_clocks rx_clk]
   set_clock_uncertainty -hold $hold_uncertainty [all_clocks]
 } else {
-  # The top's test muxes put scan_clk on both clock pins in shift mode.
-  create_clock -name scan_clk -period $scan_period [get_ports {core_clk rx_clk}]
-  set_clock_uncertainty -setup 300.0 [get_clocks scan_clk]
-  set_clock_uncertainty -hold $hold_uncertainty [get_clocks scan_clk]
+  # The top's test muxes put scan_clk on both clock pins in shift mode. It
+  # reaches them through different muxes, so the lane pin has a clock of its
+  # own with the same edges, which the window below places.
+  create_clock -name scan_clk -period $scan_period [get_ports core_clk]
+  create_clock -name scan_lane_clk -period $scan_period [get_ports rx_clk]
+  set_clock_uncertainty -setup 300.0 [get_clocks {scan_clk scan_lane_clk}]
+  set_clock_uncertainty -hold $hold_uncertainty [get_clocks {scan_clk scan_lane_clk}]
+
+  # rx_clk is timed anywhere in a window around core_clk, early for the
+  # lane-to-core paths and late for the core-to-lane ones. The top delays the
+  # lane mux until our lane registers see the edge with our core registers,
+  # which puts rx_clk 77 ps after core_clk at SS (core tree 137 ps, lane tree
+  # 60 ps), within its 15 ps tolerance. Its two paths split at the scan_clk
+  # port and run about 700 ps each, and the 5% derates and the two arcs of
+  # each test mux spread their arrivals by up to 113 ps either way. So rx_clk
+  # comes 77 +/- 128 ps after core_clk, which we widen to -60 to +210 ps and
+  # take at every corner, since all of these shrink towards FF.
+  set_clock_latency -source -early -60.0 [get_clocks scan_lane_clk]
+  set_clock_latency -source -late 210.0 [get_clocks scan_lane_clk]
 }
 
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
@@ -132,9 +147,25 @@ if {$mode eq "func"} {
 
   # every port against scan_clk
   set outside [at_mean_arrival scan_clk]
-  set inputs [delete_from_list [all_inputs] [get_ports {core_clk rx_clk}]]
+  set inputs [delete_from_list [all_inputs] [get_ports [concat core_clk rx_clk $async_resets]]]
   set_input_delay {*}$outside -max $scan_delay $inputs
   set_input_delay {*}$outside -min 0.0 $inputs
+
+  # The scan inputs come straight from the top's ports, which the top times
+  # from the mean arrival over the whole block, early-derated over about
+  # 780 ps of its tree (39 ps at SS). The partition nearest the east edge also
+  # sees scan_clk up to 45 ps after that mean, so the inputs can change up to
+  # 85 ps before our own mean arrival, and 100 ps is allowed.
+  set scan_inputs [get_ports {scan_in* scan_en}]
+  set_input_delay {*}$outside -min -100.0 $scan_inputs
+
+  # asynchronous resets
+  # As in functional mode, each raw reset only clears the first two stages of
+  # its synchronizers, so its delay is bounded to one core_clk period.
+  set_max_delay $core_period -ignore_clock_latency -from [get_ports $async_resets]
+  # Asynchronous assertion has no hold relation to scan_clk either.
+  set_false_path -hold -from [get_ports $async_resets]
+
   set_output_delay {*}$outside -max $scan_delay [all_outputs]
   set_output_delay {*}$outside -min 0.0 [all_outputs]
 

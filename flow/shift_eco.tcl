@@ -1,8 +1,10 @@
 # Shift-mode ECO on the routed database: scan_clk balance and hold, with
-# scan_mode and scan_en at 1 as sign-off has them, on extracted parasitics
+# scan_mode at 1 and scan_en free as in the shift repair, on extracted
+# parasitics
 source [file join [file dirname [info script]] common.tcl]
 
 set ::env(SIGNOFF_MODE) shift
+set ::env(SCAN_EN_FREE) 1
 set ::clock_tree_built 1
 open_stage_corners 14_eco
 
@@ -60,9 +62,11 @@ proc shift_eco_round {round} {
   detailed_placement
   check_placement
 
-  # The nets whose loads the balance moved are routed again from scratch.
-  foreach net [lsort -unique $touched_nets] {
-    if {[$net getWire] ne "NULL"} {
+  # The nets whose loads the balance moved are routed again from scratch. A
+  # net that a removed delay buffer drove is gone by now.
+  foreach name [lsort -unique $touched_nets] {
+    set net [[block] findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
   }

@@ -1,13 +1,14 @@
-# Shift-mode repair: scan_clk balance, slew and hold, with scan_mode and scan_en
-# at 1 as sign-off has them
+# Shift-mode repair: scan_clk balance, slew and hold, with scan_mode at 1 and
+# scan_en free
 source [file join [file dirname [info script]] common.tcl]
 
-# scan_en is held at 1 here, not left free. Freeing it only matters behind a
-# clock gate whose test enable would stop the clock in the timer, and neither
-# netlist holds a clock gate. Left free, it also times every functional path
-# under scan_clk, crossings between the functional clocks included, and at the
-# top that asked for 6,600 hold buffers on paths that never toggle in shift.
+# scan_en is left free, so that registers behind a clock gate are clocked in
+# the timer and the scan_en paths themselves are timed. It also times the
+# functional paths under scan_clk. At the top that asked for 6,600 hold
+# buffers at placement, where the trees were not yet balanced, so the top
+# repairs shift hold on the routed layout alone.
 set ::env(SIGNOFF_MODE) shift
+set ::env(SCAN_EN_FREE) 1
 set ::clock_tree_built 1
 open_stage_corners 10_repair
 estimate_parasitics -placement

@@ -1,4 +1,4 @@
-# The block read flat: top and partition netlists, one corner's parasitics
+# The block read flat, with one corner's parasitics
 
 proc require_input {name {kind value}} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
@@ -58,8 +58,10 @@ if {[llength $partitions] != 4} {
   exit 1
 }
 
-# constraints of the top, read as after the tree
+# constraints of the top, read as after the tree, with the block's own mean
+# arrival as the reference of its ports
 set ::clock_tree_built 1
+set ::flat_block 1
 set ::env(SIGNOFF_MODE) $mode
 read_sdc $top_sdc
 
@@ -76,7 +78,7 @@ if {$mode eq "func"} {
   }
 }
 
-# parasitics: the top's own, then each partition copy under its instance
+# parasitics of the top and of each partition copy
 read_spef $top_spef
 foreach partition $partitions {
   read_spef -path $partition $chain_spef

@@ -41,6 +41,21 @@ modes = ["func"]
 input_ns = [0.0, 3.3]
 against = "pin"
 
+# In shift mode the lane pin has a scan clock of its own, with the same edges
+# as scan_clk and a source latency for the window in which the top delivers it.
+[[timing.clock]]
+name = ["scan_lane_clk"]
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.3]
+
+# In shift mode the scan inputs come straight from the block's ports, which
+# are timed from the block's mean arrival, and may change 100 ps before ours.
+[[timing.port]]
+name = ["scan_in*", "scan_en"]
+modes = ["shift"]
+input_ns = [-0.1, 6.0]
+
 # In shift mode every port carries the top's 5.0 ns on scan_clk and 1.0 ns
 # more for the top's wiring between the east edge and the far partition.
 [[timing.port]]

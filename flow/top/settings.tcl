@@ -165,7 +165,10 @@ set shift_eco_slew_margin 10
 # bought about 2,400 hold buffers against skews that the routed balance then
 # removed.
 set shift_hold_routed_only 1
-set shift_eco_hold_margin 5
+# Flat timing on sign-off's extraction read the top's own TX FIFO crossings
+# about 5 ps worse than the top alone, and the flow's extraction a further
+# 5 ps better, so the routed repair keeps 10 ps.
+set shift_eco_hold_margin 10
 
 # routing
 # A weight bank blocks M1 to M4 over all but 2 um of the band's height, so
