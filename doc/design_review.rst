@@ -2,10 +2,12 @@ Brisling-RXIC design review
 ===========================
 
 The plan was reviewed twice before design work, by reviewers who had only the
-requirements and the plan. Each row is a failing case that they showed, the fix
-now in the specification, and the test or run that covers it. Severity is
+requirements and the plan. The clock gating that was added after RTL freeze
+was reviewed the same way, from the specification and the change alone. Each
+row is a failing case that the review showed, the fix now in the
+specification and the RTL, and the test or run that covers it. Severity is
 *function* (wrong results), *target* (a limit missed as measured, or a closure
-round lost) or *minor*. 
+round lost) or *minor*.
 
 First review
 ------------
@@ -36,18 +38,18 @@ First review
    * - R3
      - Frames on any cycle read and wrote one weight address in one cycle.
      - function
-     - Frames on the beat grid; 19 is not a multiple of 8.
+     - Frames on the beat grid. 19 is not a multiple of 8.
      - weight macro model assertion, every run
    * - R4
      - Forwarding by address undid APB weight loads and lost updates across
        gain changes.
      - function
      - Eight entries per slice with gain state and age, cleared on disable and
-       reset; gain held three frames.
+       reset. A gain state is held for three frames.
      - bench runs ``gain``, ``load``
    * - R5
      - Unwritten history and TX pauses fed unknown or stale words into the
-       weights; weight banks unset at power-up.
+       weights, and the weight banks were unset at power-up.
      - function
      - Zero TX entries, fill counter, bank clear after the core reset.
      - bench runs ``delays``, ``gaps``, ``resetmin``; four-state reset check
@@ -118,7 +120,7 @@ Second review
      - Covered by
    * - S1
      - Sign-off holds ``scan_en`` at 1 in shift, so ICGs pass no edge and scan
-       flops behind them get no hold check; a late ECO could break a chain at FF
+       flops behind them get no hold check. A late ECO could break a chain at FF
        unseen.
      - target
      - The project's flat timing also runs shift with ``scan_en`` free and
@@ -132,7 +134,7 @@ Second review
        window.
      - function
      - Two plain stages after every reset synchronizer, so assertion is
-       synchronous too; minimum reset lengths count them.
+       synchronous too. The minimum reset lengths count them.
      - bench runs ``resets``, ``resetmin``; crossings check
    * - S3
      - The FIFO rules conflicted (no residual against repeat), and a stopped TX
@@ -143,7 +145,7 @@ Second review
      - bench runs ``drift``, ``gaps``, ``resets``
    * - S4
      - An APB reset alone left the ``pclk`` copy of a setting at zero while the
-       core ran on, and a weight access then hung; a core reset alone gave the
+       core ran on, and a weight access then hung. A core reset alone gave the
        reverse.
      - function
      - Every setting lives only in its ``core_clk`` register, reads and the
@@ -152,6 +154,134 @@ Second review
    * - S5
      - Macros turned by 90 degrees cannot be made in a FinFET process.
      - target
-     - Legal orientations only; history SRAM in the west column, band 30 um,
-       partitions 126 x 58 um.
+     - Legal orientations only, with the history SRAM in the west column and a
+       band of 30 um.
+       As built, the partition core is 120.6 x 65.07 um and the block
+       571.5 x 97.7 um (run record *Closing the sign-off items of both
+       levels*, partition run five and top run two).
      - floorplan check in CI
+   * - S6
+     - After a core reset the top clears every weight macro, writing zero to
+       its 64 words in turn. An APB weight write in the first cycles after the
+       reset could reach the weight port while the clear runs and be lost to
+       it.
+     - function
+     - An access that starts while the ``pclk`` domain still sees the core in
+       reset ends at once with ``apb_pslverr`` and changes nothing. The
+       register block accepts no request until 72 edges after the core leaves
+       reset, when the clear has ended, so an earlier weight write waits and
+       then lands.
+     - bench run ``resets``: a ``WDATA1`` write in the first ``pclk`` cycle
+       after ``core_rst_n`` rises ends with an error, the next one starts on
+       the first cycle that the slave accepts, reaches the core during the
+       clear, completes after it in exactly 8 cycles and is read back
+
+Clock gating change
+-------------------
+
+The copies of the RTL named below were built and run on the bench by hand
+against the cases in ``tests/cases``, and were not kept.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 30 21
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - A FIFO entry loads while its write side is out of reset and doesn't
+       see the FIFO full. The full flag is logic behind the read pointer's
+       synchronizer in the same cycle, so as an enable it would put that
+       logic in front of the ICG latch. Registered a cycle ahead, it would
+       let one write through in the first cycle the FIFO is seen full, into
+       an entry that may not have been read.
+     - function
+     - The gate opens on the entry's bit of a one-hot write pointer, which is
+       a superset of the load, and the entry keeps its own write condition
+       behind the gated clock.
+     - Every bench run with lane or TX traffic, since the gate alone selects
+       the entry. Nothing covers the write condition: only the ``scan`` run
+       fills a FIFO, and it resets the lanes and TX before the next
+       decision. A copy without the condition passes all 11 runs.
+   * - G2
+     - An enable taken from a synchronizer's first stage (to win a cycle on
+       the full flag or the APB request) can be metastable at the ICG latch
+       and resolve one way there and the other way in the second stage. The
+       register block then enters EXEC with the settings word's gate shut,
+       and the chain gets the previous word with a new write bit.
+     - function
+     - Every enable comes from the last synchronizer stage or later, or is a
+       superset that does not depend on it (G1).
+     - Sign-off crossings check, whose synchronizer scheme lets a stage other
+       than the last feed only the next flop. Not yet run on a gated netlist.
+       No simulation can show it.
+   * - G3
+     - If the one-hot write pointer kept its value through a write-side reset
+       while the binary pointer went back to 0, the first write after a lane
+       reset in traffic would land in the entry after the last one written,
+       and the read side would pop stale entries from index 0 on.
+     - function
+     - The one-hot pointer resets to entry 0 together with the binary
+       pointer.
+     - Bench runs ``resets`` (each lane reset alone in traffic),
+       ``workload`` and ``gaps``. A copy that resets it to entry 1 fails all
+       three at chain 0's first enabled residual.
+   * - G4
+     - The history read register of chain c loads in slot 2+c. An enable
+       decoded from the slot counter in that cycle is a compare in front of
+       the ICG, whose clock pin sees the edge 85 to 130 ps before the flops
+       at SS, so the decode has that much less time than the paths around
+       it.
+     - target
+     - The load is decoded in slot 1+c into a one-hot register
+       (``read_select``) that drives the gate.
+     - Sign-off timing at SS. Not yet run, because the layouts in hand
+       predate the gates, and the synthesis estimate lists no path into this
+       gate.
+   * - G5
+     - The beat group (beat count, fill count, delays in effect) loads on the
+       slot 7 strobe, which is held low in reset. With the strobe alone as
+       its enable, a core reset in traffic leaves the fill count at 256, and
+       for d_c beats after the reset chain c gets words from before the
+       reset instead of zero words. The sample valid bit is cleared at the
+       frame shift but loads at the pop, when the frame contexts' gate is
+       shut, so it can't join their group.
+     - function
+     - Every gated group with a synchronous reset has the reset in its enable
+       (``enable || !rst_n``). A group that also loads at another time stays
+       on the free clock.
+     - Bench run ``resets`` fails when the reset term is missing at the NCO
+       phases, the frame contexts or the chain's frequency settings, and
+       every run fails with the valid bit on the gated clock. Nothing
+       catches a missing term at the beat group, or at the top's ``WADDR``,
+       ``WDATA0``, ``DELAY`` and ``FCW``: copies without it pass all 11 runs.
+       No run enables a chain within its delay of a core reset, and in every
+       run these registers still hold zero when a core reset comes or are
+       written again before they are read or used. The tap line and
+       the NCO's frequency words in effect reload before an enabled frame can
+       use them, so their reset term shows at no port.
+   * - G6
+     - The specification said that no port and no chain register sees the
+       bus stages hold their words. The configuration bus used to pass on the
+       settings word of every EXEC, reads included. After a ``STATUS`` read
+       it now still carries the last ``FCW`` or ``CTRL`` word, which the
+       partition's ``cfg_addr`` and ``cfg_wdata`` ports and input registers
+       show.
+     - minor
+     - Corrected in the specification. Every reader takes a bus word only
+       with its write or valid bit, so no setting and no block port changes.
+     - bench runs ``workload`` and ``registers`` (settings writes between
+       other accesses)
+   * - G7
+     - The interface description said that every partition port on
+       ``core_clk`` is registered inside the partition. ``txh_valid`` also
+       drives the history word's clock gate, whose clock pin is up to 130 ps
+       early, so the pin's budget at that gate is shorter than at a flop.
+     - minor
+     - The interface description names ``txh_valid`` as the exception.
+     - Partition sign-off timing, which checks the gate's enable against the
+       same 150 ps input budget. Not yet run on a gated layout. The
+       partition's synthesis estimate gives that path 857 ps of slack.

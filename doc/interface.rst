@@ -1,9 +1,10 @@
 Brisling-RXIC interface
 =======================
 
-This is what is seen at the ports and registers of ``brisling_rxic`` and of
-its partition ``brx_chain``. Arithmetic, timing on the beat grid and the reset
-rules are in the specification (*Brisling-RXIC specification*).
+Brisling-RXIC is reached through the ports of ``brisling_rxic`` and its APB
+registers, and the chain partition ``brx_chain`` through its own ports.
+Arithmetic, timing on the beat grid and the reset rules are in the
+specification (*Brisling-RXIC specification*).
 
 Top ports
 ---------
@@ -54,6 +55,9 @@ Partition ports
 
 Every partition port on ``core_clk`` is registered inside the partition, and
 its partner in the top is a register next to the partition pin or macro.
+``txh_valid`` also drives the enable of the history word's clock gate
+directly, and that gate's clock pin sees the edge up to 130 ps before the
+partition's flops.
 
 =====================  =====  =============  ==========  =======================================================
 Port                   Dir    Width          Clock       Function
@@ -143,10 +147,10 @@ weight macro, APB against a chain      APB reaches a macro only while its chain 
 weight macro, bank clear against all   the clear runs after the core reset, before any register access completes
 CTRL write against a running chain     taken up at the next frame start, the access completes once it is in effect
 GAIN write against running chains      each chain takes the new state at a frame start after three frames in its
-                                       current state; the order between chains is free
-FCW write                              taken up at the next frame start; the NCO keeps its phase
-DELAY write                            taken up at the next beat; the fill rule applies to the new delay
+                                       current state, in any order between chains
+FCW write                              taken up at the next frame start, and the NCO keeps its phase
+DELAY write                            taken up at the next beat, and the fill rule follows the new delay
 STATUS write against a new event       an event in the same cycle as its clear stays set
-APB reset during a handshake           the core finishes or ignores the request; no setting changes
+APB reset during a handshake           the core finishes or ignores the request, and no setting changes
 core reset during an APB access        the access ends with ``apb_pslverr``
 =====================================  ===========================================================================

@@ -10,19 +10,18 @@ and one hardened chain partition (``brx_chain``) placed four times, and it is
 closed at 983.04 MHz at SS (0.63 V, 100 C), TT and FF with 5% OCV.
 
 The ports and registers are listed in the interface description
-(*Brisling-RXIC interface*). This document gives the structure, the arithmetic
-that the reference model reproduces bit for bit, the timing of every event that
-crosses a clock, the resets, the floorplan and the budgets.
+(*Brisling-RXIC interface*). The arithmetic below is the one that the
+reference model reproduces bit for bit.
 
 Levels and names
 ----------------
 
-=================  ===============  ==========================  ==========================
-Level              Module           Instances                   Size estimate
-=================  ===============  ==========================  ==========================
-Top                ``brisling_rxic`` 1                          16,000 cells, 9 SRAM macros
-Chain partition    ``brx_chain``    ``u_chain0`` to ``u_chain3`` 25,000 cells each
-=================  ===============  ==========================  ==========================
+=================  =================  ============================  ===========================
+Level              Module             Instances                     Size estimate
+=================  =================  ============================  ===========================
+Top                ``brisling_rxic``  1                             16,000 cells, 9 SRAM macros
+Chain partition    ``brx_chain``      ``u_chain0`` to ``u_chain3``  25,000 cells each
+=================  =================  ============================  ===========================
 
 The partition is instantiated with no parameter override, so it carries no
 chain index. The number of MAC slices per chain is the package constant
@@ -164,12 +163,12 @@ starts with the history word of beat ``n``. In frame ``n`` the chain:
 6. for a valid entry of an enabled chain, drives ``e`` on ``res_data`` with
    ``res_valid`` high for one cycle, and updates every weight:
    ``W_k <- sat32(W_k + (({d_k, 16'd0}) >>> mu))`` for I and Q, where
-   ``d_k = csgn(e) * conj(x_k)``. ``csgn(e)`` is ``(si, sq)`` with ``si = -1`` when
-   ``e_i < 0`` and ``+1`` otherwise (likewise ``sq``), so
-   ``d_i = si*xi + sq*xq`` and ``d_q = sq*xi - si*xq`` (18 bits, since a
-t3 tap of (-32768, -32768) gives 65,536). ``mu`` is the
-   chain's step exponent (0 to 31). A disabled chain gives a residual for each
-   valid entry but reads and writes no weight.
+   ``d_k = csgn(e) * conj(x_k)``. ``csgn(e)`` is ``(si, sq)`` with
+   ``si = -1`` when ``e_i < 0`` and ``+1`` otherwise (likewise ``sq``), so
+   ``d_i = si*xi + sq*xq`` and ``d_q = sq*xi - si*xq`` (18 bits, since a t3
+   tap of (-32768, -32768) gives 65,536). ``mu`` is the chain's step exponent
+   (0 to 31). A disabled chain gives a residual for each valid entry but reads
+   and writes no weight.
 
 Weight loop
 ~~~~~~~~~~~
@@ -194,8 +193,9 @@ over APB are used as loaded. A frame without an update leaves them as they are.
 
 Each chain takes up the gain state at a frame start, and only after it has held
 its current state for three frames or more. The frames are counted from the
-core reset, enabled or not, so the first change can be taken up in frame 3. Because of this, a gain state that
-is left and taken up again never has a write in flight.
+core reset, enabled or not, so the first change can be taken up in frame 3.
+Because of this, a gain state that is left and taken up again never has a
+write in flight.
 
 The edges of the loop, counted from the edge at which the macro samples the
 read address of weight 0 of a frame, are:
@@ -248,30 +248,70 @@ against the limit of 20, and a residual comes every 8 cycles per chain.
 Bench timing contract
 ~~~~~~~~~~~~~~~~~~~~~
 
-The reference model places every event on the beat grid with these offsets,
-which the RTL keeps. All are counted in ``core_clk`` edges from the start of
-beat ``b`` (edge ``E(5 + 8b)``):
+The RTL's pipeline puts every event on the beat grid at a fixed offset, and the
+reference model places its events with the offsets in the table below. The
+model reads them from this table whenever it writes the bench cases, so a
+change to the pipeline is made in the table first. An RTL change that moves an
+event and leaves the table as it is fails the bench at the first residual or
+access that moves.
 
-=============================================  ===========
-Event                                          Edge
-=============================================  ===========
-TX FIFO decision of beat b                     0
-history write of beat b                        0
-history read for chain c                       1 + c
-``txh_valid`` sampled by chain c's input       7 + c
-chain c frame b, macro read of weight 0        11 + c
-chain c pop decision of frame b                22 + c
-chain c residual of frame b at the top port    28 + c
-=============================================  ===========
+Core offsets are ``core_clk`` edges counted from the start of beat ``b`` (edge
+``E(5 + 8b)``), unless the row names another origin, and ``c`` is the chain.
+pclk offsets are ``pclk`` edges counted from the edge after which the APB
+master drives the setup phase of an access. *Exec* is the core edge at which
+the register block accepts a request, which is the first edge T for which the
+request was launched before T - 2 Tcore (two synchronizer stages, and the
+decision at the next edge).
 
-The residual is valid at the port in the cycle that follows the edge given.
+======================  =======  ===================================================================
+Constant                Edges    Event
+======================  =======  ===================================================================
+``tx_decision``         0        TX FIFO decision of beat b
+``history_write``       0        history write of beat b
+``history_read``        1 + c    history read for chain c
+``txh_valid``           7 + c    ``txh_valid`` of beat b sampled by chain c's input register
+``frame_start``         8 + c    start of frame b of chain c, where CTRL and the gain are taken up
+``weight_read``         11 + c   macro read of weight 0 in frame b of chain c
+``pop``                 22 + c   pop decision of chain c for frame b
+``residual``            6        residual of that frame valid at the top port, counted from the pop
+``weight_write_end``    29       macro write of weight 7, counted from the frame start
+``ctrl_lag``            8        CTRL is taken up at the first frame start at least this many edges
+                                 after exec
+``fcw_lag``             7        the same for FCW, which is loaded one edge after the frame start
+``gain_lag``            7        the same for GAIN, through its register and the gain bus
+``delay_lag``           7        DELAY is taken up at the first beat start at least this many edges
+                                 after exec
+``sync_stages``         2        synchronizer stages of every crossing
+``fifo_full_seen``      11       entries seen by a FIFO write side at which it stops writing
+``reset_enter``         3        first edge of a domain in reset, counted after its reset falls
+``reset_leave``         5        first edge of a domain out of reset, counted after its reset rises
+``apb_request``         2        pclk edge at which the request leaves the APB slave
+``apb_core_check``      1        pclk edge at which the slave looks at the core reset
+``apb_ack``             1        core edges from exec to the acknowledge of a register access
+``apb_ready``           2        pclk edges from the synchronized acknowledge to the edge that
+                                 completes the access
+``ctrl_settle``         26       core edges from exec to the earliest acknowledge of a CTRL write
+``ctrl_ack``            6        core edges from the CTRL take-up to its acknowledge, once the chain
+                                 reports the new enable
+``weight_answer``       14 - 2c  core edges from exec to the acknowledge of a ``WDATA0`` read or a
+                                 ``WDATA1`` write to chain c
+``rx_status_lag``       6        core edges from an RX FIFO decision to its bit in ``STATUS``
+``tx_status_lag``       5        core edges from a TX FIFO decision to its bit in ``STATUS``
+``enable_status_lag``   5        core edges from an enable take-up to the drained bit that a
+                                 register access sees
+``write_status_lag``    4        core edges from the last weight write to the drained bit that a
+                                 register access sees
+``bank_clear``          72       core edges from the first edge out of a core reset until the
+                                 register block accepts a request
+======================  =======  ===================================================================
 
-A configuration write is taken up by the chain at the first frame start that
-follows the completion of its APB access by at least ``CFG_LAG`` edges, where
-``CFG_LAG`` covers the handshake and the configuration bus. The reference
-model's cases keep every APB write at least three beats away from the frame
-boundaries that could take it up, so that they do not depend on ``CFG_LAG`` to
-the cycle.
+For example, the pop of chain 2 in beat 100 is at edge ``E(5 + 800 + 24)``,
+and its residual is valid at the port in the cycle after ``E(835)``. A CTRL
+write whose exec is edge X is acknowledged at ``X + 26``, because the chain
+takes up the enable at most 15 edges after exec and reports it 6 edges later.
+A lane or TX reset acts the same way in every domain that it clears. The two
+plain synchronizer stages pass its fall to the control logic at the third
+edge, and the logic leaves reset at the fifth edge after the rise.
 
 Resets
 ------
@@ -470,33 +510,84 @@ clock pin from the main tree and builds a subtree below the gated clock,
 balanced against the ungated flops of the same clock, so the skew targets of
 the Clock plan cover gated and ungated flops together.
 
-=================================  ====================  ==========  ================================================
-Group                              Flops per instance    Clock       Enable register
-=================================  ====================  ==========  ================================================
-forwarding entry (slice, entry)    67 each, 16 a chain   core_clk    one-hot store index, one cycle ahead
-reference tap line                 256                   core_clk    beat shift strobe
-chain history word                 64                    core_clk    ``txh_valid``, from the top's last bus stage
-NCO frequency words in effect      192                   core_clk    frequency take-up strobe
-NCO phase accumulators             96 low, 96 high       core_clk    step and high-half step strobes
-frequency settings in the chain    24 each, 8 a chain    core_clk    one-hot settings address, one cycle ahead
-RX FIFO entry                      33 each, 8 a chain    rx_clk<c>   one-hot write pointer, reset to entry 0
-TX FIFO entry                      33 each, 8            tx_clk      one-hot write pointer, reset to entry 0
-history read register              64 each, 4            core_clk    one-hot load slot 2+c, decoded in slot 1+c
-history bus stage                  64 each, 16           core_clk    valid bit of the stage before
-configuration bus stage            28 each, 16           core_clk    write bit of the stage before
-frequency settings in the top      24 each, 32           core_clk    one-hot settings address, one cycle ahead
-=================================  ====================  ==========  ================================================
+The groups below are gated. The counts are those of the synthesized netlists,
+as the clock gating script reports them on the synthesis of the gated
+RTL: 40 gates with 2,369 of the partition's 6,770 flops (35.0%) behind them,
+and 88 gates with 2,903 of the top's 5,808 flops (50.0%). A TX FIFO entry keeps
+32 flops, because the TX side never reads the stored valid bit.
+
+===================================  ======================  ==========  ==================================================
+Group                                Flops per instance      Clock       Enable register
+===================================  ======================  ==========  ==================================================
+forwarding entry (slice, entry)      67 each, 16 a chain     core_clk    one-hot store index, one cycle ahead
+reference tap line                   256                     core_clk    tap shift strobe, one cycle ahead
+chain history word                   64                      core_clk    ``txh_valid``, from the top's last bus stage
+NCO frequency words in effect        192                     core_clk    frequency take-up strobe, one cycle ahead
+NCO phase accumulators               104 low, 96 high        core_clk    step strobe, one cycle ahead, and its next stage
+frequency settings in the chain      24 each, 8 a chain      core_clk    one-hot settings address, from the bus port
+frame contexts                       33                      core_clk    frame shift strobe, one cycle ahead
+residual sum and rounding            64                      core_clk    sum slot strobe, one cycle ahead
+residual                             32                      core_clk    error slot strobe, one cycle ahead
+RX FIFO entry                        33 each, 8 a chain      rx_clk<c>   one-hot write pointer, reset to entry 0
+TX FIFO entry                        32 each, 8              tx_clk      one-hot write pointer, reset to entry 0
+beat and fill count                  17                      core_clk    slot 7 strobe, decoded in slot 6
+delays in effect                     8 each, 4               core_clk    slot 7 strobe, decoded in slot 6
+history read register                64 each, 4              core_clk    one-hot load slot 2+c, decoded in slot 1+c
+history bus stage                    64 each, 16             core_clk    valid bit of the stage before
+configuration bus stage              28 each, 16             core_clk    write bit of the stage before
+settings bus word                    28                      core_clk    EXEC strobe, from the request being accepted
+``WADDR`` and staged ``WDATA0``      10 and 32               core_clk    write strobe of each, from the request
+``DELAY``                            8 each, 4               core_clk    write strobe of each, from the request
+frequency settings in the top        24 each, 32             core_clk    write strobe of each, from the request
+===================================  ======================  ==========  ==================================================
+
+The low phase group holds the carries into the high halves. The top's strobes
+are registered at the edge that starts EXEC, from the address of the request
+that the register block accepts there, so each is high in exactly the EXEC
+cycle in which its register loads. A refused weight access loads nothing, so
+its ``WDATA0`` strobe stays low.
+
+The FIFO entries are the only groups whose gate opens in more cycles than they
+load. The gate at the write pointer is also open in reset and while the FIFO
+is seen full, because the full flag comes from a synchronizer and cannot be
+registered a cycle ahead, so the entry keeps its own write condition. The bus
+stages are the only groups that load in fewer cycles than they would ungated.
+A stage loads only with the valid or write bit of the stage before it, so
+between words it holds the last word instead of shifting the idle bus. The
+partition's configuration ports and input registers see this. After a
+``STATUS`` read, for example, the configuration bus still carries the last
+``FCW`` or ``CTRL`` word, where it used to carry the read's settings word.
+Every reader takes a bus word only with its bit, so no setting and no block
+port changes.
 
 The MAC pipeline, the weight and term delay lines, the LMS update, the weight
 port registers next to the macros and the term generator load in every cycle
-and stay ungated. The table lists the groups that the RTL gates. The other
-groups of 8 flops or more stay ungated for the reasons below.
+and stay ungated. These other groups of 8 flops or more stay ungated too:
+
+===================================  ==================  ==================================================================
+Group                                Flops per instance  Reason
+===================================  ==================  ==================================================================
+chain input registers                128 and 24          weight read and configuration data, loaded in every cycle
+tone pipeline, tap term register     10 to 32            load in every cycle
+residual port registers              32                  load in every cycle, in the chain and in the top
+RX and TX FIFO read data             33 and 32           cleared while the read side holds, which follows the write side's
+                                                         reset through a synchronizer, so the enable would be logic after
+                                                         the synchronizer and not a register
+FIFO pointer synchronizers           8 (two stages)      synchronizer
+history SRAM write data              64                  loads in every cycle
+delay bus stages                     32 each, 4          load in every cycle and carry no write bit
+accepted request                     45                  loads in every cycle of IDLE
+answer data, upper weight word       32 and 32           load on the engine's answer, whose valid bit comes from the weight
+                                                         ports in that cycle with no register a cycle ahead
+APB held fields and read data        45 and 32           load on ``apb_psel`` or the synchronized acknowledge of the same
+                                                         ``pclk`` cycle, with no register a cycle ahead
+===================================  ==================  ==================================================================
 
 Targets
 -------
 
 The block signs off at 983.04 MHz when every level meets these targets. The
-sign-off command measures most of them; the project's own checks
+sign-off command measures most of them, and the project's own checks
 (``make checks``) measure the rest.
 
 =======================================  ==================================================  ==========================
