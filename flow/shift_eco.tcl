@@ -11,6 +11,24 @@ open_stage_corners 14_eco
 # One round: repair on the extracted wires, then place and route the changes.
 # Incremental routing hands the timer the global routes again, so the
 # extraction comes after it.
+# scan_mode selects the test clock muxes and is held constant in both modes,
+# so the timer leaves the slew of the nets behind it out, but sign-off judges
+# them: the select net of the muxes reached 0.349 ns at SS. It is freed for
+# the slew repair and its count.
+proc free_test_mode {} {
+  set port [get_ports -quiet scan_mode]
+  if {[llength $port] > 0} {
+    unset_case_analysis $port
+  }
+}
+
+proc hold_test_mode {} {
+  set port [get_ports -quiet scan_mode]
+  if {[llength $port] > 0} {
+    set_case_analysis 1 $port
+  }
+}
+
 proc shift_eco_round {round} {
   global build_dir flow_dir level fill_cells signal_layers shift_eco_hold_margin shift_eco_slew_margin
   global scan_balance_stage touched_nets
@@ -42,7 +60,9 @@ proc shift_eco_round {round} {
         $inst setDoNotTouch 0
       }
     }
+    free_test_mode
     repair_design -slew_margin $shift_eco_slew_margin
+    hold_test_mode
     foreach inst $kept_cells {
       $inst setDoNotTouch 1
     }
@@ -86,7 +106,10 @@ for {set round 1} {$round <= 4} {incr round} {
   shift_eco_round $round
   time_extracted_wires shift_eco
   report_timing_summary $build_dir/reports/shift_eco
-  if {[sta::worst_slack_cmd min] >= 0.0 && [sta::max_slew_violation_count] == 0} {
+  free_test_mode
+  set slew_violations [sta::max_slew_violation_count]
+  hold_test_mode
+  if {[sta::worst_slack_cmd min] >= 0.0 && $slew_violations == 0} {
     break
   }
 }
