@@ -146,11 +146,13 @@ cases:
 
 # Every level from the RTL to GDS, then the sign-off command on each level in
 # turn, the partition first, and the project's own checks on the parasitics
-# that those runs extracted.
+# that those runs extracted. SIGNOFF_FLAGS=--release asks for the release
+# bars as well.
+SIGNOFF_FLAGS ?=
 .PHONY: signoff
 signoff:
 	$(MAKE) chain-final chain-abstract top-final
-	$(SIGNOFF) run signoff/brx_chain.toml
-	$(SIGNOFF) run signoff/brisling_rxic.toml
+	$(SIGNOFF) run signoff/brx_chain.toml $(SIGNOFF_FLAGS)
+	$(SIGNOFF) run signoff/brisling_rxic.toml $(SIGNOFF_FLAGS)
 	$(MAKE) handoff
 	$(MAKE) -k checks CHECK_CHAIN_SPEF=build/signoff/brx_chain/parasitics/%.spef CHECK_TOP_SPEF=build/signoff/brisling_rxic/parasitics/%.spef
