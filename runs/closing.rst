@@ -30,7 +30,7 @@ Extraction that never reached the timer
 ---------------------------------------
 
 The layout tool hands extracted parasitics to the timer only through a SPEF
-(``LPN-0014``). The top's functional ECO, the final reports and the
+(its message is quoted in ``tools/logs/layout_excerpts.txt``). The top's functional ECO, the final reports and the
 partition's timing views had therefore all been timed on placement
 estimates. That is why the last top record had a functional hold miss of
 -12.5 ps in the flow's report that neither the ECO's repair nor sign-off
