@@ -204,8 +204,9 @@ against the cases in ``tests/cases``, and were not kept.
        behind the gated clock.
      - Every bench run with lane or TX traffic, since the gate alone selects
        the entry. Nothing covers the write condition: only the ``scan`` run
-       fills a FIFO, and it resets the lanes and TX before the next
-       decision. A copy without the condition passes all 11 runs.
+       fills a FIFO, and a copy without the condition passes all 11 runs,
+       with the cases from before and after the scan run's lane 2 change.
+       Listed as a weakness of the bench.
    * - G2
      - An enable taken from a synchronizer's first stage (to win a cycle on
        the full flag or the APB request) can be metastable at the ICG latch
@@ -216,8 +217,8 @@ against the cases in ``tests/cases``, and were not kept.
      - Every enable comes from the last synchronizer stage or later, or is a
        superset that does not depend on it (G1).
      - Sign-off crossings check, whose synchronizer scheme lets a stage other
-       than the last feed only the next flop. Not yet run on a gated netlist.
-       No simulation can show it.
+       than the last feed only the next flop. It passes on the gated netlists
+       of both levels (run record *Release 1.0*). No simulation can show it.
    * - G3
      - If the one-hot write pointer kept its value through a write-side reset
        while the binary pointer went back to 0, the first write after a lane
@@ -238,9 +239,8 @@ against the cases in ``tests/cases``, and were not kept.
      - target
      - The load is decoded in slot 1+c into a one-hot register
        (``read_select``) that drives the gate.
-     - Sign-off timing at SS. Not yet run, because the layouts in hand
-       predate the gates, and the synthesis estimate lists no path into this
-       gate.
+     - Sign-off timing at SS, which passes on the gated layouts (run
+       record *Release 1.0*).
    * - G5
      - The beat group (beat count, fill count, delays in effect) loads on the
        slot 7 strobe, which is held low in reset. With the strobe alone as
@@ -255,12 +255,14 @@ against the cases in ``tests/cases``, and were not kept.
        on the free clock.
      - Bench run ``resets`` fails when the reset term is missing at the NCO
        phases, the frame contexts or the chain's frequency settings, and
-       every run fails with the valid bit on the gated clock. Nothing
-       catches a missing term at the beat group, or at the top's ``WADDR``,
-       ``WDATA0``, ``DELAY`` and ``FCW``: copies without it pass all 11 runs.
-       No run enables a chain within its delay of a core reset, and in every
-       run these registers still hold zero when a core reset comes or are
-       written again before they are read or used. The tap line and
+       every run fails with the valid bit on the gated clock. The resets
+       run now enables chain 3 within its delay of a core reset, which
+       catches a missing term at the beat count, and the registers run reads
+       every ``FCW`` register before its first write (see the Mutants section
+       of the verification plan). Nothing catches a missing term at the top's
+       ``WADDR``, ``WDATA0`` and ``DELAY``, because in every run they still
+       hold zero when a core reset comes or are written again before they
+       are read or used. The tap line and
        the NCO's frequency words in effect reload before an enabled frame can
        use them, so their reset term shows at no port.
    * - G6
@@ -283,5 +285,5 @@ against the cases in ``tests/cases``, and were not kept.
      - minor
      - The interface description names ``txh_valid`` as the exception.
      - Partition sign-off timing, which checks the gate's enable against the
-       same 150 ps input budget. Not yet run on a gated layout. The
-       partition's synthesis estimate gives that path 857 ps of slack.
+       same 150 ps input budget, which passes on the gated layout (run
+       record *Release 1.0*).

@@ -8,10 +8,9 @@ copies of the hardened chain partition (``brx_chain``). We hand over views of
 both levels. The ports and registers are described in *Brisling-RXIC
 interface*, and the timing on the beat grid in *Brisling-RXIC specification*.
 
-Every measured figure here comes from the layouts of commit 279870d and names
-the run record that holds it. The partition is signed off on those layouts.
-The block is not: its last sign-off run is open on one slew pin, and the flat
-timing check fails in shift mode (see Open items).
+Every measured figure here comes from the release run of commit 25ef35a
+(run record *Release 1.0*), which rebuilt both levels from a clean checkout.
+Both levels are signed off there, and every own check passes.
 
 Views
 -----
@@ -81,18 +80,17 @@ Power
 -----
 
 The block's supply pins are straps on M9 over its full height, 1.6 um wide,
-27 for each net at a pitch of 21.6 um. Their left edges are at
-x = 4.67 + 21.6 n um for ``VDD`` and x = 1.47 + 21.6 n um for ``VSS``
-(n = 0 to 26). M8 and M9 inside the block carry power only. The partition's
+53 for each net at a pitch of 10.8 um. Their left edges are at
+x = 4.67 + 10.8 n um for ``VDD`` and x = 1.47 + 10.8 n um for ``VSS``
+(n = 0 to 52). M8 and M9 inside the block carry power only. The partition's
 supply pins are M5 straps, 0.12 um wide at a pitch of 5.4 um, which the
 block's M6 straps meet.
 
 The static IR-drop limit is 3% per rail, split between the levels because
 their drops add: 2.0% inside a partition and 1.0% in the top. Sign-off read
-0.25% in the partition (partition run five) and 0.80% in the top (top run
-two), both in *Closing the sign-off items of both levels*. The drop from the
-bumps to the block's M9 pins is the integrator's and comes on top of the 3%.
-Each 64x64 SRAM was taken at 2.0 mW and the 256x64 at 3.0 mW, which are
+0.25% in the partition and 0.72% in the top (*Release 1.0*). The drop from
+the bumps to the block's M9 pins is the integrator's and comes on top of the
+3%. Each 64x64 SRAM was taken at 2.0 mW and the 256x64 at 3.0 mW, which are
 estimates.
 
 Clocks
@@ -102,20 +100,19 @@ All functional clocks are asynchronous to each other. Setup uncertainty is 3%
 of each period and hold uncertainty 8 ps.
 
 ==============  ================================  ==========  =================================================
-Clock           Source, pin                       Period      Measured at commit 279870d
+Clock           Source, pin                       Period      Measured in the release run
 ==============  ================================  ==========  =================================================
-``core_clk``    sample-rate PLL, east             1.01725 ns  insertion from the block pin 547.7 ps at SS
-                                                              (416.4 at TT, 342.8 at FF), skew 66.0 ps over
-                                                              the block; inside a partition 142.0 to
-                                                              143.4 ps of insertion and 7.0 to 9.1 ps of skew
+``core_clk``    sample-rate PLL, east             1.01725 ns  insertion from the block pin 536.2 ps at SS
+                                                              (412.2 at TT, 342.9 at FF), skew 32.0 ps over
+                                                              the block; inside a partition 171.8 to
+                                                              173.1 ps of insertion and 16.5 ps of skew
 ``rx_clk<c>``   lane receiver c, north            8.138 ns    not measured by a check of ours
 ``tx_clk``      transmit DFE, west                8.138 ns    not measured by a check of ours
 ``pclk``        APB fabric, east                  10 ns       not measured by a check of ours
 ``scan_clk``    test controller, east             10 ns       not measured by a check of ours
 ==============  ================================  ==========  =================================================
 
-The ``core_clk`` figures are from the clock check in *Own checks on the final
-layouts*, against limits of 595 ps of insertion and 100 ps of skew from the
+The ``core_clk`` figures are from the clock check of the release run, against limits of 595 ps of insertion and 100 ps of skew from the
 block pin, and 350 ps and 80 ps inside a partition. Skew there is the spread
 of the late clock arrivals over the ``core_clk`` registers. The weight macros'
 clock pins are left out, because they are taken about 60 ps early on purpose.
@@ -159,10 +156,10 @@ The lanes and the TX interface bring their clock with their data, so their
 budgets count from the clock pin. The other budgets count from the mean
 clock arrival at the block's registers. In the hand-off constraints this is
 written as ``-reference_pin`` on the clock pin of the register nearest that
-mean at SS, TT and FF together. On the layouts of commit 279870d these
-registers are ``u_link2.u_cfg_data.stage[3][16]$_DFF_P_/CLK`` (``core_clk``),
-``u_apb.req_wdata[25]$_DFFE_PP_/CLK`` (``pclk``) and
-``u_regs.fcw[3][32]$_DFFE_PP_/CLK`` (``scan_clk``).
+mean at SS, TT and FF together. In the release run these registers are
+``u_wport3.read_data[1][2]$_DFF_P_/CLK`` (``core_clk``),
+``u_apb.req_wdata[3]$_DFFE_PP_/CLK`` (``pclk``) and
+``u_wport0.read_data[0][4]$_DFF_P_/CLK`` (``scan_clk``).
 
 The raw resets ``core_rst_n``, ``rx_rst_n<c>`` and ``tx_rst_n`` only clear
 the first two stages of their synchronizers. Their delay from the port is
@@ -171,7 +168,9 @@ timed as an APB input.
 
 The partition's budgets follow from the top's. Every partition port on
 ``core_clk`` is registered on both sides, with the top's register next to the
-pin, so the outside takes 150 ps of the period on inputs and on outputs. The
+pin, so the outside takes 150 ps of the period on inputs and on outputs.
+``txh_valid`` also drives the history word's clock gate inside the partition,
+and meets the same budget there. The
 lane keeps the top's 3.3 ns against ``rx_clk``. In ``shift`` the outside
 takes 6.0 ns at every port, the top's 5.0 ns and 1.0 ns for the wiring
 across the band.
@@ -209,19 +208,19 @@ Scan
 ----
 
 The block has 151 chains (``NS = 4 KP + KT`` with ``KP = 31`` and
-``KT = 27``). The figures below are from the scan check in *Own checks on the
-final layouts*, which traced every chain in the netlists and shifted all of
-them in simulation.
+``KT = 27``). The figures below are from the scan check of the release run,
+which traced every chain in the netlists and shifted all of them in
+simulation.
 
 ===================  ===============================  =======  =========  ================================
 Chains               Ports                            Flops    Lockups    Output against input
 ===================  ===============================  =======  =========  ================================
-partition c, 0-30    ``scan_in[31c + k]`` to          194-218  one each   same polarity
-                     ``scan_out[31c + k]``                     in k = 0
+partition c, 0-30    ``scan_in[31c + k]`` to          194-219  one each   inverted, except same polarity
+                     ``scan_out[31c + k]``                     in k = 0   on k = 30
                                                                and 1
-top, 27 chains       ``scan_in[124]`` to ``[150]``,   212-214  two each   inverted on 124 to 136 and
-                     same index out                            in 124     138 to 144, same on 137 and
-                                                               to 127     145 to 150
+top, 27 chains       ``scan_in[124]`` to ``[150]``,   214-215  two each   inverted on 124 to 142 and on
+                     same index out                            in 124     150, same on 143 to 149
+                                                               to 127
 ===================  ===============================  =======  =========  ================================
 
 The scan flops have only an inverted output, so the polarity of a chain
@@ -237,7 +236,7 @@ The test controller shifts as follows:
 2. set ``scan_en`` to 1,
 3. clock ``scan_clk`` at up to 100 MHz, with ``scan_in`` and ``scan_out``
    timed as in Port budgets,
-4. after 218 rising edges every chain holds a new pattern and has shifted
+4. after 219 rising edges every chain holds a new pattern and has shifted
    out its old one.
 
 What the views assume
@@ -270,10 +269,7 @@ What the views assume
 Open items
 ----------
 
-These stand in ``signoff/pending`` at commit 279870d:
-
-- One repeater of a scan input in the top's band has a slew of 0.339 ns
-  against 0.32 ns (top run two, *Closing the sign-off items of both levels*).
-- The flat timing check misses hold in shift mode by 43.4 ps at FF on the
-  partitions' lane-to-core synchronizer first stages (*Own checks on the
-  final layouts*). Functional mode passes flat at SS, TT and FF.
+Nothing stands in ``signoff/pending``. The top's global route ends 19 tracks
+over the derated capacity at the pin edges of two weight banks, against the
+aim of none, and the detailed router finishes with no violation (*Top
+global-route overflow*).

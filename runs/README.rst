@@ -7,22 +7,28 @@ Overflow is the global route's total, DRC the router's markers and then the
 deck's markers beyond those that stock blocks have. Area is standard-cell area
 without fill (the top's own cells, partitions as abstracts).
 
-==================================  ===============  ==========  =======  ==============  ========  =========  ==========
-Run                                 Stage reached    WNS         TNS      Hold            Overflow  DRC        Area um2
-==================================  ===============  ==========  =======  ==============  ========  =========  ==========
-``brx_chain`` placement             detail place     +22.0 SS    0        +8.7            0         n/a        4,473
-``brisling_rxic`` placement         detail place     +69.8 SS    0        +26.0           0         n/a        4,031
-``brx_chain`` sign-off 1            GDS, judged      met         0        -6.8 shift SS   0         0 / 55     n/a
-``brx_chain`` sign-off 2            GDS, judged      +44.7       0        +0.7 shift FF   0         0 / 0      4,575
-``brisling_rxic`` layout 1          routed           -1,242      -46,885  -3.5            1,582     0 / n/a    5,638
-``brisling_rxic`` check 3           GDS, partial     +38.2       0        -65.8 shift SS  0         0 / n/a    5,008
-``brisling_rxic`` layout, final     GDS              +147.0      0        -12.5 func FF   0         0 / n/a    4,410
-``brx_chain`` sign-off 3            GDS, judged      +33.7       0        -0.5 shift FF   0         0 / 0      4,553
-``brisling_rxic`` sign-off 1        GDS, judged      +95.2       0        -121.2 shift SS 0         0 / 0      4,241
-``brx_chain`` sign-off 4            GDS, judged      +51.5       0        +9.8 func FF    not kept  0 / 0      4,574
-``brx_chain`` sign-off 5            GDS, judged      +48.2       0        +8.5 shift FF   1         0 / 0      4,585
-``brisling_rxic`` sign-off 2        GDS, judged      +56.0       0        +9.6 shift FF   3,615     0 / 0      3,961
-==================================  ===============  ==========  =======  ==============  ========  =========  ==========
+===============================  =============  ========  =======  ===============  ========  =======  ========
+Run                              Stage reached  WNS       TNS      Hold             Overflow  DRC      Area um2
+===============================  =============  ========  =======  ===============  ========  =======  ========
+``brx_chain`` placement          detail place   +22.0 SS  0        +8.7             0         n/a      4,473
+``brisling_rxic`` placement      detail place   +69.8 SS  0        +26.0            0         n/a      4,031
+``brx_chain`` sign-off 1         GDS, judged    met       0        -6.8 shift SS    0         0 / 55   n/a
+``brx_chain`` sign-off 2         GDS, judged    +44.7     0        +0.7 shift FF    0         0 / 0    4,575
+``brisling_rxic`` layout 1       routed         -1,242    -46,885  -3.5             1,582     0 / n/a  5,638
+``brisling_rxic`` check 3        GDS, partial   +38.2     0        -65.8 shift SS   0         0 / n/a  5,008
+``brisling_rxic`` layout, final  GDS            +147.0    0        -12.5 func FF    0         0 / n/a  4,410
+``brx_chain`` sign-off 3         GDS, judged    +33.7     0        -0.5 shift FF    0         0 / 0    4,553
+``brisling_rxic`` sign-off 1     GDS, judged    +95.2     0        -121.2 shift SS  0         0 / 0    4,241
+``brx_chain`` sign-off 4         GDS, judged    +51.5     0        +9.8 func FF     not kept  0 / 0    4,574
+``brx_chain`` sign-off 5         GDS, judged    +48.2     0        +8.5 shift FF    1         0 / 0    4,585
+``brisling_rxic`` sign-off 2     GDS, judged    +56.0     0        +9.6 shift FF    3,615     0 / 0    3,961
+``brx_chain`` sign-off 6         GDS, judged    +29.6     0        +10.0 shift FF   1         0 / 0    4,436
+``brisling_rxic`` sign-off 3     GDS, judged    +56.9     0        +10.8 shift FF   20        0 / 0    3,882
+``brx_chain`` sign-off 7         GDS, recorded  +29.6     0        +10.0 shift FF   1         0 / 0    4,436
+``brisling_rxic`` sign-off 4     GDS, recorded  +60.2     0        +14.2 shift FF   19        0 / 0    3,881
+``brx_chain`` sign-off 8         GDS, released  +29.6     0        +10.0 shift FF   1         0 / 0    4,436
+``brisling_rxic`` sign-off 5     GDS, released  +60.2     0        +14.1 shift FF   19        0 / 0    3,881
+===============================  =============  ========  =======  ===============  ========  =======  ========
 
 The sign-off rows give sign-off's figures, the other rows the flow's own on
 extracted or estimated wires. Records:
@@ -32,10 +38,20 @@ extracted or estimated wires. Records:
 - *Top layout, from placement to GDS* (``brisling_rxic_layout.rst``)
 - *Sign-off of both levels on the final layouts* (``signoff_final.rst``)
 - *Closing the sign-off items of both levels* (``closing.rst``)
+- *Bench runs for scan mode and the weight write after a core reset* (``bench_scan_mode.rst``)
+- *Hand-off views* (``handoff.rst``) and *Hold-buffer area* (``hold_buffer_area.rst``)
+- *Top global-route overflow* (``top_overflow.rst``)
+- *Clock gating* (``clock_gating.rst``)
+- *Release 1.0* (``release.rst``): the gated layouts, sign-off runs 6 to 8
+  of the partition and 3 to 5 of the top
 
-The top's overflow of sign-off 2 is the global route's figure against the
-capacity less the layer adjustment. Every such edge still had free tracks,
-and the router finished with no violation.
+The overflow is the global route's figure against the capacity less the
+layer adjustment. In sign-off 2 of the top every such edge still had free
+tracks, and the router finished with no violation. From sign-off 3 of the
+top and 6 of the partition on, the layouts are of the gated RTL. Sign-off 6
+of the partition failed only its record check (the figures had moved with
+the clock gates); sign-off 3 of the top failed gatesim, clocks, electrical,
+levels and record (see *Clock gating* and *Release 1.0*).
 
 Pictures of the routed levels: ``brx_chain_routed.png`` and
 ``brisling_rxic_routed.png`` (``make run-pictures``). Both are drawn from the

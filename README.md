@@ -6,91 +6,111 @@ transmit terms over four taps, and eight tones), weights them with adaptive
 complex weights, subtracts the sum from the received sample and trains the
 weights by sign-error LMS on the residual. It is built in ASAP7 at
 983.04 MHz as one top level (`brisling_rxic`) and one hardened chain
-partition (`brx_chain`) placed four times, with nine SRAM macros.
+partition (`brx_chain`) placed four times, with nine SRAM macros. Most
+registers that load once a beat or less run behind ICG clock gates.
 
 ![brisling_rxic routed](runs/brisling_rxic_routed.png)
 
 The design is described in `doc/`: the specification (*Brisling-RXIC
 specification*), the ports and registers (*Brisling-RXIC interface*), the
-integration notes, the verification plan and the design review table.
+integration notes, the verification plan and the design review table. The
+synthesis, layout, simulation and equivalence tools, their versions and the
+steps each one runs are listed in `tools/README.rst`.
 
 ## Status
 
-The partition `brx_chain` is **signed off** (SIGNOFF PASS, 26 checks, run 5
-in `runs/closing.rst`, commit 279870d). The block `brisling_rxic` is **not
-signed off**: its last whole run is SIGNOFF OPEN with 28 checks passed and one
-item open, a slew of 0.339 ns against 0.32 ns on one scan-input repeater. The
-project's flat timing check also fails in shift mode (hold -43.4 ps at FF)
-on the partitions' lane-to-core synchronizers. Both items stand in
-`signoff/pending`.
+**Release 1.0, signed off.** Both levels give SIGNOFF PASS with the sign-off
+command's release bars in one `make signoff SIGNOFF_FLAGS=--release` from a
+clean checkout of commit 25ef35a (`brx_chain` 27 checks passed,
+`brisling_rxic` 29), and every own check passes on the same layouts (run
+record *Release 1.0*, `runs/release.rst`). `signoff/pending` is empty.
 
-The RTL is frozen at commit 2a2262d. After it, an RTL change needs a reason
-from a sign-off report, a review row or a failing test.
+Still short of an aim but not of a target: the top's global route ends 19
+tracks over the derated capacity at the pin edges of two weight banks, where
+the aim was none, and the detailed router finishes clean (*Top global-route
+overflow*, `runs/top_overflow.rst`). The lock check was not applicable in the
+clean checkout, which had no lock folder beside it; the same limits passed it
+in the runs of the working copy.
 
 ## Targets and measured results
 
-Sign-off figures are from the last whole runs (partition run 5, top run 2,
-commit 279870d, `runs/closing.rst`); the own checks are from `make checks` on
-the same layouts (`runs/checks.rst`); bench figures are from the sign-off
-bench at both levels (commit 66ee556 onwards).
+Every figure below is from the release run of commit 25ef35a (`make signoff
+SIGNOFF_FLAGS=--release` from a clean checkout, record *Release 1.0* in
+`runs/release.rst`): sign-off's figures from its run of each level, the own
+checks from `make checks` on the parasitics of those runs, and the bench
+figures from the sign-off bench.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | throughput, `cycles_per_residual` | at most 8 | 8 | bench, run workload |
 | weight loop, `weight_loop_cycles` | at most 24 | 20 | bench, every run |
 | RX to residual, `rx_to_residual_cycles` | at most 20 | 6 | bench, every run |
-| setup, both modes, SS/TT/FF, per level | slack >= 0 | partition +48.2 ps, top +56.0 ps | sign-off slack |
-| hold, both modes, SS/TT/FF, per level | slack >= 0 | partition +8.5 ps, top +9.6 ps (shift, FF) | sign-off slack |
-| setup and hold, flat, func | slack >= 0 | setup +47.6 ps (SS), hold +13.1 ps (FF) | flat timing check |
-| setup and hold, flat, shift | slack >= 0 | **hold -43.4 ps (FF)**, open | flat timing check |
-| hold buffers | under 8% | partition 1.97%, top 6.06% | `runs/hold_buffer_area.rst` |
-| `core_clk` skew | 80 ps partition, 100 ps flat | 9.1 ps, 66.0 ps | clock check |
-| `core_clk` insertion | 350 ps partition, 595 ps flat | 142.0 ps, 547.7 ps (SS) | clock check |
-| SLVT | at most 25% | partition 4.30%, top 4.21% | SLVT check |
-| partition utilization | 58% routed | 58.77% | utilization check |
+| setup, both modes, SS/TT/FF, per level | slack >= 0 | partition +29.6 ps, top +60.2 ps (SS) | sign-off slack |
+| hold, both modes, SS/TT/FF, per level | slack >= 0 | partition +10.0 ps, top +14.1 ps (shift, FF) | sign-off slack |
+| setup and hold, flat, func | slack >= 0 | setup +29.5 ps (SS), hold +13.2 ps (FF) | flat timing check |
+| setup and hold, flat, shift | slack >= 0 | setup +223.2 ps (SS), hold +12.6 ps (FF), `scan_en` held and free | flat timing check |
+| hold buffers | under 8% | partition 4.09%, top 4.53% | hold-buffer check |
+| `core_clk` skew | 80 ps partition, 100 ps flat | 16.5 ps, 31.9 ps (SS) | clock check |
+| `core_clk` insertion | 350 ps partition, 595 ps flat | 173.1 ps, 536.2 ps (SS) | clock check |
+| SLVT | at most 25% | partition 3.30%, top 3.76% | SLVT check |
+| partition utilization | 58% routed | 56.87% (accepted 54 to 62%) | utilization check |
 | channels | at most 12 um | 10.044 um | utilization check |
 | layers | M1-M5, M1-M7, M8-M9 power | met | sign-off routing |
-| static IR drop | 2.0% partition, 1.0% top | 0.25%, 0.80% | sign-off ir |
-| scan chains | at most 250, inside one level | 218 longest, 151 chains | scan check |
-| slew, capacitance, fanout | Liberty and SDC | **top: 1 pin at 0.339 ns**, open | sign-off electrical |
-| DRC, LVS, antennas | clean | clean at both levels | sign-off drc, lvs |
-| coverage, lines and branches | 90% | partition 100% and 99.7%; top passes | sign-off coverage |
-| mutants (all, control) | 85%, 70% | partition 100%, 80%; top 90%, 95% | sign-off mutants |
+| static IR drop | 2.0% partition, 1.0% top | 0.25%, 0.72% | sign-off ir |
+| scan chains | at most 250, inside one level | 219 longest, 151 chains | scan check |
+| slew, capacitance, fanout | Liberty and SDC | met at both levels | sign-off electrical |
+| DRC, LVS | clean | clean at both levels | sign-off drc, lvs |
+| coverage, lines and branches | 90% | partition 100%, 100%; top 98.8%, 98.7% | sign-off coverage |
+| mutants (all, control) | 85%, 70% | partition 100%, 90%; top 93.3%, 95% | sign-off mutants |
+| outline (goal) | 7,951 um2, 55,857 um2 | 7,950.4 um2, 55,857 um2 | sign-off goals |
 
-The block is 571.5 x 97.7 um (5.85:1) and draws 148.4 mW on the workload at TT,
-of which 135.4 mW is the SRAMs' estimated power. Figures that rest on the
-SRAMs' typical-only views or their assumed power are estimates.
+The block is 571.482 x 97.74 um (5.85:1). Figures that rest on the SRAMs'
+typical-only views or on their assumed power are estimates.
 
-Open besides the two items above: the design has no clock gates yet (so
-shift-mode repair holds `scan_en` at 1, as sign-off does); no bench run enters
-shift mode, so one top mutant in a test clock mux survives; the top's global
-route reports 3,615 tracks over the derated capacity, with a clean detailed
-route.
+## Power
+
+Sign-off's power at TT on the workload run (run record *Release 1.0*):
+
+| Part | Power | Source |
+|---|---|---|
+| `brx_chain`, one partition | 15.11 mW | partition sign-off |
+| `brisling_rxic`, own cells | 10.46 mW | top sign-off, total less macros |
+| SRAMs at the specification's estimates (8 x 2.0 + 3.0 mW) | 19.0 mW | specification, Targets |
+| block, sum at those estimates (4 x 15.11 + 10.46 + 19.0) | 89.9 mW | |
+| block, sign-off's figure | 136.16 mW | top sign-off |
+
+Sign-off's block figure counts each partition at its own run's power and each
+SRAM at the specification's estimate plus the power that its Liberty view
+states (46.25 mW in all), so it is higher than the sum. Before the clock
+gates (commit 279870d) the partition drew 17.53 mW, the top's own cells
+13.05 mW and the block 148.43 mW by sign-off's figure (*Clock gating*).
 
 ## Size
 
 The first synthesis set `N_SLICE` (MAC slices per chain) to **2**. The block
-then has about 119,000 synthesized cells (4 x 25,500 + 17,031) and 140,739
-placed cells on the final layouts (4 x 28,451 + 26,935, with the clock trees
-and repair), against the planned 116,000. One slice would give about 82,000
-synthesized cells and three about 155,000, so two is the nearest.
+then has 104,696 synthesized cells (4 x 22,305 + 15,476) and 129,042 placed cells
+on the final layouts (4 x 26,110 + 24,602, with the clock trees and repair),
+against the planned 116,000. The clock gates took out the load muxes of the
+gated registers: before them the block had about 119,000 synthesized cells.
+One slice would give about 72,000 synthesized cells and three about 138,000,
+so two is the nearest.
 
 | Unit | Cells | Flops |
 |---|---|---|
-| `brx_chain` (one partition) | 25,500 | 6,740 |
-| MAC slice (each of two) | 9,250 | 2,487 |
-| NCO | 2,562 | 485 |
-| RX FIFO | 1,202 | 337 |
-| tap line | 932 | 288 |
-| frame control | 665 | 268 |
-| residual | 622 | 96 |
-| `brisling_rxic` (top logic) | 17,031 | 5,756 |
-| registers and APB core side | 4,089 | 1,116 |
-| term generator | 1,809 | 192 |
-| TX intake | 1,171 | 327 |
-| history | 975 | 388 |
-| weight port (each of four) | 908 | 435 |
-| chain link (each of four) | 747 | 437 |
+| `brx_chain` (one partition) | 22,305 | 6,770 |
+| MAC slice (each of two) | 8,223 | 2,487 |
+| NCO | 2,238 | 485 |
+| RX FIFO | 1,247 | 345 |
+| tap line | 676 | 288 |
+| frame control | 442 | 282 |
+| residual | 504 | 96 |
+| `brisling_rxic` (top logic) | 15,476 | 5,808 |
+| registers and APB core side | 2,430 | 1,155 |
+| term generator | 1,825 | 192 |
+| TX intake | 1,214 | 335 |
+| history | 954 | 393 |
+| weight port (each of four) | 907 to 985 | 435 |
+| chain link (each of four) | 827 | 437 |
 
 Counts are from `make synth-chain synth-top` (summary.txt of each level).
 
@@ -99,18 +119,22 @@ Counts are from `make synth-chain synth-top` (summary.txt of each level).
     make test        # the CI checks; closes with "N passed, N failed"
     make synth       # both levels
     make chain-place chain-abstract top-place layout-checks
-    make signoff     # both levels to GDS, sign-off of each, own checks
+    make signoff     # both levels to GDS, sign-off of each, hand-off views, own checks
     make checks      # the project's own checks of the final layouts
+    make handoff     # GDS, LEF, Liberty, netlist, SPEF and SDC of both levels
     make cases       # regenerates tests/cases/ from the reference model
 
-`make signoff` rebuilds both levels to GDS and runs the sign-off command and the own checks on them (about 45 minutes).
+`make signoff` rebuilds both levels to GDS, runs the sign-off command on
+each, builds the hand-off views and runs the own checks (about 75 minutes on
+this machine). `make signoff SIGNOFF_FLAGS=--release` asks the sign-off
+command for its release bars as well.
 
 `make test` runs, at both levels, the sign-off command's lock, design and
 bench checks, then coverage and mutants; the partition's flow through scan
 stitching with its gate (unconstrained endpoints, constraints that match
 nothing, macros, supplies); the floorplan checks of both placed levels; early
 sign-off of both levels on their stitched placements; and equivalence of the
-stitched partition netlist with its RTL.
+stitched partition netlist with its RTL (about 26 minutes).
 
 The project needs the machine's `signoff` command (its sign-off), the
 synthesis, layout, simulation and equivalence tools listed in
@@ -126,9 +150,9 @@ holds every result and can be a link to a cache folder.
 | `model/` | the reference model and the case generator |
 | `tests/cases/` | generated stimulus and expected results of each run |
 | `constraints/` | SDC of both levels and modes |
-| `flow/` | layout stages and settings |
+| `flow/` | layout stages and settings, hand-off views |
 | `scripts/` | the project's own checks beside sign-off |
 | `signoff/` | sign-off configurations, locked limits and pending items |
 | `tools/` | everything that names a particular tool |
 | `runs/` | run records, report excerpts and layout pictures |
-| `doc/` | specification, interface, verification plan, design review |
+| `doc/` | specification, interface, integration notes, verification plan, design review |
