@@ -145,14 +145,52 @@ proc repair_hold {margin} {
   set_clock_uncertainty -hold $hold_uncertainty [all_clocks]
 }
 
-# Extraction reaches the timer only through a SPEF, which every corner of
-# the session reads.
+# The routed stages are timed on OpenROAD's extraction of their DEF, with
+# the kit's via resistances, as sign-off extracts. The layout tool's own
+# extraction gave 14% more capacitance, and the kit's wire settings left its
+# vias at a thousandth of their resistance, so its timing was up to 27 ps
+# more hopeful than sign-off's at some endpoints (run record *Layout timer
+# against sign-off*). The SPEF reaches every corner of the session.
+proc kit_via_resistance {} {
+  global platform_dir
+  set values {}
+  foreach line [split [read_file $platform_dir/setRC.tcl] \n] {
+    # kilohms in the timer's units, ohms in the extractor's
+    if {[regexp {^\s*set_layer_rc\s+-via\s+(\S+)\s+-resistance\s+(\S+)} $line -> layer kilohms]} {
+      dict set values $layer [expr {$kilohms * 1000.0}]
+    }
+  }
+  if {[dict size $values] == 0} {
+    error "$platform_dir/setRC.tcl gives no via resistance"
+  }
+  return $values
+}
+
 proc time_extracted_wires {name} {
-  global platform_dir build_dir
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  file mkdir $build_dir/parasitics
-  write_spef $build_dir/parasitics/$name.spef
-  read_spef $build_dir/parasitics/$name.spef
+  global platform_dir build_dir lef_files
+  set folder [file normalize $build_dir/parasitics]
+  file mkdir $folder
+  write_def $folder/$name.def
+
+  set script [open $folder/$name.tcl w]
+  foreach file [concat $lef_files [partition_lef]] {
+    puts $script [list read_lef [file normalize $file]]
+  }
+  puts $script [list read_def $folder/$name.def]
+  dict for {layer ohms} [kit_via_resistance] {
+    puts $script "\[\[ord::get_db_tech\] findLayer $layer\] setResistance $ohms"
+  }
+  puts $script "define_process_corner -ext_model_index 0 X"
+  puts $script [list extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules]
+  puts $script [list write_spef $folder/$name.spef]
+  close $script
+
+  if {[catch {exec $::env(EXTRACTOR) -no_splash -exit -threads $::env(PNR_THREADS) $folder/$name.tcl \
+      > $folder/$name.log 2>@1} message]} {
+    error "extraction of $name failed, see $folder/$name.log: $message"
+  }
+  read_spef $folder/$name.spef
+  file delete $folder/$name.def
 }
 
 proc save_stage {name} {
