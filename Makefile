@@ -151,8 +151,10 @@ cases:
 SIGNOFF_FLAGS ?=
 .PHONY: signoff
 signoff:
-	$(MAKE) chain-final chain-abstract top-final
+	$(MAKE) chain-final
 	$(SIGNOFF) run signoff/brx_chain.toml $(SIGNOFF_FLAGS)
+	$(MAKE) chain-abstract check-view-parasitics
+	$(MAKE) top-final
 	$(SIGNOFF) run signoff/brisling_rxic.toml $(SIGNOFF_FLAGS)
 	$(MAKE) handoff
 	$(MAKE) -k checks CHECK_CHAIN_SPEF=build/signoff/brx_chain/parasitics/%.spef CHECK_TOP_SPEF=build/signoff/brisling_rxic/parasitics/%.spef

@@ -1,35 +1,31 @@
-# Timing view of a routed level for one corner, in a session with that corner
-# alone, on extracted parasitics
+# Timing view of a routed level for one mode and corner, in a session with
+# that corner alone, on sign-off's parasitics
 source [file join [file dirname [info script]] common.tcl]
 
 set corner $::env(CORNER)
+set mode $::env(VIEW_MODE)
 read_corner_liberty $corner
-
-set layout_db $build_dir/final.odb
-if {[info exists ::env(ABSTRACT_DB)]} {
-  set layout_db $::env(ABSTRACT_DB)
-}
-read_db $layout_db
+read_db $::env(ABSTRACT_DB)
 
 # The timing-model writer counts an input's driving cell into every arc of the
 # view, the clock port's too, so the constraints leave the drivers out here.
 set ::env(SDC_NO_DRIVERS) 1
+set ::env(SIGNOFF_MODE) $mode
+if {$mode eq "shift"} {
+  set ::env(SCAN_EN_FREE) 1
+}
 set ::clock_tree_built 1
 read_constraints
 set_wire_values
 
-# The hand-off reads sign-off's parasitics of the corner; the partition's view
-# for the top's layout is made before sign-off, on its own extraction.
-if {[info exists ::env(ABSTRACT_SPEF)]} {
-  read_spef $::env(ABSTRACT_SPEF)
-} else {
-  time_extracted_wires abstract_$corner
+# The shift view also states scan_en and scan_mode, which the constraints
+# hold by case analysis, so that integration can time their settling too.
+if {$mode eq "shift"} {
+  unset_case_analysis [get_ports scan_mode]
 }
+read_spef $::env(ABSTRACT_SPEF)
 
-set abstract_dir $::env(CHAIN_ABSTRACT)
-if {[info exists ::env(ABSTRACT_DIR)]} {
-  set abstract_dir $::env(ABSTRACT_DIR)
-}
-file mkdir $abstract_dir
-write_timing_model -library_name ${design}_$corner -cell_name $design $abstract_dir/${design}_$corner.lib.tmp
-file rename -force $abstract_dir/${design}_$corner.lib.tmp $abstract_dir/${design}_$corner.lib
+set output $::env(ABSTRACT_LIB)
+file mkdir [file dirname $output]
+write_timing_model -library_name ${design}_${corner}_$mode -cell_name $design $output.tmp
+file rename -force $output.tmp $output

@@ -14,7 +14,14 @@ TOP_SDC ?= constraints/brisling_rxic.sdc
 
 CHAIN_BUILD := build/chain
 TOP_BUILD := build/top
-CHAIN_ABSTRACT := $(CHAIN_BUILD)/abstract
+
+# The top is laid out against the partition's hand-off views, which are
+# written from sign-off's parasitics of the routed partition and read back
+# before the top's first stage starts (flow/handoff.mk).
+HANDOFF_DIR := build/handoff
+CHAIN_ABSTRACT := $(HANDOFF_DIR)/brx_chain
+CHAIN_VIEW_GATE = $(CHAIN_ABSTRACT)/brx_chain.lef $(foreach corner,$(ABSTRACT_CORNERS),$(CHAIN_ABSTRACT)/brx_chain_$(corner).lib \
+  $(CHAIN_ABSTRACT)/check/views_$(corner).rpt $(CHAIN_ABSTRACT)/check/views_combined_shift_$(corner).rpt)
 
 LAYOUT_STAGES := 1_floorplan 2_pins 3_macros 4_pdn 5_scan_swap 6_global_place 7_stitch 8_detail_place \
   9_cts 10_repair 11_shift_repair 12_global_route 13_detail_route 14_eco 15_shift_eco
@@ -31,7 +38,7 @@ FLOW_SETTINGS = $(PNR) | $(PLATFORM_DIR) | $(PNR_THREADS) | $(PNR_VERSION)
 # $(1) level, $(2) build folder, $(3) script, $(4) netlist, $(5) constraints, $(6) corner, $(7) log name,
 # $(8) further settings, $(9) another tool in place of the placer
 run_pnr_line = mkdir -p $(2)/logs && $(8) LEVEL=$(1) BUILD_DIR=$(2) PLATFORM_DIR=$(PLATFORM_DIR) PNR_THREADS=$(PNR_THREADS) \
-	  CORNER=$(6) NETLIST=$(4) SDC_FILE=$(5) CHAIN_ABSTRACT=$(CHAIN_ABSTRACT) PNR_HOOKS=$(PNR_HOOKS) \
+	  CORNER=$(6) NETLIST=$(4) SDC_FILE=$(5) CHAIN_ABSTRACT=$(CHAIN_ABSTRACT) PNR_HOOKS=$(PNR_HOOKS) EXTRACTOR=$(OPENROAD) \
 	  $(if $(9),$(9),$(PNR)) $(3) > $(2)/logs/$(7).log 2>&1 || { tail -n 30 $(2)/logs/$(7).log; exit 1; }
 
 define run_pnr
@@ -58,7 +65,7 @@ endef
 LAYOUT_INPUTS := none $(LAYOUT_STAGES)
 
 $(foreach index,$(STAGE_INDEXES),$(eval $(call stage_rule,chain,$(CHAIN_BUILD),$(index),$(CHAIN_NETLIST),$(CHAIN_SDC),)))
-$(foreach index,$(STAGE_INDEXES),$(eval $(call stage_rule,top,$(TOP_BUILD),$(index),$(TOP_NETLIST),$(TOP_SDC),$(CHAIN_ABSTRACT)/brx_chain.lef $(foreach corner,$(ABSTRACT_CORNERS),$(CHAIN_ABSTRACT)/brx_chain_$(corner).lib))))
+$(foreach index,$(STAGE_INDEXES),$(eval $(call stage_rule,top,$(TOP_BUILD),$(index),$(TOP_NETLIST),$(TOP_SDC),$(CHAIN_VIEW_GATE))))
 
 # final views of a level: database, DEF and netlist from the last stage, then GDS
 # $(1) level, $(2) build folder, $(3) netlist, $(4) constraints, $(5) macro GDS besides the kit's
@@ -82,20 +89,6 @@ endef
 
 $(eval $(call final_rule,chain,$(CHAIN_BUILD),$(CHAIN_NETLIST),$(CHAIN_SDC),))
 $(eval $(call final_rule,top,$(TOP_BUILD),$(TOP_NETLIST),$(TOP_SDC),$(CHAIN_BUILD)/final.gds))
-
-# Partition views for the top, from the routed partition: the LEF, and one
-# timing view for each corner, each written in a session with that corner alone.
-$(CHAIN_BUILD)/stamps/abstract_lef.sha256: FORCE $(CHAIN_BUILD)/final.odb
-	$(call content_stamp,$@,$(filter-out FORCE,$^) flow/abstract_lef.tcl $(FLOW_COMMON),$(FLOW_SETTINGS))
-
-$(CHAIN_ABSTRACT)/brx_chain.lef: $(CHAIN_BUILD)/stamps/abstract_lef.sha256
-	$(call run_pnr,chain,$(CHAIN_BUILD),flow/abstract_lef.tcl,$(CHAIN_NETLIST),$(CHAIN_SDC),SS,abstract_lef)
-
-$(CHAIN_BUILD)/stamps/abstract_lib_%.sha256: FORCE $(CHAIN_BUILD)/final.odb
-	$(call content_stamp,$@,$(filter-out FORCE,$^) flow/abstract_lib.tcl $(CHAIN_SDC) $(FLOW_COMMON),$(FLOW_SETTINGS) | $*)
-
-$(CHAIN_ABSTRACT)/brx_chain_%.lib: $(CHAIN_BUILD)/stamps/abstract_lib_%.sha256
-	$(call run_pnr,chain,$(CHAIN_BUILD),flow/abstract_lib.tcl,$(CHAIN_NETLIST),$(CHAIN_SDC),$*,abstract_lib_$*)
 
 # placed-design checks
 $(CHAIN_BUILD)/check_floorplan.rpt: $(CHAIN_BUILD)/8_detail_place.odb flow/check_floorplan.tcl flow/scan_trace.tcl flow/chain/settings.tcl
@@ -130,7 +123,7 @@ $(TOP_BUILD)/final.png: $(TOP_BUILD)/final.def $(CHAIN_ABSTRACT)/brx_chain.lef f
 chain-place: $(CHAIN_BUILD)/8_detail_place.odb
 chain-route: $(CHAIN_BUILD)/$(LAST_STAGE).odb
 chain-final: $(CHAIN_BUILD)/final.def $(CHAIN_BUILD)/final.gds
-chain-abstract: $(CHAIN_ABSTRACT)/brx_chain.lef $(foreach corner,$(ABSTRACT_CORNERS),$(CHAIN_ABSTRACT)/brx_chain_$(corner).lib)
+chain-abstract: $(CHAIN_VIEW_GATE)
 top-place: $(TOP_BUILD)/8_detail_place.odb
 top-route: $(TOP_BUILD)/$(LAST_STAGE).odb
 top-final: $(TOP_BUILD)/final.def $(TOP_BUILD)/final.gds
@@ -138,7 +131,6 @@ layout-checks: $(CHAIN_BUILD)/check_floorplan.rpt $(TOP_BUILD)/check_floorplan.r
 ci-layout: $(CHAIN_BUILD)/ci_checks.rpt
 layout-pictures: $(CHAIN_BUILD)/final.png $(TOP_BUILD)/final.png
 
-.SECONDARY: $(foreach corner,$(ABSTRACT_CORNERS),$(CHAIN_BUILD)/stamps/abstract_lib_$(corner).sha256)
 
 # small copies of the routed pictures for the run records
 runs/brx_chain_routed.png: $(CHAIN_BUILD)/final.png flow/shrink_png.py

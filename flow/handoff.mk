@@ -1,13 +1,37 @@
 # Hand-off views of both levels from their final layouts and sign-off's
 # parasitics, each view read back once
 
-HANDOFF_DIR ?= build/handoff
 HANDOFF_CHAIN_LAYOUT ?= $(CHAIN_BUILD)
 HANDOFF_TOP_LAYOUT ?= $(TOP_BUILD)
-HANDOFF_CHAIN_PARASITICS ?= build/signoff/brx_chain/parasitics
 HANDOFF_TOP_PARASITICS ?= build/signoff/brisling_rxic/parasitics
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_MODES := func shift
+
+# The partition's views are written before the top's layout, so its
+# parasitics come from a sign-off run of their own on the routed partition.
+# That run's SPEF equals the whole sign-off run's, which make signoff checks.
+CHAIN_VIEW_SIGNOFF := build/signoff/brx_chain_views
+HANDOFF_CHAIN_PARASITICS := $(CHAIN_VIEW_SIGNOFF)/parasitics
+
+$(CHAIN_BUILD)/stamps/view_parasitics.sha256: FORCE $(CHAIN_BUILD)/final.def
+	$(call content_stamp,$@,$(filter-out FORCE,$^) signoff/brx_chain.toml signoff/brx_chain.limits.toml,$(SIGNOFF))
+
+$(CHAIN_BUILD)/view_parasitics.done: $(CHAIN_BUILD)/stamps/view_parasitics.sha256
+	@rm -f $@
+	$(SIGNOFF) run signoff/brx_chain.toml --only parasitics --out $(CHAIN_VIEW_SIGNOFF)
+	@for corner in $(HANDOFF_CORNERS); do test -s $(HANDOFF_CHAIN_PARASITICS)/$$corner.spef \
+	  || { echo "FAIL: no $$corner parasitics in $(HANDOFF_CHAIN_PARASITICS)"; exit 1; }; done
+	touch $@
+
+$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_CHAIN_PARASITICS)/$(corner).spef): $(CHAIN_BUILD)/view_parasitics.done ;
+
+# the partition's whole sign-off run against the run that the views read
+.PHONY: check-view-parasitics
+check-view-parasitics:
+	@for corner in $(HANDOFF_CORNERS); do \
+	  if cmp -s <(grep -v '^\*DATE' $(HANDOFF_CHAIN_PARASITICS)/$$corner.spef) <(grep -v '^\*DATE' build/signoff/brx_chain/parasitics/$$corner.spef); then \
+	    echo "PASS brx_chain $$corner parasitics of the views equal the sign-off run's"; \
+	  else echo "FAIL brx_chain $$corner parasitics of the views differ from the sign-off run's"; exit 1; fi; done
 
 # Hold repair runs from the clock tree on, so the stage databases before it
 # hold no hold buffers.
@@ -30,6 +54,32 @@ $(1)/$(2): $(1)/stamps/$(2).sha256
 	cp $(3) $$@
 endef
 
+# In shift mode the views and their read-back leave scan_en and scan_mode
+# free, so that their arcs are timed. The partition's view of both modes
+# keeps its functional arcs where both modes clock a port from the same pin,
+# so in shift mode only its scan ports are held to the level; the shift view
+# is read back at every port. The top's shift arcs all count from scan_clk,
+# which the functional view has no arc from.
+HANDOFF_FREE_func :=
+HANDOFF_FREE_shift := scan_en scan_mode
+HANDOFF_SHIFT_PORTS_brx_chain := scan_*
+HANDOFF_SHIFT_PORTS_brisling_rxic := *
+
+# $(1) level, $(2) design, $(3) layout folder, $(4) netlist, $(5) constraints, $(6) corner,
+# $(7) report name, $(8) Liberty view, $(9) mode, $(10) ports compared
+define handoff_readback
+$(HANDOFF_DIR)/$(2)/stamps/views_$(7).sha256: FORCE $(HANDOFF_DIR)/$(2)/$(2).lef $(HANDOFF_DIR)/$(2)/$(8) \
+    $(HANDOFF_DIR)/$(2)/$(2).v $(3)/final.def $(HANDOFF_DIR)/$(2)/check/ports_$(9)_$(6).txt $(HANDOFF_DIR)/$(2)/$(2)_$(9).sdc
+	$$(call content_stamp,$$@,$$(filter-out FORCE,$$^) flow/handoff_readback.tcl flow/handoff_common.tcl flow/$(1)/settings.tcl $$(FLOW_COMMON),$$(FLOW_SETTINGS) | $$(HANDOFF_TOLERANCE_PS) | $$(HANDOFF_FREE_$(9)) | $(10))
+
+$(HANDOFF_DIR)/$(2)/check/views_$(7).rpt: $(HANDOFF_DIR)/$(2)/stamps/views_$(7).sha256
+	$$(call run_pnr,$(1),$(HANDOFF_DIR)/$(2),flow/handoff_readback.tcl,$(4),$(5),$(6),views_$(7),\
+	  HANDOFF_LEF=$(HANDOFF_DIR)/$(2)/$(2).lef HANDOFF_LIB=$(HANDOFF_DIR)/$(2)/$(8) \
+	  HANDOFF_NETLIST=$(HANDOFF_DIR)/$(2)/$(2).v HANDOFF_DEF=$(3)/final.def HANDOFF_PORTS=$(HANDOFF_DIR)/$(2)/check/ports_$(9)_$(6).txt \
+	  HANDOFF_SDC=$(HANDOFF_DIR)/$(2)/$(2)_$(9).sdc HANDOFF_MODE=$(9) HANDOFF_FREE_PORTS="$$(HANDOFF_FREE_$(9))" \
+	  HANDOFF_COMPARE_PORTS="$(10)" HANDOFF_REPORT=$$@ HANDOFF_TOLERANCE_PS=$$(HANDOFF_TOLERANCE_PS))
+endef
+
 # $(1) level, $(2) design, $(3) layout folder, $(4) parasitics folder, $(5) constraints,
 # $(6) netlist, $(7) partition views of the corner %
 define handoff_level
@@ -47,14 +97,22 @@ $(HANDOFF_DIR)/$(2)/$(2).lef: $(HANDOFF_DIR)/$(2)/stamps/lef.sha256
 	$$(call run_pnr,$(1),$(HANDOFF_DIR)/$(2),flow/abstract_lef.tcl,$(6),$(5),SS,handoff_lef,\
 	  ABSTRACT_DB=$(3)/final.odb ABSTRACT_DIR=$(HANDOFF_DIR)/$(2))
 
-# timing views, one corner a session
-$(foreach corner,$(HANDOFF_CORNERS),
-$(HANDOFF_DIR)/$(2)/stamps/lib_$(corner).sha256: FORCE $(3)/final.odb $(4)/$(corner).spef $(subst %,$(corner),$(7))
+# timing views, one mode and corner a session, and the view of both modes
+$(foreach corner,$(HANDOFF_CORNERS),$(foreach mode,$(HANDOFF_MODES),
+$(HANDOFF_DIR)/$(2)/stamps/lib_$(mode)_$(corner).sha256: FORCE $(3)/final.odb $(4)/$(corner).spef $(subst %,$(corner),$(7))
 	$$(call content_stamp,$$@,$$(filter-out FORCE,$$^) flow/abstract_lib.tcl $(5) flow/$(1)/settings.tcl $$(FLOW_COMMON),$$(FLOW_SETTINGS))
 
+$(HANDOFF_DIR)/$(2)/$(2)_$(corner)_$(mode).lib: $(HANDOFF_DIR)/$(2)/stamps/lib_$(mode)_$(corner).sha256
+	$$(call run_pnr,$(1),$(HANDOFF_DIR)/$(2),flow/abstract_lib.tcl,$(6),$(5),$(corner),handoff_lib_$(mode)_$(corner),\
+	  VIEW_MODE=$(mode) ABSTRACT_DB=$(3)/final.odb ABSTRACT_SPEF=$(4)/$(corner).spef ABSTRACT_LIB=$$@)
+)
+$(HANDOFF_DIR)/$(2)/stamps/lib_$(corner).sha256: FORCE $(HANDOFF_DIR)/$(2)/$(2)_$(corner)_func.lib $(HANDOFF_DIR)/$(2)/$(2)_$(corner)_shift.lib
+	$$(call content_stamp,$$@,$$(filter-out FORCE,$$^) flow/merge_views.py,)
+
 $(HANDOFF_DIR)/$(2)/$(2)_$(corner).lib: $(HANDOFF_DIR)/$(2)/stamps/lib_$(corner).sha256
-	$$(call run_pnr,$(1),$(HANDOFF_DIR)/$(2),flow/abstract_lib.tcl,$(6),$(5),$(corner),handoff_lib_$(corner),\
-	  ABSTRACT_DB=$(3)/final.odb ABSTRACT_DIR=$(HANDOFF_DIR)/$(2) ABSTRACT_SPEF=$(4)/$(corner).spef)
+	python3 flow/merge_views.py --func $(HANDOFF_DIR)/$(2)/$(2)_$(corner)_func.lib --shift $(HANDOFF_DIR)/$(2)/$(2)_$(corner)_shift.lib \
+	  --library $(2)_$(corner) --output $$@.tmp
+	mv $$@.tmp $$@
 )
 
 # constraints of each mode, budgets resolved on the final layout
@@ -87,25 +145,23 @@ $(HANDOFF_DIR)/$(2)/$(2)_hold_buffers.rst: $(HANDOFF_DIR)/$(2)/stamps/hold_buffe
 	  $(foreach stage,$(HANDOFF_HOLD_STAGES),--stage $(2):$(stage)=$(HANDOFF_DIR)/$(2)/hold/$(stage).txt)
 	mv $$@.new $$@
 
-# read-back: the level's own port timing, then the LEF and Liberty in a test
-# placement timed against it, and each mode's constraints on the netlist
+# read-back: the level's own port timing in each mode, then the LEF and each
+# Liberty view in a test placement timed against it, and each mode's
+# constraints on the netlist
 $(foreach corner,$(HANDOFF_CORNERS),
-$(HANDOFF_DIR)/$(2)/stamps/ports_$(corner).sha256: FORCE $(3)/final.odb $(4)/$(corner).spef $(HANDOFF_DIR)/$(2)/$(2)_func.sdc $(subst %,$(corner),$(7))
-	$$(call content_stamp,$$@,$$(filter-out FORCE,$$^) flow/handoff_ports.tcl flow/handoff_common.tcl flow/$(1)/settings.tcl $$(FLOW_COMMON),$$(FLOW_SETTINGS))
+$(foreach mode,$(HANDOFF_MODES),
+$(HANDOFF_DIR)/$(2)/stamps/ports_$(mode)_$(corner).sha256: FORCE $(3)/final.odb $(4)/$(corner).spef $(HANDOFF_DIR)/$(2)/$(2)_$(mode).sdc $(subst %,$(corner),$(7))
+	$$(call content_stamp,$$@,$$(filter-out FORCE,$$^) flow/handoff_ports.tcl flow/handoff_common.tcl flow/$(1)/settings.tcl $$(FLOW_COMMON),$$(FLOW_SETTINGS) | $$(HANDOFF_FREE_$(mode)))
 
-$(HANDOFF_DIR)/$(2)/check/ports_$(corner).txt: $(HANDOFF_DIR)/$(2)/stamps/ports_$(corner).sha256
-	$$(call run_pnr,$(1),$(HANDOFF_DIR)/$(2),flow/handoff_ports.tcl,$(6),$(5),$(corner),ports_$(corner),\
-	  HANDOFF_DB=$(3)/final.odb HANDOFF_SDC=$(HANDOFF_DIR)/$(2)/$(2)_func.sdc HANDOFF_SPEF=$(4)/$(corner).spef HANDOFF_PORTS=$$@)
-
-$(HANDOFF_DIR)/$(2)/stamps/views_$(corner).sha256: FORCE $(HANDOFF_DIR)/$(2)/$(2).lef $(HANDOFF_DIR)/$(2)/$(2)_$(corner).lib \
-    $(HANDOFF_DIR)/$(2)/$(2).v $(3)/final.def $(HANDOFF_DIR)/$(2)/check/ports_$(corner).txt $(HANDOFF_DIR)/$(2)/$(2)_func.sdc
-	$$(call content_stamp,$$@,$$(filter-out FORCE,$$^) flow/handoff_readback.tcl flow/handoff_common.tcl flow/$(1)/settings.tcl $$(FLOW_COMMON),$$(FLOW_SETTINGS) | $$(HANDOFF_TOLERANCE_PS))
-
-$(HANDOFF_DIR)/$(2)/check/views_$(corner).rpt: $(HANDOFF_DIR)/$(2)/stamps/views_$(corner).sha256
-	$$(call run_pnr,$(1),$(HANDOFF_DIR)/$(2),flow/handoff_readback.tcl,$(6),$(5),$(corner),views_$(corner),\
-	  HANDOFF_LEF=$(HANDOFF_DIR)/$(2)/$(2).lef HANDOFF_LIB=$(HANDOFF_DIR)/$(2)/$(2)_$(corner).lib \
-	  HANDOFF_NETLIST=$(HANDOFF_DIR)/$(2)/$(2).v HANDOFF_DEF=$(3)/final.def HANDOFF_PORTS=$(HANDOFF_DIR)/$(2)/check/ports_$(corner).txt \
-	  HANDOFF_SDC=$(HANDOFF_DIR)/$(2)/$(2)_func.sdc HANDOFF_REPORT=$$@ HANDOFF_TOLERANCE_PS=$$(HANDOFF_TOLERANCE_PS))
+$(HANDOFF_DIR)/$(2)/check/ports_$(mode)_$(corner).txt: $(HANDOFF_DIR)/$(2)/stamps/ports_$(mode)_$(corner).sha256
+	$$(call run_pnr,$(1),$(HANDOFF_DIR)/$(2),flow/handoff_ports.tcl,$(6),$(5),$(corner),ports_$(mode)_$(corner),\
+	  HANDOFF_DB=$(3)/final.odb HANDOFF_SDC=$(HANDOFF_DIR)/$(2)/$(2)_$(mode).sdc HANDOFF_SPEF=$(4)/$(corner).spef \
+	  HANDOFF_FREE_PORTS="$$(HANDOFF_FREE_$(mode))" HANDOFF_PORTS=$$@)
+)
+$(call handoff_readback,$(1),$(2),$(3),$(6),$(5),$(corner),func_$(corner),$(2)_$(corner)_func.lib,func,*)
+$(call handoff_readback,$(1),$(2),$(3),$(6),$(5),$(corner),shift_$(corner),$(2)_$(corner)_shift.lib,shift,*)
+$(call handoff_readback,$(1),$(2),$(3),$(6),$(5),$(corner),$(corner),$(2)_$(corner).lib,func,*)
+$(call handoff_readback,$(1),$(2),$(3),$(6),$(5),$(corner),combined_shift_$(corner),$(2)_$(corner).lib,shift,$(HANDOFF_SHIFT_PORTS_$(2)))
 
 $(foreach mode,$(HANDOFF_MODES),
 $(HANDOFF_DIR)/$(2)/stamps/sdc_$(mode)_$(corner).sha256: FORCE $(HANDOFF_DIR)/$(2)/$(2)_$(mode).sdc $(HANDOFF_DIR)/$(2)/$(2).v \
@@ -118,9 +174,11 @@ $(HANDOFF_DIR)/$(2)/check/sdc_$(mode)_$(corner).rpt: $(HANDOFF_DIR)/$(2)/stamps/
 	  HANDOFF_SPEF=$(HANDOFF_DIR)/$(2)/$(2)_$(corner).spef HANDOFF_REPORT=$$@)
 ))
 
-handoff_views_$(2) := $(addprefix $(HANDOFF_DIR)/$(2)/$(2),.gds .v .lef $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef) \
+handoff_views_$(2) := $(addprefix $(HANDOFF_DIR)/$(2)/$(2),.gds .v .lef \
+  $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner)_func.lib _$(corner)_shift.lib _$(corner).spef) \
   $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc) _hold_buffers.rst)
-handoff_checks_$(2) := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(2)/check/views_$(corner).rpt \
+handoff_checks_$(2) := $(foreach corner,$(HANDOFF_CORNERS),\
+  $(foreach view,func_$(corner) shift_$(corner) $(corner) combined_shift_$(corner),$(HANDOFF_DIR)/$(2)/check/views_$(view).rpt) \
   $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(2)/check/sdc_$(mode)_$(corner).rpt))
 endef
 
@@ -134,3 +192,28 @@ $(HANDOFF_DIR)/views.sha256: $(handoff_views_brx_chain) $(handoff_views_brisling
 
 .PHONY: handoff
 handoff: $(HANDOFF_DIR)/views.sha256
+
+# The read-back fails on the partition's view of both modes without the
+# arcs of one scan input.
+HANDOFF_FAULT_DIR := $(HANDOFF_DIR)/fault
+HANDOFF_FAULT_PIN := scan_in[0]
+
+.PHONY: check-readback-fault
+check-readback-fault: $(HANDOFF_DIR)/brx_chain/brx_chain_SS_func.lib $(HANDOFF_DIR)/brx_chain/brx_chain_SS_shift.lib \
+    $(HANDOFF_DIR)/brx_chain/brx_chain.lef $(HANDOFF_DIR)/brx_chain/check/ports_shift_SS.txt $(HANDOFF_DIR)/brx_chain/brx_chain_shift.sdc
+	@mkdir -p $(HANDOFF_FAULT_DIR)
+	python3 flow/merge_views.py --func $(HANDOFF_DIR)/brx_chain/brx_chain_SS_func.lib --shift $(HANDOFF_DIR)/brx_chain/brx_chain_SS_shift.lib \
+	  --library brx_chain_SS --drop '$(HANDOFF_FAULT_PIN)' --output $(HANDOFF_FAULT_DIR)/brx_chain_SS.lib
+	@mkdir -p $(HANDOFF_FAULT_DIR)/logs
+	@if LEVEL=chain BUILD_DIR=$(HANDOFF_FAULT_DIR) PLATFORM_DIR=$(PLATFORM_DIR) PNR_THREADS=$(PNR_THREADS) CORNER=SS \
+	  NETLIST=$(CHAIN_NETLIST) SDC_FILE=$(CHAIN_SDC) CHAIN_ABSTRACT=$(CHAIN_ABSTRACT) PNR_HOOKS=$(PNR_HOOKS) \
+	  HANDOFF_LEF=$(HANDOFF_DIR)/brx_chain/brx_chain.lef HANDOFF_LIB=$(HANDOFF_FAULT_DIR)/brx_chain_SS.lib \
+	  HANDOFF_NETLIST=$(HANDOFF_DIR)/brx_chain/brx_chain.v HANDOFF_DEF=$(CHAIN_BUILD)/final.def \
+	  HANDOFF_PORTS=$(HANDOFF_DIR)/brx_chain/check/ports_shift_SS.txt HANDOFF_SDC=$(HANDOFF_DIR)/brx_chain/brx_chain_shift.sdc \
+	  HANDOFF_MODE=shift HANDOFF_FREE_PORTS="$(HANDOFF_FREE_shift)" HANDOFF_COMPARE_PORTS="$(HANDOFF_SHIFT_PORTS_brx_chain)" \
+	  HANDOFF_REPORT=$(HANDOFF_FAULT_DIR)/views_fault.rpt HANDOFF_TOLERANCE_PS=$(HANDOFF_TOLERANCE_PS) \
+	  $(PNR) flow/handoff_readback.tcl > $(HANDOFF_FAULT_DIR)/logs/views_fault.log 2>&1; then \
+	  echo "FAIL: the read-back passed a view without the arcs of $(HANDOFF_FAULT_PIN)"; exit 1; fi
+	@grep -F 'FAIL timing' $(HANDOFF_FAULT_DIR)/views_fault.rpt | grep -F '$(HANDOFF_FAULT_PIN)' \
+	  || { echo "FAIL: the read-back failed, but not at $(HANDOFF_FAULT_PIN)"; exit 1; }
+	@echo "PASS read-back fails on a view without the arcs of $(HANDOFF_FAULT_PIN)"

@@ -61,11 +61,21 @@ proc read_sdc_counted {path} {
 # view has no inner register to refer them to. The view was written without
 # input drivers, so both sides drop them. Its arcs carry no derate, so both
 # sides keep the constraints' derates, as the top does with the partition's.
+# In shift mode the ports named by HANDOFF_FREE_PORTS lose their case
+# analysis on both sides, so that their own arcs are compared.
 proc port_check_commands {path side} {
+  set free {}
+  if {[info exists ::env(HANDOFF_FREE_PORTS)]} {
+    set free $::env(HANDOFF_FREE_PORTS)
+  }
   set kept {}
   foreach command [sdc_commands $path] {
     regexp {^(\S+)} $command -> name
     if {$name in {current_design set_driving_cell}} {
+      continue
+    }
+    if {$name eq "set_case_analysis" && [regexp {get_ports\s+\{?([^\}\]]+)\}?\]} $command -> port]
+        && [string trim $port] in $free} {
       continue
     }
     regsub {\s-reference_pin\s+\[get_pins\s+\{[^\}]*\}\]} $command {} command

@@ -205,12 +205,25 @@ foreach line [split [string trim [read_file $own_ports]] \n] {
   dict set own_slacks $name [list $setup $hold]
 }
 set tolerance $::env(HANDOFF_TOLERANCE_PS)
+set mode $::env(HANDOFF_MODE)
+set compared_patterns $::env(HANDOFF_COMPARE_PORTS)
+set left_out 0
 set bound_only [latency_free_ports [handoff_input HANDOFF_SDC]]
 set compared 0
 set not_compared {}
 set worst {0.0 - -}
 set lines {}
 dict for {name own} $own_slacks {
+  set wanted 0
+  foreach pattern $compared_patterns {
+    if {[string match $pattern $name]} {
+      set wanted 1
+    }
+  }
+  if {!$wanted} {
+    incr left_out
+    continue
+  }
   if {![dict exists $view_slacks $name]} {
     if {$own eq {INF INF}} {
       continue
@@ -249,7 +262,8 @@ dict for {name own} $own_slacks {
 
 set verdict [expr {[llength $failures] == 0 ? "PASS" : "FAIL"}]
 set channel [open $report_path.tmp w]
-puts $channel "# $design views read back at $corner: $view_lef, $view_lib"
+puts $channel "# $design views read back in $mode mode at $corner: $view_lef, $view_lib"
+puts $channel "ports compared: $compared_patterns; ports left out: $left_out; case analysis dropped: [expr {[info exists ::env(HANDOFF_FREE_PORTS)] && $::env(HANDOFF_FREE_PORTS) ne {} ? $::env(HANDOFF_FREE_PORTS) : {none}}]"
 puts $channel "port bits $bits, LEF signal pins $signal_pins, supply layer $supply_pin_layer, obstructions [join $obstructed { }]"
 puts $channel "outline $width x $height um, placed at $placed, pins without shape $unplaced"
 puts $channel [format "port slacks compared %d, largest difference %.1f ps (%s at %s), tolerance %s ps" \
@@ -261,10 +275,10 @@ foreach failure [lrange $failures 0 49] {
   puts $channel "FAIL $failure"
 }
 puts $channel [join $lines \n]
-puts $channel "$verdict $design views at $corner"
+puts $channel "$verdict $design views in $mode mode at $corner"
 close $channel
 file rename -force $report_path.tmp $report_path
-puts "$verdict $design views at $corner: [llength $failures] faults, $compared port slacks compared"
+puts "$verdict $design [file tail $view_lib] in $mode mode at $corner: [llength $failures] faults, $compared port slacks compared"
 foreach failure [lrange $failures 0 9] {
   puts "  $failure"
 }

@@ -36,12 +36,13 @@ model = ["rtl/macros/fakeram_256x64.sv"]
 name = "fakeregfile_64x64"
 model = ["rtl/macros/fakeregfile_64x64.sv"]
 
-# The hardened partition, placed four times, with its views from its own run.
+# The hardened partition, placed four times, with its hand-off views: each
+# Liberty view holds the arcs of both modes, on sign-off's parasitics.
 [[macro]]
 name = "brx_chain"
-lef = "build/chain/abstract/brx_chain.lef"
+lef = "build/handoff/brx_chain/brx_chain.lef"
 gds = "build/chain/final.gds"
-lib = { slow = "build/chain/abstract/brx_chain_SS.lib", typical = "build/chain/abstract/brx_chain_TT.lib", fast = "build/chain/abstract/brx_chain_FF.lib" }
+lib = { slow = "build/handoff/brx_chain/brx_chain_SS.lib", typical = "build/handoff/brx_chain/brx_chain_TT.lib", fast = "build/handoff/brx_chain/brx_chain_FF.lib" }
 
 # scan
 [[inserted]]
