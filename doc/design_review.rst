@@ -203,10 +203,12 @@ against the cases in ``tests/cases``, and were not kept.
        a superset of the load, and the entry keeps its own write condition
        behind the gated clock.
      - Every bench run with lane or TX traffic, since the gate alone selects
-       the entry. Nothing covers the write condition: only the ``scan`` run
-       fills a FIFO, and a copy without the condition passes all 11 runs,
-       with the cases from before and after the scan run's lane 2 change.
-       Listed as a weakness of the bench.
+       the entry. Nothing covers the write condition, and no sequence at the
+       ports can: a write side sees the FIFO full only in the ``scan`` run,
+       and the entry at its stopped pointer is never popped before the write
+       side writes it again. Copies without ``!full`` and without the whole
+       condition pass all 11 runs. Listed as a weakness of the bench, with
+       the reason, in the verification plan.
    * - G2
      - An enable taken from a synchronizer's first stage (to win a cycle on
        the full flag or the APB request) can be metastable at the ICG latch
@@ -259,10 +261,12 @@ against the cases in ``tests/cases``, and were not kept.
        run now enables chain 3 within its delay of a core reset, which
        catches a missing term at the beat count, and the registers run reads
        every ``FCW`` register before its first write (see the Mutants section
-       of the verification plan). Nothing catches a missing term at the top's
-       ``WADDR``, ``WDATA0`` and ``DELAY``, because in every run they still
-       hold zero when a core reset comes or are written again before they
-       are read or used. The tap line and
+       of the verification plan). The resets run also leaves ``WADDR``, the
+       staged ``WDATA0`` and every ``DELAY`` non-zero at its core reset, then
+       reads ``WADDR``, the low half that the next ``WDATA1`` write commits
+       and the delays of chains 0 to 2 before any of them is written again.
+       A copy without the term at any one of the three gates fails it at
+       that read. The tap line and
        the NCO's frequency words in effect reload before an enabled frame can
        use them, so their reset term shows at no port.
    * - G6

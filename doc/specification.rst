@@ -73,8 +73,12 @@ write side writes one entry on every ``tx_clk`` rising edge. The entry holds
 ``tx_valid`` and ``tx_data``, with the data forced to zero when ``tx_valid`` is
 low. The write side sees the read pointer through its own synchronizer, up to
 three pops late, so it stops writing only when it sees 11 or more entries. In
-operation the read side's discard keeps the FIFO well below that, and the stop
-only guards the time when the read side is held in reset.
+functional mode the read side's discard keeps the FIFO well below that, and a
+reset puts the write side in reset before it can see the cleared read
+pointer, so the stop never acts. It can act only in scan mode, where every
+side runs on ``scan_clk``, after a discard that the write side has not yet
+seen. A write side that sees 11 or more entries drops the sample of that edge
+and changes no entry.
 
 The read side decides once a beat, in slot 0, with the occupancy ``n`` that it
 sees through its synchronized write pointer:

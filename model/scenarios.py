@@ -585,7 +585,13 @@ def run_resets():
     for c in range(N_CHAIN):
         case.lane_valid(c, 0, beats)
         case.leakage(c)
-    standard_setup(case, case.beat_ns(20), mus, delays, tones)
+
+    # WADDR and the staged low half must be non-zero when the core reset
+    # comes, and only a disabled chain takes a WDATA0 write, so they are
+    # written before the first enable.
+    t = case.write(case.beat_ns(20), REG_WADDR, (1 << 12) | (1 << 8) | 0x2A)
+    t = case.write(t, REG_WDATA0, 0x3C0FF0C3)
+    standard_setup(case, t, mus, delays, tones)
 
     # each lane alone, its read side entering reset between two pops, with
     # valid samples all through so that every dropped one shows
@@ -614,7 +620,8 @@ def run_resets():
     # the first cycle that the slave accepts, reaches the core while the
     # bank clear runs, and must wait for the clear and then keep its value.
     # WADDR and the staged low half are back at zero, so both go to weight 0
-    # of slice 0 of chain 0 in gain state 0.
+    # of slice 0 of chain 0 in gain state 0, and the read-back of WDATA0
+    # returns zero.
     case.write(release // 1000 + 1, REG_WDATA1, 0x7F000000, timed=False, anchored=True)
     accepted = case.pclk.nth_after(release, constant("reset_leave")) - constant("apb_core_check")
     case.write(case.pclk.edge(accepted) // 1000, REG_WDATA1, 0x00400000, timed=False, anchored=True, cycles=True,
@@ -625,6 +632,11 @@ def run_resets():
     restart = case.core.edge(k5 + 8 * 60) // 1000
     t = case.write(restart, delay_reg(3), 200)
     t = case.write(t, ctrl(3), (mus[3] << 8) | 1)
+
+    # WADDR and the delays of chains 0 to 2 read zero before they are written again
+    t = case.read(t, REG_WADDR)
+    for c in range(3):
+        t = case.read(t, delay_reg(c))
     standard_setup(case, t, mus, delays, tones)
     case.finish(case.beat_ns(beats + 100), mus)
     return case
