@@ -134,6 +134,95 @@ The block has two modes, and a constraint file for each:
 
 No capture mode is constrained or signed off.
 
+Clock insertion
+---------------
+
+Each clock reaches its registers through its own tree from its block pin, and
+in ``shift`` every tree hangs below ``scan_clk``. Our clock check
+(``make check-clock``) times the block flat, with both netlists and each
+partition copy's parasitics, once for each mode at SS, TT and FF. In
+``shift`` it holds ``scan_en`` at 1, as sign-off does.
+
+The sinks of a clock are the clock pins of the flip-flops that it reaches.
+Macro clock pins and lockup latches are counted apart. All figures are
+arrivals of the rising edge at the clock pins. The earliest arrival takes the
+early derate (0.95), and the latest arrival and the spread take the late
+derate (1.05). Insertion is the latest arrival less the arrival at the block
+pin, which is 0 here because the constraints give no clock a source latency.
+The spread is the range of the late arrivals over the sinks. For
+``core_clk`` this is the skew that *Brisling-RXIC specification*, Targets
+limits to 100 ps, with 595 ps of insertion. The other clocks have no limit,
+and their spread is given for information.
+
+The figures come from our clock check of 2026-12-23 on the layouts of the
+working tree as sign-off extracted them, with sign-off's parasitics. The
+check fails on the ``core_clk`` limits, and also where a clock reaches no
+flip-flop, a register is reached by none of the mode's clocks, a driver on a
+clock network has no parasitics, or an input is missing.
+
+Functional mode:
+
+============  =====  ======  =====  =====  =====  =====  =====  =====  =====  =====  =====
+\                            Earliest (ps)        Insertion (ps)       Spread (ps)
+---------------------------  -------------------  -------------------  -------------------
+Clock         Pin    Sinks   SS     TT     FF     SS     TT     FF     SS     TT     FF
+============  =====  ======  =====  =====  =====  =====  =====  =====  =====  =====  =====
+``core_clk``  east   31,339  428.4  326.6  269.3  536.2  412.2  342.9  32.0   29.5   28.1
+``rx_clk0``   north  293     230.8  175.7  144.5  281.1  214.6  177.2  7.6    6.9    6.9
+``rx_clk1``   north  293     250.3  189.3  154.9  302.4  229.5  188.7  7.6    6.9    6.9
+``rx_clk2``   north  293     276.8  212.8  176.3  331.7  255.4  212.2  7.6    6.9    6.9
+``rx_clk3``   north  293     204.2  151.4  122.2  250.4  186.4  151.4  7.6    6.9    6.9
+``tx_clk``    west   285     264.5  201.6  165.2  324.3  247.9  204.7  10.6   10.6   10.5
+``pclk``      east   92      167.9  127.5  104.8  211.3  160.9  133.0  9.1    8.4    8.1
+============  =====  ======  =====  =====  =====  =====  =====  =====  =====  =====  =====
+
+Inside a partition, ``core_clk`` reaches 6,477 flip-flops with 171.8 to
+173.1 ps of insertion from the partition's pin at SS (129.7 to 130.5 ps at
+TT, 106.2 to 106.7 ps at FF), against 350 ps. Its skew there is 16.5, 12.5
+and 11.8 ps, against 80 ps.
+
+Each lane clock ``rx_clk<c>`` reaches the 293 flip-flops of ``u_chain<c>``
+and none in the top. Of its insertion, 104.3 to 105.4 ps at SS (78.6 to
+79.6 ps at TT, 64.1 to 64.8 ps at FF) lies inside the partition behind its
+``rx_clk`` pin. The rest is the top's test mux and wire from the north pin,
+144.9 to 227.3 ps at SS depending on the chain.
+
+Shift mode:
+
+============  =====  ======  =====  =====  =====  =====  =====  =====  =====  =====  =====
+\                            Earliest (ps)        Insertion (ps)       Spread (ps)
+---------------------------  -------------------  -------------------  -------------------
+Clock         Pin    Sinks   SS     TT     FF     SS     TT     FF     SS     TT     FF
+============  =====  ======  =====  =====  =====  =====  =====  =====  =====  =====  =====
+``scan_clk``  east   32,888  731.5  514.5  387.0  895.9  654.1  516.3  40.5   59.1   68.1
+============  =====  ======  =====  =====  =====  =====  =====  =====  =====  =====  =====
+
+``scan_clk`` reaches every register of the block, through the test mux of
+each functional clock, and enters each partition at both of its clock pins.
+Its spread comes from the functional trees below it. At FF, for example, the
+earliest sinks are APB registers and the latest are in the TX FIFO and its
+reset synchronizer. Sign-off's timing of the top gives 808.4 ps for
+``scan_clk`` at SS, a statistic of its own that lies between our earliest and
+latest arrival.
+
+The macros' clock pins arrive as below (earliest to latest). The weight
+banks are taken early on purpose, so the ``core_clk`` skew leaves out every
+macro pin. The figures stop at the pin and leave out the macros' internal
+clock delay.
+
+=====================================  ============  =====  ===============  ===============  ===============
+Macros                                 Clock         Count  SS (ps)          TT (ps)          FF (ps)
+=====================================  ============  =====  ===============  ===============  ===============
+weight banks (``fakeregfile_64x64``)   ``core_clk``  8      380.5 to 468.9   290.5 to 359.2   240.0 to 299.1
+TX history (``fakeram_256x64``)        ``core_clk``  1      379.7 to 440.9   292.9 to 339.2   243.7 to 282.3
+weight banks                           ``scan_clk``  8      683.6 to 821.2   491.1 to 593.3   382.9 to 466.9
+TX history                             ``scan_clk``  1      682.8 to 793.1   493.5 to 573.3   386.7 to 450.1
+=====================================  ============  =====  ===============  ===============  ===============
+
+The lockup latches (4 on ``core_clk``, 2 on each lane clock, 3 on ``tx_clk``,
+1 on ``pclk`` and 16 on ``scan_clk``) never arrive after the latest sink of
+their clock, and at most 3.7 ps before its earliest.
+
 Port budgets
 ------------
 

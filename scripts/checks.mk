@@ -13,7 +13,7 @@ CHECK_CHAIN_NETLIST ?= build/chain/final.v
 CHECK_TOP_NETLIST ?= build/top/final.v
 CHECK_CHAIN_SPEF ?= build/chain/final_%.spef
 CHECK_TOP_SPEF ?= build/top/final_%.spef
-CHECK_CHAIN_LEF ?= build/chain/abstract/brx_chain.lef
+CHECK_CHAIN_LEF ?= build/handoff/brx_chain/brx_chain.lef
 
 # limits, from the Targets of the Brisling-RXIC specification
 PARTITION_SKEW_PS := 80
@@ -56,16 +56,25 @@ check-flat-timing:
 	python3 scripts/collect.py --name "flat timing" \
 	  $(foreach view,$(FLAT_VIEWS),$(foreach corner,$(CHECK_CORNERS),$(call flat_result,$(view),$(corner)).txt))
 
-# core_clk skew and insertion, in each partition copy and flat
+# insertion of every clock from its block pin, with core_clk skew and
+# insertion against the limits in each partition copy and flat
+# The shift sessions hold scan_en at 1, as sign-off holds it.
+FUNC_CLOCKS := core_clk rx_clk0 rx_clk1 rx_clk2 rx_clk3 tx_clk pclk
+SHIFT_CLOCKS := scan_clk
+clock_result = $(CHECKS_DIR)/clock/$(1)_$(2)
+
 check-clock:
 	@mkdir -p $(CHECKS_DIR)/clock
-	$(foreach corner,$(CHECK_CORNERS),\
-	  @rm -f $(CHECKS_DIR)/clock/$(corner).txt$(newline)\
-	  $(call run_check_timer,scripts/clock_tree.tcl,$(CHECKS_DIR)/clock/$(corner).log,\
-	    $(call flat_settings,$(corner)) SIGNOFF_MODE=func RESULT_FILE=$(CHECKS_DIR)/clock/$(corner).txt \
+	$(foreach mode,func shift,$(foreach corner,$(CHECK_CORNERS),\
+	  @rm -f $(call clock_result,$(mode),$(corner)).txt$(newline)\
+	  $(call run_check_timer,scripts/clock_tree.tcl,$(call clock_result,$(mode),$(corner)).log,\
+	    $(call flat_settings,$(corner)) SIGNOFF_MODE=$(mode) SCAN_EN_FREE=0 \
+	    CLOCK_NAMES="$(if $(filter func,$(mode)),$(FUNC_CLOCKS),$(SHIFT_CLOCKS))" \
+	    RESULT_FILE=$(call clock_result,$(mode),$(corner)).txt \
 	    PARTITION_SKEW_PS=$(PARTITION_SKEW_PS) PARTITION_INSERTION_PS=$(PARTITION_INSERTION_PS) \
-	    FLAT_SKEW_PS=$(FLAT_SKEW_PS) FLAT_INSERTION_PS=$(FLAT_INSERTION_PS))$(newline))
-	python3 scripts/collect.py --name "core_clk skew and insertion" $(foreach corner,$(CHECK_CORNERS),$(CHECKS_DIR)/clock/$(corner).txt)
+	    FLAT_SKEW_PS=$(FLAT_SKEW_PS) FLAT_INSERTION_PS=$(FLAT_INSERTION_PS))$(newline)))
+	python3 scripts/collect.py --name "clock insertion and core_clk skew" \
+	  $(foreach mode,func shift,$(foreach corner,$(CHECK_CORNERS),$(call clock_result,$(mode),$(corner)).txt))
 
 # clock gates, the flops behind each and the gated share of each level
 check-clock-gating:
