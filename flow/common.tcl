@@ -191,6 +191,12 @@ proc time_extracted_wires {name} {
   }
   read_spef $folder/$name.spef
   file delete $folder/$name.def
+
+  # The port budgets count from the register nearest the mean clock
+  # arrival, which the constraints choose when they are read. Chosen on the
+  # placement's estimates, it left input hold up to 4 ps more hopeful than
+  # sign-off's, so the constraints are read again on the extracted wires.
+  read_constraints
 }
 
 proc save_stage {name} {

@@ -32,6 +32,9 @@ if {$parasitics eq "flow"} {
 } else {
   read_spef $parasitics
 }
+if {[info exists ::env(TRACE_REREAD)] && $::env(TRACE_REREAD)} {
+  read_constraints
+}
 
 set corner_option [expr {$scene eq "" ? {} : [list -corner $scene]}]
 file mkdir [file dirname $output]
