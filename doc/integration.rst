@@ -18,20 +18,49 @@ Views
 ``make handoff`` writes the views of each level into
 ``build/handoff/<level>/``, from the final layout and the parasitics that
 sign-off extracted, and reads each one back before it lists them with their
-checksums in ``build/handoff/views.sha256``.
+checksums in ``build/handoff/views.sha256``. The partition's views are made
+first, from a sign-off parasitics run on the routed partition, and the top's
+layout starts only once they have been read back. The top is laid out and
+signed off against them.
 
-=============================  ===============================================================
-File                           Contents
-=============================  ===============================================================
-``<level>.gds``                the merged layout; the block's holds the four partitions
-``<level>.lef``                abstract: pins, obstructions on every layer, supply pins
-``<level>_SS.lib`` (TT, FF)    timing view of one corner, written with only that corner loaded
-``<level>.v``                  final netlist
-``<level>_SS.spef`` (TT, FF)   sign-off's parasitics of the level's own nets
-``<level>_func.sdc``           constraints of the functional mode
-``<level>_shift.sdc``          constraints of scan shift
-``<level>_hold_buffers.rst``   hold-buffer area against the 8% budget, by stage and endpoint
-=============================  ===============================================================
+=================================  ===============================================================
+File                               Contents
+=================================  ===============================================================
+``<level>.gds``                    the merged layout; the block's holds the four partitions
+``<level>.lef``                    abstract: pins, obstructions on every layer, supply pins
+``<level>_SS_func.lib`` (TT, FF)   timing view of ``func``, written with only that corner loaded
+``<level>_SS_shift.lib`` (TT, FF)  timing view of ``shift``, with ``scan_en`` and ``scan_mode`` free
+``<level>_SS.lib`` (TT, FF)        timing view of both modes, for tools that take one view
+``<level>.v``                      final netlist
+``<level>_SS.spef`` (TT, FF)       sign-off's parasitics of the level's own nets
+``<level>_func.sdc``               constraints of the functional mode
+``<level>_shift.sdc``              constraints of scan shift
+``<level>_hold_buffers.rst``       hold-buffer area against the 8% budget, by stage and endpoint
+=================================  ===============================================================
+
+Each mode's view holds the arcs that the level's own timing in that mode
+gives, and is read back against it at every port within 2 ps. The shift view
+is written with ``scan_en`` and ``scan_mode`` free, so both have setup and
+hold arcs like any input, although the constraints hold them constant. Its
+arcs count from the pins that carry ``scan_clk`` in shift:
+
+=================  =====================================================================
+Level              Scan arcs against
+=================  =====================================================================
+``brx_chain``      ``rx_clk`` for ``scan_in[0]`` and ``scan_in[1]``, whose chains start
+                   on the lane's flops; ``core_clk`` for the other ``scan_in`` bits
+                   and every ``scan_out``; both pins for ``scan_en`` and ``scan_mode``
+``brisling_rxic``  ``scan_clk`` for every port
+=================  =====================================================================
+
+The view of both modes is the functional view with every shift arc added that
+it lacks. At the block every shift arc counts from ``scan_clk``, which no
+functional arc does, so that view is exact in both modes. In the partition
+both modes clock a data port from the same pin, and the view keeps the
+functional arc there, which can differ from the shift one by a few ps (up to 8.4 ps
+of setup at ``wrd_data[100]`` at SS, where the scan flop's setup depends on
+``scan_en``). Its read-back in shift therefore compares the scan ports alone.
+Use the mode's own view where a tool can take one per mode.
 
 The constraints stand alone. They were written from a timing session on the
 final layout, so a budget that counts from the mean clock arrival appears as
@@ -106,10 +135,10 @@ Clock           Source, pin                       Period      Measured in the re
                                                               (412.2 at TT, 342.9 at FF), skew 32.0 ps over
                                                               the block; inside a partition 171.8 to
                                                               173.1 ps of insertion and 16.5 ps of skew
-``rx_clk<c>``   lane receiver c, north            8.138 ns    not measured by a check of ours
-``tx_clk``      transmit DFE, west                8.138 ns    not measured by a check of ours
-``pclk``        APB fabric, east                  10 ns       not measured by a check of ours
-``scan_clk``    test controller, east             10 ns       not measured by a check of ours
+``rx_clk<c>``   lane receiver c, north            8.138 ns    see Clock insertion
+``tx_clk``      transmit DFE, west                8.138 ns    see Clock insertion
+``pclk``        APB fabric, east                  10 ns       see Clock insertion
+``scan_clk``    test controller, east             10 ns       see Clock insertion
 ==============  ================================  ==========  =================================================
 
 The ``core_clk`` figures are from the clock check of the release run, against limits of 595 ps of insertion and 100 ps of skew from the
