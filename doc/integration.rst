@@ -8,8 +8,8 @@ copies of the hardened chain partition (``brx_chain``). We hand over views of
 both levels. The ports and registers are described in *Brisling-RXIC
 interface*, and the timing on the beat grid in *Brisling-RXIC specification*.
 
-Every measured figure here comes from the release run of commit 25ef35a
-(run record *Release 1.0*), which rebuilt both levels from a clean checkout.
+Every measured figure here comes from the release run of commit 811c2be
+(run record *Release 1.1*), which rebuilt both levels from a clean checkout.
 Both levels are signed off there, and every own check passes.
 
 Views
@@ -131,10 +131,10 @@ of each period and hold uncertainty 8 ps.
 ==============  ================================  ==========  =================================================
 Clock           Source, pin                       Period      Measured in the release run
 ==============  ================================  ==========  =================================================
-``core_clk``    sample-rate PLL, east             1.01725 ns  insertion from the block pin 536.2 ps at SS
-                                                              (412.2 at TT, 342.9 at FF), skew 32.0 ps over
-                                                              the block; inside a partition 171.8 to
-                                                              173.1 ps of insertion and 16.5 ps of skew
+``core_clk``    sample-rate PLL, east             1.01725 ns  insertion from the block pin 580.2 ps at SS
+                                                              (440.4 at TT, 364.1 at FF), skew 52.4 ps over
+                                                              the block; inside a partition 174.4 to
+                                                              176.0 ps of insertion and 16.5 ps of skew
 ``rx_clk<c>``   lane receiver c, north            8.138 ns    see Clock insertion
 ``tx_clk``      transmit DFE, west                8.138 ns    see Clock insertion
 ``pclk``        APB fabric, east                  10 ns       see Clock insertion
@@ -183,8 +183,8 @@ The spread is the range of the late arrivals over the sinks. For
 limits to 100 ps, with 595 ps of insertion. The other clocks have no limit,
 and their spread is given for information.
 
-The figures come from our clock check of 2026-12-23 on the layouts of the
-working tree as sign-off extracted them, with sign-off's parasitics. The
+The figures come from the clock check of the release 1.1 run, on sign-off's
+parasitics of both levels. The
 check fails on the ``core_clk`` limits, and also where a clock reaches no
 flip-flop, a register is reached by none of the mode's clocks, a driver on a
 clock network has no parasitics, or an input is missing.
@@ -196,25 +196,26 @@ Functional mode:
 ---------------------------  -------------------  -------------------  -------------------
 Clock         Pin    Sinks   SS     TT     FF     SS     TT     FF     SS     TT     FF
 ============  =====  ======  =====  =====  =====  =====  =====  =====  =====  =====  =====
-``core_clk``  east   31,339  428.4  326.6  269.3  536.2  412.2  342.9  32.0   29.5   28.1
-``rx_clk0``   north  293     230.8  175.7  144.5  281.1  214.6  177.2  7.6    6.9    6.9
-``rx_clk1``   north  293     250.3  189.3  154.9  302.4  229.5  188.7  7.6    6.9    6.9
-``rx_clk2``   north  293     276.8  212.8  176.3  331.7  255.4  212.2  7.6    6.9    6.9
-``rx_clk3``   north  293     204.2  151.4  122.2  250.4  186.4  151.4  7.6    6.9    6.9
-``tx_clk``    west   285     264.5  201.6  165.2  324.3  247.9  204.7  10.6   10.6   10.5
-``pclk``      east   92      167.9  127.5  104.8  211.3  160.9  133.0  9.1    8.4    8.1
+``core_clk``  east   31,339  449.8  349.1  288.8  580.2  440.4  364.1  52.4   32.2   27.7
+``rx_clk0``   north  293     233.1  177.7  146.3  283.6  216.8  179.2  7.6    6.9    6.9
+``rx_clk1``   north  293     251.2  189.9  155.3  303.5  230.2  189.2  7.6    6.9    6.9
+``rx_clk2``   north  293     275.1  211.5  175.2  329.8  253.9  211.0  7.6    6.9    6.9
+``rx_clk3``   north  293     203.9  151.3  122.1  250.0  186.3  151.4  7.6    6.9    6.9
+``tx_clk``    west   285     225.5  169.4  137.7  289.2  223.5  187.1  19.8   21.8   23.5
+``pclk``      east   92      170.7  130.6  107.4  210.2  159.9  131.8  5.5    4.1    4.1
 ============  =====  ======  =====  =====  =====  =====  =====  =====  =====  =====  =====
 
-Inside a partition, ``core_clk`` reaches 6,477 flip-flops with 171.8 to
-173.1 ps of insertion from the partition's pin at SS (129.7 to 130.5 ps at
-TT, 106.2 to 106.7 ps at FF), against 350 ps. Its skew there is 16.5, 12.5
+Inside a partition, ``core_clk`` reaches 6,477 flip-flops with 174.4 to
+176.0 ps of insertion from the partition's pin at SS (131.4 to 132.8 ps at
+TT, 107.3 to 108.7 ps at FF), against 350 ps. Its skew there is 16.5, 12.5
 and 11.8 ps, against 80 ps.
 
 Each lane clock ``rx_clk<c>`` reaches the 293 flip-flops of ``u_chain<c>``
-and none in the top. Of its insertion, 104.3 to 105.4 ps at SS (78.6 to
-79.6 ps at TT, 64.1 to 64.8 ps at FF) lies inside the partition behind its
+and none in the top. Of its insertion, 104.3 to 105.6 ps at SS (78.7 to
+79.7 ps at TT, 64.1 to 64.9 ps at FF) lies inside the partition behind its
 ``rx_clk`` pin. The rest is the top's test mux and wire from the north pin,
-144.9 to 227.3 ps at SS depending on the chain.
+which bring the edge to the partition's pin at 144.4 to 225.5 ps at SS,
+depending on the chain.
 
 Shift mode:
 
@@ -223,16 +224,14 @@ Shift mode:
 ---------------------------  -------------------  -------------------  -------------------
 Clock         Pin    Sinks   SS     TT     FF     SS     TT     FF     SS     TT     FF
 ============  =====  ======  =====  =====  =====  =====  =====  =====  =====  =====  =====
-``scan_clk``  east   32,888  731.5  514.5  387.0  895.9  654.1  516.3  40.5   59.1   68.1
+``scan_clk``  east   32,888  693.3  492.0  374.4  865.2  630.4  499.2  56.2   59.2   65.3
 ============  =====  ======  =====  =====  =====  =====  =====  =====  =====  =====  =====
 
 ``scan_clk`` reaches every register of the block, through the test mux of
 each functional clock, and enters each partition at both of its clock pins.
-Its spread comes from the functional trees below it. At FF, for example, the
-earliest sinks are APB registers and the latest are in the TX FIFO and its
-reset synchronizer. Sign-off's timing of the top gives 808.4 ps for
-``scan_clk`` at SS, a statistic of its own that lies between our earliest and
-latest arrival.
+Its spread comes from the functional trees below it. Sign-off's timing of
+the top gives 777.0 ps for ``scan_clk`` at SS, a statistic of its own that
+lies between our earliest and latest arrival.
 
 The macros' clock pins arrive as below (earliest to latest). The weight
 banks are taken early on purpose, so the ``core_clk`` skew leaves out every
@@ -242,10 +241,10 @@ clock delay.
 =====================================  ============  =====  ===============  ===============  ===============
 Macros                                 Clock         Count  SS (ps)          TT (ps)          FF (ps)
 =====================================  ============  =====  ===============  ===============  ===============
-weight banks (``fakeregfile_64x64``)   ``core_clk``  8      380.5 to 468.9   290.5 to 359.2   240.0 to 299.1
-TX history (``fakeram_256x64``)        ``core_clk``  1      379.7 to 440.9   292.9 to 339.2   243.7 to 282.3
-weight banks                           ``scan_clk``  8      683.6 to 821.2   491.1 to 593.3   382.9 to 466.9
-TX history                             ``scan_clk``  1      682.8 to 793.1   493.5 to 573.3   386.7 to 450.1
+weight banks (``fakeregfile_64x64``)   ``core_clk``  8      411.7 to 495.7   316.8 to 378.1   262.3 to 311.8
+TX history (``fakeram_256x64``)        ``core_clk``  1      412.2 to 476.3   318.0 to 366.4   263.9 to 303.8
+weight banks                           ``scan_clk``  8      655.3 to 780.7   476.1 to 565.7   374.6 to 445.0
+TX history                             ``scan_clk``  1      655.8 to 761.2   477.3 to 554.0   376.2 to 437.0
 =====================================  ============  =====  ===============  ===============  ===============
 
 The lockup latches (4 on ``core_clk``, 2 on each lane clock, 3 on ``tx_clk``,

@@ -28,6 +28,10 @@ Run                              Stage reached  WNS       TNS      Hold         
 ``brisling_rxic`` sign-off 4     GDS, recorded  +60.2     0        +14.2 shift FF   19        0 / 0    3,881
 ``brx_chain`` sign-off 8         GDS, released  +29.6     0        +10.0 shift FF   1         0 / 0    4,436
 ``brisling_rxic`` sign-off 5     GDS, released  +60.2     0        +14.1 shift FF   19        0 / 0    3,881
+``brx_chain`` sign-off 9         GDS, judged    +29.6     0        +10.0 shift FF   1         0 / 0    4,436
+``brisling_rxic`` sign-off 6     GDS, judged    +56.8     0        +16.1 func FF    67        0 / 0    3,865
+``brx_chain`` sign-off 10        GDS, released  +29.6     0        +10.0 shift FF   1         0 / 0    4,436
+``brisling_rxic`` sign-off 7     GDS, released  +56.8     0        +16.1 func FF    67        0 / 0    3,865
 ===============================  =============  ========  =======  ===============  ========  =======  ========
 
 The sign-off rows give sign-off's figures, the other rows the flow's own on
@@ -44,6 +48,9 @@ extracted or estimated wires. Records:
 - *Clock gating* (``clock_gating.rst``)
 - *Release 1.0* (``release.rst``): the gated layouts, sign-off runs 6 to 8
   of the partition and 3 to 5 of the top
+- *Layout timer against sign-off* (``timer_correlation.rst``)
+- *Release 1.1* (``release_1_1.rst``): views of both modes on sign-off's
+  parasitics, sign-off runs 9 and 10 of the partition and 6 and 7 of the top
 
 The overflow is the global route's figure against the capacity less the
 layer adjustment. In sign-off 2 of the top every such edge still had free
@@ -51,7 +58,10 @@ tracks, and the router finished with no violation. From sign-off 3 of the
 top and 6 of the partition on, the layouts are of the gated RTL. Sign-off 6
 of the partition failed only its record check (the figures had moved with
 the clock gates); sign-off 3 of the top failed gatesim, clocks, electrical,
-levels and record (see *Clock gating* and *Release 1.0*).
+levels and record (see *Clock gating* and *Release 1.0*). From sign-off 9 of
+the partition and 6 of the top on, the top reads the partition's views of
+both modes, written on sign-off's parasitics, and the routed stages are
+extracted as sign-off extracts.
 
 Pictures of the routed levels: ``brx_chain_routed.png`` and
 ``brisling_rxic_routed.png`` (``make run-pictures``). Both are drawn from the

@@ -84,5 +84,6 @@ The partition's insertion grew by 31 ps, because every gated group now has a
 gate and a subtree below its branch of the tree. The flat insertion is
 11.5 ps lower with the top's trees built from the ports. Hold buffers grew in the partition, mostly in shift mode: its
 lane clock is now timed across a window of -60 to +210 ps against core_clk
-(see *Flat shift-mode hold* in ``release.rst``), and the shift repair added
+(the flat shift hold row of *What changed on the way* in *Release 1.0*,
+``release.rst``), and the shift repair added
 906 buffers against 170 before.

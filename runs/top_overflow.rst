@@ -79,3 +79,13 @@ all at the pin edges of two weight banks (tightest gcell at 331.7, 22.8 um,
 overflow, and it stays open in ``signoff/pending`` with these attempts. The
 detailed router's result and sign-off's drop with the partitions' power are
 in the record of the release run.
+
+Release 1.1
+-----------
+
+Laid out again against the partition's views of both modes, the top's
+global route ends 67 tracks over on 67 edges, two of them without a free
+track, still at the weight banks' pin edges (``build/top/reports/congestion.rpt``
+of the release 1.1 run). The detailed router finishes with no violation and
+sign-off's routing, DRC and LVS pass. No further attempt was made in this
+release, so the aim stays open with the figure of *Release 1.1*.

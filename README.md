@@ -19,25 +19,30 @@ steps each one runs are listed in `tools/README.rst`.
 
 ## Status
 
-**Release 1.0, signed off.** Both levels give SIGNOFF PASS with the sign-off
-command's release bars in one `make signoff SIGNOFF_FLAGS=--release` from a
-clean checkout of commit 25ef35a (`brx_chain` 27 checks passed,
-`brisling_rxic` 29), and every own check passes on the same layouts (run
-record *Release 1.0*, `runs/release.rst`). `signoff/pending` is empty.
+**Release 1.1, signed off.** Both levels give SIGNOFF PASS with the sign-off
+command's release bars, the lock check included, in one `make signoff
+SIGNOFF_FLAGS=--release` from a clean clone of commit 811c2be beside the
+project's own checkout (`brx_chain` 28 checks passed, `brisling_rxic` 30), and
+every own check and every hand-off read-back passes on the same layouts (run
+record *Release 1.1*, `runs/release_1_1.rst`). `signoff/pending` is empty.
 
-Still short of an aim but not of a target: the top's global route ends 19
-tracks over the derated capacity at the pin edges of two weight banks, where
-the aim was none, and the detailed router finishes clean (*Top global-route
-overflow*, `runs/top_overflow.rst`). The lock check was not applicable in the
-clean checkout, which had no lock folder beside it; the same limits passed it
-in the runs of the working copy.
+Each level's timing views now cover both modes, the partition's views are
+written on sign-off's parasitics and read back before the top's layout, and
+the layout flow's timing agrees with sign-off's (*Hand-off views*, *Layout
+timer against sign-off*).
+
+Still short of an aim but not of a target: the top's global route ends 67
+tracks over the derated capacity at the weight banks' pin edges, where the
+aim was none, and the detailed router finishes clean (*Top global-route
+overflow*). Against release 1.0 the re-laid top has less margin on flat
+`core_clk` insertion (580.2 ps of 595) and skew, as *Release 1.1* explains.
 
 ## Targets and measured results
 
-Every figure below is from the release run of commit 25ef35a (`make signoff
-SIGNOFF_FLAGS=--release` from a clean checkout, record *Release 1.0* in
-`runs/release.rst`): sign-off's figures from its run of each level, the own
-checks from `make checks` on the parasitics of those runs, and the bench
+Every figure below is from the release run of commit 811c2be (`make signoff
+SIGNOFF_FLAGS=--release` from a clean clone, record *Release 1.1* in
+`runs/release_1_1.rst`): sign-off's figures from its run of each level, the
+own checks from `make checks` on the parasitics of those runs, and the bench
 figures from the sign-off bench.
 
 | Target | Limit | Measured | Run |
@@ -45,14 +50,14 @@ figures from the sign-off bench.
 | throughput, `cycles_per_residual` | at most 8 | 8 | bench, run workload |
 | weight loop, `weight_loop_cycles` | at most 24 | 20 | bench, every run |
 | RX to residual, `rx_to_residual_cycles` | at most 20 | 6 | bench, every run |
-| setup, both modes, SS/TT/FF, per level | slack >= 0 | partition +29.6 ps, top +60.2 ps (SS) | sign-off slack |
-| hold, both modes, SS/TT/FF, per level | slack >= 0 | partition +10.0 ps, top +14.1 ps (shift, FF) | sign-off slack |
+| setup, both modes, SS/TT/FF, per level | slack >= 0 | partition +29.6 ps, top +56.8 ps (SS) | sign-off slack |
+| hold, both modes, SS/TT/FF, per level | slack >= 0 | partition +10.0 ps (shift, FF), top +16.1 ps (FF) | sign-off slack |
 | setup and hold, flat, func | slack >= 0 | setup +29.5 ps (SS), hold +13.2 ps (FF) | flat timing check |
-| setup and hold, flat, shift | slack >= 0 | setup +223.2 ps (SS), hold +12.6 ps (FF), `scan_en` held and free | flat timing check |
-| hold buffers | under 8% | partition 4.09%, top 4.53% | hold-buffer check |
-| `core_clk` skew | 80 ps partition, 100 ps flat | 16.5 ps, 31.9 ps (SS) | clock check |
-| `core_clk` insertion | 350 ps partition, 595 ps flat | 173.1 ps, 536.2 ps (SS) | clock check |
-| SLVT | at most 25% | partition 3.30%, top 3.76% | SLVT check |
+| setup and hold, flat, shift | slack >= 0 | setup +332.9 ps (SS), hold +3.0 ps (FF), `scan_en` held and free | flat timing check |
+| hold buffers | under 8% | partition 4.09%, top 4.62% | hold-buffer check |
+| `core_clk` skew | 80 ps partition, 100 ps flat | 16.5 ps, 52.4 ps (SS) | clock check |
+| `core_clk` insertion | 350 ps partition, 595 ps flat | 176.0 ps, 580.2 ps (SS) | clock check |
+| SLVT | at most 25% | partition 3.30%, top 4.20% | SLVT check |
 | partition utilization | 58% routed | 56.87% (accepted 54 to 62%) | utilization check |
 | channels | at most 12 um | 10.044 um | utilization check |
 | layers | M1-M5, M1-M7, M8-M9 power | met | sign-off routing |
@@ -69,15 +74,15 @@ typical-only views or on their assumed power are estimates.
 
 ## Power
 
-Sign-off's power at TT on the workload run (run record *Release 1.0*):
+Sign-off's power at TT on the workload run (run record *Release 1.1*):
 
 | Part | Power | Source |
 |---|---|---|
 | `brx_chain`, one partition | 15.11 mW | partition sign-off |
-| `brisling_rxic`, own cells | 10.46 mW | top sign-off, total less macros |
+| `brisling_rxic`, own cells | 10.19 mW | top sign-off, total less macros |
 | SRAMs at the specification's estimates (8 x 2.0 + 3.0 mW) | 19.0 mW | specification, Targets |
-| block, sum at those estimates (4 x 15.11 + 10.46 + 19.0) | 89.9 mW | |
-| block, sign-off's figure | 136.16 mW | top sign-off |
+| block, sum at those estimates (4 x 15.11 + 10.19 + 19.0) | 89.6 mW | |
+| block, sign-off's figure | 135.89 mW | top sign-off |
 
 Sign-off's block figure counts each partition at its own run's power and each
 SRAM at the specification's estimate plus the power that its Liberty view
@@ -118,23 +123,28 @@ Counts are from `make synth-chain synth-top` (summary.txt of each level).
 
     make test        # the CI checks; closes with "N passed, N failed"
     make synth       # both levels
-    make chain-place chain-abstract top-place layout-checks
+    make chain-place chain-abstract top-place layout-checks   # chain-abstract: the partition's views, read back
     make signoff     # both levels to GDS, sign-off of each, hand-off views, own checks
     make checks      # the project's own checks of the final layouts
-    make handoff     # GDS, LEF, Liberty, netlist, SPEF and SDC of both levels
+    make handoff     # GDS, LEF, Liberty of both modes, netlist, SPEF and SDC of both levels
+    make check-readback-fault   # the views' read-back fails on a view without one scan arc
     make cases       # regenerates tests/cases/ from the reference model
 
 `make signoff` rebuilds both levels to GDS, runs the sign-off command on
-each, builds the hand-off views and runs the own checks (about 75 minutes on
-this machine). `make signoff SIGNOFF_FLAGS=--release` asks the sign-off
+each, builds the hand-off views and runs the own checks (65 minutes on this
+machine in the release 1.1 run). The partition's views are written on a
+sign-off parasitics run of the routed partition and read back before the
+top's layout starts. `make signoff SIGNOFF_FLAGS=--release` asks the sign-off
 command for its release bars as well.
 
 `make test` runs, at both levels, the sign-off command's lock, design and
 bench checks, then coverage and mutants; the partition's flow through scan
 stitching with its gate (unconstrained endpoints, constraints that match
 nothing, macros, supplies); the floorplan checks of both placed levels; early
-sign-off of both levels on their stitched placements; and equivalence of the
-stitched partition netlist with its RTL (about 26 minutes).
+sign-off of both levels on their stitched placements, the top's after the
+partition's views have been written and read back; and equivalence of the
+stitched partition netlist with its RTL (29 minutes for commit 811c2be,
+beside a release run).
 
 The project needs the machine's `signoff` command (its sign-off), the
 synthesis, layout, simulation and equivalence tools listed in
