@@ -26,6 +26,13 @@ two runs' SPEF files are the same at every corner, their date lines aside::
 The top is then laid out and signed off against these views, and its own
 views are written on the parasitics of its sign-off run.
 
+In release 1.0 the top was laid out and signed off against partition views
+written on the layout flow's own extraction. Read back against the
+partition's timing on sign-off's parasitics, those failed the 2 ps tolerance
+at 419 of 964 port slacks at SS (setup -10.0 to +1.4 ps, hold -1.3 to
++9.8 ps), hopeful for hold at paths that start at a partition output. The
+cause of that extraction's difference is in *Layout timer against sign-off*.
+
 What was built
 --------------
 
