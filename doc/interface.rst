@@ -105,8 +105,9 @@ phase.
 =============================  ======  ======  ===========================================================
 Address                        Name    Access  Fields
 =============================  ======  ======  ===========================================================
-0x000                          ID      RO      32'h4252_5831
-0x004                          GAIN    RW      [2:0] gain state, global
+0x000                          ID      RO      32'h4252_5832
+0x004                          GAIN    RW      [2:0] gain state, global; [24] ``TX_SWAP``, I and Q of
+                                               every TX sample exchanged
 0x008                          STATUS  RO/W1C  [3:0] ``rx_under`` of chain c in bit c, [7:4] ``rx_over``,
                                                [8] ``tx_under``, [9] ``tx_over`` (write 1 to clear);
                                                [19:16] chain c drained (read only)
@@ -120,6 +121,22 @@ Address                        Name    Access  Fields
 
 Unused bits read as zero and are ignored on write. Every register resets to
 zero with ``core_rst_n``.
+
+``ID`` reads 32'h4252_5832 ("BRX2"). Release 1.1 blocks read 32'h4252_5831 and
+have no ``TX_SWAP``, so software tells them apart by ``ID`` before it sets the
+field.
+
+``TX_SWAP`` (``GAIN[24]``) tells the term generator to take every TX sample
+with I and Q exchanged, for a transmit front end that delivers a spectrally
+inverted feed. It is a field of ``GAIN`` because both describe the TX feed
+that the weights were trained on, and because a free field of an existing
+register leaves the address decoder, the error rules and the APB slave as
+they are. A write sets the gain state and the field together, so software
+changes one with a read-modify-write. The field takes effect for whole
+samples, at the beat that the specification's timing contract gives
+(``swap_lag``), and a read returns the value written. Words already in the
+history keep their orientation until the chains' delays have passed over
+them (*Brisling-RXIC specification*, TX path).
 
 Weight access. A write to ``WDATA0`` stages the low half. A write to ``WDATA1``
 commits ``{pwdata, staged low half}`` to the weight at ``WADDR``. A read of
@@ -148,6 +165,7 @@ weight macro, bank clear against all   the clear runs after the core reset, befo
 CTRL write against a running chain     taken up at the next frame start, the access completes once it is in effect
 GAIN write against running chains      each chain takes the new state at a frame start after three frames in its
                                        current state, in any order between chains
+GAIN write against TX samples          ``TX_SWAP`` applies from one beat's sample on, to both halves at once
 FCW write                              taken up at the next frame start, and the NCO keeps its phase
 DELAY write                            taken up at the next beat, and the fill rule follows the new delay
 STATUS write against a new event       an event in the same cycle as its clear stays set

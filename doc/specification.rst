@@ -109,6 +109,25 @@ The word ``{t3, t2}`` (t3 in bits 63:32) is written to the history SRAM in
 slot 0 of beat ``b + 1`` at address ``(b + 1) mod 256``. The write address of
 beat ``b`` is ``b mod 256`` and counts from the core reset.
 
+Some transmit front ends deliver their samples with I and Q exchanged (a
+spectrally inverted feed). The weights can't undo that, because ``t3`` then
+reaches the chains as ``j * conj(t3)`` of the leakage. With ``GAIN.TX_SWAP``
+set, every sample is taken as ``xi = tx_data[15:0]`` and ``xq =
+tx_data[31:16]`` before the term generator. ``p`` and ``t2`` are the same
+either way, so the RTL makes the exchange on the copy of the sample that
+the cubic stage multiplies, and ``t3`` comes out exactly as for the exchanged
+sample. The term generator takes the field for the sample of beat ``b`` at
+edge 5 of that beat (``swap_take`` below), once for both halves, so a
+sample is never half exchanged. A GAIN write whose exec is at edge X applies
+to the first beat whose ``swap_take`` edge is at or after ``X + 2``
+(``swap_lag``).
+
+Words that are already in the history keep the orientation that they were
+written with. Chain c reads the word of beat ``n - 1 - d_c`` in beat ``n``, so
+it sees the new orientation ``d_c + 1`` beats after the first exchanged
+sample, and its weights go on adapting across the change. Release 1.1 blocks
+(``ID`` 32'h4252_5831) have no such field.
+
 History SRAM and read schedule
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -285,6 +304,10 @@ Constant                Edges    Event
 ``gain_lag``            7        the same for GAIN, through its register and the gain bus
 ``delay_lag``           7        DELAY is taken up at the first beat start at least this many edges
                                  after exec
+``swap_take``           5        edge of beat b at which the term generator takes ``TX_SWAP`` for
+                                 the sample of beat b
+``swap_lag``            2        ``TX_SWAP`` applies from the first ``swap_take`` edge at least this
+                                 many edges after exec
 ``sync_stages``         2        synchronizer stages of every crossing
 ``fifo_full_seen``      11       entries seen by a FIFO write side at which it stops writing
 ``reset_enter``         3        first edge of a domain in reset, counted after its reset falls
