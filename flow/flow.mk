@@ -56,6 +56,7 @@ $(2)/stamps/$(word $(3),$(LAYOUT_STAGES)).sha256: FORCE \
     $(if $(filter 1,$(3)),$(4) $(6),$(2)/$(word $(3),$(LAYOUT_INPUTS)).odb)
 	$$(call content_stamp,$$@,$$(filter-out FORCE,$$^) $(5) flow/$(word $(3),$(call STAGE_SCRIPTS,$(1))).tcl \
 	  flow/$(1)/settings.tcl $(if $(filter eco,$(word $(3),$(call STAGE_SCRIPTS,$(1)))),flow/$(1)/eco_edits.tcl) \
+	  $(if $(filter global_place,$(word $(3),$(call STAGE_SCRIPTS,$(1)))),flow/spares.tcl flow/spare_plan.tcl) \
 	  $(if $(filter shift_repair shift_eco,$(word $(3),$(call STAGE_SCRIPTS,$(1)))),$(wildcard flow/$(1)/shift_clocks.tcl)) \
 	  $(FLOW_COMMON),$(FLOW_SETTINGS))
 

@@ -10,4 +10,6 @@ report_design_area
 report_worst_slack -max -digits 1
 report_tns -digits 1
 
+source $flow_dir/spares.tcl
+
 save_stage 6_global_place

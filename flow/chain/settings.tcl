@@ -59,6 +59,31 @@ set place_density 0.62
 set picture_resolution 0.06
 set placed_setup_margin 0.0
 
+# spare cells, inserted after the first global placement
+# A cluster holds the selects for one 16-bit field, gates, buffers, two flops
+# and a clock gate, with its own tie cells. Every tile of the core (6 x 3 of
+# about 20 um) gets one, and six more go by placed logic.
+set spare_mix {
+  ao22  AO22x1_ASAP7_75t_R   16
+  inv   INVx1_ASAP7_75t_R    4
+  nand2 NAND2x1_ASAP7_75t_R  3
+  nor2  NOR2x1_ASAP7_75t_R   3
+  xor2  XOR2x1_ASAP7_75t_R   2
+  buf2  BUFx2_ASAP7_75t_R    2
+  buf4  BUFx4_ASAP7_75t_R    1
+  dff   DFFHQNx1_ASAP7_75t_R 2
+  icg   ICGx1_ASAP7_75t_R    1
+}
+set spare_tie_low TIELOx1_ASAP7_75t_R
+set spare_tie_high TIEHIx1_ASAP7_75t_R
+set spare_clusters 24
+set spare_tile 20.0
+set spare_min_region 10.0
+set spare_min_free 0.25
+set spare_cluster_width 4.32
+set spare_reach 20.0
+set spare_cluster_radius 6.0
+
 # scan
 set scan_chain_count [package_constant KP]
 set scan_chain_limit 250
