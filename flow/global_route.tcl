@@ -23,10 +23,11 @@ if {[info exists route_repair_hooks]} {
 
 # The shift-mode hold buffers are marked so that functional repair leaves
 # them. The mark also keeps repair_design off their nets, whose slew then
-# went unrepaired, so it is lifted for that step alone.
+# went unrepaired, so it is lifted for that step alone. The spares keep
+# theirs.
 set kept {}
 foreach inst [[block] getInsts] {
-  if {[$inst isDoNotTouch]} {
+  if {[$inst isDoNotTouch] && ![string match spare_* [$inst getName]]} {
     lappend kept $inst
     $inst setDoNotTouch 0
   }

@@ -51,11 +51,11 @@ proc shift_eco_round {round} {
   # At the top the scan inputs into the partitions are constant in
   # functional mode, so their repeaters from the shift repair are sized on
   # placement estimates alone. Their kept mark is lifted for the slew repair,
-  # as at global route.
+  # as at global route, and the spares keep theirs.
   if {[info exists shift_eco_slew_margin]} {
     set kept_cells {}
     foreach inst [[block] getInsts] {
-      if {[$inst isDoNotTouch]} {
+      if {[$inst isDoNotTouch] && ![string match spare_* [$inst getName]]} {
         lappend kept_cells $inst
         $inst setDoNotTouch 0
       }
