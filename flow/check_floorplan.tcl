@@ -36,14 +36,20 @@ foreach inst [[block] getInsts] {
 set planned_area [expr {$core_rows * 0.27 * $core_sites * 0.054}]
 verdict outline [expr {abs($core_area - $planned_area) < 1.0}] \
   [format "core %.3f x %.3f um, %.1f um2 planned" [microns [$core dx]] [microns [$core dy]] $planned_area]
-set utilization [expr {100.0 * [cell_area] / ($core_area - $macro_area)}]
+# The window judges the design's own cells. Spares serve ECOs alone and are
+# counted beside them.
+source $flow_dir/spare_plan.tcl
+set spare_area [spare_cell_area]
+set free_area [expr {$core_area - $macro_area}]
+set utilization [expr {100.0 * ([cell_area] - $spare_area) / $free_area}]
+set spare_note [format "spares %.1f um2 (%.2f%%) apart" $spare_area [expr {100.0 * $spare_area / $free_area}]]
 if {[info exists utilization_window]} {
   set projected [expr {$utilization * $growth_allowance}]
   lassign $utilization_window low high
   verdict utilization [expr {$projected >= $low && $projected <= $high}] \
-    [format "placed %.1f%%, routed estimate %.1f%% (x%.2f), window %s to %s%%" $utilization $projected $growth_allowance $low $high]
+    [format "placed %.1f%%, routed estimate %.1f%% (x%.2f), window %s to %s%%, %s" $utilization $projected $growth_allowance $low $high $spare_note]
 } else {
-  verdict utilization 1 [format "placed %.1f%% of the core outside macros, no window at this level" $utilization]
+  verdict utilization 1 [format "placed %.1f%% of the core outside macros, no window at this level, %s" $utilization $spare_note]
 }
 
 # macros: legal orientation, fixed, inside the core, on the grid, apart
@@ -264,6 +270,8 @@ verdict scan_chain_length [expr {$longest <= $scan_chain_limit && $longest > 0}]
 verdict scan_coverage [expr {[dict size $on_chain] == $scan_flops}] "[dict size $on_chain] of $scan_flops scan flops on chains"
 verdict scan_structure [expr {[llength $chain_faults] == 0}] "[llength $chain_faults] faults [lrange $chain_faults 0 4]"
 verdict scan_reset_synchronizers [expr {[llength $async_on_chain] == 0}] "asynchronous-reset flops on chains: $async_on_chain"
+
+source $flow_dir/check_spares.tcl
 
 close $report
 if {$failures > 0} {

@@ -92,15 +92,17 @@ $(eval $(call final_rule,chain,$(CHAIN_BUILD),$(CHAIN_NETLIST),$(CHAIN_SDC),))
 $(eval $(call final_rule,top,$(TOP_BUILD),$(TOP_NETLIST),$(TOP_SDC),$(CHAIN_BUILD)/final.gds))
 
 # placed-design checks
-$(CHAIN_BUILD)/check_floorplan.rpt: $(CHAIN_BUILD)/8_detail_place.odb flow/check_floorplan.tcl flow/scan_trace.tcl flow/chain/settings.tcl
+SPARE_CHECK := flow/check_spares.tcl flow/spare_plan.tcl
+
+$(CHAIN_BUILD)/check_floorplan.rpt: $(CHAIN_BUILD)/8_detail_place.odb flow/check_floorplan.tcl flow/scan_trace.tcl $(SPARE_CHECK) flow/chain/settings.tcl
 	$(call run_pnr,chain,$(CHAIN_BUILD),flow/check_floorplan.tcl,$(CHAIN_NETLIST),$(CHAIN_SDC),SS,check_floorplan)
 
-$(TOP_BUILD)/check_floorplan.rpt: $(TOP_BUILD)/8_detail_place.odb flow/check_floorplan.tcl flow/scan_trace.tcl flow/top/settings.tcl
+$(TOP_BUILD)/check_floorplan.rpt: $(TOP_BUILD)/8_detail_place.odb flow/check_floorplan.tcl flow/scan_trace.tcl $(SPARE_CHECK) flow/top/settings.tcl
 	$(call run_pnr,top,$(TOP_BUILD),flow/check_floorplan.tcl,$(TOP_NETLIST),$(TOP_SDC),SS,check_floorplan)
 
 # The CI run stops at the stitched global placement of the partition. Shift
 # mode is read with scan_en free, as the flow repairs it.
-$(CHAIN_BUILD)/ci_checks.rpt: $(CHAIN_BUILD)/7_stitch.odb flow/ci_checks.tcl flow/check_floorplan.tcl flow/scan_trace.tcl
+$(CHAIN_BUILD)/ci_checks.rpt: $(CHAIN_BUILD)/7_stitch.odb flow/ci_checks.tcl flow/check_floorplan.tcl flow/scan_trace.tcl $(SPARE_CHECK)
 	$(call run_pnr_line,chain,$(CHAIN_BUILD),flow/ci_checks.tcl,$(CHAIN_NETLIST),$(CHAIN_SDC),SS,ci_checks_shift,SIGNOFF_MODE=shift SCAN_EN_FREE=1)
 	$(call run_pnr_line,chain,$(CHAIN_BUILD),flow/ci_checks.tcl,$(CHAIN_NETLIST),$(CHAIN_SDC),SS,ci_checks_func,SIGNOFF_MODE=func)
 
