@@ -100,6 +100,28 @@ $(CHAIN_BUILD)/check_floorplan.rpt: $(CHAIN_BUILD)/8_detail_place.odb flow/check
 $(TOP_BUILD)/check_floorplan.rpt: $(TOP_BUILD)/8_detail_place.odb flow/check_floorplan.tcl flow/scan_trace.tcl $(SPARE_CHECK) flow/top/settings.tcl
 	$(call run_pnr,top,$(TOP_BUILD),flow/check_floorplan.tcl,$(TOP_NETLIST),$(TOP_SDC),SS,check_floorplan)
 
+# The spare check fails on copies of the placed partition with one spare
+# input untied, one spare removed and one cluster moved, each at its own
+# verdict. The undamaged check must have passed first.
+SPARE_FAULT_DIR := $(CHAIN_BUILD)/spare_fault
+SPARE_FAULTS := tie:spare_ties remove:spare_count/ao22 move:spare_tiles
+
+.PHONY: check-spares-fault
+check-spares-fault: $(CHAIN_BUILD)/check_floorplan.rpt flow/spares_fault.tcl
+	@for fault in $(SPARE_FAULTS); do \
+	  kind=$${fault%%:*}; verdict=$${fault#*:}; folder=$(SPARE_FAULT_DIR)/$$kind; \
+	  rm -rf $$folder && mkdir -p $$folder/logs; \
+	  if LEVEL=chain BUILD_DIR=$$folder PLATFORM_DIR=$(PLATFORM_DIR) PNR_THREADS=$(PNR_THREADS) CORNER=SS \
+	    NETLIST=$(CHAIN_NETLIST) SDC_FILE=$(CHAIN_SDC) CHAIN_ABSTRACT=$(CHAIN_ABSTRACT) PNR_HOOKS=$(PNR_HOOKS) \
+	    SPARE_FAULT=$$kind SPARE_FAULT_DB=$(CHAIN_BUILD)/8_detail_place.odb SPARE_FAULT_STAGE=8_detail_place \
+	    $(PNR) flow/spares_fault.tcl > $$folder/logs/spares_fault.log 2>&1; then \
+	    echo "FAIL: the spare check passed a copy with the fault $$kind"; exit 1; fi; \
+	  grep -h '^spare fault' $$folder/logs/spares_fault.log; \
+	  grep -F "FAIL $$verdict " $$folder/check_floorplan.rpt.tmp \
+	    || { echo "FAIL: the spare check failed on $$kind, but not at $$verdict"; tail -n 5 $$folder/logs/spares_fault.log; exit 1; }; \
+	  echo "PASS spare check fails on the fault $$kind"; \
+	done
+
 # The CI run stops at the stitched global placement of the partition. Shift
 # mode is read with scan_en free, as the flow repairs it.
 $(CHAIN_BUILD)/ci_checks.rpt: $(CHAIN_BUILD)/7_stitch.odb flow/ci_checks.tcl flow/check_floorplan.tcl flow/scan_trace.tcl $(SPARE_CHECK)
