@@ -6,7 +6,7 @@ import re
 import sys
 from collections import deque
 
-from layout import InputError, fail
+from layout import InputError, fail, spare
 from netlist import flatten, parse
 
 GATE = re.compile(r"^ICG")
@@ -59,9 +59,12 @@ def main():
     except InputError as error:
         fail(error)
 
+    # Spare flops and gates have their clock pins tied and wait for an ECO, so
+    # they are counted apart.
     leaves_by_path = {path: (master, pins) for path, master, pins in leaves}
-    total_flops = sum(1 for _, master, _ in leaves if FLOP.match(master))
-    gates = [(path, pins) for path, master, pins in leaves if GATE.match(master)]
+    spares = [(path, master) for path, master, _ in leaves if spare(path.split("/")[-1])]
+    total_flops = sum(1 for path, master, _ in leaves if FLOP.match(master) and not spare(path.split("/")[-1]))
+    gates = [(path, pins) for path, master, pins in leaves if GATE.match(master) and not spare(path.split("/")[-1])]
     if total_flops == 0:
         fail(f"no flops in {arguments.top}")
 
@@ -93,6 +96,8 @@ def main():
 
     share = 100.0 * gated / total_flops
     print(f"{arguments.top}: {len(gates)} clock gates, {gated} of {total_flops} flops gated ({share:.1f}%)")
+    print(f"{arguments.top}: spares apart, {sum(1 for _, master in spares if GATE.match(master))} clock gates "
+          f"and {sum(1 for _, master in spares if FLOP.match(master))} flops")
     for failure in failures:
         print(f"FAIL: {failure}")
     verdict = "FAIL" if failures else "PASS"

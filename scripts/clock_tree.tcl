@@ -77,8 +77,15 @@ foreach pin [get_pins [lindex $partitions 0]/*] {
   }
 }
 
+# Spare flops and clock gates have their clock pins tied until an ECO uses
+# them, so they are counted apart.
 set unclocked {}
+set spare_clock_pins 0
 foreach pin [all_registers -clock_pins] {
+  if {[string match spare_* [lindex [split [get_full_name $pin] /] end-1]]} {
+    incr spare_clock_pins
+    continue
+  }
   dict set unclocked [get_full_name $pin] 1
 }
 set register_count [dict size $unclocked]
@@ -186,7 +193,7 @@ if {[dict size $unclocked] > 0} {
   lappend failures "[dict size $unclocked] register clock pins without a clock of the list"
   lappend lines "FAIL clock $corner [dict size $unclocked] of $register_count register clock pins reached by none of $checked_clocks, such as [lindex [dict keys $unclocked] 0]"
 } else {
-  lappend lines "PASS clock $corner every one of $register_count register clock pins, macros and latches included, is reached by $checked_clocks"
+  lappend lines "PASS clock $corner every one of $register_count register clock pins, macros and latches included, is reached by $checked_clocks ($spare_clock_pins spare clock pins apart)"
 }
 
 # parasitics on the clock networks

@@ -193,6 +193,11 @@ def logic_cell(master):
     return standard_cell(master) and master.kind != "CORE WELLTAP"
 
 
+def spare(name):
+    """Spare cells for ECOs, which every figure counts apart from the design's cells."""
+    return name.lstrip("\\").startswith("spare_")
+
+
 def masters_of(layout, masters):
     """Each component with its master, failing on a master that no LEF gives."""
     missing = sorted({component.master for component in layout.components if component.master not in masters})

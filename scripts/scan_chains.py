@@ -6,7 +6,7 @@ import json
 import re
 import sys
 
-from layout import InputError, fail
+from layout import InputError, fail, spare
 from netlist import flatten, parse, port_bits
 
 PASS_THROUGH = re.compile(r"^(BUF|HB)[A-Za-z0-9]*_ASAP7_75t_(R|L|SL)$")
@@ -117,6 +117,12 @@ def main():
               f"{'inverting' if inversions % 2 else 'straight'}{'  ' + fault if fault else ''}")
 
     scan_flops = [path for path, master, _ in leaves if SCAN_FLOP.match(master)]
+    # Spare flops are plain flops with their pins tied, never stitched.
+    spare_flops = [path for path, master, _ in leaves if spare(path.split("/")[-1]) and not SCAN_FLOP.match(master)
+                   and master.startswith("DFF")]
+    spare_scan = [path for path in scan_flops if spare(path.split("/")[-1])]
+    if spare_scan:
+        failures.append(f"{len(spare_scan)} spares are scan flops, such as {spare_scan[0]}")
     off_chain = [path for path in scan_flops if path not in on_chain]
     if off_chain:
         failures.append(f"{len(off_chain)} scan flops on no chain, such as {off_chain[0]}")
@@ -128,7 +134,8 @@ def main():
     for failure in failures[:20]:
         print(f"fault: {failure}")
     print(f"{verdict} scan chains {arguments.top}: {len(chains)} chains, {len(on_chain)} of {len(scan_flops)} scan flops, "
-          f"longest {max(lengths, default=0)} (limit {arguments.limit}), shortest {min(lengths, default=0)}")
+          f"longest {max(lengths, default=0)} (limit {arguments.limit}), shortest {min(lengths, default=0)}; "
+          f"{len(spare_flops)} spare flops apart, on no chain")
     return 0 if verdict == "PASS" else 1
 
 

@@ -5,7 +5,7 @@ import argparse
 import re
 import sys
 
-from layout import InputError, fail, level_arguments, logic_cell, masters_of, read_def, read_lef
+from layout import InputError, fail, level_arguments, logic_cell, masters_of, read_def, read_lef, spare
 
 # ASAP7 names a cell's threshold flavour in its last suffix: _R, _L or _SL.
 FLAVOUR = re.compile(r"_ASAP7_75t_(R|L|SL)$")
@@ -24,8 +24,12 @@ def main():
         for name, path in level_arguments(arguments.level):
             layout = read_def(path)
             counts = {"R": 0, "L": 0, "SL": 0}
+            spares = 0
             for component, master in masters_of(layout, masters):
                 if not logic_cell(master):
+                    continue
+                if spare(component.name):
+                    spares += 1
                     continue
                 match = FLAVOUR.search(master.name)
                 if not match:
@@ -38,7 +42,7 @@ def main():
             verdict = "PASS" if share <= arguments.limit else "FAIL"
             verdicts.append(verdict)
             print(f"{verdict} SLVT {name}: {counts['SL']} of {total} cells, {share:.2f}% "
-                  f"(RVT {counts['R']}, LVT {counts['L']}; limit {arguments.limit:g}%) from {path}")
+                  f"(RVT {counts['R']}, LVT {counts['L']}; limit {arguments.limit:g}%; {spares} spares apart) from {path}")
     except InputError as error:
         fail(error)
 
