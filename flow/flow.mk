@@ -138,6 +138,13 @@ $(CHAIN_BUILD)/8_detail_place.png: $(CHAIN_BUILD)/8_detail_place.def flow/pictur
 $(TOP_BUILD)/8_detail_place.png: $(TOP_BUILD)/8_detail_place.def $(CHAIN_ABSTRACT)/brx_chain.lef flow/picture.tcl
 	$(call run_pnr_line,top,$(TOP_BUILD),flow/picture.tcl,,,SS,picture,QT_QPA_PLATFORM=offscreen PICTURE_STAGE=8_detail_place,$(OPENROAD) -exit -no_splash -threads $(PNR_THREADS))
 
+# the placed levels with their spare cells highlighted
+$(CHAIN_BUILD)/8_detail_place_spares.png: $(CHAIN_BUILD)/8_detail_place.def flow/picture.tcl
+	$(call run_pnr_line,chain,$(CHAIN_BUILD),flow/picture.tcl,,,SS,picture_spares,QT_QPA_PLATFORM=offscreen PICTURE_STAGE=8_detail_place PICTURE_SPARES=1,$(OPENROAD) -gui -no_splash -threads $(PNR_THREADS))
+
+$(TOP_BUILD)/8_detail_place_spares.png: $(TOP_BUILD)/8_detail_place.def $(CHAIN_ABSTRACT)/brx_chain.lef flow/picture.tcl
+	$(call run_pnr_line,top,$(TOP_BUILD),flow/picture.tcl,,,SS,picture_spares,QT_QPA_PLATFORM=offscreen PICTURE_STAGE=8_detail_place PICTURE_SPARES=1,$(OPENROAD) -gui -no_splash -threads $(PNR_THREADS))
+
 $(CHAIN_BUILD)/final.png: $(CHAIN_BUILD)/final.def flow/picture.tcl
 	$(call run_pnr_line,chain,$(CHAIN_BUILD),flow/picture.tcl,,,SS,picture_final,QT_QPA_PLATFORM=offscreen PICTURE_STAGE=final,$(OPENROAD) -exit -no_splash -threads $(PNR_THREADS))
 
