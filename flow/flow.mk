@@ -171,5 +171,11 @@ runs/brx_chain_routed.png: $(CHAIN_BUILD)/final.png flow/shrink_png.py
 runs/brisling_rxic_routed.png: $(TOP_BUILD)/final.png flow/shrink_png.py
 	python3 flow/shrink_png.py $< $@ 2
 
+runs/brx_chain_spares.png: $(CHAIN_BUILD)/8_detail_place_spares.png flow/shrink_png.py
+	python3 flow/shrink_png.py $< $@ 3 colour
+
+runs/brisling_rxic_spares.png: $(TOP_BUILD)/8_detail_place_spares.png flow/shrink_png.py
+	python3 flow/shrink_png.py $< $@ 2 colour
+
 .PHONY: run-pictures
 run-pictures: runs/brx_chain_routed.png runs/brisling_rxic_routed.png
