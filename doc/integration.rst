@@ -356,6 +356,112 @@ The test controller shifts as follows:
 4. after 219 rising edges every chain holds a new pattern and has shifted
    out its old one.
 
+Spare cells
+-----------
+
+Both levels carry spare cells for metal-only ECOs. The layout flow places
+them in clusters right after the first global placement, so every later stage
+legalizes, routes and fills around them like any other cell. Each input of a
+spare is tied low by its cluster's own ``TIELOx1`` on the net
+``spare_tie_c<k>``, and every output is open. The cells are named
+``spare_c<k>_<type>_<n>`` (for example ``spare_c12_ao22_3``), so an ECO script
+finds them by pattern. A cluster holds:
+
+=========  ============  =====  ================================================
+Type       Cell (RVT)    Count  Use
+=========  ============  =====  ================================================
+``ao22``   ``AO22x1``    16     a select on one 16-bit field (ASAP7 has no MUX2)
+``inv``    ``INVx1``     4      the select's complement, polarity
+``nand2``  ``NAND2x1``   3      control terms
+``nor2``   ``NOR2x1``    3      control terms
+``xor2``   ``XOR2x1``    2      a compare, a parity or a sign
+``buf2``   ``BUFx2``     2      hold padding, as the hold repair uses
+``buf4``   ``BUFx4``     1      slew on a long net
+``dff``    ``DFFHQNx1``  2      a state bit or a pipeline stage
+``icg``    ``ICGx1``     1      the clock gate of a new register group
+``tielo``  ``TIELOx1``   1      drives the cluster's tie net
+``tiehi``  ``TIEHIx1``   1      a constant 1 for the ECO
+=========  ============  =====  ================================================
+
+That is 36 cells and 4.33 um2, laid out in four or five rows of 4.3 um.
+
+The mix comes from the data the design carries. Nearly every datapath field
+is a 16-bit half of a complex value (the TX sample, the t2 and t3 terms, the RX
+sample, the residual), and the weight halves and the APB data are two such
+fields. A fix that selects or exchanges one field takes 16 AO22 gates and an
+inverter for the select, so a cluster holds one field's worth. The NAND, NOR
+and XOR gates cover a changed decode or compare, the buffers the hold and slew
+repair that follows a change, and the flops a new state bit. The flops are
+``DFFHQNx1``, the cell that synthesis maps our registers to, and not scan
+flops, so a register that an ECO adds is on no chain. Both levels gate register
+groups of 8 flops or more (*Brisling-RXIC specification*, Clock gating), so a
+cluster also holds an ``ICGx1``. The spares are RVT, the flavour of most of the
+design's cells, which leaks least while they wait for an ECO.
+
+The clusters are spread by a plan that the flow works out from the level's
+placement. The standard-cell area is cut into tiles of about 20 um in the
+partition and 24 um at the top. Every tile with room for a cluster (a quarter
+of it free of macros and blockages) gets one, so no logic is far from a spare,
+and the rest go to the tiles in proportion to the logic placed in them. In
+its tile a cluster stands at the middle of its share of the logic, where it
+fits whole, clear of the macros. At the top the regions are the band under the
+partitions and the columns at either end. The channels between partitions get
+none, since they stay plain, and neither does the strip of 1.6 um over the
+partitions, which holds only the lanes' port buffers. The counts and
+distances below are from the run record *Spare cells*.
+
+=================  ======================================  ========  ======  ==========  ===========
+Level              Tiles that get a cluster                Clusters  Cells   Area (um2)  Reach (um)
+=================  ======================================  ========  ======  ==========  ===========
+``brx_chain``      18, 6 x 3 of 20.1 x 21.7 um             24        864     103.9       20
+``brisling_rxic``  29, band 23 of 23.8 x 30.0 um, columns  40        1,440   173.2       30
+                   3 each of about 22 um
+=================  ======================================  ========  ======  ==========  ===========
+
+In the partition six clusters go by logic, a quarter of the total, which
+gives the densest tiles a second field's worth and leaves about 1,100 placed
+cells to a cluster. At the top the band's first tile lies almost all under
+the history SRAM and gets no cluster of its own, and eleven go by logic, so
+the west column, with the term generator, holds five and every cluster serves
+about 640 placed cells. The spares take 1.32% of the partition's core and
+0.82% of the top's free core. Reach is the distance within which every placed
+cell of the design must have a cluster. Its farthest cell was 15.1 um away in
+the partition and 23.7 um at the top.
+
+The next known ECO of the top, the TX I/Q swap (*Brisling-RXIC
+specification*, TX path), needs 32 AO22 gates and an inverter beside the term
+generator's second-stage registers (``u_termgen.xi_2`` and ``xq_2``), a flop
+and a few gates beside the ``GAIN`` register in ``u_regs``, and a few gates at
+the APB slave's read data for the new ``ID``. In a trial layout of the top,
+two clusters lay within 17.1 um of all 32 second-stage registers, the nearest
+to the ``GAIN`` register 12.0 um away and the nearest to the read-data
+registers 9.3 um away. On the base layout the path from the second-stage
+registers through the cubic multiplier keeps 72 ps of setup slack at SS (the
+flow's own extraction), which is room for a select and its wire.
+
+Spares serve ECOs alone, so every figure of the design counts them apart. The
+floorplan check's utilization window, the utilization check, the hold-buffer
+and SLVT shares, the clock and clock gating checks and the scan check all
+judge the design's own cells and report the spares beside. In the partition
+the design's cells route at 56.73% of the core with 1.32% of spares beside
+them.
+
+The gates, the tie cells and the tie nets are marked ``dont_touch``, so no
+repair step sizes, buffers or removes them. The flops and clock gates stay
+unmarked, with their clock pins tied, so they are no clock sinks and the tree
+passes them by. To use a spare, an ECO lifts the mark from the cell and from
+its tie net, takes the inputs off the tie net, connects its own nets and marks
+the tie net again for the spares still on it.
+
+The floorplan check holds the spares to this plan at both levels after
+detailed placement, and in CI on the stitched partition. It fails when a type
+or a cluster is short, an input is off its cluster's tie net, an output drives
+anything, a mark is missing or misplaced, a spare is on a scan chain or off
+the row and site grid, a cluster is spread over more than 6 um, a tile of the
+plan holds no cluster or a placed cell is out of reach. ``make
+check-spares-fault`` shows it failing on copies of the placed partition with
+one input untied, one spare removed and one cluster moved.
+
 What the views assume
 ---------------------
 

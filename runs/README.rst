@@ -32,6 +32,8 @@ Run                              Stage reached  WNS       TNS      Hold         
 ``brisling_rxic`` sign-off 6     GDS, judged    +56.8     0        +16.1 func FF    67        0 / 0    3,865
 ``brx_chain`` sign-off 10        GDS, released  +29.6     0        +10.0 shift FF   1         0 / 0    4,436
 ``brisling_rxic`` sign-off 7     GDS, released  +56.8     0        +16.1 func FF    67        0 / 0    3,865
+``brx_chain`` spares             GDS            +37.5     0        +13.7            1         0 / n/a  4,453
+``brisling_rxic`` spares, trial  GDS            +74.1     0        +13.5            86        0 / n/a  4,112
 ===============================  =============  ========  =======  ===============  ========  =======  ========
 
 The sign-off rows give sign-off's figures, the other rows the flow's own on
@@ -51,6 +53,9 @@ extracted or estimated wires. Records:
 - *Layout timer against sign-off* (``timer_correlation.rst``)
 - *Release 1.1* (``release_1_1.rst``): views of both modes on sign-off's
   parasitics, sign-off runs 9 and 10 of the partition and 6 and 7 of the top
+- *Spare cells* (``spare_cells.rst``): both levels with spare cells, the top
+  as a trial from a copy of its base placement. Their area leaves the spares
+  out.
 
 The overflow is the global route's figure against the capacity less the
 layer adjustment. In sign-off 2 of the top every such edge still had free

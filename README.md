@@ -116,8 +116,14 @@ so two is the nearest.
 | history | 954 | 393 |
 | weight port (each of four) | 907 to 985 | 435 |
 | chain link (each of four) | 827 | 437 |
+| spare cells of `brx_chain`, apart from the above | 864 | 48 |
+| spare cells of `brisling_rxic`, apart from the above | 1,440 | 80 |
 
-Counts are from `make synth-chain synth-top` (summary.txt of each level).
+Counts are from `make synth-chain synth-top` (summary.txt of each level). The
+spare cells for metal-only ECOs are added by the layout flow from release 1.2
+on and counted apart from the design's cells in every figure: 24 clusters and
+103.9 um2 in each partition, 40 clusters and 173.2 um2 at the top
+(integration notes, *Spare cells*, and run record *Spare cells*).
 
 ## Building and testing
 
@@ -128,6 +134,7 @@ Counts are from `make synth-chain synth-top` (summary.txt of each level).
     make checks      # the project's own checks of the final layouts
     make handoff     # GDS, LEF, Liberty of both modes, netlist, SPEF and SDC of both levels
     make check-readback-fault   # the views' read-back fails on a view without one scan arc
+    make check-spares-fault     # the spare check fails on a placed partition with a spare untied, removed or moved
     make cases       # regenerates tests/cases/ from the reference model
 
 `make signoff` rebuilds both levels to GDS, runs the sign-off command on
