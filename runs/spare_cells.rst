@@ -106,14 +106,14 @@ on every later stage database of both levels, up to the final one.
 The same check on the base top, which has no spares, failed its cluster,
 count, tile and reach verdicts.
 
-Other runs on the partition with spares:
+Other runs with spares, on the partition and on the trial top:
 
 - CI's gate on the stitched placement passed, with no unconstrained
   endpoint in either mode.
 - Equivalence of the stitched netlist with the RTL (``make ci-equiv``) was
   proved.
 - Early sign-off on the stitched placement passed placement, constrained,
-  exceptions and sdc.
+  exceptions and sdc at both levels.
 - Sign-off with ``--only structure,equiv,rtl,placement,grid,routing,electrical,clocks,slack,constrained``
   on the final layout passed all ten (setup +39.2 ps, hold +12.2 ps).
 - The own clock gating, scan, utilization, SLVT and hold-buffer scripts
@@ -122,6 +122,10 @@ Other runs on the partition with spares:
   once (functional, SS) on the same pair and counted 272 spare clock pins
   apart. Its skew and insertion are not a measurement, because the trial
   top was balanced for the base partition.
+- The scan check (``make check-scan``) shifted all 31 chains of the
+  partition and all 151 of the block in simulation, and the reset check
+  (``make check-reset``) found every control output known on the netlists,
+  both with the final partition and the trial top.
 
 Open
 ----
@@ -131,9 +135,9 @@ Open
   against 4,436.14 in ``runs/signoff.csv``). The figures need a run with
   ``--record`` once the layouts with spares are signed off.
 - The top has not been laid out by make with spares, nor against partition
-  views with spares, and neither level has had a whole sign-off run, DRC,
-  LVS, antenna, power, IR drop, gate-level simulation or the scan shift and
-  reset simulations with spares.
+  views with spares, and neither level has had a whole sign-off run with
+  them. DRC, LVS, antenna, power, IR drop, gate-level simulation, crossings
+  and the flat timing check were not run on layouts with spares.
 - Every spare tie net carries 94 inputs. The layout tool's repair warns that
   these constants hold too many pins and leaves them, as the mark asks.
   Sign-off's electrical check sets no fanout limit and passed.
