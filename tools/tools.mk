@@ -84,3 +84,12 @@ endef
 comma := ,
 empty :=
 space := $(empty) $(empty)
+
+# The ECO's new logic mapped onto the spare cells' masters
+# $(1) new logic, $(2) mapped netlist, $(3) masters
+define run_eco_synth
+	@mkdir -p $(dir $(2))
+	ECO_LOGIC=$(1) ECO_MAPPED=$(2) ECO_MASTERS="$(3)" PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(GATESYN) tools/eco_synth.tcl > $(2).log 2>&1 || { tail -n 30 $(2).log; exit 1; }
+	@grep -h 'FLOW-040' $(2).log
+endef
