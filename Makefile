@@ -11,6 +11,7 @@ include tools/tools.mk
 include flow/flow.mk
 include scripts/checks.mk
 include flow/handoff.mk
+include flow/eco.mk
 
 # RTL of each level, from its design description
 design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))

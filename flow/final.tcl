@@ -3,7 +3,7 @@
 source [file join [file dirname [info script]] common.tcl]
 
 set ::clock_tree_built 1
-open_stage_corners 15_shift_eco
+open_stage_corners [expr {[info exists ::env(FINAL_FROM)] ? $::env(FINAL_FROM) : "15_shift_eco"}]
 global_connect
 
 write_def $build_dir/final.def

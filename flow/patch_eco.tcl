@@ -1,0 +1,138 @@
+# Functional ECO on the routed top: the patched RTL's new logic on spare
+# cells, reconnected in metal only. Cells keep their places; the nets whose
+# pins changed lose their wires and are routed again.
+source [file join [file dirname [info script]] common.tcl]
+
+set ::clock_tree_built 1
+read_corner_liberty $::env(CORNER)
+read_db $::env(ECO_BASE_DB)
+read_constraints
+set_wire_values
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# names in the database escape the brackets of flattened names
+proc eco_find {kind name} {
+  foreach candidate [list $name [string map {[ \\[ ] \\]} $name]] {
+    set object [[block] find$kind $candidate]
+    if {$object ne "NULL"} {
+      return $object
+    }
+  }
+  error "eco: no [string tolower $kind] $name in the base"
+}
+
+set touched [dict create]
+set new_nets 0
+
+proc eco_net {name} {
+  global touched new_nets
+  set net [[block] findNet $name]
+  if {$net eq "NULL"} {
+    set net [[block] findNet [string map {[ \\[ ] \\]} $name]]
+  }
+  if {$net eq "NULL"} {
+    if {![string match eco_net_* $name]} {
+      error "eco: no net $name in the base"
+    }
+    set net [odb::dbNet_create [block] $name]
+    incr new_nets
+  }
+  dict set touched [$net getName] $net
+  return $net
+}
+
+# Frees a spare from its tie net. The tie net's mark is lifted for the
+# change and set again, so that repair keeps off what stays tied.
+proc eco_free {inst} {
+  global touched
+  $inst setDoNotTouch 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    if {![string match spare_tie_* [$net getName]]} {
+      error "eco: [$inst getName] is not a free spare ([$iterm getMTerm] on [$net getName])"
+    }
+    $net setDoNotTouch 0
+    $iterm disconnect
+    $net setDoNotTouch 1
+    dict set touched [$net getName] $net
+  }
+}
+
+proc eco_connect {inst connections} {
+  foreach {pin net_name} $connections {
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL"} {
+      error "eco: [$inst getName] has no pin $pin"
+    }
+    $iterm connect [eco_net $net_name]
+  }
+}
+
+set used {}
+
+proc eco_use_spare {name connections} {
+  global used
+  set inst [eco_find Inst $name]
+  eco_free $inst
+  eco_connect $inst $connections
+  $inst setDoNotTouch 1
+  lappend used $inst
+}
+
+# A spare flop takes its clock from the leaf net of a register beside it
+# that the patched netlist clocks alike.
+proc eco_use_spare_flop {name partners connections} {
+  global used touched
+  set inst [eco_find Inst $name]
+  eco_free $inst
+  set clock [[[eco_find Inst [lindex $partners 0]] findITerm CLK] getNet]
+  [$inst findITerm CLK] connect $clock
+  dict set touched [$clock getName] $clock
+  eco_connect $inst $connections
+  lappend used $inst
+}
+
+proc eco_reconnect {inst_name pin net_name} {
+  global touched
+  set iterm [[eco_find Inst $inst_name] findITerm $pin]
+  set old [$iterm getNet]
+  if {$old ne "NULL"} {
+    dict set touched [$old getName] $old
+    $iterm disconnect
+  }
+  $iterm connect [eco_net $net_name]
+}
+
+file mkdir $build_dir/reports
+
+# the edits, with the global router following them
+global_route -start_incremental
+source $::env(ECO_EDITS)
+
+set rerouted 0
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  incr rerouted
+}
+puts "eco: [llength $used] spares used, $new_nets new nets, $rerouted nets to route again"
+global_route -end_incremental
+
+lassign [split $signal_layers -] bottom_layer top_layer
+detailed_route -output_drc $build_dir/reports/patch_route_drc.rpt \
+  -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
+check_antennas -report_file $build_dir/reports/patch_antenna.rpt
+global_connect
+
+set report [open $build_dir/reports/patch_nets.txt w]
+puts $report [join [lsort [dict keys $touched]] \n]
+close $report
+save_stage 1_patch

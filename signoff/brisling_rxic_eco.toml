@@ -1,0 +1,35 @@
+# Brisling-RXIC top level after the TX I/Q swap ECO, made in metal on the
+# routed base top (signoff/brisling_rxic.toml) with the patches in eco/
+
+include = ["signoff/brisling_rxic.limits.toml", "signoff/brisling_rxic_views.toml"]
+name = "brisling_rxic_eco"
+design = "build/eco/src/design.json"
+patience = 2
+
+[files]
+synth = "build/eco/synth/brisling_rxic.v"
+def = "build/top_eco/final.def"
+gds = "build/top_eco/final.gds"
+
+[frozen]
+start = "build/top/final.def"
+keep = ["base_layers", "placement", "ports", "pins", "pin_order", "outline", "clock_tree"]
+except = ["spare_*"]
+reason = "spare cells are the ECO's to connect: their pins leave the tie nets, and a spare flop joins a leaf of the core_clk tree as a new sink"
+
+# a metal-only change: no cell added or moved, and few nets routed again
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 400
