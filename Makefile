@@ -96,7 +96,7 @@ early-top: $(SYNTH_TOP)/brisling_rxic.v
 
 # continuous integration
 CI_CHAIN_STAGE := $(CHAIN_BUILD)/7_stitch
-CI_STEPS := bench-chain bench-top mutants-chain mutants-top ci-layout layout-checks ci-early ci-equiv
+CI_STEPS := bench-chain bench-top bench-eco mutants-chain mutants-top ci-layout layout-checks ci-early ci-equiv
 .PHONY: test ci-bench $(CI_STEPS)
 
 bench-chain:
@@ -104,6 +104,10 @@ bench-chain:
 
 bench-top:
 	$(SIGNOFF) run signoff/brisling_rxic.toml --only lock,design,bench --out build/signoff/ci_bench_top
+
+# the changed design: the patches applied to a copy, its lock, design and bench
+bench-eco: $(ECO_SRC)/design.json
+	$(SIGNOFF) run signoff/brisling_rxic_eco.toml --only lock,design,bench --out build/signoff/ci_bench_eco
 
 mutants-chain:
 	$(SIGNOFF) run signoff/brx_chain.toml --only coverage,mutants --out build/signoff/ci_mutants_chain
@@ -145,9 +149,10 @@ test:
 cases:
 	python3 model/gen_cases.py
 
-# Every level from the RTL to GDS, then the sign-off command on each level in
-# turn, the partition first, and the project's own checks on the parasitics
-# that those runs extracted. SIGNOFF_FLAGS=--release asks for the release
+# Every level from the RTL to GDS, the top's ECO on its routed base, then the
+# sign-off command on each level in turn, the partition first, and the
+# project's own checks on the parasitics that those runs extracted, for the
+# base top and for the changed one. SIGNOFF_FLAGS=--release asks for the release
 # bars as well.
 SIGNOFF_FLAGS ?=
 .PHONY: signoff
@@ -157,5 +162,10 @@ signoff:
 	$(MAKE) chain-abstract check-view-parasitics
 	$(MAKE) top-final
 	$(SIGNOFF) run signoff/brisling_rxic.toml $(SIGNOFF_FLAGS)
+	$(MAKE) eco-final
+	$(SIGNOFF) run signoff/brisling_rxic_eco.toml $(SIGNOFF_FLAGS)
 	$(MAKE) handoff
 	$(MAKE) -k checks CHECK_CHAIN_SPEF=build/signoff/brx_chain/parasitics/%.spef CHECK_TOP_SPEF=build/signoff/brisling_rxic/parasitics/%.spef
+	$(MAKE) -k checks CHECKS_DIR=build/checks_eco CHECK_DESIGN=$(ECO_SRC)/design.json \
+	  CHECK_TOP_DEF=$(ECO_BUILD)/final.def CHECK_TOP_NETLIST=$(ECO_BUILD)/final.v \
+	  CHECK_CHAIN_SPEF=build/signoff/brx_chain/parasitics/%.spef CHECK_TOP_SPEF=build/signoff/brisling_rxic_eco/parasitics/%.spef

@@ -2,8 +2,9 @@
 # parasitics, each view read back once
 
 HANDOFF_CHAIN_LAYOUT ?= $(CHAIN_BUILD)
-HANDOFF_TOP_LAYOUT ?= $(TOP_BUILD)
-HANDOFF_TOP_PARASITICS ?= build/signoff/brisling_rxic/parasitics
+# The delivered block is the top after its ECO.
+HANDOFF_TOP_LAYOUT ?= build/top_eco
+HANDOFF_TOP_PARASITICS ?= build/signoff/brisling_rxic_eco/parasitics
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_MODES := func shift
 

@@ -3,7 +3,7 @@
 include tools/checks.mk
 
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
-CHECKS_DIR := build/checks
+CHECKS_DIR ?= build/checks
 CHECK_CORNERS := SS TT FF
 
 # final layouts of both levels; a corner's SPEF replaces % in its pattern
@@ -135,7 +135,8 @@ check-scan: $(CHECK_CELL_MODELS)
 
 # control outputs after reset, on the RTL and on the final netlists
 # The RTL's clock gates are kit cells, so the RTL run reads the cell models too.
-CHECK_RTL = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' design.json)
+CHECK_DESIGN ?= design.json
+CHECK_RTL = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(CHECK_DESIGN))
 CHECK_MACRO_MODELS := rtl/macros/fakeram_256x64.sv rtl/macros/fakeregfile_64x64.sv
 
 check-reset: $(CHECK_CELL_MODELS)
