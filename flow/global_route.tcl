@@ -47,6 +47,13 @@ filler_placement $fill_cells
 global_connect
 check_placement
 
+# The incremental pass after repair rips up only around the nets that it
+# changed. At the top that left 64 tracks over, where a whole new route of
+# the repaired placement leaves 19.
+if {[info exists route_again_after_repair] && $route_again_after_repair} {
+  global_route -congestion_report_file $build_dir/reports/congestion_final.rpt -verbose
+}
+
 repair_antennas -jumper_only
 estimate_parasitics -global_routing
 report_timing_summary $build_dir/reports/global_route

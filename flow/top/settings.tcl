@@ -202,6 +202,7 @@ set shift_eco_hold_margin 10
 # the detailed router than the layers below.
 set layer_adjustments {M2-M5 0.2 M6-M7 0.1}
 set route_repair_hooks {quiet_block_nets}
+set route_again_after_repair 1
 set eco_hold_margin 5
 # Fill must match the threshold implant of its neighbours, so every flavour is offered.
 set fill_cells {DECAPx10_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx4_ASAP7_75t_* DECAPx2_ASAP7_75t_* DECAPx1_ASAP7_75t_* FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
