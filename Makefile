@@ -166,6 +166,6 @@ signoff:
 	$(SIGNOFF) run signoff/brisling_rxic_eco.toml $(SIGNOFF_FLAGS)
 	$(MAKE) handoff
 	$(MAKE) -k checks CHECK_CHAIN_SPEF=build/signoff/brx_chain/parasitics/%.spef CHECK_TOP_SPEF=build/signoff/brisling_rxic/parasitics/%.spef
-	$(MAKE) -k checks CHECKS_DIR=build/checks_eco CHECK_DESIGN=$(ECO_SRC)/design.json \
+	$(MAKE) -k checks CHECKS_DIR=build/checks_eco CHECK_DESIGN=$(ECO_SRC)/design.json USED_SPARES=$(ECO_BUILD)/reports/used_spares.txt \
 	  CHECK_TOP_DEF=$(ECO_BUILD)/final.def CHECK_TOP_NETLIST=$(ECO_BUILD)/final.v \
 	  CHECK_CHAIN_SPEF=build/signoff/brx_chain/parasitics/%.spef CHECK_TOP_SPEF=build/signoff/brisling_rxic_eco/parasitics/%.spef

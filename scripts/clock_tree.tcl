@@ -80,9 +80,17 @@ foreach pin [get_pins [lindex $partitions 0]/*] {
 # Spare flops and clock gates have their clock pins tied until an ECO uses
 # them, so they are counted apart.
 set unclocked {}
+# Spares that an ECO has put to use are the design's registers.
+set used_spares {}
+if {[info exists ::env(USED_SPARES)] && $::env(USED_SPARES) ne ""} {
+  set channel [open $::env(USED_SPARES)]
+  set used_spares [split [string trim [read $channel]] \n]
+  close $channel
+}
 set spare_clock_pins 0
 foreach pin [all_registers -clock_pins] {
-  if {[string match spare_* [lindex [split [get_full_name $pin] /] end-1]]} {
+  set owner [lindex [split [get_full_name $pin] /] end-1]
+  if {[string match spare_* $owner] && $owner ni $used_spares} {
     incr spare_clock_pins
     continue
   }

@@ -1,6 +1,7 @@
 """DEF and LEF reading shared by the report scripts."""
 
 import gzip
+import os
 import re
 import sys
 from dataclasses import dataclass
@@ -193,9 +194,25 @@ def logic_cell(master):
     return standard_cell(master) and master.kind != "CORE WELLTAP"
 
 
+def _used_spares():
+    """Spares that an ECO has put to use, listed in the file that USED_SPARES names."""
+    path = os.environ.get("USED_SPARES")
+    if not path:
+        return set()
+    try:
+        return {line.strip() for line in open(path) if line.strip()}
+    except OSError as error:
+        raise InputError(f"USED_SPARES: {error}") from error
+
+
+USED_SPARES = _used_spares()
+
+
 def spare(name):
-    """Spare cells for ECOs, which every figure counts apart from the design's cells."""
-    return name.lstrip("\\").startswith("spare_")
+    """Spare cells for ECOs, which every figure counts apart from the design's
+    cells, unless an ECO has made them part of the design."""
+    name = name.lstrip("\\")
+    return name.startswith("spare_") and name not in USED_SPARES
 
 
 def masters_of(layout, masters):
