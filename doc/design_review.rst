@@ -291,3 +291,93 @@ against the cases in ``tests/cases``, and were not kept.
      - Partition sign-off timing, which checks the gate's enable against the
        same 150 ps input budget, which passes on the gated layout (run
        record *Release 1.0*).
+
+Spare cells and the TX I/Q swap ECO
+-----------------------------------
+
+The spare-cell plan, the ``TX_SWAP`` change and the method of the metal-only
+ECO were reviewed the same way, from the requirements, the specification, the
+interface, the integration notes and the change alone, while the ECO scripts
+were being written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 30 21
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - ``TX_SWAP`` sits in ``u_regs`` at the east end of the band and drives
+       64 selects beside ``u_termgen`` at the west end, about 420 um away in
+       one core cycle. Placed on the nearest spares with no repeater, the
+       first ECO layouts missed setup by 1,131 and then 406 ps at SS, and the
+       stretched base nets of the ``GAIN`` decode broke ``u_regs.gain`` too.
+     - target
+     - The new register sits with its data cone, long new nets get repeaters
+       on spare buffers every 80 um with the first beside the driver, wide
+       inverters get twins, and a base pin pulls a new cell four times as
+       hard as another new cell (integration notes, Metal-only ECO).
+     - Sign-off of the changed top, ``slack`` and ``electrical`` (run record
+       *Release 1.2*)
+   * - E2
+     - The new register's clock leaf is taken from the nearest register that
+       is clocked alike, whatever its arrival; on the first good layout that
+       leaf launched the selects 75.6 ps after the second-stage registers'
+       leaf, which set the ECO's margin.
+     - minor
+     - Kept, since the path meets setup with the leaf it has; the run record
+       gives the skew.
+     - Sign-off of the changed top, ``slack`` (run record *TX I/Q swap ECO*)
+   * - E3
+     - Copies of the RTL that clear ``TX_SWAP`` on a TX reset alone or on an
+       APB reset alone passed every bench run, since only the core reset was
+       applied with the field set.
+     - function
+     - The ``txswap`` run applies ``tx_rst_n`` alone and ``apb_presetn`` alone
+       at their minimum lengths in traffic with the field set, and reads it
+       back.
+     - bench run ``txswap`` of the changed design
+   * - E4
+     - A gain routine written for release 1.1 writes ``GAIN`` with the upper
+       bits zero and so clears ``TX_SWAP`` on a 1.2 block without a trace.
+     - minor
+     - Kept in ``GAIN``, which leaves the decoder and the error rules as they
+       are; the interface now says that software which sets the field owns
+       every ``GAIN`` write, and ``ID`` tells the blocks apart.
+     - interface description, Registers
+   * - E5
+     - One write that changes the gain state and ``TX_SWAP`` does not apply
+       them together: chain c sees the exchanged terms ``d_c + 1`` beats
+       after the first exchanged sample, and the gain after its three-frame
+       dwell.
+     - minor
+     - The interface states both times and recommends changing the field with
+       the chains disabled or without a gain change in the same write.
+     - interface description, Registers; bench run ``txswap`` (both in one
+       write at beat 400)
+   * - E6
+     - The own checks told spares from design cells by name, so a spare that
+       the ECO had put to use (the ``TX_SWAP`` register among them) stayed
+       out of the clock, scan and area figures.
+     - minor
+     - The ECO writes the spares that it used, and the checks of the changed
+       top count those as design cells.
+     - Own checks of the changed top (run record *Release 1.2*)
+   * - E7
+     - The ECO's register is on no scan chain and its reset is held off in
+       scan mode, so in capture it is unknown and its 64 selects are not
+       tested by scan.
+     - minor
+     - Not fixed in metal: a scan-safe select would add logic that the
+       patched RTL lacks. Written down in the integration notes.
+     - integration notes, Metal-only ECO
+   * - E8
+     - The notes said that every placed cell had a spare cluster within
+       reach, but 224 cells of the top in the channels and the strip over the
+       partitions lie up to 75.7 um from one, left out by the check.
+     - minor
+     - The notes now say which cells the reach leaves out and why.
+     - integration notes, Spare cells

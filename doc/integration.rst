@@ -425,19 +425,20 @@ the history SRAM and gets no cluster of its own, and eleven go by logic, so
 the west column, with the term generator, holds five and every cluster serves
 about 640 placed cells. The spares take 1.32% of the partition's core and
 0.82% of the top's free core. Reach is the distance within which every placed
-cell of the design must have a cluster. Its farthest cell was 15.1 um away in
-the partition and 23.7 um at the top.
+cell of the design's regions must have a cluster. Its farthest cell was
+15.1 um away in the partition and 23.7 um at the top. The check leaves out
+the cells in the channels and in the strip over the partitions (224 at the
+top, lane and clock buffers and the test muxes of the clock paths), which lie
+up to 75.7 um from a cluster, since those areas stay plain.
 
-The next known ECO of the top, the TX I/Q swap (*Brisling-RXIC
-specification*, TX path), needs 32 AO22 gates and an inverter beside the term
-generator's second-stage registers (``u_termgen.xi_2`` and ``xq_2``), a flop
-and a few gates beside the ``GAIN`` register in ``u_regs``, and a few gates at
-the APB slave's read data for the new ``ID``. In a trial layout of the top,
-two clusters lay within 17.1 um of all 32 second-stage registers, the nearest
-to the ``GAIN`` register 12.0 um away and the nearest to the read-data
-registers 9.3 um away. On the base layout the path from the second-stage
-registers through the cubic multiplier keeps 72 ps of setup slack at SS (the
-flow's own extraction), which is room for a select and its wire.
+The first ECO of the top, the TX I/Q swap (*Brisling-RXIC specification*,
+TX path), needed 32 AO22 gates beside the term generator's second-stage
+registers (``u_termgen.xi_2`` and ``xq_2``), a flop and a few gates beside the
+``GAIN`` register in ``u_regs`` at the other end of the band, and a few gates
+at the APB slave's read data for the new ``ID``. Two clusters lay within
+17.1 um of all 32 second-stage registers. The path that decided the change's
+timing was not one of those short ones but the new register's output, which
+crosses about 320 um of the band to the 64 select pins (see Metal-only ECO).
 
 Spares serve ECOs alone, so every figure of the design counts them apart. The
 floorplan check's utilization window, the utilization check, the hold-buffer
@@ -461,6 +462,61 @@ the row and site grid, a cluster is spread over more than 6 um, a tile of the
 plan holds no cluster or a placed cell is out of reach. ``make
 check-spares-fault`` shows it failing on copies of the placed partition with
 one input untied, one spare removed and one cluster moved.
+
+Metal-only ECO
+--------------
+
+The block that we deliver is the top after a functional ECO made in metal on
+its routed base. The RTL stays frozen: the change's RTL, model, bench and
+cases are a patch in ``eco/`` that make applies to a copy of the sources
+(``build/eco/src``), and the changed top has its own sign-off configuration,
+``signoff/brisling_rxic_eco.toml``, with the same limits. One ``make
+signoff`` builds both levels' bases, applies the ECO and signs off all three.
+
+The ECO takes these steps, each a make target of ``flow/eco.mk``:
+
+#. Synthesis of the patched top, with the same script and settings as the
+   base.
+#. ``scripts/eco_map.py`` simulates the routed base netlist and the patched
+   one on the same random values of every register, input port and macro
+   output, plus solver patterns for the nets that random values leave
+   constant (an address decode, say). An endpoint (register data, clock gate
+   enable, macro input or output port) is changed when its value differs or
+   its cone reads a register that the base lacks. Its cone in the patched
+   netlist is walked back to nets that the base already has, in either
+   polarity, each proved equal by z3, and the gates passed on the way are the
+   new logic. No tool computes this patch; the equivalence check of the
+   changed layout proves it.
+#. Synthesis maps that logic onto the spare masters alone (AO22, INV, NAND2,
+   NOR2, XOR2 and the buffers).
+#. ``scripts/eco_spares.py`` places each mapped cell on the nearest free spare
+   of its master, from where it would sit between its fixed pins (a pin in
+   the base counts four times as much as another new cell). A new register
+   sits with its data cone. An inverter or buffer with more than 12 loads,
+   or with loads in two places far apart, gets twins; a new net that reaches
+   past 80 um gets repeaters on spare ``BUFx4`` cells, the first beside its
+   driver. A new register takes its clock from the leaf net of the nearest
+   register that the patched netlist clocks alike.
+#. ``flow/patch_eco.tcl`` makes the edits on the routed base: it lifts the
+   marks of the spares it uses, takes their inputs off the tie nets, connects
+   them, moves the changed registers' data pins to the new nets, destroys the
+   wires of every net that it touched and routes those again. No cell is
+   added, removed or moved, and fill stays as it was.
+#. The final stage, GDS merge and extraction, as for any level.
+
+The sign-off configuration of the changed top holds it to its base with a
+``[frozen]`` table against the base's routed DEF (base layers, placement,
+ports, pins, pin order, outline and clock tree, the spares excepted since the
+ECO connects them) and goals of no cell added, moved or removed and at most
+400 nets routed again. Its equivalence check compares the changed layout with
+the resynthesized patched RTL.
+
+A register that an ECO adds on a spare flop is on no scan chain, and its reset
+is the functional one, which scan mode holds off. In scan capture it holds an
+unknown value, and the logic that it drives is not tested by scan. For the TX
+I/Q swap that is ``TX_SWAP`` and the 64 selects of the second-stage muxes.
+The run record of the ECO (*TX I/Q swap ECO*) gives the logic, the spares and
+the figures.
 
 What the views assume
 ---------------------

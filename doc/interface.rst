@@ -132,11 +132,20 @@ inverted feed. It is a field of ``GAIN`` because both describe the TX feed
 that the weights were trained on, and because a free field of an existing
 register leaves the address decoder, the error rules and the APB slave as
 they are. A write sets the gain state and the field together, so software
-changes one with a read-modify-write. The field takes effect for whole
-samples, at the beat that the specification's timing contract gives
-(``swap_lag``), and a read returns the value written. Words already in the
-history keep their orientation until the chains' delays have passed over
-them (*Brisling-RXIC specification*, TX path).
+changes one with a read-modify-write. Note that a gain routine written for
+release 1.1, which writes the gain state with the upper bits zero, clears
+``TX_SWAP`` on a 1.2 block; software that sets the field must own every
+``GAIN`` write, and ``ID`` tells it which block it drives. The field takes
+effect for whole samples, at the beat that the specification's timing
+contract gives (``swap_lag``), and a read returns the value written. Words
+already in the history keep their orientation until the chains' delays have
+passed over them (*Brisling-RXIC specification*, TX path), so chain c sees
+the change ``d_c + 1`` beats after the first exchanged sample, while a gain
+state written in the same access is taken up at a frame start after the
+three-frame dwell. The two don't reach a chain together, so we recommend
+changing ``TX_SWAP`` with the chains disabled, or without a gain change in the
+same write. Only ``core_rst_n`` clears the field; an APB or TX reset alone
+leaves it as it is.
 
 Weight access. A write to ``WDATA0`` stages the low half. A write to ``WDATA1``
 commits ``{pwdata, staged low half}`` to the weight at ``WADDR``. A read of

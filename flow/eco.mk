@@ -79,3 +79,19 @@ $(ECO_BUILD)/final.gds: $(ECO_BUILD)/stamps/gds.sha256
 .PHONY: eco-map eco-final
 eco-map: $(ECO_DIR)/edits.tcl
 eco-final: $(ECO_BUILD)/final.def $(ECO_BUILD)/final.gds
+
+# layout picture of the changed top
+$(ECO_BUILD)/final.png: $(ECO_BUILD)/final.def $(CHAIN_ABSTRACT)/brx_chain.lef flow/picture.tcl
+	$(call run_pnr_line,top,$(ECO_BUILD),flow/picture.tcl,,,SS,picture_final,QT_QPA_PLATFORM=offscreen PICTURE_STAGE=final,$(OPENROAD) -exit -no_splash -threads $(PNR_THREADS))
+
+runs/brisling_rxic_eco_routed.png: $(ECO_BUILD)/final.png flow/shrink_png.py
+	python3 flow/shrink_png.py $< $@ 2
+
+# where the used spares lie against the pins of their nets
+$(ECO_BUILD)/reports/spares_placed.tsv: $(ECO_BUILD)/final.def $(ECO_BUILD)/final.v scripts/eco_report.py
+	python3 scripts/eco_report.py --liberty $(ECO_LIBERTY) --netlist $(ECO_BUILD)/final.v --def $(ECO_BUILD)/final.def \
+	  --used $(ECO_BUILD)/reports/used_spares.txt > $@.tmp && mv $@.tmp $@
+	@tail -n 1 $@
+
+.PHONY: eco-report
+eco-report: $(ECO_BUILD)/reports/spares_placed.tsv
