@@ -136,6 +136,7 @@ set report [open $build_dir/reports/patch_nets.txt w]
 puts $report [join [lsort [dict keys $touched]] \n]
 close $report
 set report [open $build_dir/reports/used_spares.txt w]
+puts $report "level [[block] getName]"
 puts $report [join [lsort [lmap inst $used {$inst getName}]] \n]
 close $report
 save_stage 1_patch

@@ -139,12 +139,16 @@ CHECK_DESIGN ?= design.json
 CHECK_RTL = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(CHECK_DESIGN))
 CHECK_MACRO_MODELS := rtl/macros/fakeram_256x64.sv rtl/macros/fakeregfile_64x64.sv
 
+# the ID that the RTL under check declares
+CHECK_ID = $(shell sed -n "s/.*ID_VALUE = 32'h\([0-9A-Fa-f_]*\);.*/\1/p" $(filter %/brx_apb_slave.sv,$(CHECK_RTL)) | tr -d _)
+
 check-reset: $(CHECK_CELL_MODELS)
-	$(call run_check_simulation,$(CHECK_CELL_MODELS) $(CHECK_RTL) $(CHECK_MACRO_MODELS) scripts/reset_xcheck_tb.sv,reset_xcheck_tb,,\
+	@test -n "$(CHECK_ID)" || { echo "FAIL reset four-state: no ID_VALUE in the APB slave of $(CHECK_DESIGN)"; exit 1; }
+	$(call run_check_simulation,$(CHECK_CELL_MODELS) $(CHECK_RTL) $(CHECK_MACRO_MODELS) scripts/reset_xcheck_tb.sv,reset_xcheck_tb,+id=$(CHECK_ID),\
 	  $(CHECKS_DIR)/reset/rtl.log)
 	grep '^PASS reset four-state' $(CHECKS_DIR)/reset/rtl.log | sed 's/^PASS /PASS RTL /'
 	$(call run_check_simulation,$(CHECK_CELL_MODELS) rtl/common/brx_pkg.sv $(CHECK_MACRO_MODELS) $(CHECK_TOP_NETLIST) \
-	  $(CHECK_CHAIN_NETLIST) scripts/reset_xcheck_tb.sv,reset_xcheck_tb,,$(CHECKS_DIR)/reset/netlist.log)
+	  $(CHECK_CHAIN_NETLIST) scripts/reset_xcheck_tb.sv,reset_xcheck_tb,+id=$(CHECK_ID),$(CHECKS_DIR)/reset/netlist.log)
 	grep '^PASS reset four-state' $(CHECKS_DIR)/reset/netlist.log | sed 's/^PASS /PASS netlist /'
 
 define newline

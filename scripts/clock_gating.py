@@ -62,9 +62,9 @@ def main():
     # Spare flops and gates have their clock pins tied and wait for an ECO, so
     # they are counted apart.
     leaves_by_path = {path: (master, pins) for path, master, pins in leaves}
-    spares = [(path, master) for path, master, _ in leaves if spare(path.split("/")[-1])]
-    total_flops = sum(1 for path, master, _ in leaves if FLOP.match(master) and not spare(path.split("/")[-1]))
-    gates = [(path, pins) for path, master, pins in leaves if GATE.match(master) and not spare(path.split("/")[-1])]
+    spares = [(path, master) for path, master, _ in leaves if spare(path, arguments.top)]
+    total_flops = sum(1 for path, master, _ in leaves if FLOP.match(master) and not spare(path, arguments.top))
+    gates = [(path, pins) for path, master, pins in leaves if GATE.match(master) and not spare(path, arguments.top)]
     if total_flops == 0:
         fail(f"no flops in {arguments.top}")
 

@@ -84,13 +84,13 @@ set unclocked {}
 set used_spares {}
 if {[info exists ::env(USED_SPARES)] && $::env(USED_SPARES) ne ""} {
   set channel [open $::env(USED_SPARES)]
-  set used_spares [split [string trim [read $channel]] \n]
+  set used_spares [lrange [split [string trim [read $channel]] \n] 1 end]
   close $channel
 }
 set spare_clock_pins 0
 foreach pin [all_registers -clock_pins] {
-  set owner [lindex [split [get_full_name $pin] /] end-1]
-  if {[string match spare_* $owner] && $owner ni $used_spares} {
+  set owner [join [lrange [split [get_full_name $pin] /] 0 end-1] /]
+  if {[string match spare_* [lindex [split $owner /] end]] && $owner ni $used_spares} {
     incr spare_clock_pins
     continue
   }

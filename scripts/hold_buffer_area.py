@@ -216,7 +216,7 @@ def main():
             cell_area = hold_area = 0.0
             hold = {}
             for component, master in masters_of(layout, masters):
-                if not standard_cell(master) or spare(component.name):
+                if not standard_cell(master) or spare(component.name, layout.design):
                     continue
                 cell_area += master.area
                 if pattern.search(component.name):

@@ -195,24 +195,33 @@ def logic_cell(master):
 
 
 def _used_spares():
-    """Spares that an ECO has put to use, listed in the file that USED_SPARES names."""
+    """Spares that an ECO has put to use, from the file that USED_SPARES names:
+    a first line 'level NAME', then one instance of that level a line."""
     path = os.environ.get("USED_SPARES")
     if not path:
-        return set()
+        return None, set()
     try:
-        return {line.strip() for line in open(path) if line.strip()}
+        lines = [line.strip() for line in open(path) if line.strip()]
     except OSError as error:
         raise InputError(f"USED_SPARES: {error}") from error
+    if not lines or not lines[0].startswith("level "):
+        raise InputError(f"USED_SPARES: {path} does not start with its level")
+    return lines[0].split()[1], set(lines[1:])
 
 
-USED_SPARES = _used_spares()
+USED_LEVEL, USED_SPARES = _used_spares()
 
 
-def spare(name):
+def spare(name, level):
     """Spare cells for ECOs, which every figure counts apart from the design's
-    cells, unless an ECO has made them part of the design."""
+    cells, unless an ECO of their level has made them part of the design. The
+    name is a cell of the given level, or a path from it, whose cells lie in a
+    partition where the path has a slash."""
     name = name.lstrip("\\")
-    return name.startswith("spare_") and name not in USED_SPARES
+    if not name.split("/")[-1].startswith("spare_"):
+        return False
+    used = "/" not in name and level == USED_LEVEL and name in USED_SPARES
+    return not used
 
 
 def masters_of(layout, masters):

@@ -110,12 +110,18 @@ module reset_xcheck_tb;
     apb_pwrite <= 1'b0;
   endtask
 
+  // The ID that the design under check must read, from its RTL
+  logic [31:0] expected_id;
+
   initial begin
     logic [31:0] read_data;
     logic error;
+    if (!$value$plusargs("id=%h", expected_id)) begin
+      $fatal(1, "reset_xcheck_tb: no +id= given");
+    end
     #(CHECK_FROM + 100.0);
     access(1'b0, 12'h000, '0, read_data, error);
-    if (read_data !== 32'h4252_5831 || error !== 1'b0) begin
+    if (read_data !== expected_id || error !== 1'b0) begin
       $error("reset_xcheck_tb: ID read gave %h with pslverr %b", read_data, error);
       unknown++;
     end

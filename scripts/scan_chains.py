@@ -118,11 +118,17 @@ def main():
 
     scan_flops = [path for path, master, _ in leaves if SCAN_FLOP.match(master)]
     # Spare flops are plain flops with their pins tied, never stitched.
-    spare_flops = [path for path, master, _ in leaves if spare(path.split("/")[-1]) and not SCAN_FLOP.match(master)
+    spare_flops = [path for path, master, _ in leaves if spare(path, arguments.top) and not SCAN_FLOP.match(master)
                    and master.startswith("DFF")]
-    spare_scan = [path for path in scan_flops if spare(path.split("/")[-1])]
+    spare_scan = [path for path in scan_flops if spare(path, arguments.top)]
     if spare_scan:
         failures.append(f"{len(spare_scan)} spares are scan flops, such as {spare_scan[0]}")
+    # A spare flop that an ECO has put to use is a design register on no
+    # chain; it is named here, since scan can't test it.
+    eco_flops = [path for path, master, _ in leaves if master.startswith("DFFHQN") and path.split("/")[-1].startswith("spare_")
+                 and not spare(path, arguments.top)]
+    for path in eco_flops:
+        print(f"note: {path} is an ECO's register on a spare flop, on no chain")
     off_chain = [path for path in scan_flops if path not in on_chain]
     if off_chain:
         failures.append(f"{len(off_chain)} scan flops on no chain, such as {off_chain[0]}")
@@ -135,7 +141,7 @@ def main():
         print(f"fault: {failure}")
     print(f"{verdict} scan chains {arguments.top}: {len(chains)} chains, {len(on_chain)} of {len(scan_flops)} scan flops, "
           f"longest {max(lengths, default=0)} (limit {arguments.limit}), shortest {min(lengths, default=0)}; "
-          f"{len(spare_flops)} spare flops apart, on no chain")
+          f"{len(spare_flops)} spare flops apart and {len(eco_flops)} ECO registers, on no chain")
     return 0 if verdict == "PASS" else 1
 
 

@@ -28,7 +28,7 @@ def main():
             for component, master in masters_of(layout, masters):
                 if not logic_cell(master):
                     continue
-                if spare(component.name):
+                if spare(component.name, layout.design):
                     spares += 1
                     continue
                 match = FLAVOUR.search(master.name)

@@ -26,8 +26,8 @@ def main():
         # utilization: standard cells with taps, no fill, decap or spares, over the core
         partition = read_def(arguments.partition)
         cells = [(component, master) for component, master in masters_of(partition, masters) if standard_cell(master)]
-        area = sum(master.area for component, master in cells if not spare(component.name))
-        spare_area = sum(master.area for component, master in cells if spare(component.name))
+        area = sum(master.area for component, master in cells if not spare(component.name, partition.design))
+        spare_area = sum(master.area for component, master in cells if spare(component.name, partition.design))
         utilization = 100.0 * area / partition.core_area
         x0, y0, x1, y1 = partition.core
         low, high = arguments.target - arguments.tolerance, arguments.target + arguments.tolerance
@@ -37,7 +37,7 @@ def main():
         print(f"{verdict} utilization {partition.design}: {area:.1f} um2 of cells and taps over a "
               f"{x1 - x0:.3f} x {y1 - y0:.3f} um core ({partition.core_area:.1f} um2), {utilization:.2f}% "
               f"(target {arguments.target:g}%, accepted {low:g} to {high:g}%) from {arguments.partition}")
-        print(f"spares {partition.design}: {sum(1 for component, _ in cells if spare(component.name))} cells, "
+        print(f"spares {partition.design}: {sum(1 for component, _ in cells if spare(component.name, partition.design))} cells, "
               f"{spare_area:.1f} um2 ({100.0 * spare_area / partition.core_area:.2f}% of the core), apart from the above")
 
         # channels: gaps between partitions that stand side by side
