@@ -34,6 +34,9 @@ Run                              Stage reached  WNS       TNS      Hold         
 ``brisling_rxic`` sign-off 7     GDS, released  +56.8     0        +16.1 func FF    67        0 / 0    3,865
 ``brx_chain`` spares             GDS            +37.5     0        +13.7            1         0 / n/a  4,453
 ``brisling_rxic`` spares, trial  GDS            +74.1     0        +13.5            86        0 / n/a  4,112
+``brx_chain`` sign-off 11        GDS, recorded  +39.2     0        +12.2 shift FF   1         0 / 0    4,529
+``brisling_rxic`` sign-off 8     GDS, recorded  +60.0     0        +14.9 func FF    19        0 / 0    3,980
+``brisling_rxic`` ECO 1          GDS, judged    +59.0     0        +14.9 func FF    19        0 / 0    3,980
 ===============================  =============  ========  =======  ===============  ========  =======  ========
 
 The sign-off rows give sign-off's figures, the other rows the flow's own on
@@ -56,6 +59,11 @@ extracted or estimated wires. Records:
 - *Spare cells* (``spare_cells.rst``): both levels with spare cells, the top
   as a trial from a copy of its base placement. Their area leaves the spares
   out.
+- *TX I/Q swap ECO* (``eco_tx_swap.rst``): the spare-cell bases signed off
+  (sign-off 11 of the partition, 8 of the top) and the ECO on the top's
+  routed base, whose first whole run (ECO 1) failed only its record check,
+  since the changed top had no row in ``runs/signoff.csv`` yet. From these
+  rows on, the area counts the spares.
 
 The overflow is the global route's figure against the capacity less the
 layer adjustment. In sign-off 2 of the top every such edge still had free
