@@ -7,9 +7,11 @@ complex weights, subtracts the sum from the received sample and trains the
 weights by sign-error LMS on the residual. It is built in ASAP7 at
 983.04 MHz as one top level (`brisling_rxic`) and one hardened chain
 partition (`brx_chain`) placed four times, with nine SRAM macros. Most
-registers that load once a beat or less run behind ICG clock gates.
+registers that load once a beat or less run behind ICG clock gates. Both
+levels carry spare cells, and the delivered top adds the `TX_SWAP` control
+(I and Q of the TX samples exchanged) as a metal-only ECO on its routed base.
 
-![brisling_rxic routed](runs/brisling_rxic_routed.png)
+![brisling_rxic routed, after its ECO](runs/brisling_rxic_eco_routed.png)
 
 The design is described in `doc/`: the specification (*Brisling-RXIC
 specification*), the ports and registers (*Brisling-RXIC interface*), the
@@ -19,70 +21,78 @@ steps each one runs are listed in `tools/README.rst`.
 
 ## Status
 
-**Release 1.1, signed off.** Both levels give SIGNOFF PASS with the sign-off
-command's release bars, the lock check included, in one `make signoff
-SIGNOFF_FLAGS=--release` from a clean clone of commit 811c2be beside the
-project's own checkout (`brx_chain` 28 checks passed, `brisling_rxic` 30), and
-every own check and every hand-off read-back passes on the same layouts (run
-record *Release 1.1*, `runs/release_1_1.rst`). `signoff/pending` is empty.
+**Release 1.2.** The sign-off command gives SIGNOFF PASS for the partition,
+the base top and the changed top (the delivered block), and every own check
+passes, on the working build of 2026-12-24 (run records *TX I/Q swap ECO* and
+*Release 1.2*, `runs/release_1_2.rst`, which also holds the clean release
+run). `signoff/pending` is empty.
 
-Each level's timing views now cover both modes, the partition's views are
-written on sign-off's parasitics and read back before the top's layout, and
-the layout flow's timing agrees with sign-off's (*Hand-off views*, *Layout
-timer against sign-off*).
+Changed since release 1.1:
 
-Still short of an aim but not of a target: the top's global route ends 67
-tracks over the derated capacity at the weight banks' pin edges, where the
-aim was none, and the detailed router finishes clean (*Top global-route
-overflow*). Against release 1.0 the re-laid top has less margin on flat
-`core_clk` insertion (580.2 ps of 595) and skew, as *Release 1.1* explains.
+- Spare cells in both levels (36-cell clusters: 24 in each partition, 40 at
+  the top), placed by the flow, held to their plan by the floorplan check and
+  counted apart from the design's cells (integration notes, *Spare cells*).
+- `GAIN[24]` `TX_SWAP` exchanges I and Q of every TX sample ahead of the term
+  generator, and `ID` reads 32'h4252_5832 (*Brisling-RXIC interface*). The
+  RTL in `rtl/` is release 1.1's, frozen; the change is the patch in `eco/`,
+  made in metal on the routed base top with 62 spares and 351 nets routed
+  again, no cell added or moved (*TX I/Q swap ECO*).
+- The top's global route is redone whole after repair, which brought the
+  overflow from 67 tracks to 19, the aim. Flat `core_clk` insertion at SS is
+  560.2 ps against 580.2 in release 1.1 and 536.2 in 1.0 (limit 595); taking
+  `BUFx4` out of the tree again gave 569.8 ps in the flow and 3,318 hold
+  buffers, so the tree was left as it is.
 
 ## Targets and measured results
 
-Every figure below is from the release run of commit 811c2be (`make signoff
-SIGNOFF_FLAGS=--release` from a clean clone, record *Release 1.1* in
-`runs/release_1_1.rst`): sign-off's figures from its run of each level, the
-own checks from `make checks` on the parasitics of those runs, and the bench
-figures from the sign-off bench.
+The delivered block is the top after its ECO, with the partition of the same
+build. Sign-off's figures are from its runs of the partition and of the
+changed top, the own checks from `make checks` on the parasitics of those
+runs, and the bench figures from the sign-off bench of the changed design
+(run record *Release 1.2*).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | throughput, `cycles_per_residual` | at most 8 | 8 | bench, run workload |
 | weight loop, `weight_loop_cycles` | at most 24 | 20 | bench, every run |
 | RX to residual, `rx_to_residual_cycles` | at most 20 | 6 | bench, every run |
-| setup, both modes, SS/TT/FF, per level | slack >= 0 | partition +29.6 ps, top +56.8 ps (SS) | sign-off slack |
-| hold, both modes, SS/TT/FF, per level | slack >= 0 | partition +10.0 ps (shift, FF), top +16.1 ps (FF) | sign-off slack |
-| setup and hold, flat, func | slack >= 0 | setup +29.5 ps (SS), hold +13.2 ps (FF) | flat timing check |
-| setup and hold, flat, shift | slack >= 0 | setup +332.9 ps (SS), hold +3.0 ps (FF), `scan_en` held and free | flat timing check |
-| hold buffers | under 8% | partition 4.09%, top 4.62% | hold-buffer check |
-| `core_clk` skew | 80 ps partition, 100 ps flat | 16.5 ps, 52.4 ps (SS) | clock check |
-| `core_clk` insertion | 350 ps partition, 595 ps flat | 176.0 ps, 580.2 ps (SS) | clock check |
-| SLVT | at most 25% | partition 3.30%, top 4.20% | SLVT check |
-| partition utilization | 58% routed | 56.87% (accepted 54 to 62%) | utilization check |
+| setup, both modes, SS/TT/FF, per level | slack >= 0 | partition +39.2 ps, top +59.0 ps (SS) | sign-off slack |
+| hold, both modes, SS/TT/FF, per level | slack >= 0 | partition +12.2 ps (shift, FF), top +14.9 ps (FF) | sign-off slack |
+| setup and hold, flat, func | slack >= 0 | setup +37.5 ps (SS), hold +13.7 ps (FF) | flat timing check |
+| setup and hold, flat, shift | slack >= 0 | setup +224.6 ps (SS), hold +11.7 ps (FF), `scan_en` held and free | flat timing check |
+| hold buffers | under 8% | partition 4.02%, top 3.80% | hold-buffer check |
+| `core_clk` skew | 80 ps partition, 100 ps flat | 20.1 ps, 78.8 ps (SS) | clock check |
+| `core_clk` insertion | 350 ps partition, 595 ps flat | 172.2 ps, 560.2 ps (SS) | clock check |
+| SLVT | at most 25% | partition 5.12%, top 3.39% | SLVT check |
+| partition utilization | 58% routed | 56.73% of design cells, 1.32% of spares beside (accepted 54 to 62%) | utilization check |
 | channels | at most 12 um | 10.044 um | utilization check |
 | layers | M1-M5, M1-M7, M8-M9 power | met | sign-off routing |
-| static IR drop | 2.0% partition, 1.0% top | 0.25%, 0.72% | sign-off ir |
+| static IR drop | 2.0% partition, 1.0% top | 0.23%, 0.72% | sign-off ir |
 | scan chains | at most 250, inside one level | 219 longest, 151 chains | scan check |
 | slew, capacitance, fanout | Liberty and SDC | met at both levels | sign-off electrical |
 | DRC, LVS | clean | clean at both levels | sign-off drc, lvs |
 | coverage, lines and branches | 90% | partition 100%, 100%; top 98.8%, 98.7% | sign-off coverage |
 | mutants (all, control) | 85%, 70% | partition 100%, 90%; top 93.3%, 95% | sign-off mutants |
 | outline (goal) | 7,951 um2, 55,857 um2 | 7,950.4 um2, 55,857 um2 | sign-off goals |
+| ECO: cells added, moved, removed (goal) | 0 | 0, 0, 0 | sign-off frozen, goals |
+| ECO: nets routed again (goal) | at most 400 | 351 | sign-off frozen, goals |
+| top global-route overflow (aim) | 0 to 19 tracks | 19 | layout flow |
 
 The block is 571.482 x 97.74 um (5.85:1). Figures that rest on the SRAMs'
 typical-only views or on their assumed power are estimates.
 
 ## Power
 
-Sign-off's power at TT on the workload run (run record *Release 1.1*):
+Sign-off's power at TT on the workload run of the changed design (run
+record *Release 1.2*):
 
 | Part | Power | Source |
 |---|---|---|
-| `brx_chain`, one partition | 15.11 mW | partition sign-off |
-| `brisling_rxic`, own cells | 10.19 mW | top sign-off, total less macros |
+| `brx_chain`, one partition | 15.10 mW | partition sign-off |
+| `brisling_rxic`, own cells | 10.12 mW | changed top's sign-off, total less macros |
 | SRAMs at the specification's estimates (8 x 2.0 + 3.0 mW) | 19.0 mW | specification, Targets |
-| block, sum at those estimates (4 x 15.11 + 10.19 + 19.0) | 89.6 mW | |
-| block, sign-off's figure | 135.89 mW | top sign-off |
+| block, sum at those estimates (4 x 15.10 + 10.12 + 19.0) | 89.5 mW | |
+| block, sign-off's figure | 135.76 mW | changed top's sign-off |
 
 Sign-off's block figure counts each partition at its own run's power and each
 SRAM at the specification's estimate plus the power that its Liberty view
@@ -123,7 +133,11 @@ Counts are from `make synth-chain synth-top` (summary.txt of each level). The
 spare cells for metal-only ECOs are added by the layout flow from release 1.2
 on and counted apart from the design's cells in every figure: 24 clusters and
 103.9 um2 in each partition, 40 clusters and 173.2 um2 at the top
-(integration notes, *Spare cells*, and run record *Spare cells*).
+(integration notes, *Spare cells*, and run record *Spare cells*). The
+ECO of the top put 62 of its spares to use (36 AO22, 7 INV, 6 NAND2, 8 NOR2,
+4 BUFx4 and a flop); the patched top synthesizes to 15,682 cells and 5,809
+flops, which the changed layout carries on its base's cells and those spares
+(*TX I/Q swap ECO*).
 
 ## Building and testing
 
@@ -135,17 +149,22 @@ on and counted apart from the design's cells in every figure: 24 clusters and
     make handoff     # GDS, LEF, Liberty of both modes, netlist, SPEF and SDC of both levels
     make check-readback-fault   # the views' read-back fails on a view without one scan arc
     make check-spares-fault     # the spare check fails on a placed partition with a spare untied, removed or moved
+    make eco-final   # the ECO on the routed top: build/top_eco
+    make bench-eco   # the changed design's lock, design and bench checks
     make cases       # regenerates tests/cases/ from the reference model
 
-`make signoff` rebuilds both levels to GDS, runs the sign-off command on
-each, builds the hand-off views and runs the own checks (65 minutes on this
-machine in the release 1.1 run). The partition's views are written on a
+`make signoff` rebuilds both levels to GDS, applies the top's ECO (the
+patches in `eco/` on a copy of the sources, mapped onto the routed base's
+spares), runs the sign-off command on the partition, the base top and the
+changed top, builds the hand-off views of the partition and of the changed
+top, and runs the own checks on both tops. The partition's views are written on a
 sign-off parasitics run of the routed partition and read back before the
 top's layout starts. `make signoff SIGNOFF_FLAGS=--release` asks the sign-off
 command for its release bars as well.
 
 `make test` runs, at both levels, the sign-off command's lock, design and
-bench checks, then coverage and mutants; the partition's flow through scan
+bench checks, the same for the changed design (the patches in `eco/` applied
+to a copy), then coverage and mutants; the partition's flow through scan
 stitching with its gate (unconstrained endpoints, constraints that match
 nothing, macros, supplies); the floorplan checks of both placed levels; early
 sign-off of both levels on their stitched placements, the top's after the
@@ -155,7 +174,8 @@ beside a release run).
 
 The project needs the machine's `signoff` command (its sign-off), the
 synthesis, layout, simulation and equivalence tools listed in
-`tools/README.rst`, OpenROAD for pictures, Verilator and Python 3. `build/`
+`tools/README.rst`, OpenROAD for pictures, Verilator, Python 3, `patch`, and
+z3 for the ECO's proofs. `build/`
 holds every result and can be a link to a cache folder.
 
 ## Layout of the repository
@@ -170,6 +190,7 @@ holds every result and can be a link to a cache folder.
 | `flow/` | layout stages and settings, hand-off views |
 | `scripts/` | the project's own checks beside sign-off |
 | `signoff/` | sign-off configurations, locked limits and pending items |
+| `eco/` | the patch of the top's ECO (RTL, model, bench and cases) |
 | `tools/` | everything that names a particular tool |
 | `runs/` | run records, report excerpts and layout pictures |
 | `doc/` | specification, interface, integration notes, verification plan, design review |
