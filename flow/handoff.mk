@@ -5,6 +5,12 @@ HANDOFF_CHAIN_LAYOUT ?= $(CHAIN_BUILD)
 # The delivered block is the top after its ECO.
 HANDOFF_TOP_LAYOUT ?= build/top_eco
 HANDOFF_TOP_PARASITICS ?= build/signoff/brisling_rxic_eco/parasitics
+# The ECO changed only the final database, so the hold-buffer report of the
+# changed top reads its base's stages before that, and counts the spares that
+# the ECO used as design cells.
+HANDOFF_STAGES_brisling_rxic ?= $(TOP_BUILD)
+HANDOFF_USED_SPARES_brisling_rxic ?= $(HANDOFF_TOP_LAYOUT)/reports/used_spares.txt
+handoff_stage_db = $(if $(filter final,$(2)),$(3),$(or $(HANDOFF_STAGES_$(1)),$(3)))/$(2).odb
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_MODES := func shift
 
@@ -128,12 +134,12 @@ $(HANDOFF_DIR)/$(2)/$(2)_$(mode).sdc: $(HANDOFF_DIR)/$(2)/stamps/sdc_$(mode).sha
 
 # hold buffers of each stage database, then the report
 $(foreach stage,$(HANDOFF_HOLD_STAGES),
-$(HANDOFF_DIR)/$(2)/stamps/hold_$(stage).sha256: FORCE $(3)/$(stage).odb
+$(HANDOFF_DIR)/$(2)/stamps/hold_$(stage).sha256: FORCE $(call handoff_stage_db,$(2),$(stage),$(3))
 	$$(call content_stamp,$$@,$$(filter-out FORCE,$$^) flow/handoff_hold_names.tcl,$$(FLOW_SETTINGS) | $$(HOLD_BUFFER_PATTERN))
 
 $(HANDOFF_DIR)/$(2)/hold/$(stage).txt: $(HANDOFF_DIR)/$(2)/stamps/hold_$(stage).sha256
 	$$(call run_pnr,$(1),$(HANDOFF_DIR)/$(2),flow/handoff_hold_names.tcl,$(6),$(5),SS,hold_$(stage),\
-	  HANDOFF_DB=$(3)/$(stage).odb HOLD_BUFFER_PATTERN='$$(HOLD_BUFFER_PATTERN)' HANDOFF_NAMES=$$@)
+	  HANDOFF_DB=$(call handoff_stage_db,$(2),$(stage),$(3)) HOLD_BUFFER_PATTERN='$$(HOLD_BUFFER_PATTERN)' HANDOFF_NAMES=$$@)
 )
 
 $(HANDOFF_DIR)/$(2)/stamps/hold_buffers.sha256: FORCE $(3)/final.def $(foreach stage,$(HANDOFF_HOLD_STAGES),$(HANDOFF_DIR)/$(2)/hold/$(stage).txt)
@@ -141,7 +147,8 @@ $(HANDOFF_DIR)/$(2)/stamps/hold_buffers.sha256: FORCE $(3)/final.def $(foreach s
 
 # A report over budget is left beside the target as .new, and make fails.
 $(HANDOFF_DIR)/$(2)/$(2)_hold_buffers.rst: $(HANDOFF_DIR)/$(2)/stamps/hold_buffers.sha256
-	python3 scripts/hold_buffer_area.py --level $(2)=$(3)/final.def $$(addprefix --lef ,$$(HANDOFF_LEFS)) \
+	$(if $(HANDOFF_USED_SPARES_$(2)),USED_SPARES=$(HANDOFF_USED_SPARES_$(2))) \
+	  python3 scripts/hold_buffer_area.py --level $(2)=$(3)/final.def $$(addprefix --lef ,$$(HANDOFF_LEFS)) \
 	  --pattern '$$(HOLD_BUFFER_PATTERN)' --limit $$(HOLD_BUFFER_LIMIT_PCT) --report $$@.new \
 	  $(foreach stage,$(HANDOFF_HOLD_STAGES),--stage $(2):$(stage)=$(HANDOFF_DIR)/$(2)/hold/$(stage).txt)
 	mv $$@.new $$@

@@ -71,12 +71,13 @@ foreach line [split [read_file $annotation_report] \n] {
 set setup_report $report_path.check_setup
 check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks > $setup_report
 set unconstrained {}
+set unclocked {}
 set heading ""
 set notes {}
 foreach line [split [read_file $setup_report] \n] {
   if {[regexp {^Warning:} $line]} {
     set heading $line
-    if {![string match "*unconstrained endpoints*" $line]} {
+    if {![string match "*unconstrained endpoints*" $line] && ![string match "*unclocked register/latch pins*" $line]} {
       lappend failures "check_setup: $line"
     }
   } elseif {[regexp {^\[WARNING} $line]} {
@@ -84,6 +85,21 @@ foreach line [split [read_file $setup_report] \n] {
     lappend notes $line
   } elseif {[regexp {^\s+(\S+)$} $line -> item] && [string match "*unconstrained endpoints*" $heading]} {
     lappend unconstrained $item
+  } elseif {[regexp {^\s+(\S+)$} $line -> item] && [string match "*unclocked register/latch pins*" $heading]} {
+    lappend unclocked $item
+  }
+}
+
+# Spare flops and clock gates wait for an ECO with their clock pins on their
+# cluster's tie net, so they are the only clock pins allowed without a clock.
+set spare_clock_pins 0
+foreach item $unclocked {
+  set pin [get_pins -quiet $item]
+  set net [expr {[llength $pin] == 1 ? [get_nets -quiet -of_objects $pin] : {}}]
+  if {[llength $net] == 1 && [string match spare_tie_* [get_full_name $net]]} {
+    incr spare_clock_pins
+  } else {
+    lappend failures "check_setup: register clock pin $item has no clock"
   }
 }
 
@@ -120,6 +136,7 @@ puts $channel "worst slack (ps): $figures"
 puts $channel "queries matching nothing [llength $unmatched], unconstrained endpoints [llength $unconstrained], loaded drivers without parasitics $unannotated"
 puts $channel "inputs that drive nothing: [llength $unread] [join $unread { }]"
 puts $channel "endpoints bounded by set_max_delay alone: [llength $bounded] [join $bounded { }]"
+puts $channel "spare clock pins on their tie nets, without a clock: $spare_clock_pins"
 foreach note $notes {
   puts $channel "note: $note"
 }

@@ -148,7 +148,10 @@ def trace_hold_buffers(layout, masters, directions, ports, nets, pattern):
                         next_frontier.extend(outputs.get(owner, []))
             frontier = next_frontier
         if not nearest:
-            raise InputError(f"{layout.design}: hold buffer {name} reaches no endpoint")
+            # A metal-only ECO moves an endpoint off its old net and can't
+            # remove the buffers there, so they stay without a load.
+            found[name] = (UNLOADED, [])
+            continue
         counts = Counter(group_of(owner, pin) for owner, pin in nearest)
         group = sorted(counts.items(), key=lambda item: (-item[1], item[0]))[0][0]
         found[name] = (group, [pair for pair in nearest if group_of(*pair) == group])
@@ -156,6 +159,7 @@ def trace_hold_buffers(layout, masters, directions, ports, nets, pattern):
 
 
 HEADER = re.compile(r"^# (\S+): (\d+) hold buffers$")
+UNLOADED = "(no load, left so by an ECO)"
 
 
 def read_names(path):
