@@ -329,6 +329,10 @@ def level_details(name, path, layout, masters, directions, pattern, hold, cell_a
               "and logic. A group is the endpoint's instance name without bit indexes or cell suffix, with",
               f"its pin. The {group_count} largest groups by area are listed.", ""]
     lines += table(("Endpoint group", "Endpoints", "Hold buffers", "Area (um2)", "Mostly from"), group_rows)
+    if UNLOADED in groups:
+        count, area = groups[UNLOADED][0], groups[UNLOADED][1]
+        lines += ["", f"{count} hold buffers ({area:.2f} um2) drive no endpoint any more: a metal-only ECO moved",
+                  "the endpoints that they padded to new nets and could not remove them."]
     return lines, databases
 
 
