@@ -5,12 +5,14 @@ Brisling-RXIC is a strip of 571.482 x 97.74 um that sits in the modem's
 baseband row between the RX DFE to the north and the demodulator to the south.
 It holds one top level (``brisling_rxic``) with nine SRAM macros and four
 copies of the hardened chain partition (``brx_chain``). We hand over views of
-both levels. The ports and registers are described in *Brisling-RXIC
+both levels; the top's are those of the changed top, after the metal-only ECO
+that added ``TX_SWAP`` (see Metal-only ECO). The ports and registers are described in *Brisling-RXIC
 interface*, and the timing on the beat grid in *Brisling-RXIC specification*.
 
-Every measured figure here comes from the release run of commit 811c2be
-(run record *Release 1.1*), which rebuilt both levels from a clean checkout.
-Both levels are signed off there, and every own check passes.
+Every measured figure here comes from the release 1.2 run (run record
+*Release 1.2*), which rebuilt both levels and the ECO from a clean checkout,
+unless a section names another run. The partition, the base top and the
+changed top are signed off there, and every own check passes.
 
 Views
 -----
@@ -18,7 +20,8 @@ Views
 ``make handoff`` writes the views of each level into
 ``build/handoff/<level>/``, from the final layout and the parasitics that
 sign-off extracted, and reads each one back before it lists them with their
-checksums in ``build/handoff/views.sha256``. The partition's views are made
+checksums in ``build/handoff/views.sha256``. The block's views come from the
+changed top (``build/top_eco``) and the parasitics of its own sign-off run. The partition's views are made
 first, from a sign-off parasitics run on the routed partition, and the top's
 layout starts only once they have been read back. The top is laid out and
 signed off against them.
@@ -117,7 +120,7 @@ block's M6 straps meet.
 
 The static IR-drop limit is 3% per rail, split between the levels because
 their drops add: 2.0% inside a partition and 1.0% in the top. Sign-off read
-0.25% in the partition and 0.72% in the top (*Release 1.0*). The drop from
+0.23% in the partition and 0.72% in the changed top (*Release 1.2*). The drop from
 the bumps to the block's M9 pins is the integrator's and comes on top of the
 3%. Each 64x64 SRAM was taken at 2.0 mW and the 256x64 at 3.0 mW, which are
 estimates.
@@ -131,10 +134,10 @@ of each period and hold uncertainty 8 ps.
 ==============  ================================  ==========  =================================================
 Clock           Source, pin                       Period      Measured in the release run
 ==============  ================================  ==========  =================================================
-``core_clk``    sample-rate PLL, east             1.01725 ns  insertion from the block pin 580.2 ps at SS
-                                                              (440.4 at TT, 364.1 at FF), skew 52.4 ps over
-                                                              the block; inside a partition 174.4 to
-                                                              176.0 ps of insertion and 16.5 ps of skew
+``core_clk``    sample-rate PLL, east             1.01725 ns  insertion from the block pin 560.2 ps at SS
+                                                              (426.7 at TT, 351.2 at FF), skew 78.8 ps over
+                                                              the block; inside a partition 169.4 to
+                                                              172.2 ps of insertion and 20.1 ps of skew
 ``rx_clk<c>``   lane receiver c, north            8.138 ns    see Clock insertion
 ``tx_clk``      transmit DFE, west                8.138 ns    see Clock insertion
 ``pclk``        APB fabric, east                  10 ns       see Clock insertion
@@ -183,8 +186,9 @@ The spread is the range of the late arrivals over the sinks. For
 limits to 100 ps, with 595 ps of insertion. The other clocks have no limit,
 and their spread is given for information.
 
-The figures come from the clock check of the release 1.1 run, on sign-off's
-parasitics of both levels. The
+The figures come from the clock check of the changed top in the release 1.2
+run, on sign-off's parasitics of the partition and of the changed top. The
+ECO's register is one more ``core_clk`` sink than the base has. The
 check fails on the ``core_clk`` limits, and also where a clock reaches no
 flip-flop, a register is reached by none of the mode's clocks, a driver on a
 clock network has no parasitics, or an input is missing.
@@ -196,25 +200,25 @@ Functional mode:
 ---------------------------  -------------------  -------------------  -------------------
 Clock         Pin    Sinks   SS     TT     FF     SS     TT     FF     SS     TT     FF
 ============  =====  ======  =====  =====  =====  =====  =====  =====  =====  =====  =====
-``core_clk``  east   31,339  449.8  349.1  288.8  580.2  440.4  364.1  52.4   32.2   27.7
-``rx_clk0``   north  293     233.1  177.7  146.3  283.6  216.8  179.2  7.6    6.9    6.9
-``rx_clk1``   north  293     251.2  189.9  155.3  303.5  230.2  189.2  7.6    6.9    6.9
-``rx_clk2``   north  293     275.1  211.5  175.2  329.8  253.9  211.0  7.6    6.9    6.9
-``rx_clk3``   north  293     203.9  151.3  122.1  250.0  186.3  151.4  7.6    6.9    6.9
-``tx_clk``    west   285     225.5  169.4  137.7  289.2  223.5  187.1  19.8   21.8   23.5
-``pclk``      east   92      170.7  130.6  107.4  210.2  159.9  131.8  5.5    4.1    4.1
+``core_clk``  east   31,340  409.4  311.9  257.0  560.2  426.7  351.2  78.8   61.4   51.1
+``rx_clk0``   north  293     214.6  164.0  135.6  266.9  203.8  168.7  8.3    7.0    7.2
+``rx_clk1``   north  293     233.4  176.9  145.4  287.4  218.0  179.4  8.3    7.0    7.2
+``rx_clk2``   north  293     258.2  199.1  165.7  314.8  242.4  201.7  8.3    7.0    7.2
+``rx_clk3``   north  293     189.5  140.8  114.3  237.9  176.9  143.9  8.3    7.0    7.3
+``tx_clk``    west   285     232.6  174.6  142.8  298.6  229.4  191.0  17.1   19.9   22.0
+``pclk``      east   92      174.7  133.5  110.0  214.1  163.0  134.2  5.1    4.0    3.5
 ============  =====  ======  =====  =====  =====  =====  =====  =====  =====  =====  =====
 
-Inside a partition, ``core_clk`` reaches 6,477 flip-flops with 174.4 to
-176.0 ps of insertion from the partition's pin at SS (131.4 to 132.8 ps at
-TT, 107.3 to 108.7 ps at FF), against 350 ps. Its skew there is 16.5, 12.5
-and 11.8 ps, against 80 ps.
+Inside a partition, ``core_clk`` reaches 6,477 flip-flops with 169.4 to
+172.2 ps of insertion from the partition's pin at SS (127.7 to 129.8 ps at
+TT, 105.8 to 107.5 ps at FF), against 350 ps. Its skew there is 20.1, 17.0
+and 17.2 ps, against 80 ps.
 
 Each lane clock ``rx_clk<c>`` reaches the 293 flip-flops of ``u_chain<c>``
-and none in the top. Of its insertion, 104.3 to 105.6 ps at SS (78.7 to
-79.7 ps at TT, 64.1 to 64.9 ps at FF) lies inside the partition behind its
+and none in the top. Of its insertion, 90.2 to 91.7 ps at SS (68.0 to
+69.2 ps at TT, 55.6 to 56.5 ps at FF) lies inside the partition behind its
 ``rx_clk`` pin. The rest is the top's test mux and wire from the north pin,
-which bring the edge to the partition's pin at 144.4 to 225.5 ps at SS,
+which bring the edge to the partition's pin at 146.2 to 224.6 ps at SS,
 depending on the chain.
 
 Shift mode:
@@ -224,13 +228,13 @@ Shift mode:
 ---------------------------  -------------------  -------------------  -------------------
 Clock         Pin    Sinks   SS     TT     FF     SS     TT     FF     SS     TT     FF
 ============  =====  ======  =====  =====  =====  =====  =====  =====  =====  =====  =====
-``scan_clk``  east   32,888  693.3  492.0  374.4  865.2  630.4  499.2  56.2   59.2   65.3
+``scan_clk``  east   32,889  713.0  512.7  394.8  912.1  667.4  528.0  78.8   70.6   68.4
 ============  =====  ======  =====  =====  =====  =====  =====  =====  =====  =====  =====
 
 ``scan_clk`` reaches every register of the block, through the test mux of
 each functional clock, and enters each partition at both of its clock pins.
 Its spread comes from the functional trees below it. Sign-off's timing of
-the top gives 777.0 ps for ``scan_clk`` at SS, a statistic of its own that
+the changed top gives 821.0 ps for ``scan_clk`` at SS, a statistic of its own that
 lies between our earliest and latest arrival.
 
 The macros' clock pins arrive as below (earliest to latest). The weight
@@ -241,15 +245,15 @@ clock delay.
 =====================================  ============  =====  ===============  ===============  ===============
 Macros                                 Clock         Count  SS (ps)          TT (ps)          FF (ps)
 =====================================  ============  =====  ===============  ===============  ===============
-weight banks (``fakeregfile_64x64``)   ``core_clk``  8      411.7 to 495.7   316.8 to 378.1   262.3 to 311.8
-TX history (``fakeram_256x64``)        ``core_clk``  1      412.2 to 476.3   318.0 to 366.4   263.9 to 303.8
-weight banks                           ``scan_clk``  8      655.3 to 780.7   476.1 to 565.7   374.6 to 445.0
-TX history                             ``scan_clk``  1      655.8 to 761.2   477.3 to 554.0   376.2 to 437.0
+weight banks (``fakeregfile_64x64``)   ``core_clk``  8      376.1 to 453.1   288.2 to 347.7   238.5 to 288.5
+TX history (``fakeram_256x64``)        ``core_clk``  1      383.2 to 444.4   295.2 to 341.6   245.4 to 283.6
+weight banks                           ``scan_clk``  8      679.6 to 804.9   489.0 to 581.6   381.7 to 456.2
+TX history                             ``scan_clk``  1      686.7 to 796.3   496.0 to 575.5   388.6 to 451.3
 =====================================  ============  =====  ===============  ===============  ===============
 
 The lockup latches (4 on ``core_clk``, 2 on each lane clock, 3 on ``tx_clk``,
 1 on ``pclk`` and 16 on ``scan_clk``) never arrive after the latest sink of
-their clock, and at most 3.7 ps before its earliest.
+their clock, and at most 5.1 ps before its earliest.
 
 Port budgets
 ------------
@@ -274,9 +278,9 @@ budgets count from the clock pin. The other budgets count from the mean
 clock arrival at the block's registers. In the hand-off constraints this is
 written as ``-reference_pin`` on the clock pin of the register nearest that
 mean at SS, TT and FF together. In the release run these registers are
-``u_wport3.read_data[1][2]$_DFF_P_/CLK`` (``core_clk``),
-``u_apb.req_wdata[3]$_DFFE_PP_/CLK`` (``pclk``) and
-``u_wport0.read_data[0][4]$_DFF_P_/CLK`` (``scan_clk``).
+``u_wport0.answer_data[30]$_DFF_P_/CLK`` (``core_clk``),
+``u_apb.req_wdata[23]$_DFFE_PP_/CLK`` (``pclk``) and
+``u_link3.res_data[15]$_DFF_P_/CLK`` (``scan_clk``).
 
 The raw resets ``core_rst_n``, ``rx_rst_n<c>`` and ``tx_rst_n`` only clear
 the first two stages of their synchronizers. Their delay from the port is
@@ -335,9 +339,9 @@ Chains               Ports                            Flops    Lockups    Output
 partition c, 0-30    ``scan_in[31c + k]`` to          194-219  one each   inverted, except same polarity
                      ``scan_out[31c + k]``                     in k = 0   on k = 30
                                                                and 1
-top, 27 chains       ``scan_in[124]`` to ``[150]``,   214-215  two each   inverted on 124 to 142 and on
-                     same index out                            in 124     150, same on 143 to 149
-                                                               to 127
+top, 27 chains       ``scan_in[124]`` to ``[150]``,   214-216  two each   inverted on 124 to 133 and 135
+                     same index out                            in 124     to 142, same on 134 and 143 to
+                                                               to 127     150
 ===================  ===============================  =======  =========  ================================
 
 The scan flops have only an inverted output, so the polarity of a chain
@@ -549,6 +553,8 @@ Open items
 ----------
 
 Nothing stands in ``signoff/pending``. The top's global route ends 19 tracks
-over the derated capacity at the pin edges of two weight banks, against the
-aim of none, and the detailed router finishes with no violation (*Top
-global-route overflow*).
+over the derated capacity at the weight banks, against the aim of none, and
+the detailed router finishes with no violation (*Top global-route
+overflow*). The ECO's register and its 64 selects are not tested by scan
+(Metal-only ECO), and four hold buffers that padded ``u_apb.prdata`` before
+the ECO drive nothing now, since a metal-only change can't remove them.
