@@ -89,3 +89,29 @@ track, still at the weight banks' pin edges (``build/top/reports/congestion.rpt`
 of the release 1.1 run). The detailed router finishes with no violation and
 sign-off's routing, DRC and LVS pass. No further attempt was made in this
 release, so the aim stays open with the figure of *Release 1.1*.
+
+Release 1.2
+-----------
+
+With the spare cells in the band, the top's first global route ended 31
+tracks over and the incremental pass after repair 64 (``GRT-9010`` of
+``build/top/logs/12_global_route.log``), again at the weight banks' pin edges
+(x = 200, 332, 370, 378, 463, 470 and 501 um, most at the bottom rows of the
+band). The incremental pass rips up only around the nets that repair changed,
+and it left an overflow of 2,161 tracks to its own congestion rounds. Two
+attempts on a copy of the repaired placement:
+
+===============================================  ==================
+Change after repair                              Overflow (tracks)
+===============================================  ==================
+none (incremental pass, 50 rounds)               64
+incremental pass with 150 rounds, first route    79
+also at 150
+a whole new global route of the repaired         19
+placement
+===============================================  ==================
+
+The flow now routes the top again from scratch after repair
+(``route_again_after_repair`` in ``flow/top/settings.tcl``), which meets the
+aim of 19 tracks set for this release. The partition keeps its incremental
+pass; its layout is unchanged by this.
