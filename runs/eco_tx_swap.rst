@@ -101,8 +101,36 @@ The worst setup path of both stays inside the term generator's cubic stage
 report on extracted wires, the ``TX_SWAP`` register to the ``xq_2`` selects
 has 57.6 ps at SS, through the four repeaters and a select inverter. Every
 other sign-off check of the changed top passes, the equivalence with the
-resynthesized patched RTL included. The flat timing and clock figures of the
-changed block are in *Release 1.2*.
+resynthesized patched RTL included.
+
+The own checks of the changed block, on sign-off's parasitics of the
+partition and of the changed top (``make checks`` into ``build/checks_eco``,
+with the spares that the ECO used counted as design cells):
+
+======================================  ===================  ===================
+Check                                   Base top             Changed top
+======================================  ===================  ===================
+flat func, setup SS / hold FF           +37.5 / +13.7 ps     +37.5 / +13.7 ps
+flat shift, setup SS / hold FF          +224.6 / +11.7 ps    +224.6 / +11.7 ps
+flat shift, hold SS                     +30.2 ps             +20.1 ps
+``core_clk`` sinks                      31,339               31,340
+``core_clk`` insertion, SS / TT / FF    560.2 / 426.7 /      560.2 / 426.7 /
+                                        351.2 ps             351.2 ps
+``core_clk`` skew over the block, SS    78.9 ps              78.8 ps
+hold buffers, top                       1,723, 3.80%         1,723, 3.80%
+scan chains                             151, all shift       151, all shift;
+                                                             the ECO's register
+                                                             on none
+four-state reset check                  PASS (ID 4252_5831)  PASS (ID 4252_5832)
+======================================  ===================  ===================
+
+The first run of these checks on the changed top failed twice, and both were
+faults of the checks. The four-state reset check expected the base's ``ID``
+and read 42525832; it now expects the ``ID`` that the RTL under check
+declares. The clock check counted the four partitions' own
+``spare_c22_dff_1`` as the ECO's register, since it matched used spares by
+cell name alone, and found their tied clock pins unclocked; used spares are
+now named with their level.
 
 What failed on the way
 ----------------------
