@@ -37,6 +37,9 @@ Run                              Stage reached  WNS       TNS      Hold         
 ``brx_chain`` sign-off 11        GDS, recorded  +39.2     0        +12.2 shift FF   1         0 / 0    4,529
 ``brisling_rxic`` sign-off 8     GDS, recorded  +60.0     0        +14.9 func FF    19        0 / 0    3,980
 ``brisling_rxic`` ECO 1          GDS, judged    +59.0     0        +14.9 func FF    19        0 / 0    3,980
+``brx_chain`` sign-off 12        GDS, released  +39.2     0        +12.2 shift FF   1         0 / 0    4,529
+``brisling_rxic`` sign-off 9     GDS, released  +60.0     0        +14.9 func FF    19        0 / 0    3,980
+``brisling_rxic`` ECO 2          GDS, released  +59.0     0        +14.9 func FF    19        0 / 0    3,980
 ===============================  =============  ========  =======  ===============  ========  =======  ========
 
 The sign-off rows give sign-off's figures, the other rows the flow's own on
@@ -64,6 +67,8 @@ extracted or estimated wires. Records:
   routed base, whose first whole run (ECO 1) failed only its record check,
   since the changed top had no row in ``runs/signoff.csv`` yet. From these
   rows on, the area counts the spares.
+- *Release 1.2* (``release_1_2.rst``): the clean release run of commit
+  ac3f64d, sign-off 12 of the partition, 9 of the top and ECO 2.
 
 The overflow is the global route's figure against the capacity less the
 layer adjustment. In sign-off 2 of the top every such edge still had free

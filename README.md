@@ -21,11 +21,14 @@ steps each one runs are listed in `tools/README.rst`.
 
 ## Status
 
-**Release 1.2.** The sign-off command gives SIGNOFF PASS for the partition,
-the base top and the changed top (the delivered block), and every own check
-passes, on the working build of 2026-12-24 (run records *TX I/Q swap ECO* and
-*Release 1.2*, `runs/release_1_2.rst`, which also holds the clean release
-run). `signoff/pending` is empty.
+**Release 1.2, signed off.** The partition, the base top and the changed top
+(the delivered block) give SIGNOFF PASS with the sign-off command's release
+bars, the lock check included, in one `make signoff SIGNOFF_FLAGS=--release`
+from a clean clone of commit ac3f64d beside the project's own checkout
+(`brx_chain` 28 checks passed, `brisling_rxic` 30, `brisling_rxic_eco` 31),
+and every own check and every hand-off read-back passes on the same layouts
+(run record *Release 1.2*, `runs/release_1_2.rst`). `signoff/pending` is
+empty.
 
 Changed since release 1.1:
 
@@ -46,8 +49,8 @@ Changed since release 1.1:
 ## Targets and measured results
 
 The delivered block is the top after its ECO, with the partition of the same
-build. Sign-off's figures are from its runs of the partition and of the
-changed top, the own checks from `make checks` on the parasitics of those
+build. Every figure is from the release run of commit ac3f64d. Sign-off's
+figures are from its runs of the partition and of the changed top, the own checks from `make checks` on the parasitics of those
 runs, and the bench figures from the sign-off bench of the changed design
 (run record *Release 1.2*).
 
@@ -169,7 +172,7 @@ stitching with its gate (unconstrained endpoints, constraints that match
 nothing, macros, supplies); the floorplan checks of both placed levels; early
 sign-off of both levels on their stitched placements, the top's after the
 partition's views have been written and read back; and equivalence of the
-stitched partition netlist with its RTL (29 minutes for commit 811c2be,
+stitched partition netlist with its RTL (15 minutes for commit ac3f64d,
 beside a release run).
 
 The project needs the machine's `signoff` command (its sign-off), the
