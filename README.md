@@ -160,7 +160,7 @@ flops, which the changed layout carries on its base's cells and those spares
 patches in `eco/` on a copy of the sources, mapped onto the routed base's
 spares), runs the sign-off command on the partition, the base top and the
 changed top, builds the hand-off views of the partition and of the changed
-top, and runs the own checks on both tops. The partition's views are written on a
+top, and runs the own checks on both tops (48 minutes on this machine in the release 1.2 run). The partition's views are written on a
 sign-off parasitics run of the routed partition and read back before the
 top's layout starts. `make signoff SIGNOFF_FLAGS=--release` asks the sign-off
 command for its release bars as well.
