@@ -125,6 +125,62 @@ the bumps to the block's M9 pins is the integrator's and comes on top of the
 3%. Each 64x64 SRAM was taken at 2.0 mW and the 256x64 at 3.0 mW, which are
 estimates.
 
+Power recovery
+--------------
+
+Release 1.3 takes power out of the implementation at the same RTL, bench,
+workload, periods, port budgets, spares and outline. Sign-off's figure is at
+TT on the workload run; own-cell power is the total less the macros, which at
+the top are the SRAMs and the four partitions. Release 1.2 read 15.10 mW in the
+partition and 10.12 mW of own cells in the changed top (run record *Power
+breakdown of release 1.2*).
+
+The breakdown decides what is worth taking. In the partition the flops draw
+8.25 mW (55%), almost all of it the internal power of the scan flops' clock
+pins and of their outputs. Every flop outside the gated groups loads in every
+cycle (specification, *Clock gating*), and the kit has no cheaper scan flop,
+so the layout cannot move that share. The clock tree takes 2.58 mW, of which
+about 1.1 mW is the flops' own pin load, and the logic, repair and hold
+buffers take 4.27 mW. At the top the flops take 4.82 mW and the clock tree
+3.17 mW. Placement repair sizes 1,624 of the top's flops up to ``SDFHx4``
+for the long wires into the partitions and the weight banks, and after the
+tree 544 are still ``SDFHx3`` or ``SDFHx4``. A large flop costs clock energy
+in every cycle, and its clock pin load also calls for larger clock buffers.
+
+Trials on the release 1.2 databases, four threads each, judged by the power
+estimate of ``flow/power_estimate.tcl`` at global route (the sign-off
+activity of release 1.2 on the trial's pins) or by sign-off's power check:
+
+==============================================  ==========  ================  ======================================
+Lever                                           Level       Estimated saving  Risk seen in the trial
+==============================================  ==========  ================  ======================================
+synthesis prices switching power                partition   0.38 mW (2.5%),   1.7% more cells; setup +23.7 ps at
+(``-power 1``, register policy kept, so no                  sign-off check    global route against +17.2
+inferred gates)
+no ``SDFHx3`` or ``SDFHx4`` at the top; repair  top         0.75 mW (7.2%)    hold buffers 975 to 1,361 at global
+buffers drive the long wires instead                                          route; setup +59.9 ps against +46.9
+hold margin of the top's repair 10 to 5 ps      top         under 0.05 mW;    in a partition trial hold buffers
+                                                            holds hold-buffer fell from 2,098 to 1,538 and hold
+                                                            area              slack from +13.7 to +6.8 ps
+smaller cells at the tree's leaves (``BUFx4``)  partition   0.10 mW (0.7%)    insertion +13 ps, skew +6 ps: not
+                                                                              taken, flat insertion would rise
+smaller cells at the tree's leaves (``BUFx4``)  top         0.37 mW (3.6%)    setup +8.5 ps, 2,117 hold buffers:
+                                                                              not taken
+power recovery after repair (sizing and Vt      partition   none              flops sized up as much as logic
+swaps into slack)                                                             sized down: not taken
+==============================================  ==========  ================  ======================================
+
+The partition cannot give 10% by the implementation alone: the levers that
+it leaves reach about 0.4 mW of the 4.3 mW that is not flops or their clock
+pins. Its goal is 14.80 mW, 2.0% below release 1.2. The top's goal is 9.45 mW
+of own cells for the base top and the changed top, 6.6% below release 1.2,
+the trial's saving with a small reserve for the spread between layouts. Both
+goals stand in each level's sign-off configuration (``own_power_mw``). The
+margins kept are those of the job: setup at SS of at least +20 ps at each
+level and flat, hold met with no more hold-buffer area than release 1.2
+(4.02% in the partition, 3.80% at the top), utilization in its window, and
+every target of the specification as before.
+
 Clocks
 ------
 

@@ -38,7 +38,7 @@ flat_settings = PLATFORM_DIR=$(PLATFORM_DIR) CORNER=$(1) TOP_NETLIST=$(CHECK_TOP
   TOP_SPEF=$(subst %,$(1),$(CHECK_TOP_SPEF)) CHAIN_SPEF=$(subst %,$(1),$(CHECK_CHAIN_SPEF)) \
   TOP_SDC_FILE=constraints/brisling_rxic.sdc
 
-.PHONY: checks check-flat-timing check-clock check-clock-gating check-hold-buffers check-slvt check-utilization check-scan check-reset
+.PHONY: power-breakdown checks check-flat-timing check-clock check-clock-gating check-hold-buffers check-slvt check-utilization check-scan check-reset
 checks: check-flat-timing check-clock check-clock-gating check-hold-buffers check-slvt check-utilization check-scan check-reset
 
 # flat timing: func, shift with scan_en held as sign-off holds it, and shift
@@ -92,6 +92,18 @@ check-hold-buffers:
 check-slvt:
 	python3 scripts/slvt_share.py --level brx_chain=$(CHECK_CHAIN_DEF) --level brisling_rxic=$(CHECK_TOP_DEF) \
 	  $(addprefix --lef ,$(CHECK_LEFS)) --limit $(SLVT_LIMIT_PCT)
+
+# power by class, unit and cell class, from the sign-off runs of the
+# partition and the changed top
+POWER_SIGNOFF_DIR ?= build/signoff
+POWER_TOP ?= brisling_rxic_eco
+POWER_TOP_DEF ?= build/top_eco/final.def
+power-breakdown:
+	@mkdir -p $(CHECKS_DIR)
+	python3 scripts/power_breakdown.py --level brx_chain=$(POWER_SIGNOFF_DIR)/brx_chain,$(CHECK_CHAIN_DEF) \
+	  --level $(POWER_TOP)=$(POWER_SIGNOFF_DIR)/$(POWER_TOP),$(POWER_TOP_DEF) $(addprefix --lef ,$(CHECK_LEFS)) \
+	  --hold-pattern '$(HOLD_BUFFER_PATTERN)' --title "Power breakdown" --report $(CHECKS_DIR)/power_breakdown.rst \
+	  --csv $(CHECKS_DIR)/power_breakdown.csv
 
 check-utilization:
 	python3 scripts/utilization.py --partition $(CHECK_CHAIN_DEF) --top $(CHECK_TOP_DEF) $(addprefix --lef ,$(CHECK_LEFS)) \

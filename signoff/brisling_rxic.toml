@@ -9,3 +9,10 @@ patience = 2
 synth = "build/synth_top/brisling_rxic.v"
 def = "build/top/final.def"
 gds = "build/top/final.gds"
+
+# power recovery of release 1.3: own cells at TT on the workload, at most
+# the plan's figure (integration notes, Power recovery)
+[[goal]]
+figure = "own_power_mw"
+value = "power_mw - macro_power_mw"
+max = 9.45

@@ -33,3 +33,10 @@ max = 0
 [[goal]]
 figure = "nets_rerouted"
 max = 400
+
+# power recovery of release 1.3: own cells at TT on the workload, at most
+# the plan's figure (integration notes, Power recovery)
+[[goal]]
+figure = "own_power_mw"
+value = "power_mw - macro_power_mw"
+max = 9.45

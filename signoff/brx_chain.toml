@@ -124,3 +124,10 @@ scheme = "reset"
 from = ["core_rst_n", "rx_rst_n"]
 modes = ["func"]
 reason = "asynchronous resets from outside, each into its own synchronizer in every domain it clears"
+
+# power recovery of release 1.3: own cells at TT on the workload, at most
+# the plan's figure (integration notes, Power recovery)
+[[goal]]
+figure = "own_power_mw"
+value = "power_mw - macro_power_mw"
+max = 14.80
