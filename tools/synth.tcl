@@ -57,7 +57,13 @@ set_keep_hierarchy -all -across
 set SIGNOFF_MODE func
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
-synthesize -effort $::env(SYNTH_EFFORT) -stages $out_dir/stages
+# A power weight prices the switching of the logic. With the register policy
+# kept it infers no clock gates.
+set power_weight {}
+if {$::env(SYNTH_POWER) ne ""} {
+  set power_weight [list -power $::env(SYNTH_POWER)]
+}
+synthesize -effort $::env(SYNTH_EFFORT) {*}$power_weight -stages $out_dir/stages
 
 # reports
 report_results > $out_dir/results.rpt

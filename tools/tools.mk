@@ -17,12 +17,12 @@ KIT_LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
 KIT_SS_LIBS = $(foreach vt,$(SYNTH_VT),$(wildcard $(KIT_LIB_DIR)/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*))
 
 # $(1) top, $(2) output folder, $(3) RTL files, $(4) constraints, $(5) black boxes,
-# $(6) block views, $(7) reset ports
+# $(6) block views, $(7) reset ports, $(8) weight of power against area (none: no price on power)
 define run_synth
 	@mkdir -p $(2)
 	SYNTH_TOP=$(1) SYNTH_OUT=$(2) SYNTH_FILES="$(3)" SYNTH_SDC=$(4) SYNTH_BLACKBOX="$(5)" SYNTH_RESETS="$(7)" \
 	  SYNTH_BLOCK_LIBS="$(6)" SYNTH_MACROS="$(SYNTH_MACROS)" SYNTH_VT="$(SYNTH_VT)" \
-	  SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_POWER="$(8)" PLATFORM_DIR=$(PLATFORM_DIR) \
 	  $(GATESYN) --run-record $(2)/run.json tools/synth.tcl > $(2)/synth.log 2>&1 \
 	  || { tail -n 30 $(2)/synth.log; exit 1; }
 	@grep -h 'FLOW-040' $(2)/synth.log >> $(2)/summary.txt
