@@ -45,7 +45,11 @@ endef
 .PHONY: FORCE
 
 # synthesis
-CHAIN_SYNTH_SETTINGS = $(SYNTH_EFFORT) $(SYNTH_VT) $(SYNTH_THREADS) $(TOOL_VERSIONS)
+# The partition's logic is synthesized with a price on its switching power
+# (integration notes, Power recovery). The top's stays as released, so that
+# its ECO maps onto the same kind of netlist.
+CHAIN_SYNTH_POWER := 1
+CHAIN_SYNTH_SETTINGS = $(SYNTH_EFFORT) $(SYNTH_VT) $(SYNTH_THREADS) $(CHAIN_SYNTH_POWER) $(TOOL_VERSIONS)
 TOP_SYNTH_SETTINGS = $(SYNTH_EFFORT) $(SYNTH_VT) $(SYNTH_THREADS) $(TOOL_VERSIONS)
 
 $(SYNTH_CHAIN)/inputs.sha256: FORCE
@@ -55,7 +59,7 @@ $(SYNTH_TOP)/inputs.sha256: FORCE
 	$(call content_stamp,$@,$(TOP_SYNTH_RTL) constraints/brisling_rxic.sdc tools/synth.tcl tools/tools.mk $(TOP_BLOCK_LIBS),$(TOP_SYNTH_SETTINGS))
 
 $(SYNTH_CHAIN)/brx_chain.v: $(SYNTH_CHAIN)/inputs.sha256
-	$(call run_synth,brx_chain,$(SYNTH_CHAIN),$(CHAIN_SYNTH_RTL),constraints/brx_chain.sdc,,,$(CHAIN_RESETS))
+	$(call run_synth,brx_chain,$(SYNTH_CHAIN),$(CHAIN_SYNTH_RTL),constraints/brx_chain.sdc,,,$(CHAIN_RESETS),$(CHAIN_SYNTH_POWER))
 
 $(SYNTH_TOP)/brisling_rxic.v: $(SYNTH_TOP)/inputs.sha256
 	$(call run_synth,brisling_rxic,$(SYNTH_TOP),$(TOP_SYNTH_RTL),constraints/brisling_rxic.sdc,$(if $(TOP_BLOCK_LIBS),,brx_chain),$(TOP_BLOCK_LIBS),$(TOP_RESETS))

@@ -135,7 +135,10 @@ set clock_pass_cells {
   {^(BUF|HB|INV|CKINV)[A-Za-z0-9]*_ASAP7_75t_(R|L|SL)$} A
   {^ICGx[A-Za-z0-9]*_ASAP7_75t_(R|L|SL)$} CLK
 }
-set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ*}
+# Placement repair sized 1,624 flops up to SDFHx4 for the long wires into the
+# partitions and banks, and a large flop pays clock power in every cycle.
+# Buffers after an SDFHx1 or SDFHx2 drive those wires instead.
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* SDFHx3* SDFHx4*}
 
 # floorplan check
 set expected_macros [expr {[package_constant N_CHAIN] * (1 + [package_constant N_SLICE]) + 1}]
@@ -175,8 +178,11 @@ set scan_delay_buffer BUFx4_ASAP7_75t_R
 set scan_balance_tolerance 15
 
 # repair after the tree
+# Sign-off read hold at +14.9 ps with a margin of 10 ps, and flat timing at
+# +13.7 ps, so 5 ps is enough, and the hold buffers that the smaller flops
+# call for stay within release 1.2's area.
 set setup_margin 5
-set hold_margin 10
+set hold_margin 5
 
 # The scan inputs run from the east edge to the partitions through the band,
 # where their routed repeater nets came out up to a third slower than the
