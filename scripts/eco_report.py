@@ -25,7 +25,10 @@ def main():
     cells = read_liberty(arguments.liberty)
     netlist = read_verilog(arguments.netlist, cells)
     places, ports = read_placement(arguments.def_file)
-    used = [line.strip() for line in open(arguments.used) if line.strip()]
+    lines = [line.strip() for line in open(arguments.used) if line.strip()]
+    if not lines or not lines[0].startswith("level "):
+        raise SystemExit(f"eco report: {arguments.used} does not start with its level")
+    used = lines[1:]
     if not used:
         raise SystemExit("eco report: no used spare listed")
 
