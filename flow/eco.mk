@@ -54,7 +54,8 @@ $(ECO_DIR)/edits.tcl $(ECO_DIR)/spares.tsv &: $(ECO_DIR)/mapped.v $(ECO_DIR)/map
 
 # the edits on the routed base, its nets routed again, then the final views
 $(ECO_BUILD)/stamps/1_patch.sha256: FORCE $(ECO_BASE)/final.odb $(ECO_DIR)/edits.tcl
-	$(call content_stamp,$@,$(filter-out FORCE,$^) flow/patch_eco.tcl flow/top/settings.tcl $(FLOW_COMMON),$(FLOW_SETTINGS))
+	$(call content_stamp,$@,$(filter-out FORCE,$^) flow/patch_eco.tcl flow/eco_tie_dead.tcl flow/spare_plan.tcl flow/top/settings.tcl \
+	  $(FLOW_COMMON),$(FLOW_SETTINGS))
 
 $(ECO_BUILD)/1_patch.odb: $(ECO_BUILD)/stamps/1_patch.sha256
 	$(call run_pnr,top,$(ECO_BUILD),flow/patch_eco.tcl,$(TOP_NETLIST),$(TOP_SDC),SS,1_patch,\

@@ -111,9 +111,69 @@ proc eco_reconnect {inst_name pin net_name} {
 
 file mkdir $build_dir/reports
 
+# cells without a load in the base are left as they are
+source $flow_dir/eco_tie_dead.tcl
+set skip [dict create]
+foreach inst [unloaded_cells] {
+  dict set skip [$inst getName] 1
+}
+
 # the edits, with the global router following them
 global_route -start_incremental
 source $::env(ECO_EDITS)
+
+# Cells that the edits left without a load, then the cells that drove only
+# those, get every input on the nearest cluster's tie net and their outputs
+# opened, so that they neither load their nets nor switch. A cell with no
+# tie net within the spares' reach is left connected.
+set tie_cells [dict create]
+foreach net [[block] getNets] {
+  if {[string match spare_tie_c* [$net getName]]} {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        dict set tie_cells $net [inst_centre [$iterm getInst]]
+      }
+    }
+  }
+}
+set tied {}
+set left {}
+while {1} {
+  set found [lmap inst [unloaded_cells] {expr {[dict exists $skip [$inst getName]] ? [continue] : $inst}}]
+  if {[llength $found] == 0} {
+    break
+  }
+  foreach inst $found {
+    dict set skip [$inst getName] 1
+    lassign [inst_centre $inst] x y
+    set nearest Inf
+    dict for {net centre} $tie_cells {
+      set distance [expr {hypot($x - [lindex $centre 0], $y - [lindex $centre 1])}]
+      if {$distance < $nearest} {
+        set nearest $distance
+        set tie $net
+      }
+    }
+    set row [list [$inst getName] [[$inst getMaster] getName] [format %.1f $nearest]]
+    if {$nearest > $spare_reach} {
+      lappend left [linsert $row 2 none]
+      continue
+    }
+    tie_cell $inst $tie
+    lappend tied [linsert $row 2 [$tie getName]]
+  }
+}
+
+# nets left with no pin at all go, wires and all
+set removed 0
+dict for {name net} $touched {
+  if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+    odb::dbNet_destroy $net
+    dict unset touched $name
+    incr removed
+  }
+}
+puts "eco: [llength $tied] cells without a load tied off, [llength $left] out of reach of a tie net, $removed empty nets removed"
 
 set rerouted 0
 dict for {name net} $touched {
@@ -134,6 +194,12 @@ global_connect
 
 set report [open $build_dir/reports/patch_nets.txt w]
 puts $report [join [lsort [dict keys $touched]] \n]
+close $report
+set report [open $build_dir/reports/tied_cells.tsv w]
+puts $report "cell\tmaster\ttie_net\tdistance_um"
+foreach row [concat $tied $left] {
+  puts $report [join $row \t]
+}
 close $report
 set report [open $build_dir/reports/used_spares.txt w]
 puts $report "level [[block] getName]"
