@@ -88,11 +88,13 @@ $(ECO_BUILD)/final.png: $(ECO_BUILD)/final.def $(CHAIN_ABSTRACT)/brx_chain.lef f
 runs/brisling_rxic_eco_routed.png: $(ECO_BUILD)/final.png flow/shrink_png.py
 	python3 flow/shrink_png.py $< $@ 2
 
-# where the used spares lie against the pins of their nets
+# where the used spares lie against the pins of their nets, and the cells
+# that the patch step tied off
 $(ECO_BUILD)/reports/spares_placed.tsv: $(ECO_BUILD)/final.def $(ECO_BUILD)/final.v scripts/eco_report.py
 	python3 scripts/eco_report.py --liberty $(ECO_LIBERTY) --netlist $(ECO_BUILD)/final.v --def $(ECO_BUILD)/final.def \
-	  --used $(ECO_BUILD)/reports/used_spares.txt > $@.tmp && mv $@.tmp $@
-	@tail -n 1 $@
+	  --used $(ECO_BUILD)/reports/used_spares.txt --tied $(ECO_BUILD)/reports/tied_cells.tsv \
+	  --hold-pattern '$(HOLD_BUFFER_PATTERN)' > $@.tmp && mv $@.tmp $@
+	@grep '^# [0-9]' $@
 
 .PHONY: eco-report
 eco-report: $(ECO_BUILD)/reports/spares_placed.tsv
