@@ -4,6 +4,7 @@
 import argparse
 import re
 import sys
+import textwrap
 from collections import Counter, defaultdict, deque
 
 from layout import InputError, fail, level_arguments, masters_of, open_text, read_def, read_lef, spare, standard_cell
@@ -11,6 +12,10 @@ from layout import InputError, fail, level_arguments, masters_of, open_text, rea
 # A path ends at a cell with a clock pin, at a block or at an output port.
 CLOCK_PIN = re.compile(r"(?i)^(clk|.*_clk|[rw]clk)$")
 INDEX = re.compile(r"\[\d+\]")
+# An ECO ties the inputs of the cells that it leaves without a load to the
+# spare clusters' tie nets.
+TIE_NET = re.compile(r"^spare_tie_c\d+$")
+UNREACHED = "(no endpoint, not tied off)"
 
 
 def read_pin_directions(paths):
@@ -94,10 +99,11 @@ def group_of(owner, pin):
     return f"{stem} ({INDEX.sub('', pin)})"
 
 
-def trace_hold_buffers(layout, masters, directions, ports, nets, pattern):
-    """For each hold buffer, the endpoint group nearest its output and that endpoint."""
+def connectivity(layout, directions, ports, nets):
+    """Masters by instance, the nets that each instance drives and reads, and the loads of each net."""
     components = {component.name.replace("\\", ""): component.master for component in layout.components}
-    drivers = {}
+    outputs = defaultdict(list)
+    inputs = defaultdict(list)
     loads = defaultdict(list)
     for name, pairs in nets:
         for owner, pin in pairs:
@@ -115,12 +121,32 @@ def trace_hold_buffers(layout, masters, directions, ports, nets, pattern):
                     raise InputError(f"{layout.design}: no LEF direction for pin {pin} of {master}")
                 is_output = direction == "OUTPUT"
             if is_output:
-                drivers[(owner, pin)] = name
+                outputs[owner].append(name)
             else:
                 loads[name].append((owner, pin))
-    outputs = defaultdict(list)
-    for (owner, pin), net in drivers.items():
-        outputs[owner].append(net)
+                inputs[owner].append((pin, name))
+    return components, outputs, inputs, loads
+
+
+def tied_off(names, components, directions, outputs, inputs, loads):
+    """Hold buffers with every input on a spare cluster's tie net and no load, and those
+    on a tie net that still drive something."""
+    tied = []
+    loaded = []
+    for name in names:
+        input_pins = {pin for pin, direction in directions.get(components[name], {}).items() if direction == "INPUT"}
+        on_tie = {pin for pin, net in inputs.get(name, []) if TIE_NET.match(net)}
+        if not input_pins or on_tie != input_pins:
+            continue
+        if any(loads.get(net) for net in outputs.get(name, [])):
+            loaded.append(name)
+        else:
+            tied.append(name)
+    return tied, loaded
+
+
+def trace_hold_buffers(names, components, masters, directions, outputs, loads):
+    """For each hold buffer, the endpoint group nearest its output and that endpoint."""
 
     def endpoint(owner, pin):
         if owner == "PIN":
@@ -131,9 +157,7 @@ def trace_hold_buffers(layout, masters, directions, ports, nets, pattern):
         return any(CLOCK_PIN.match(other) for other in directions.get(master, {}))
 
     found = {}
-    for name in components:
-        if not pattern.search(name):
-            continue
+    for name in names:
         seen = {name}
         frontier = deque(outputs.get(name, []))
         nearest = []
@@ -148,9 +172,7 @@ def trace_hold_buffers(layout, masters, directions, ports, nets, pattern):
                         next_frontier.extend(outputs.get(owner, []))
             frontier = next_frontier
         if not nearest:
-            # A metal-only ECO moves an endpoint off its old net and can't
-            # remove the buffers there, so they stay without a load.
-            found[name] = (UNLOADED, [])
+            found[name] = (UNREACHED, [])
             continue
         counts = Counter(group_of(owner, pin) for owner, pin in nearest)
         group = sorted(counts.items(), key=lambda item: (-item[1], item[0]))[0][0]
@@ -159,7 +181,6 @@ def trace_hold_buffers(layout, masters, directions, ports, nets, pattern):
 
 
 HEADER = re.compile(r"^# (\S+): (\d+) hold buffers$")
-UNLOADED = "(no load, left so by an ECO)"
 
 
 def read_names(path):
@@ -211,37 +232,52 @@ def main():
         pattern = re.compile(arguments.pattern)
         masters = read_lef(arguments.lef)
         stages = stage_arguments(arguments.stage)
-        directions = read_pin_directions(arguments.lef) if stages else {}
+        directions = read_pin_directions(arguments.lef)
         rows = []
         details = {}
         databases = {}
         for name, path in level_arguments(arguments.level):
             layout = read_def(path)
-            cell_area = hold_area = 0.0
-            hold = {}
+            cell_area = 0.0
+            matched = {}
             for component, master in masters_of(layout, masters):
                 if not standard_cell(master) or spare(component.name, layout.design):
                     continue
                 cell_area += master.area
                 if pattern.search(component.name):
-                    hold_area += master.area
-                    hold[component.name] = master.area
+                    matched[component.name] = master.area
             if cell_area == 0.0:
                 raise InputError(f"{path}: no standard cells")
-            rows.append((name, path, len(hold), hold_area, cell_area, 100.0 * hold_area / cell_area))
+
+            # Tied-off buffers pad nothing, so they leave the count, but as
+            # placed cells of the design they stay in the cell area.
+            ports, nets = read_nets(path)
+            components, outputs, inputs, loads = connectivity(layout, directions, ports, nets)
+            tied, tied_loaded = tied_off(sorted(matched), components, directions, outputs, inputs, loads)
+            hold = {instance: area for instance, area in matched.items() if instance not in tied}
+            traced = trace_hold_buffers(sorted(hold), components, masters, directions, outputs, loads)
+            unreached = sorted(instance for instance, (group, _) in traced.items() if group == UNREACHED)
+            faults = [f"reaching no endpoint, not tied off: {len(unreached)} ({' '.join(unreached[:8])})"] if unreached else []
+            if tied_loaded:
+                faults.append(f"inputs on a tie net, output still loaded: {len(tied_loaded)} ({' '.join(tied_loaded[:8])})")
+            hold_area = sum(hold.values())
+            tied_area = sum(matched[instance] for instance in tied)
+            rows.append((name, path, len(hold), hold_area, cell_area, 100.0 * hold_area / cell_area,
+                         tied, tied_area, faults))
             if name in stages:
-                details[name], databases[name] = level_details(name, path, layout, masters, directions, pattern, hold,
-                                                               cell_area, stages[name], arguments.groups)
-        unknown = sorted(set(stages) - {name for name, *_ in rows})
+                details[name], databases[name] = level_details(name, path, hold, tied, traced, cell_area,
+                                                               stages[name], arguments.groups)
+        unknown = sorted(set(stages) - {row[0] for row in rows})
         if unknown:
             raise InputError(f"stages given for levels not read: {' '.join(unknown)}")
     except (InputError, re.error) as error:
         fail(error)
 
-    verdicts = ["PASS" if share < arguments.limit else "FAIL" for *_, share in rows]
+    verdicts = ["PASS" if share < arguments.limit and not faults else "FAIL"
+                for *_, share, _, _, faults in rows]
     summary = [
         (name, str(count), f"{hold:.2f}", f"{cells:.2f}", f"{share:.2f}%", f"under {arguments.limit:g}%", verdict)
-        for (name, _, count, hold, cells, share), verdict in zip(rows, verdicts)
+        for (name, _, count, hold, cells, share, *_), verdict in zip(rows, verdicts)
     ]
     lines = [
         "Hold-buffer area",
@@ -249,12 +285,22 @@ def main():
         "",
         "Generated by scripts/hold_buffer_area.py from the layouts listed below. Standard-cell",
         "area counts every placed standard cell with the taps, and no fill, decap or spare cells.",
-        f"Hold buffers are the instances whose names match ``{arguments.pattern}``.",
+        f"Hold buffers are the instances whose names match ``{arguments.pattern}``, less those that an",
+        "ECO has tied off.",
         "",
     ]
     lines += table(("Level", "Hold buffers", "Hold-buffer area (um2)", "Standard-cell area (um2)", "Share", "Budget",
                     "Result"), summary)
-    for name, _, *_ in rows:
+    for name, _, _, _, _, _, tied, tied_area, faults in rows:
+        if tied:
+            lines += [""] + textwrap.wrap(
+                f"In {name}, {len(tied)} hold buffers ({tied_area:.2f} um2) that an ECO left without a load have every "
+                "input on a spare cluster's tie net and their outputs open, so they pad nothing. They are counted "
+                "apart from the hold buffers and stay in the standard-cell area: "
+                f"{', '.join(f'``{instance}``' for instance in tied)}.", 96)
+        for fault in faults:
+            lines += ["", f"FAIL: hold buffers of {name} {fault}."]
+    for name, *_ in rows:
         if name in details:
             lines += details[name]
     lines += ["", "Layouts read:", ""]
@@ -264,21 +310,25 @@ def main():
     with open(arguments.report, "w") as report:
         report.write("\n".join(lines) + "\n")
 
-    for (name, _, count, hold, cells, share), verdict in zip(rows, verdicts):
+    for (name, _, count, hold, cells, share, tied, tied_area, faults), verdict in zip(rows, verdicts):
         if count == 0:
             print(f"note: no instance of {name} matches {arguments.pattern}, so either no hold repair ran or its buffers are named otherwise")
+        if tied:
+            print(f"note: {name}: {len(tied)} hold buffers tied off by an ECO ({tied_area:.2f} um2), counted apart: {' '.join(tied)}")
+        for fault in faults:
+            print(f"FAIL hold buffers {name}: {fault}")
         print(f"{verdict} hold buffers {name}: {count} cells, {hold:.2f} of {cells:.2f} um2, {share:.2f}% (budget under {arguments.limit:g}%)")
     verdict = "PASS" if all(verdict == "PASS" for verdict in verdicts) else "FAIL"
     print(f"{verdict} hold-buffer area, report {arguments.report}")
     return 0 if verdict == "PASS" else 1
 
 
-def level_details(name, path, layout, masters, directions, pattern, hold, cell_area, stages, group_count):
+def level_details(name, path, hold, tied, traced, cell_area, stages, group_count):
     """The stage and endpoint tables of one level."""
     final_stage, final_path = stages[-1]
     final_database, final_names = read_names(final_path)
-    if final_names != set(hold):
-        missing = sorted(final_names ^ set(hold))[:5]
+    if final_names != set(hold) | set(tied):
+        missing = sorted(final_names ^ (set(hold) | set(tied)))[:5]
         raise InputError(f"{name}: the hold buffers of {final_database} and {path} differ, for example {' '.join(missing)}")
 
     first_stage = {}
@@ -302,8 +352,6 @@ def level_details(name, path, layout, masters, directions, pattern, hold, cell_a
                    f"{100.0 * by_stage[stage][1] / cell_area:.2f}%")
                   for stage, _ in stages[:-1] if stage in by_stage]
 
-    ports, nets = read_nets(path)
-    traced = trace_hold_buffers(layout, masters, directions, ports, nets, pattern)
     groups = defaultdict(lambda: [0, 0.0, set(), Counter()])
     for instance, (group, endpoints) in traced.items():
         groups[group][0] += 1
@@ -321,18 +369,16 @@ def level_details(name, path, layout, masters, directions, pattern, hold, cell_a
                            str(sum(value[0] for _, value in rest)), f"{sum(value[1] for _, value in rest):.2f}", ""))
 
     title = f"{name}: by stage and by endpoint"
-    lines = ["", title, "-" * len(title), "",
-             f"The {final_stage} database holds the same {len(hold)} hold buffers as the DEF. Each buffer counts",
-             "at the first stage database that holds it.", ""]
+    tied_note = f", and the {len(tied)} tied off beside them" if tied else ""
+    lines = ["", title, "-" * len(title), ""]
+    lines += textwrap.wrap(f"The {final_stage} database holds the same {len(hold)} hold buffers as the DEF{tied_note}. "
+                           "Each buffer counts at the first stage database that holds it.", 96)
+    lines += [""]
     lines += table(("Stage", "Hold buffers", "Area (um2)", "Share of cell area"), stage_rows)
     lines += ["", "Each buffer counts in the group of the endpoints nearest its output, found through buffers",
               "and logic. A group is the endpoint's instance name without bit indexes or cell suffix, with",
               f"its pin. The {group_count} largest groups by area are listed.", ""]
     lines += table(("Endpoint group", "Endpoints", "Hold buffers", "Area (um2)", "Mostly from"), group_rows)
-    if UNLOADED in groups:
-        count, area = groups[UNLOADED][0], groups[UNLOADED][1]
-        lines += ["", f"{count} hold buffers ({area:.2f} um2) drive no endpoint any more: a metal-only ECO moved",
-                  "the endpoints that they padded to new nets and could not remove them."]
     return lines, databases
 
 
