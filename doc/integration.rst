@@ -561,7 +561,11 @@ The ECO takes these steps, each a make target of ``flow/eco.mk``:
    marks of the spares it uses, takes their inputs off the tie nets, connects
    them, moves the changed registers' data pins to the new nets, destroys the
    wires of every net that it touched and routes those again. No cell is
-   added, removed or moved, and fill stays as it was.
+   added, removed or moved, and fill stays as it was. A cell that the edits
+   leave without a load (a hold buffer on a moved endpoint's old net, say),
+   and then each cell that drove only such cells, gets its inputs on the
+   nearest cluster's tie net within the spares' reach and its outputs opened,
+   so that it neither loads its nets nor switches.
 #. The final stage, GDS merge and extraction, as for any level.
 
 The sign-off configuration of the changed top holds it to its base with a
@@ -612,5 +616,7 @@ Nothing stands in ``signoff/pending``. The top's global route ends 19 tracks
 over the derated capacity at the weight banks, against the aim of none, and
 the detailed router finishes with no violation (*Top global-route
 overflow*). The ECO's register and its 64 selects are not tested by scan
-(Metal-only ECO), and four hold buffers that padded ``u_apb.prdata`` before
-the ECO drive nothing now, since a metal-only change can't remove them.
+(Metal-only ECO). The four hold buffers that padded ``u_apb.prdata`` before
+the ECO stay in place, since a metal-only change can't remove them, but they
+are now tied off, as are the other cells that the ECO leaves without a load
+(*TX I/Q swap ECO*).

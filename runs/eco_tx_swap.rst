@@ -79,6 +79,62 @@ resized
 nets rerouted       351       goal at most 400
 ==================  ========  ========================================================
 
+Cells left without a load
+-------------------------
+
+Moving the data pins of ``u_apb.prdata[0]``, ``[1]`` and
+``u_regs.ack_rdata[24]`` to their new nets left eight base cells driving
+nothing. Each ``prdata`` bit had two hold buffers in series on its old net,
+fed by an AO332 or AO32 gate that drove nothing else, and the old
+``ack_rdata[24]`` term ended in an OA332 gate and an inverter. In the release
+they stayed connected, so their inputs still loaded their nets and switched
+with them. The patch step now ties such cells off after connecting the spares
+(integration notes, Metal-only ECO). All eight went onto ``spare_tie_c27``,
+and the eight nets that joined them to each other and to their old endpoints
+were left empty and removed (``reports/tied_cells.tsv``, printed by ``make
+eco-report``):
+
+=================  ===============  ======================
+Cell               Master           From its tie cell (um)
+=================  ===============  ======================
+``hold11980``      ``BUFx2``        7.1
+``hold11981``      ``BUFx2``        6.8
+``hold11994``      ``BUFx2``        8.9
+``hold11995``      ``BUFx2``        9.1
+``u_apb._243_``    ``AO332x1``      7.6
+``u_apb._245_``    ``AO32x1``       8.7
+``u_regs._3125_``  ``OA332x1``      7.1
+``u_regs._3126_``  ``INVx1``        6.6
+=================  ===============  ======================
+
+The figures below are from the tie-off trial on the release 1.2 base: ``make
+eco-final`` and ``make eco-report``, a sign-off run of the changed top with
+frozen, equiv, routing, slack and electrical only, and the own checks of the
+changed top on that run's parasitics.
+
+========================================  ==================  ===================================
+Item                                      Release 1.2         With the tie-off
+========================================  ==================  ===================================
+nets routed again by the patch step       137                 141
+nets rerouted (sign-off, goal 400)        351                 367
+cells added, moved, removed               0, 0, 0             0, 0, 0
+equivalence, routing                      pass                pass, no open, short or violation
+hold, shift SS (sign-off)                 +26.4 ps            +17.1 ps
+hold, shift TT (sign-off)                 +28.2 ps            +22.8 ps, ``ack_rdata[1]`` to
+                                                              ``prdata[1]``
+flat shift hold, SS / FF                  +20.1 / +11.7 ps    +10.8 / +10.7 ps
+hold buffers, top                         1,723, 3.80%        1,719, 3.79%, and 4 tied off apart
+========================================  ==================  ===================================
+
+The other worst slacks of the table below moved by 0.3 ps at most. The hold
+of ``prdata[1]`` fell because its new logic starts at the inverter
+``u_apb._244_``, whose other load was ``u_apb._245_``. With that gate tied
+off, the inverter drives 1.81 fF in place of 2.77 fF and the path is 9.1 ps
+faster at SS. It still meets hold at every corner, but it is now the worst
+shift-mode hold at SS and TT. The rest of sign-off (DRC, LVS, antennas,
+power, IR drop, structure, gate simulation and the other checks) was not run
+on this layout.
+
 Timing before and after
 -----------------------
 
