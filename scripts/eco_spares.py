@@ -26,6 +26,15 @@ REPEATER_SPACING = 80.0
 ANCHOR_WEIGHT = 4.0
 # loads of a spare inverter or buffer before it gets a twin
 MAX_FANOUT = 12
+# Cells taken from one cluster. A cluster whose spares are nearly all taken
+# crowds the router at their pins: on the release 1.3 base, 17 and 16 cells in
+# two clusters moved 304 wires of neighbouring nets, and at most 8 a cluster
+# moved 223.
+MAX_PER_CLUSTER = 8
+
+
+def cluster_of(spare):
+    return SPARE.match(spare).group(1)
 
 
 def read_placement(path):
@@ -203,14 +212,17 @@ def main():
     # nearest free spare of the same master, the most constrained cells first
     order = sorted(mapped, key=lambda name: -len(anchors[name]))
     taken = {}
+    cluster_use = {}
     for name in order:
         master = mapped[name].cell
         pool = free.get(master, [])
         if not pool:
             raise SystemExit(f"eco spares: no free spare {master} left for {name}")
         x, y = position[name]
-        best = min(pool, key=lambda spare: math.hypot(spare[1] - x, spare[2] - y))
+        open_pool = [spare for spare in pool if cluster_use.get(cluster_of(spare[0]), 0) < MAX_PER_CLUSTER] or pool
+        best = min(open_pool, key=lambda spare: math.hypot(spare[1] - x, spare[2] - y))
         pool.remove(best)
+        cluster_use[cluster_of(best[0])] = cluster_use.get(cluster_of(best[0]), 0) + 1
         taken[name] = best
     # nets: a mapped net is a base net, or a new one
     new_nets = {}
