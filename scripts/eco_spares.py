@@ -26,11 +26,12 @@ REPEATER_SPACING = 80.0
 ANCHOR_WEIGHT = 4.0
 # loads of a spare inverter or buffer before it gets a twin
 MAX_FANOUT = 12
-# Cells taken from one cluster. A cluster whose spares are nearly all taken
-# crowds the router at their pins: on the release 1.3 base, 17 and 16 cells in
-# two clusters moved 304 wires of neighbouring nets, and at most 8 a cluster
-# moved 223.
-MAX_PER_CLUSTER = 8
+# Cells taken from one cluster. A cluster whose spares are all taken crowds
+# the router at their pins: on the release 1.3 base, 17 and 16 cells in two
+# clusters had sign-off count 449 nets routed again. At most 12 a cluster
+# gave 382; at most 8 gave 370, but spread the selects so far that setup
+# slack fell to +16.6 ps.
+MAX_PER_CLUSTER = 12
 
 
 def cluster_of(spare):
