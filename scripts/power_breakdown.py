@@ -239,8 +239,14 @@ def breakdown(level, instances, layout, masters, netlist, hold):
     return by_class, by_unit, unit_totals
 
 
-def level_sections(level, figures, total_text, verdict, by_class, by_unit, unit_totals):
+def level_sections(level, figures, total_text, verdict, by_class, by_unit, unit_totals, before=None):
+    """The level's tables; with the figures of an earlier run (before), each gets its column."""
+    before = before or {}
     own = figures["power_mw"] - figures["macro_power_mw"]
+
+    def then(kind, name):
+        value = before.get((kind, name))
+        return "-" if value is None else f"{value:.3f}"
     counted = sum(entry[4] for group, entry in by_class.items() if group != "macros")
     lines = [
         "",
@@ -250,13 +256,14 @@ def level_sections(level, figures, total_text, verdict, by_class, by_unit, unit_
         f"Sign-off verdict {verdict}; power check: {total_text}; workload window {figures['workload_ns']:.0f} ns.",
         "",
     ]
-    rows = [("total", f"{figures['power_mw']:.3f}"), ("macros", f"{figures['macro_power_mw']:.3f}"),
-            ("own cells (total - macros)", f"{own:.3f}")]
-    rows += [(name, f"{figures[key]:.3f}") for name, key in (
-        ("clock", "clock_power_mw"), ("sequential", "sequential_power_mw"), ("combinational", "combinational_power_mw"),
-        ("internal", "internal_power_mw"), ("switching", "switching_power_mw"), ("leakage", "leakage_power_mw"))]
+    keys = (("total", "power_mw"), ("macros", "macro_power_mw"), ("own cells (total - macros)", "own_power_mw"),
+            ("clock", "clock_power_mw"), ("sequential", "sequential_power_mw"),
+            ("combinational", "combinational_power_mw"), ("internal", "internal_power_mw"),
+            ("switching", "switching_power_mw"), ("leakage", "leakage_power_mw"))
+    values = dict(figures, own_power_mw=own)
+    rows = [(name, f"{values[key]:.3f}") + ((then("figure", key),) if before else ()) for name, key in keys]
     lines += ["Sign-off's figures (mW):", ""]
-    lines += table(("Class", "mW"), rows)
+    lines += table(("Class", "mW") + (("Before",) if before else ()), rows)
     lines += ["", f"Per-instance power by cell class (own cells sum to {counted:.3f} mW):", ""]
     class_rows = []
     for group in CLASSES:
@@ -264,21 +271,27 @@ def level_sections(level, figures, total_text, verdict, by_class, by_unit, unit_
             continue
         count, internal, switching, leakage, total = by_class[group]
         share = f"{100.0 * total / own:.1f}%" if group != "macros" else "-"
-        class_rows.append((group, str(count), f"{internal:.3f}", f"{switching:.3f}", f"{leakage:.4f}",
-                           f"{total:.3f}", share))
-    lines += table(("Cell class", "Cells", "Internal", "Switching", "Leakage", "Total mW", "Of own"), class_rows)
+        row = (group, str(count), f"{internal:.3f}", f"{switching:.3f}", f"{leakage:.4f}", f"{total:.3f}", share)
+        if before:
+            cells_then = before.get(("count", group))
+            row += ("-" if cells_then is None else f"{cells_then:.0f}", then("class", group))
+        class_rows.append(row)
+    lines += table(("Cell class", "Cells", "Internal", "Switching", "Leakage", "Total mW", "Of own")
+                   + (("Cells before", "mW before") if before else ()), class_rows)
     groups = [group for group in CLASSES if group not in ("macros",) and group in by_class]
     unit_rows = []
     for unit, total in sorted(unit_totals.items(), key=lambda item: -item[1]):
         if set(by_unit[unit]) <= {"macros"}:
             continue
         own_total = total - by_unit[unit].get("macros", 0.0)
-        unit_rows.append((unit, f"{own_total:.3f}", *(f"{by_unit[unit].get(group, 0.0):.3f}" for group in groups)))
+        unit_rows.append((unit, f"{own_total:.3f}", *((then("unit", unit),) if before else ()),
+                          *(f"{by_unit[unit].get(group, 0.0):.3f}" for group in groups)))
     short = {"clock tree buffers": "clock tree", "flops and latches": "flops", "hold buffers": "hold",
              "repair and port buffers": "repair buf", "logic made by repair": "repair logic",
              "synthesized logic": "logic", "tie cells": "ties"}
     lines += ["", "Per-instance power by unit and cell class (mW, own cells):", ""]
-    lines += table(("Unit", "Own", *(short.get(group, group) for group in groups)), unit_rows)
+    lines += table(("Unit", "Own", *(("Before",) if before else ()), *(short.get(group, group) for group in groups)),
+                   unit_rows)
     return lines, own, counted
 
 
@@ -293,6 +306,7 @@ def main():
     parser.add_argument("--report", required=True, help="the .rst report to write")
     parser.add_argument("--csv", help="the class and unit figures as CSV, for comparing runs")
     parser.add_argument("--source", help="a sentence that names the run whose folders are read")
+    parser.add_argument("--before", help="CSV of an earlier run (--csv), whose figures stand beside these")
     arguments = parser.parse_args()
 
     lines = [arguments.title, "=" * len(arguments.title), "",
@@ -302,6 +316,22 @@ def main():
     if arguments.source:
         lines += ["", arguments.source]
     records = []
+    earlier = {}
+    if arguments.before:
+        try:
+            with open(arguments.before) as handle:
+                rows = list(csv.reader(handle))
+        except OSError as error:
+            fail(f"cannot read {arguments.before}: {error.strerror}")
+        if not rows or rows[0] != ["level", "kind", "name", "value"]:
+            fail(f"{arguments.before}: not a CSV of this script")
+        for number, row in enumerate(rows[1:], start=2):
+            if len(row) != 4:
+                fail(f"{arguments.before}:{number}: {len(row)} columns")
+            try:
+                earlier.setdefault(row[0], {})[(row[1], row[2])] = float(row[3])
+            except ValueError:
+                fail(f"{arguments.before}:{number}: cannot read '{row[3]}'")
     try:
         hold = re.compile(arguments.hold_pattern)
         masters = read_lef(arguments.lef)
@@ -317,7 +347,8 @@ def main():
             ports, nets = read_nets(def_path)
             netlist = Netlist(layout, directions, ports, nets)
             by_class, by_unit, unit_totals = breakdown(name, instances, layout, masters, netlist, hold)
-            section, own, counted = level_sections(name, figures, total_text, verdict, by_class, by_unit, unit_totals)
+            section, own, counted = level_sections(name, figures, total_text, verdict, by_class, by_unit, unit_totals,
+                                                   earlier.get(name))
             if abs(counted - own) > 0.005 * own:
                 raise InputError(f"{name}: the instances' own cells sum to {counted:.3f} mW, sign-off's own-cell "
                                  f"figure is {own:.3f} mW")
