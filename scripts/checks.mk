@@ -94,7 +94,7 @@ check-slvt:
 	  $(addprefix --lef ,$(CHECK_LEFS)) --limit $(SLVT_LIMIT_PCT)
 
 # power by class, unit and cell class, from the sign-off runs of the
-# partition and the changed top
+# partition and the changed top; POWER_BEFORE names an earlier run's CSV
 POWER_SIGNOFF_DIR ?= build/signoff
 POWER_TOP ?= brisling_rxic_eco
 POWER_TOP_DEF ?= build/top_eco/final.def
@@ -103,7 +103,7 @@ power-breakdown:
 	python3 scripts/power_breakdown.py --level brx_chain=$(POWER_SIGNOFF_DIR)/brx_chain,$(CHECK_CHAIN_DEF) \
 	  --level $(POWER_TOP)=$(POWER_SIGNOFF_DIR)/$(POWER_TOP),$(POWER_TOP_DEF) $(addprefix --lef ,$(CHECK_LEFS)) \
 	  --hold-pattern '$(HOLD_BUFFER_PATTERN)' --title "Power breakdown" --report $(CHECKS_DIR)/power_breakdown.rst \
-	  --csv $(CHECKS_DIR)/power_breakdown.csv
+	  --csv $(CHECKS_DIR)/power_breakdown.csv $(if $(POWER_BEFORE),--before $(POWER_BEFORE))
 
 check-utilization:
 	python3 scripts/utilization.py --partition $(CHECK_CHAIN_DEF) --top $(CHECK_TOP_DEF) $(addprefix --lef ,$(CHECK_LEFS)) \
