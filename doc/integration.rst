@@ -162,7 +162,7 @@ buffers drive the long wires instead                                          ro
 hold margin of the top's repair 10 to 5 ps      top         under 0.05 mW;    in a partition trial hold buffers
                                                             holds hold-buffer fell from 2,098 to 1,538 and hold
                                                             area              slack from +13.7 to +6.8 ps
-smaller cells at the tree's leaves (``BUFx4``)  partition   0.10 mW (0.7%)    insertion +13 ps, skew +6 ps: not
+smaller cells at the tree's leaves (``BUFx4``)  partition   0.10 mW (0.7%)    insertion +19 ps, skew +6 ps: not
                                                                               taken, flat insertion would rise
 smaller cells at the tree's leaves (``BUFx4``)  top         0.37 mW (3.6%)    setup +8.5 ps, 2,117 hold buffers:
                                                                               not taken
