@@ -40,6 +40,15 @@ Run                              Stage reached  WNS       TNS      Hold         
 ``brx_chain`` sign-off 12        GDS, released  +39.2     0        +12.2 shift FF   1         0 / 0    4,529
 ``brisling_rxic`` sign-off 9     GDS, released  +60.0     0        +14.9 func FF    19        0 / 0    3,980
 ``brisling_rxic`` ECO 2          GDS, released  +59.0     0        +14.9 func FF    19        0 / 0    3,980
+``brx_chain`` sign-off 13        GDS, judged    +43.8     0        +9.8 shift FF    1         0 / 0    4,559
+``brisling_rxic`` sign-off 10    GDS, judged    +65.3     0        +13.6 func FF    34        0 / 0    3,890
+``brisling_rxic`` ECO 3          GDS, judged    +53.7     0        +13.6 func FF    34        0 / 0    3,890
+``brx_chain`` sign-off 14        GDS, recorded  +43.8     0        +9.8 shift FF    1         0 / 0    4,559
+``brisling_rxic`` sign-off 11    GDS, recorded  +65.3     0        +13.6 func FF    34        0 / 0    3,890
+``brisling_rxic`` ECO 4          GDS, recorded  +41.5     0        +13.6 func FF    34        0 / 0    3,890
+``brx_chain`` sign-off 15        GDS, released  +43.8     0        +9.8 shift FF    1         0 / 0    4,559
+``brisling_rxic`` sign-off 12    GDS, released  +65.3     0        +13.6 func FF    34        0 / 0    3,890
+``brisling_rxic`` ECO 5          GDS, released  +41.5     0        +13.6 func FF    34        0 / 0    3,890
 ===============================  =============  ========  =======  ===============  ========  =======  ========
 
 The sign-off rows give sign-off's figures, the other rows the flow's own on
@@ -69,6 +78,15 @@ extracted or estimated wires. Records:
   rows on, the area counts the spares.
 - *Release 1.2* (``release_1_2.rst``): the clean release run of commit
   ac3f64d, sign-off 12 of the partition, 9 of the top and ECO 2.
+- *Power breakdown of release 1.2* (``power_breakdown_1_2.rst``) and *Power
+  recovery* (``power_recovery.rst``): the power-recovered layouts of release
+  1.3. Sign-off 13 of the partition failed only its record check, and sign-off
+  10 of the top only levels (the partition's verdict) and record. ECO 3, the
+  spares chosen as in release 1.2, failed its goal of 400 nets routed again
+  (449) besides levels and record; ECO 4 takes at most 12 spares a cluster.
+- *Release 1.3* (``release_1_3.rst``): the clean release run of commit
+  68570bf, sign-off 15 of the partition, 12 of the top and ECO 5, with *Power
+  breakdown of release 1.3* (``power_breakdown_1_3.rst``) from its folders.
 
 The overflow is the global route's figure against the capacity less the
 layer adjustment. In sign-off 2 of the top every such edge still had free

@@ -1,34 +1,39 @@
 TX I/Q swap ECO
 ===============
 
-The ``TX_SWAP`` field (*Brisling-RXIC specification*, TX path) went into the
-routed top as a metal-only ECO on the base that carries the spare cells. The
-figures below are from the working build of 2026-12-24 on the commits of this
-release; the clean release run repeats them (*Release 1.2*). The method is in
-the integration notes (Metal-only ECO).
+The ``TX_SWAP`` field (*Brisling-RXIC specification*, TX path) goes into the
+routed top as a metal-only ECO on the base that carries the spare cells. It
+was first made on release 1.2's base; release 1.3 makes it again, with the
+same scripts, on the power-recovered base. The figures below are from the
+release 1.3 record run (ECO 4, on the commits of that release), and the clean
+release run repeats them (*Release 1.3*). Release 1.2's figures stand beside
+them where they differ. The method is in the integration notes (Metal-only
+ECO).
 
 The logic it needed
 -------------------
 
-Synthesis of the patched top gave 15,682 cells against the base's 15,476,
+Synthesis of the patched top gives 15,682 cells against the base's 15,476,
 with one register more, since the whole design is synthesized again. The map
 step simulated the routed base netlist and the patched one on 2,048 random
-values and 1,391 solver patterns, and found 36 endpoints changed: the 32
-second-stage registers ``u_termgen.xi_2`` and ``xq_2``, the new register
-``u_regs.tx_swap``, the read data bit ``u_regs.ack_rdata[24]`` and the APB read
-data bits ``u_apb.prdata[0]`` and ``[1]`` (the new ``ID``). Walking their cones
-back to nets that the base already has took 42 gates of the patched netlist
-(32 OAI22, the rest AO32, AO332, OA332, AO21, OR4, OR5 and two inverters, and
-the flop) and stopped at 56 base nets, each proved equal by the solver, 49 of
-them in both polarities.
+values and 1,380 solver patterns (1,391 on release 1.2's base), and found 36
+endpoints changed: the 32 second-stage registers ``u_termgen.xi_2`` and
+``xq_2``, the new register ``u_regs.tx_swap``, the read data bit
+``u_regs.ack_rdata[24]`` and the APB read data bits ``u_apb.prdata[0]`` and
+``[1]`` (the new ``ID``). Walking their cones back to nets that the base
+already has took 42 gates of the patched netlist (32 OAI22, the rest AO32,
+AO332, OA332, AO21, OR4, OR5 and two inverters, and the flop) and stopped at
+56 base nets, each proved equal by the solver. This is the same on both bases.
 
 Mapped onto the spare masters, the logic is 55 cells: 36 AO22, 5 inverters,
 6 NAND2 and 8 NOR2, and the flop. The second-stage registers read the first
 stage through the base's own inverters (the old data nets of ``xi_2`` and
 ``xq_2``), so each of their selects is one AO22 with no inverter. One more
 inverter was left out because the base had its complement. Placing added three
-twins of the select inverter and four ``BUFx4`` repeaters, so the ECO took 62
-spares from 13 clusters.
+twins of the select inverter and four ``BUFx4`` repeaters, so the ECO takes 62
+spares, from 15 clusters (13 on release 1.2's base). At most 12 come from one
+cluster, which holds 16 AO22, for the reason given with the frozen check
+below.
 
 Where the spares lie
 --------------------
@@ -39,75 +44,82 @@ Manhattan distances from each spare to the farthest load of its output:
 =====================================  ======  ========================  ===================
 Logic                                  Spares  Clusters                  Farthest load (um)
 =====================================  ======  ========================  ===================
-second-stage selects (``xi_2``,        32      c1, c32, c33              median 14.0, up to
-``xq_2``)                                                                22.1
-select inverters and twins             4       c1, c33                   up to 18.5
-``TX_SWAP`` register and its input     3       c22                       3.4 to 51.1
-repeaters of ``TX_SWAP``               4       c22, c16, c10, c5         96.3 to 137.5
-``ack_rdata[24]``, ``ID`` and the      19      c19, c21, c24, c25, c27,  up to 64.6
-``GAIN`` decode terms                                                    c29
+second-stage selects (``xi_2``,        32      c1, c32, c33              median 16.8, up to
+``xq_2``)                                                                28.7
+select inverters and twins             4       c1, c2, c33               up to 63.9
+``TX_SWAP`` register and its input     3       c22                       3.3 to 51.5
+repeaters of ``TX_SWAP``               4       c22, c15, c10, c5         96.1 to 140.6
+``ack_rdata[24]``, ``ID`` and the      19      c19, c21, c23, c24, c25,  up to 66.2
+``GAIN`` decode terms                                                    c27, c29
 =====================================  ======  ========================  ===================
 
-The register sits beside its data cone in ``u_regs`` at x = 416.5 um and its
-output crosses the band to the selects at x = 15 to 55 um. The repeaters stand
-at the driver and every 80 um after it; the last one drives the select
-inverters from x = 128.6 um. The register's clock comes from
-``clknet_leaf_128``, the leaf of the register nearest to it that the patched
-netlist clocks alike.
+The register sits beside its data cone in ``u_regs`` and its output crosses
+the band to the selects at x = 15 to 55 um. The repeaters stand at the driver
+and every 80 um after it; the last one drives the select inverters and the
+selects' other input, 35 loads. The register's clock comes from the leaf of
+the register nearest to it that the patched netlist clocks alike.
 
 Nets, and the frozen check
 --------------------------
 
-The edits touched 137 nets: 62 new ones, 61 base nets that gained or lost a
-pin, 13 tie nets whose spares left them, and one clock leaf with the new
-register. Those lost their wires and were routed again, with no router
-violation and no antenna fault. Sign-off of the changed top counts 351 nets
-rerouted, since the router also moved neighbours to fit them, against the
-goal of 400.
+The edits touched 142 nets: 62 new ones, 64 base nets that gained or lost a
+pin, 15 tie nets whose spares left them, and one clock leaf with the new
+register (137 on release 1.2's base). Those lost their wires and were routed
+again, with no router violation and no antenna fault. Sign-off of the changed
+top counts 382 nets rerouted (351 on release 1.2's base), since the router
+also moves neighbours to fit them, against the goal of 400.
 
-==================  ========  ========================================================
-Frozen item         Result    Note
-==================  ========  ========================================================
-base_layers         0 changes the same cells in the same places, fill included
+On the new base the nearest-spare choice of release 1.2 took 17 and 16 cells
+from two clusters, and sign-off counted 449 nets rerouted: 196 of the 304
+neighbours that the router moved lay within 5 um of a used spare, where the
+cluster's pins crowd it. At most 12 cells from one cluster gave 382 and kept
+setup at +41.5 ps; at most 8 gave 370 but put the selects so far apart that
+setup fell to +16.6 ps (run record *Power recovery*, What failed on the way).
+
+==================  ==========  ========================================================
+Frozen item         Result      Note
+==================  ==========  ========================================================
+base_layers         0 changes   the same cells in the same places, fill included
 placement           0 changes
 ports, pins,        0 changes
 pin_order, outline
-clock_tree          0 changes one change allowed by the exception (the spare flop's sink)
-cells added,        0, 0,     goals at 0
+clock_tree          0 changes   one change allowed by the exception (the spare flop's sink)
+cells added,        0, 0,       goals at 0
 removed, moved,     0, 0
 resized
-nets rerouted       351       goal at most 400
-==================  ========  ========================================================
+nets rerouted       382         goal at most 400
+==================  ==========  ========================================================
 
 Cells left without a load
 -------------------------
 
 Moving the data pins of ``u_apb.prdata[0]``, ``[1]`` and
-``u_regs.ack_rdata[24]`` to their new nets left eight base cells driving
-nothing. Each ``prdata`` bit had two hold buffers in series on its old net,
-fed by an AO332 or AO32 gate that drove nothing else, and the old
-``ack_rdata[24]`` term ended in an OA332 gate and an inverter. In the release
-they stayed connected, so their inputs still loaded their nets and switched
-with them. The patch step now ties such cells off after connecting the spares
-(integration notes, Metal-only ECO). All eight went onto ``spare_tie_c27``,
-and the eight nets that joined them to each other and to their old endpoints
-were left empty and removed (``reports/tied_cells.tsv``, printed by ``make
-eco-report``):
+``u_regs.ack_rdata[24]`` to their new nets leaves base cells driving nothing:
+the AO332 and AO32 gates that fed the old ``prdata`` bits, and the OA332 gate
+and inverter that ended the old ``ack_rdata[24]`` term. On release 1.2's base
+each ``prdata`` bit also had two hold buffers in series on its old net. In the
+release 1.2 ECO they all stayed connected, so their inputs still loaded their
+nets and switched with them. The patch step now ties such cells off after
+connecting the spares (integration notes, Metal-only ECO): every input goes
+onto the nearest cluster's tie net, the outputs are left open, and nets left
+with no pin are removed (``reports/tied_cells.tsv``, printed by ``make
+eco-report``).
+
+On the release 1.3 base the old ``prdata`` nets have no hold buffers, so the
+step tied four cells, all onto ``spare_tie_c27``, and removed four nets:
 
 =================  ===============  ======================
 Cell               Master           From its tie cell (um)
 =================  ===============  ======================
-``hold11980``      ``BUFx2``        7.1
-``hold11981``      ``BUFx2``        6.8
-``hold11994``      ``BUFx2``        8.9
-``hold11995``      ``BUFx2``        9.1
-``u_apb._243_``    ``AO332x1``      7.6
-``u_apb._245_``    ``AO32x1``       8.7
-``u_regs._3125_``  ``OA332x1``      7.1
-``u_regs._3126_``  ``INVx1``        6.6
+``u_apb._243_``    ``AO332x1``      8.7
+``u_apb._245_``    ``AO32x1``       10.8
+``u_regs._3125_``  ``OA332x1``      5.3
+``u_regs._3126_``  ``INVx1``        5.3
 =================  ===============  ======================
 
-The figures below are from the tie-off trial on the release 1.2 base: ``make
+On release 1.2's base the same step tied eight cells, the four hold buffers
+``hold11980``, ``hold11981``, ``hold11994`` and ``hold11995`` among them, 6.6
+to 9.1 um from their tie cell. The figures below are from that trial: ``make
 eco-final`` and ``make eco-report``, a sign-off run of the changed top with
 frozen, equiv, routing, slack and electrical only, and the own checks of the
 changed top on that run's parasitics.
@@ -126,12 +138,12 @@ flat shift hold, SS / FF                  +20.1 / +11.7 ps    +10.8 / +10.7 ps
 hold buffers, top                         1,723, 3.80%        1,719, 3.79%, and 4 tied off apart
 ========================================  ==================  ===================================
 
-The other worst slacks of the table below moved by 0.3 ps at most. The hold
+In that trial the other worst slacks moved by 0.3 ps at most. The hold
 of ``prdata[1]`` fell because its new logic starts at the inverter
 ``u_apb._244_``, whose other load was ``u_apb._245_``. With that gate tied
 off, the inverter drives 1.81 fF in place of 2.77 fF and the path is 9.1 ps
-faster at SS. It still meets hold at every corner, but it is now the worst
-shift-mode hold at SS and TT. The rest of sign-off (DRC, LVS, antennas,
+faster at SS. It still met hold at every corner, but it became the worst
+shift-mode hold at SS and TT of that layout. The rest of sign-off (DRC, LVS, antennas,
 power, IR drop, structure, gate simulation and the other checks) was not run
 on this layout.
 
@@ -139,49 +151,54 @@ Timing before and after
 -----------------------
 
 Sign-off's worst slack of the base top (``build/signoff/brisling_rxic``) and
-of the changed top (``build/signoff/brisling_rxic_eco``), in ps:
+of the changed top (``build/signoff/brisling_rxic_eco``) in the release 1.3
+record run, in ps:
 
-=====  =====  ============  ============  =============  =============================================
-Mode   Corner Setup before  Setup after   Hold before    Hold after, its worst path if it moved
-=====  =====  ============  ============  =============  =============================================
-func   SS     +60.0         +59.0         +44.4          +44.4
-func   TT     +321.1        +320.9        +28.2          +28.2
-func   FF     +426.2        +426.1        +14.9          +14.9
-shift  SS     +301.1        +301.1        +37.1          +26.4, ``ack_rdata[1]`` to ``prdata[1]``
-shift  TT     +534.9        +534.9        +28.2          +28.2
-shift  FF     +665.6        +665.6        +14.9          +14.9
-=====  =====  ============  ============  =============  =============================================
+=====  ======  ============  ============  =============  =============================================
+Mode   Corner  Setup before  Setup after   Hold before    Hold after
+=====  ======  ============  ============  =============  =============================================
+func   SS      +65.3         +41.5         +37.2          +37.3
+func   TT      +322.8        +322.6        +25.5          +25.8
+func   FF      +395.6        +395.1        +13.6          +13.6
+shift  SS      +279.0        +279.0        +24.7          +25.3
+shift  TT      +516.2        +516.2        +23.4          +23.9
+shift  FF      +650.3        +650.3        +13.6          +13.6
+=====  ======  ============  ============  =============  =============================================
 
-The worst setup path of both stays inside the term generator's cubic stage
-(``power`` to ``cube_i``). The new paths are not the worst: by the flow's
-report on extracted wires, the ``TX_SWAP`` register to the ``xq_2`` selects
-has 57.6 ps at SS, through the four repeaters and a select inverter. Every
-other sign-off check of the changed top passes, the equivalence with the
-resynthesized patched RTL included.
+The changed top's worst setup path is now the ECO's own: the ``TX_SWAP``
+register through its four repeaters, the last of which drives 35 loads, and
+a select inverter with 11 loads to ``u_termgen.xi_2[5]``, at +41.5 ps. On
+release 1.2's base the selects lay in fewer clusters and this path had
++57.6 ps by the flow's report, below the term generator's cubic stage
+(+59.0 ps). Every other sign-off check of the changed top passes, the
+equivalence with the resynthesized patched RTL included.
 
 The own checks of the changed block, on sign-off's parasitics of the
 partition and of the changed top (``make checks`` into ``build/checks_eco``,
-with the spares that the ECO used counted as design cells):
+with the spares that the ECO used counted as design cells), release 1.3
+record run:
 
 ======================================  ===================  ===================
 Check                                   Base top             Changed top
 ======================================  ===================  ===================
-flat func, setup SS / hold FF           +37.5 / +13.7 ps     +37.5 / +13.7 ps
-flat shift, setup SS / hold FF          +224.6 / +11.7 ps    +224.6 / +11.7 ps
-flat shift, hold SS                     +30.2 ps             +20.1 ps
+flat func, setup SS / hold FF           +40.3 / +12.8 ps     +40.3 / +12.8 ps
+flat shift, setup SS / hold FF          +194.4 / +10.9 ps    +194.4 / +11.0 ps
+flat shift, hold SS                     +18.0 ps             +18.6 ps
 ``core_clk`` sinks                      31,339               31,340
-``core_clk`` insertion, SS / TT / FF    560.2 / 426.7 /      560.2 / 426.7 /
-                                        351.2 ps             351.2 ps
-``core_clk`` skew over the block, SS    78.9 ps              78.8 ps
-hold buffers, top                       1,723, 3.80%         1,723, 3.80%
+``core_clk`` insertion, SS / TT / FF    544.6 / 418.5 /      544.8 / 418.6 /
+                                        348.3 ps             348.4 ps
+``core_clk`` skew over the block, SS    63.8 ps              63.9 ps
+hold buffers, top                       1,361, 3.04%         1,361, 3.03%
 scan chains                             151, all shift       151, all shift;
                                                              the ECO's register
                                                              on none
 four-state reset check                  PASS (ID 4252_5831)  PASS (ID 4252_5832)
 ======================================  ===================  ===================
 
-The first run of these checks on the changed top failed twice, and both were
-faults of the checks. The four-state reset check expected the base's ``ID``
+On release 1.2's base the flat checks of the changed top read +37.5 / +13.7 ps
+(func), +224.6 / +11.7 ps (shift) and 560.2 ps of insertion with 78.8 ps of
+skew. The first run of these checks on the changed top, in release 1.2,
+failed twice, and both were faults of the checks. The four-state reset check expected the base's ``ID``
 and read 42525832; it now expects the ``ID`` that the RTL under check
 declares. The clock check counted the four partitions' own
 ``spare_c22_dff_1`` as the ECO's register, since it matched used spares by
@@ -192,7 +209,8 @@ What failed on the way
 ----------------------
 
 Each row is the flow's own worst setup slack at SS on extracted wires after
-the edits, on the same base.
+the edits, on release 1.2's base. The trials of the spare choice on the
+release 1.3 base are in *Power recovery*.
 
 ===  ======================================================  ==========
 Run  What the placement did                                  Setup (ps)

@@ -21,56 +21,60 @@ steps each one runs are listed in `tools/README.rst`.
 
 ## Status
 
-**Release 1.2, signed off.** The partition, the base top and the changed top
+**Release 1.3, signed off.** The partition, the base top and the changed top
 (the delivered block) give SIGNOFF PASS with the sign-off command's release
 bars, the lock check included, in one `make signoff SIGNOFF_FLAGS=--release`
-from a clean clone of commit ac3f64d beside the project's own checkout
+from a clean clone of commit 68570bf beside the project's own checkout
 (`brx_chain` 28 checks passed, `brisling_rxic` 30, `brisling_rxic_eco` 31),
 and every own check and every hand-off read-back passes on the same layouts
-(run record *Release 1.2*, `runs/release_1_2.rst`). `signoff/pending` is
+(run record *Release 1.3*, `runs/release_1_3.rst`). `signoff/pending` is
 empty.
 
-Changed since release 1.1:
+Changed since release 1.2 (run record *Power recovery*):
 
-- Spare cells in both levels (36-cell clusters: 24 in each partition, 40 at
-  the top), placed by the flow, held to their plan by the floorplan check and
-  counted apart from the design's cells (integration notes, *Spare cells*).
-- `GAIN[24]` `TX_SWAP` exchanges I and Q of every TX sample ahead of the term
-  generator, and `ID` reads 32'h4252_5832 (*Brisling-RXIC interface*). The
-  RTL in `rtl/` is release 1.1's, frozen; the change is the patch in `eco/`,
-  made in metal on the routed base top with 62 spares and 351 nets routed
-  again, no cell added or moved (*TX I/Q swap ECO*).
-- The top's global route is redone whole after repair, which brought the
-  overflow from 67 tracks to 19, the aim. Flat `core_clk` insertion at SS is
-  560.2 ps against 580.2 in release 1.1 and 536.2 in 1.0 (limit 595); taking
-  `BUFx4` out of the tree again gave 569.8 ps in the flow and 3,318 hold
-  buffers, so the tree was left as it is.
+- Power recovered in the implementation, on the same RTL, bench, workload,
+  periods, budgets, spares and outline: the partition is synthesized with a
+  price on switching power, and the top bars `SDFHx3` and `SDFHx4`, so
+  buffers drive its long wires and its clock tree has half the buffers. The
+  partition draws 14.72 mW against 15.10 mW (-2.5%), the changed top's own
+  cells 9.21 mW against 10.12 mW (-9.0%). Both meet the goals of the plan in
+  the integration notes (*Power recovery*); the aim of 10% at each level is
+  missed, since 55% of the partition's power is its flops, most of which
+  load in every cycle, and the kit has no cheaper scan flop.
+- Flat `core_clk` insertion at SS is 544.8 ps (560.2 in release 1.2) and
+  flat skew 63.9 ps (78.8); hold buffers take 3.65% of the partition's cell
+  area and 3.03% of the top's (4.02% and 3.80).
+- The TX I/Q swap ECO is made again, with the same scripts, on the new base
+  top. It takes at most 12 spares from one cluster (382 nets routed again,
+  goal 400), and ties off the cells that it leaves without a load.
+- The top's global route ends 34 tracks over its derated capacity (19 in
+  release 1.2, the aim then); the router finishes with no violation.
 
 ## Targets and measured results
 
 The delivered block is the top after its ECO, with the partition of the same
-build. Every figure is from the release run of commit ac3f64d. Sign-off's
+build. Every figure is from the release run of commit 68570bf. Sign-off's
 figures are from its runs of the partition and of the changed top, the own checks from `make checks` on the parasitics of those
 runs, and the bench figures from the sign-off bench of the changed design
-(run record *Release 1.2*).
+(run record *Release 1.3*).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | throughput, `cycles_per_residual` | at most 8 | 8 | bench, run workload |
 | weight loop, `weight_loop_cycles` | at most 24 | 20 | bench, every run |
 | RX to residual, `rx_to_residual_cycles` | at most 20 | 6 | bench, every run |
-| setup, both modes, SS/TT/FF, per level | slack >= 0 | partition +39.2 ps, top +59.0 ps (SS) | sign-off slack |
-| hold, both modes, SS/TT/FF, per level | slack >= 0 | partition +12.2 ps (shift, FF), top +14.9 ps (FF) | sign-off slack |
-| setup and hold, flat, func | slack >= 0 | setup +37.5 ps (SS), hold +13.7 ps (FF) | flat timing check |
-| setup and hold, flat, shift | slack >= 0 | setup +224.6 ps (SS), hold +11.7 ps (FF), `scan_en` held and free | flat timing check |
-| hold buffers | under 8% | partition 4.02%, top 3.80% | hold-buffer check |
-| `core_clk` skew | 80 ps partition, 100 ps flat | 20.1 ps, 78.8 ps (SS) | clock check |
-| `core_clk` insertion | 350 ps partition, 595 ps flat | 172.2 ps, 560.2 ps (SS) | clock check |
-| SLVT | at most 25% | partition 5.12%, top 3.39% | SLVT check |
-| partition utilization | 58% routed | 56.73% of design cells, 1.32% of spares beside (accepted 54 to 62%) | utilization check |
+| setup, both modes, SS/TT/FF, per level | slack >= 0 | partition +43.8 ps, top +41.5 ps (SS) | sign-off slack |
+| hold, both modes, SS/TT/FF, per level | slack >= 0 | partition +9.8 ps (shift, FF), top +13.6 ps (FF) | sign-off slack |
+| setup and hold, flat, func | slack >= 0 | setup +40.3 ps (SS), hold +12.8 ps (FF) | flat timing check |
+| setup and hold, flat, shift | slack >= 0 | setup +194.4 ps (SS), hold +11.0 ps (FF), `scan_en` held and free | flat timing check |
+| hold buffers | under 8% | partition 3.65%, top 3.03% | hold-buffer check |
+| `core_clk` skew | 80 ps partition, 100 ps flat | 15.4 ps, 63.9 ps (SS) | clock check |
+| `core_clk` insertion | 350 ps partition, 595 ps flat | 173.1 ps, 544.8 ps (SS) | clock check |
+| SLVT | at most 25% | partition 2.88%, top 3.85% | SLVT check |
+| partition utilization | 58% routed | 57.12% of design cells, 1.32% of spares beside (accepted 54 to 62%) | utilization check |
 | channels | at most 12 um | 10.044 um | utilization check |
 | layers | M1-M5, M1-M7, M8-M9 power | met | sign-off routing |
-| static IR drop | 2.0% partition, 1.0% top | 0.23%, 0.72% | sign-off ir |
+| static IR drop | 2.0% partition, 1.0% top | 0.28%, 0.72% | sign-off ir |
 | scan chains | at most 250, inside one level | 219 longest, 151 chains | scan check |
 | slew, capacitance, fanout | Liberty and SDC | met at both levels | sign-off electrical |
 | DRC, LVS | clean | clean at both levels | sign-off drc, lvs |
@@ -78,8 +82,9 @@ runs, and the bench figures from the sign-off bench of the changed design
 | mutants (all, control) | 85%, 70% | partition 100%, 90%; top 93.3%, 95% | sign-off mutants |
 | outline (goal) | 7,951 um2, 55,857 um2 | 7,950.4 um2, 55,857 um2 | sign-off goals |
 | ECO: cells added, moved, removed (goal) | 0 | 0, 0, 0 | sign-off frozen, goals |
-| ECO: nets routed again (goal) | at most 400 | 351 | sign-off frozen, goals |
-| top global-route overflow (aim) | 0 to 19 tracks | 19 | layout flow |
+| ECO: nets routed again (goal) | at most 400 | 382 | sign-off frozen, goals |
+| own-cell power at TT (goal) | 14.80 mW partition, 9.45 mW top | 14.72 mW, 9.21 mW (changed top; base 9.20) | sign-off power, goals |
+| top global-route overflow (aim of release 1.2) | 0 to 19 tracks | 34 (missed, no router violation) | layout flow |
 
 The block is 571.482 x 97.74 um (5.85:1). Figures that rest on the SRAMs'
 typical-only views or on their assumed power are estimates.
@@ -87,27 +92,29 @@ typical-only views or on their assumed power are estimates.
 ## Power
 
 Sign-off's power at TT on the workload run of the changed design (run
-record *Release 1.2*):
+records *Release 1.3* and, before, *Release 1.2*):
 
-| Part | Power | Source |
-|---|---|---|
-| `brx_chain`, one partition | 15.10 mW | partition sign-off |
-| `brisling_rxic`, own cells | 10.12 mW | changed top's sign-off, total less macros |
-| SRAMs at the specification's estimates (8 x 2.0 + 3.0 mW) | 19.0 mW | specification, Targets |
-| block, sum at those estimates (4 x 15.10 + 10.12 + 19.0) | 89.5 mW | |
-| block, sign-off's figure | 135.76 mW | changed top's sign-off |
+| Part | Release 1.2 | Release 1.3 | Source |
+|---|---|---|---|
+| `brx_chain`, one partition | 15.10 mW | 14.72 mW | partition sign-off |
+| `brisling_rxic`, own cells | 10.12 mW | 9.21 mW | changed top's sign-off, total less macros |
+| SRAMs at the specification's estimates (8 x 2.0 + 3.0 mW) | 19.0 mW | 19.0 mW | specification, Targets |
+| block, sum at those estimates (4 partitions + own cells + SRAMs) | 89.5 mW | 87.1 mW | |
+| block, sign-off's figure | 135.76 mW | 133.33 mW | changed top's sign-off |
 
 Sign-off's block figure counts each partition at its own run's power and each
 SRAM at the specification's estimate plus the power that its Liberty view
-states (46.25 mW in all), so it is higher than the sum. Before the clock
+states (46.26 mW in all), so it is higher than the sum. Before the clock
 gates (commit 279870d) the partition drew 17.53 mW, the top's own cells
-13.05 mW and the block 148.43 mW by sign-off's figure (*Clock gating*).
+13.05 mW and the block 148.43 mW by sign-off's figure (*Clock gating*). Where
+the power goes, by class, unit and cell class, is in the run records *Power
+breakdown of release 1.2* and *of release 1.3*.
 
 ## Size
 
 The first synthesis set `N_SLICE` (MAC slices per chain) to **2**. The block
-then has 104,696 synthesized cells (4 x 22,305 + 15,476) and 129,042 placed cells
-on the final layouts (4 x 26,110 + 24,602, with the clock trees and repair),
+then has 106,192 synthesized cells (4 x 22,679 + 15,476) and 128,979 placed cells
+on the final layouts (4 x 26,362 + 23,531, with the clock trees and repair),
 against the planned 116,000. The clock gates took out the load muxes of the
 gated registers: before them the block had about 119,000 synthesized cells.
 One slice would give about 72,000 synthesized cells and three about 138,000,
@@ -115,13 +122,13 @@ so two is the nearest.
 
 | Unit | Cells | Flops |
 |---|---|---|
-| `brx_chain` (one partition) | 22,305 | 6,770 |
-| MAC slice (each of two) | 8,223 | 2,487 |
-| NCO | 2,238 | 485 |
-| RX FIFO | 1,247 | 345 |
+| `brx_chain` (one partition) | 22,679 | 6,770 |
+| MAC slice (each of two) | 8,311 to 8,440 | 2,487 |
+| NCO | 2,247 | 485 |
+| RX FIFO | 1,248 | 345 |
 | tap line | 676 | 288 |
-| frame control | 442 | 282 |
-| residual | 504 | 96 |
+| frame control | 440 | 282 |
+| residual | 525 | 96 |
 | `brisling_rxic` (top logic) | 15,476 | 5,808 |
 | registers and APB core side | 2,430 | 1,155 |
 | term generator | 1,825 | 192 |
@@ -160,7 +167,7 @@ flops, which the changed layout carries on its base's cells and those spares
 patches in `eco/` on a copy of the sources, mapped onto the routed base's
 spares), runs the sign-off command on the partition, the base top and the
 changed top, builds the hand-off views of the partition and of the changed
-top, and runs the own checks on both tops (48 minutes on this machine in the release 1.2 run). The partition's views are written on a
+top, and runs the own checks on both tops (59 minutes on this machine in the release 1.3 run). The partition's views are written on a
 sign-off parasitics run of the routed partition and read back before the
 top's layout starts. `make signoff SIGNOFF_FLAGS=--release` asks the sign-off
 command for its release bars as well.
@@ -172,7 +179,7 @@ stitching with its gate (unconstrained endpoints, constraints that match
 nothing, macros, supplies); the floorplan checks of both placed levels; early
 sign-off of both levels on their stitched placements, the top's after the
 partition's views have been written and read back; and equivalence of the
-stitched partition netlist with its RTL (15 minutes for commit ac3f64d,
+stitched partition netlist with its RTL (19 minutes for commit 68570bf,
 beside a release run).
 
 The project needs the machine's `signoff` command (its sign-off), the
