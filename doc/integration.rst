@@ -170,7 +170,10 @@ power recovery after repair (sizing and Vt      partition   none              fl
 swaps into slack)                                                             sized down: not taken
 ==============================================  ==========  ================  ======================================
 
-The partition cannot give 10% by the implementation alone: the levers that
+Leakage is 0.02 mW of the partition's 15.10 mW at TT (0.14%), so swapping
+cells to a higher threshold after routing saves almost nothing at the corner
+that sets the figure; the recovery after repair was tried for its sizing
+and is in the table. The partition cannot give 10% by the implementation alone: the levers that
 it leaves reach about 0.4 mW of the 4.3 mW that is not flops or their clock
 pins. Its goal is 14.80 mW, 2.0% below release 1.2. The top's goal is 9.45 mW
 of own cells for the base top and the changed top, 6.6% below release 1.2,
