@@ -12,6 +12,7 @@ include flow/flow.mk
 include scripts/checks.mk
 include flow/handoff.mk
 include flow/eco.mk
+include flow/floorplan_fault.mk
 
 # RTL of each level, from its design description
 design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
@@ -100,7 +101,7 @@ early-top: $(SYNTH_TOP)/brisling_rxic.v
 
 # continuous integration
 CI_CHAIN_STAGE := $(CHAIN_BUILD)/7_stitch
-CI_STEPS := bench-chain bench-top bench-eco mutants-chain mutants-top ci-layout layout-checks ci-early ci-equiv
+CI_STEPS := bench-chain bench-top bench-eco mutants-chain mutants-top ci-layout layout-checks ci-early ci-early-tall ci-equiv
 .PHONY: test ci-bench $(CI_STEPS)
 
 bench-chain:
@@ -135,6 +136,12 @@ ci-early: $(CI_CHAIN_STAGE).def $(CI_TOP_STAGE).def
 	$(SIGNOFF) run signoff/brx_chain.toml --early $(CI_CHAIN_STAGE).def
 	$(SIGNOFF) run signoff/brisling_rxic.toml --early $(CI_TOP_STAGE).def
 
+# The derivative's levels are judged on their synthesized netlists: the
+# released partition netlist, and the delivered function's top (flow/eco.mk).
+ci-early-tall: $(SYNTH_CHAIN)/brx_chain.v $(ECO_SYNTH)/brisling_rxic.v
+	$(SIGNOFF) run signoff/brx_chain_tall.toml --early $(SYNTH_CHAIN)/brx_chain.v
+	$(SIGNOFF) run signoff/brisling_rxic_tall.toml --early $(ECO_SYNTH)/brisling_rxic.v
+
 ci-equiv: $(CI_CHAIN_STAGE).v
 	$(MAKE) equiv-chain EQUIV_NETLIST=$(CI_CHAIN_STAGE).v EQUIV_SCAN=1
 
@@ -156,15 +163,25 @@ cases:
 # Every level from the RTL to GDS, the top's ECO on its routed base, then the
 # sign-off command on each level in turn, the partition first, and the
 # project's own checks on the parasitics that those runs extracted, for the
-# base top and for the changed one. SIGNOFF_FLAGS=--release asks for the release
-# bars as well.
+# base top and for the changed one; then the same for the derivative for a
+# taller row, whose top is laid out from the delivered function.
+# SIGNOFF_FLAGS=--release asks for the release bars as well.
 SIGNOFF_FLAGS ?=
-.PHONY: signoff
+TALL_CHECKS = CHECKS_DIR=build/checks_tall CHECK_DESIGN=$(ECO_SRC)/design.json \
+  CHECK_CHAIN_DEF=build/chain_tall/final.def CHECK_CHAIN_NETLIST=build/chain_tall/final.v \
+  CHECK_TOP_DEF=build/top_tall/final.def CHECK_TOP_NETLIST=build/top_tall/final.v \
+  CHECK_CHAIN_LEF=$(call chain_abstract,top_tall)/brx_chain.lef \
+  CHECK_CHAIN_SPEF=build/signoff/brx_chain_tall/parasitics/%.spef CHECK_TOP_SPEF=build/signoff/brisling_rxic_tall/parasitics/%.spef
+.PHONY: signoff signoff-released signoff-tall
 signoff:
+	$(MAKE) signoff-released
+	$(MAKE) signoff-tall
+
+signoff-released:
 	$(MAKE) chain-final
 	$(SIGNOFF) run signoff/brx_chain.toml $(SIGNOFF_FLAGS)
 	$(MAKE) chain-abstract check-view-parasitics
-	$(MAKE) top-final
+	$(MAKE) top-final layout-checks
 	$(SIGNOFF) run signoff/brisling_rxic.toml $(SIGNOFF_FLAGS)
 	$(MAKE) eco-final
 	$(SIGNOFF) run signoff/brisling_rxic_eco.toml $(SIGNOFF_FLAGS)
@@ -173,3 +190,12 @@ signoff:
 	$(MAKE) -k checks CHECKS_DIR=build/checks_eco CHECK_DESIGN=$(ECO_SRC)/design.json USED_SPARES=$(ECO_BUILD)/reports/used_spares.txt \
 	  CHECK_TOP_DEF=$(ECO_BUILD)/final.def CHECK_TOP_NETLIST=$(ECO_BUILD)/final.v \
 	  CHECK_CHAIN_SPEF=build/signoff/brx_chain/parasitics/%.spef CHECK_TOP_SPEF=build/signoff/brisling_rxic_eco/parasitics/%.spef
+
+signoff-tall:
+	$(MAKE) chain_tall-final build/chain_tall/check_floorplan.rpt
+	$(SIGNOFF) run signoff/brx_chain_tall.toml $(SIGNOFF_FLAGS)
+	$(MAKE) chain_tall-abstract check-view-parasitics_tall
+	$(MAKE) top_tall-final build/top_tall/check_floorplan.rpt check-floorplan-fault
+	$(SIGNOFF) run signoff/brisling_rxic_tall.toml $(SIGNOFF_FLAGS)
+	$(MAKE) handoff_tall
+	$(MAKE) -k checks $(TALL_CHECKS)

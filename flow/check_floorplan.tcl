@@ -52,6 +52,57 @@ if {[info exists utilization_window]} {
   verdict utilization 1 [format "placed %.1f%% of the core outside macros, no window at this level, %s" $utilization $spare_note]
 }
 
+# die against the outline goals of the locked limits
+set limits [read_file $repo_dir/signoff/$config.limits.toml]
+set goals {}
+set in_goal 0
+foreach line [split $limits \n] {
+  set line [string trim $line]
+  if {[string index $line 0] eq "\["} {
+    set in_goal [expr {$line eq {[[goal]]}}]
+    if {$in_goal} {
+      lappend goals {}
+    }
+  } elseif {$in_goal && [regexp {^(\w+)\s*=\s*("[^"]*"|[^\s#]+)} $line -> key value]} {
+    lset goals end [dict replace [lindex $goals end] $key [string trim $value \"]]
+  }
+}
+
+set die_figures [dict create \
+  die_area_um2 [expr {[microns [$die dx]] * [microns [$die dy]]}] \
+  die_height_um [microns [$die dy]] \
+  die_width_um [microns [$die dx]]]
+set outline_goals 0
+foreach goal $goals {
+  if {![dict exists $goal figure] || ![dict exists $die_figures [dict get $goal figure]]} {
+    continue
+  }
+  set figure [dict get $goal figure]
+  set value [dict get $die_figures $figure]
+  set bounds {}
+  set passed 1
+  foreach key {min max} {
+    if {![dict exists $goal $key]} {
+      continue
+    }
+    set bound [dict get $goal $key]
+    lappend bounds "$key $bound"
+    if {![string is double -strict $bound]} {
+      set passed 0
+    } elseif {$key eq "min" ? $value < $bound : $value > $bound} {
+      set passed 0
+    }
+  }
+  if {[llength $bounds] == 0} {
+    set passed 0
+  }
+  verdict outline_goals/$figure $passed [format "die %.3f, goal %s" $value [expr {[llength $bounds] ? [join $bounds ", "] : "without min or max"}]]
+  incr outline_goals
+}
+if {$outline_goals == 0} {
+  verdict outline_goals 0 "signoff/$config.limits.toml holds no goal on [dict keys $die_figures]"
+}
+
 # macros: legal orientation, fixed, inside the core, on the grid, apart
 set grid [[ord::get_db_tech] getManufacturingGrid]
 set macros {}
@@ -81,11 +132,65 @@ foreach inst $macros {
 }
 verdict macro_count [expr {[llength $macros] == $expected_macros}] "[llength $macros] macros, $expected_macros planned"
 
+# partitions in their slots, and the partition's LEF in the plan
+if {[info exists partition_master]} {
+  set lef_file [lindex [partition_lef] 0]
+  set lef_width ""
+  if {[file exists $lef_file]} {
+    set in_macro 0
+    foreach line [split [read_file $lef_file] \n] {
+      if {[regexp {^\s*MACRO\s+(\S+)} $line -> name]} {
+        set in_macro [expr {$name eq $partition_master}]
+      } elseif {$in_macro && [regexp {^\s*SIZE\s+(\S+)\s+BY\s} $line -> lef_width]} {
+        break
+      }
+    }
+  }
+  set lef_note [expr {$lef_width eq "" ? "no SIZE of $partition_master in $lef_file" : "LEF width $lef_width"}]
+
+  set partitions [lmap inst $macros {expr {[[$inst getMaster] getName] eq $partition_master ? $inst : [continue]}}]
+  foreach inst $partitions {
+    set name [$inst getName]
+    set box [$inst getBBox]
+    set x [microns [$box xMin]]
+    set y [microns [$box yMin]]
+    set width [microns [$box dx]]
+    if {![regexp {chain([0-9]+)} $name -> chain]} {
+      verdict partition_slot/$name 0 "no chain index in the name, so no slot"
+      continue
+    }
+    set planned_x [partition_x $chain]
+    set passed [expr {abs($x - $planned_x) < 0.001 && abs($y - $partition_row_y) < 0.001 && [$inst getOrient] eq "R0" &&
+      $lef_width ne "" && abs($width - $lef_width) < 0.001}]
+    verdict partition_slot/$name $passed [format "(%.3f %.3f) %s, %.3f um wide; planned (%.3f %.3f) R0, %s" \
+      $x $y [$inst getOrient] $width $planned_x $partition_row_y $lef_note]
+  }
+
+  # The west column counts from the core's edge, and the east column is what
+  # the core leaves after the last partition and its LEF width.
+  set chains [package_constant N_CHAIN]
+  set core_left [microns [$core xMin]]
+  set core_width [microns [$core dx]]
+  set site_width [microns [[[lindex [[block] getRows] 0] getSite] getWidth]]
+  set planned_width [expr {$core_sites * $site_width}]
+  if {$lef_width ne ""} {
+    set west [expr {$west_column - $core_left}]
+    set east [expr {$core_left + $core_width - $west_column - $chains * $lef_width - ($chains - 1) * $channel}]
+    set total [expr {$west + $chains * $lef_width + ($chains - 1) * $channel + $east}]
+    verdict partition_fit [expr {[llength $partitions] == $chains && $east >= 0.0 && abs($total - $planned_width) < 0.001}] \
+      [format "%d partitions, %d planned; west %.3f + %d x %s + %d x %.3f + east %.3f = %.3f um, settings %d sites = %.3f um" \
+      [llength $partitions] $chains $west $chains $lef_width [expr {$chains - 1}] $channel $east $total $core_sites $planned_width]
+  } else {
+    verdict partition_fit 0 "[llength $partitions] partitions, $chains planned; $lef_note"
+  }
+}
+
 # keep-outs: no cell in a macro halo, and only buffers, inverters, taps and
 # listed cells in a channel
 # Synthesis flattens the test clock muxes, so they are known by their inputs:
-# scan_clk and a lane clock port.
-proc test_clock_mux {inst} {
+# scan_clk and a lane clock port. The lane clock's net is returned, or nothing
+# for any other cell.
+proc test_clock_lane {inst} {
   set inputs {}
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
@@ -93,7 +198,8 @@ proc test_clock_mux {inst} {
       lappend inputs [$net getName]
     }
   }
-  return [expr {[lsearch -exact $inputs scan_clk] >= 0 && [lsearch -glob $inputs rx_clk*] >= 0}]
+  set lane [lsearch -inline -glob $inputs rx_clk*]
+  return [expr {[lsearch -exact $inputs scan_clk] >= 0 ? $lane : ""}]
 }
 
 set halo [dbu [expr {[info exists macro_halo] ? $macro_halo : 0.0}]]
@@ -119,13 +225,38 @@ foreach inst [[block] getInsts] {
     set x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
     set y [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
     if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1 && ![regexp $channel_cells [$master getName]] && ![regexp $channel_instances [$inst getName]] &&
-        ![test_clock_mux $inst]} {
+        [test_clock_lane $inst] eq ""} {
       lappend channel_hits [$inst getName]
     }
   }
 }
 verdict keep_out_halo [expr {$halo_hits == 0}] "$halo_hits cells within [microns $halo] um of a macro"
 verdict keep_out_channels [expr {[llength $channel_hits] == 0}] "[llength $channel_hits] logic cells in channels [lrange $channel_hits 0 4]"
+
+# lane test clock muxes in the channels
+if {[info exists partition_master]} {
+  set lane_muxes 0
+  foreach inst [[block] getInsts] {
+    set lane [test_clock_lane $inst]
+    if {$lane eq ""} {
+      continue
+    }
+    incr lane_muxes
+    set box [$inst getBBox]
+    set x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+    set y [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+    set inside 0
+    foreach area $channels {
+      lassign $area x0 y0 x1 y1
+      if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+        set inside 1
+      }
+    }
+    verdict clock_mux_channel/[$inst getName] $inside \
+      [format "%s mux centred at (%.3f %.3f), %s" $lane $x $y [expr {$inside ? "in a channel" : "in no channel"}]]
+  }
+  verdict clock_mux_count [expr {$lane_muxes == [package_constant N_CHAIN]}] "$lane_muxes lane test clock muxes, [package_constant N_CHAIN] planned"
+}
 
 # pin sides
 set assigned {}
@@ -165,7 +296,6 @@ foreach bterm [[block] getBTerms] {
 verdict pin_sides [expr {[llength $unplanned] == 0}] "[llength $assigned] pins planned, unplanned: [lrange $unplanned 0 9]"
 
 # routing layers: settings against the locked limits, and pin shapes
-set limits [read_file $repo_dir/signoff/$design.limits.toml]
 regexp {top_layer\s*=\s*"(M[0-9])"} $limits -> limit_layer
 regexp {top_supply_layer\s*=\s*"(M[0-9])"} $limits -> limit_supply_layer
 set flow_top [lindex [split $signal_layers -] 1]

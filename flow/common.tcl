@@ -22,7 +22,14 @@ proc package_constant {name} {
   return $value
 }
 
-source $flow_dir/$level/settings.tcl
+# The settings file of the level and its variant: the released design's
+# flow/LEVEL/settings.tcl, or a derivative's, which the build passes in.
+if {[info exists ::env(LEVEL_SETTINGS)] && $::env(LEVEL_SETTINGS) ne ""} {
+  set settings_file [file normalize $::env(LEVEL_SETTINGS)]
+} else {
+  set settings_file $flow_dir/$level/settings.tcl
+}
+source $settings_file
 
 set_thread_count $::env(PNR_THREADS)
 

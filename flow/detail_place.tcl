@@ -3,6 +3,12 @@ source [file join [file dirname [info script]] common.tcl]
 
 open_stage 7_stitch
 
+# the top's test clock muxes, beside their ports
+if {[file exists $flow_dir/$level/clock_muxes.tcl]} {
+  source $flow_dir/$level/clock_muxes.tcl
+  place_clock_muxes
+}
+
 estimate_parasitics -placement
 buffer_ports
 

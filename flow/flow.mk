@@ -12,21 +12,49 @@ CHAIN_SDC ?= constraints/brx_chain.sdc
 TOP_NETLIST ?= build/synth_top/brisling_rxic.v
 TOP_SDC ?= constraints/brisling_rxic.sdc
 
-CHAIN_BUILD := build/chain
-TOP_BUILD := build/top
+# Variants: the released design, and its derivative for a taller row
+# (integration notes, Derivative for a taller row). A level's tag is chain or
+# top with the variant's suffix, and the tag selects everything that differs:
+# the settings file, the build folder, the folder of the partition's views
+# that the top reads, the sign-off configuration and the hand-off folder.
+# A derivative's settings file reads the released one and changes what
+# follows from its outline, so a stage's stamp holds both.
+VARIANT_SUFFIXES := _tall
+CHAIN_LEVELS := chain $(addprefix chain,$(VARIANT_SUFFIXES))
+TOP_LEVELS := top $(addprefix top,$(VARIANT_SUFFIXES))
+level_base = $(firstword $(subst _, ,$(1)))
+level_suffix = $(patsubst $(call level_base,$(1))%,%,$(1))
+level_settings = flow/$(call level_base,$(1))/settings$(call level_suffix,$(1)).tcl
+level_settings_files = $(sort flow/$(call level_base,$(1))/settings.tcl $(call level_settings,$(1)))
+level_build = build/$(1)
+handoff_dir = build/handoff$(call level_suffix,$(1))
+chain_abstract = $(call handoff_dir,$(1))/brx_chain
+signoff_config = signoff/$(if $(filter chain,$(call level_base,$(1))),brx_chain,brisling_rxic)$(call level_suffix,$(1)).toml
+
+CHAIN_BUILD := $(call level_build,chain)
+TOP_BUILD := $(call level_build,top)
 
 # The top is laid out against the partition's hand-off views, which are
 # written from sign-off's parasitics of the routed partition and read back
 # before the top's first stage starts (flow/handoff.mk).
-HANDOFF_DIR := build/handoff
-CHAIN_ABSTRACT := $(HANDOFF_DIR)/brx_chain
-CHAIN_VIEW_GATE = $(CHAIN_ABSTRACT)/brx_chain.lef $(foreach corner,$(ABSTRACT_CORNERS),$(CHAIN_ABSTRACT)/brx_chain_$(corner).lib \
-  $(CHAIN_ABSTRACT)/check/views_$(corner).rpt $(CHAIN_ABSTRACT)/check/views_combined_shift_$(corner).rpt)
+HANDOFF_DIR := $(call handoff_dir,top)
+CHAIN_ABSTRACT := $(call chain_abstract,top)
+chain_view_gate = $(call chain_abstract,$(1))/brx_chain.lef $(foreach corner,$(ABSTRACT_CORNERS),$(call chain_abstract,$(1))/brx_chain_$(corner).lib \
+  $(call chain_abstract,$(1))/check/views_$(corner).rpt $(call chain_abstract,$(1))/check/views_combined_shift_$(corner).rpt)
+CHAIN_VIEW_GATE = $(call chain_view_gate,top)
+
+# netlists: both partitions lay out the released partition netlist; the
+# derivative's top is the delivered function, the RTL with the ECO's patches
+# applied to a copy and synthesized as for the ECO (flow/eco.mk)
+NETLIST_chain = $(CHAIN_NETLIST)
+NETLIST_top = $(TOP_NETLIST)
+NETLIST_chain_tall = $(CHAIN_NETLIST)
+NETLIST_top_tall = build/eco/synth/brisling_rxic.v
 
 LAYOUT_STAGES := 1_floorplan 2_pins 3_macros 4_pdn 5_scan_swap 6_global_place 7_stitch 8_detail_place \
   9_cts 10_repair 11_shift_repair 12_global_route 13_detail_route 14_eco 15_shift_eco
-STAGE_SCRIPTS = floorplan pins $(1)/macros $(1)/pdn scan_swap global_place scan_stitch detail_place \
-  $(1)/cts repair shift_repair global_route detail_route eco shift_eco
+STAGE_SCRIPTS = floorplan pins $(call level_base,$(1))/macros $(call level_base,$(1))/pdn scan_swap global_place scan_stitch detail_place \
+  $(call level_base,$(1))/cts repair shift_repair global_route detail_route eco shift_eco
 STAGE_INDEXES := $(shell seq 1 $(words $(LAYOUT_STAGES)))
 LAST_STAGE := $(lastword $(LAYOUT_STAGES))
 ABSTRACT_CORNERS := SS TT FF
@@ -35,10 +63,11 @@ ABSTRACT_CORNERS := SS TT FF
 FLOW_COMMON := flow/common.tcl flow/scan_trace.tcl tools/pnr_hooks.mk $(wildcard tools/pnr_hooks.tcl)
 FLOW_SETTINGS = $(PNR) | $(PLATFORM_DIR) | $(PNR_THREADS) | $(PNR_VERSION)
 
-# $(1) level, $(2) build folder, $(3) script, $(4) netlist, $(5) constraints, $(6) corner, $(7) log name,
+# $(1) level tag, $(2) build folder, $(3) script, $(4) netlist, $(5) constraints, $(6) corner, $(7) log name,
 # $(8) further settings, $(9) another tool in place of the placer
-run_pnr_line = mkdir -p $(2)/logs && $(8) LEVEL=$(1) BUILD_DIR=$(2) PLATFORM_DIR=$(PLATFORM_DIR) PNR_THREADS=$(PNR_THREADS) \
-	  CORNER=$(6) NETLIST=$(4) SDC_FILE=$(5) CHAIN_ABSTRACT=$(CHAIN_ABSTRACT) PNR_HOOKS=$(PNR_HOOKS) EXTRACTOR=$(OPENROAD) \
+run_pnr_line = mkdir -p $(2)/logs && $(8) LEVEL=$(call level_base,$(1)) LEVEL_SETTINGS=$(call level_settings,$(1)) BUILD_DIR=$(2) \
+	  PLATFORM_DIR=$(PLATFORM_DIR) PNR_THREADS=$(PNR_THREADS) \
+	  CORNER=$(6) NETLIST=$(4) SDC_FILE=$(5) CHAIN_ABSTRACT=$(call chain_abstract,$(1)) PNR_HOOKS=$(PNR_HOOKS) EXTRACTOR=$(OPENROAD) \
 	  $(if $(9),$(9),$(PNR)) $(3) > $(2)/logs/$(7).log 2>&1 || { tail -n 30 $(2)/logs/$(7).log; exit 1; }
 
 define run_pnr
@@ -55,9 +84,10 @@ define stage_rule
 $(2)/stamps/$(word $(3),$(LAYOUT_STAGES)).sha256: FORCE \
     $(if $(filter 1,$(3)),$(4) $(6),$(2)/$(word $(3),$(LAYOUT_INPUTS)).odb)
 	$$(call content_stamp,$$@,$$(filter-out FORCE,$$^) $(5) flow/$(word $(3),$(call STAGE_SCRIPTS,$(1))).tcl \
-	  flow/$(1)/settings.tcl $(if $(filter eco,$(word $(3),$(call STAGE_SCRIPTS,$(1)))),flow/$(1)/eco_edits.tcl) \
+	  $(call level_settings_files,$(1)) $(if $(filter eco,$(word $(3),$(call STAGE_SCRIPTS,$(1)))),flow/$(call level_base,$(1))/eco_edits.tcl) \
 	  $(if $(filter global_place,$(word $(3),$(call STAGE_SCRIPTS,$(1)))),flow/spares.tcl flow/spare_plan.tcl) \
-	  $(if $(filter shift_repair shift_eco,$(word $(3),$(call STAGE_SCRIPTS,$(1)))),$(wildcard flow/$(1)/shift_clocks.tcl)) \
+	  $(if $(filter shift_repair shift_eco,$(word $(3),$(call STAGE_SCRIPTS,$(1)))),$(wildcard flow/$(call level_base,$(1))/shift_clocks.tcl)) \
+	  $(if $(filter detail_place %/cts,$(word $(3),$(call STAGE_SCRIPTS,$(1)))),$(wildcard flow/$(call level_base,$(1))/clock_muxes.tcl)) \
 	  $(FLOW_COMMON),$(FLOW_SETTINGS))
 
 $(2)/$(word $(3),$(LAYOUT_STAGES)).odb: $(2)/stamps/$(word $(3),$(LAYOUT_STAGES)).sha256
@@ -65,8 +95,10 @@ $(2)/$(word $(3),$(LAYOUT_STAGES)).odb: $(2)/stamps/$(word $(3),$(LAYOUT_STAGES)
 endef
 LAYOUT_INPUTS := none $(LAYOUT_STAGES)
 
-$(foreach index,$(STAGE_INDEXES),$(eval $(call stage_rule,chain,$(CHAIN_BUILD),$(index),$(CHAIN_NETLIST),$(CHAIN_SDC),)))
-$(foreach index,$(STAGE_INDEXES),$(eval $(call stage_rule,top,$(TOP_BUILD),$(index),$(TOP_NETLIST),$(TOP_SDC),$(CHAIN_VIEW_GATE))))
+$(foreach level,$(CHAIN_LEVELS),$(foreach index,$(STAGE_INDEXES),\
+  $(eval $(call stage_rule,$(level),$(call level_build,$(level)),$(index),$(NETLIST_$(level)),$(CHAIN_SDC),))))
+$(foreach level,$(TOP_LEVELS),$(foreach index,$(STAGE_INDEXES),\
+  $(eval $(call stage_rule,$(level),$(call level_build,$(level)),$(index),$(NETLIST_$(level)),$(TOP_SDC),$(call chain_view_gate,$(level))))))
 
 # final views of a level: database, DEF and netlist from the last stage, then GDS
 # $(1) level, $(2) build folder, $(3) netlist, $(4) constraints, $(5) macro GDS besides the kit's
@@ -84,21 +116,40 @@ $(2)/stamps/gds.sha256: FORCE $(2)/final.def $(5)
 
 $(2)/final.gds: $(2)/stamps/gds.sha256
 	@mkdir -p $(2)/logs
-	LEVEL=$(1) BUILD_DIR=$(2) PLATFORM_DIR=$(PLATFORM_DIR) CHAIN_ABSTRACT=$(CHAIN_ABSTRACT) MACRO_GDS="$(5)" \
+	LEVEL=$(call level_base,$(1)) BUILD_DIR=$(2) PLATFORM_DIR=$(PLATFORM_DIR) CHAIN_ABSTRACT=$(call chain_abstract,$(1)) MACRO_GDS="$(5)" \
 	  $(KLAYOUT) -zz -r flow/merge_gds.py > $(2)/logs/gds.log 2>&1 || { tail -n 30 $(2)/logs/gds.log; exit 1; }
 endef
 
-$(eval $(call final_rule,chain,$(CHAIN_BUILD),$(CHAIN_NETLIST),$(CHAIN_SDC),))
-$(eval $(call final_rule,top,$(TOP_BUILD),$(TOP_NETLIST),$(TOP_SDC),$(CHAIN_BUILD)/final.gds))
+$(foreach level,$(CHAIN_LEVELS),$(eval $(call final_rule,$(level),$(call level_build,$(level)),$(NETLIST_$(level)),$(CHAIN_SDC),)))
+$(foreach level,$(TOP_LEVELS),$(eval $(call final_rule,$(level),$(call level_build,$(level)),$(NETLIST_$(level)),$(TOP_SDC),\
+  $(call level_build,chain$(call level_suffix,$(level)))/final.gds)))
 
-# placed-design checks
+# placed-design checks, pictures and targets of each level
 SPARE_CHECK := flow/check_spares.tcl flow/spare_plan.tcl
 
-$(CHAIN_BUILD)/check_floorplan.rpt: $(CHAIN_BUILD)/8_detail_place.odb flow/check_floorplan.tcl flow/scan_trace.tcl $(SPARE_CHECK) flow/chain/settings.tcl
-	$(call run_pnr,chain,$(CHAIN_BUILD),flow/check_floorplan.tcl,$(CHAIN_NETLIST),$(CHAIN_SDC),SS,check_floorplan)
+# $(1) level tag
+define level_rules
+$(call level_build,$(1))/check_floorplan.rpt: $(call level_build,$(1))/8_detail_place.odb flow/check_floorplan.tcl flow/scan_trace.tcl \
+    $(SPARE_CHECK) $(call level_settings_files,$(1)) $(wildcard signoff/*.limits.toml)
+	$$(call run_pnr,$(1),$(call level_build,$(1)),flow/check_floorplan.tcl,$(NETLIST_$(1)),$(if $(filter top,$(call level_base,$(1))),$(TOP_SDC),$(CHAIN_SDC)),SS,check_floorplan)
 
-$(TOP_BUILD)/check_floorplan.rpt: $(TOP_BUILD)/8_detail_place.odb flow/check_floorplan.tcl flow/scan_trace.tcl $(SPARE_CHECK) flow/top/settings.tcl
-	$(call run_pnr,top,$(TOP_BUILD),flow/check_floorplan.tcl,$(TOP_NETLIST),$(TOP_SDC),SS,check_floorplan)
+$(call level_build,$(1))/8_detail_place.def: $(call level_build,$(1))/8_detail_place.odb ;
+
+$(foreach picture,8_detail_place:8_detail_place:: 8_detail_place_spares:8_detail_place:PICTURE_SPARES=1:-gui final:final::,
+$(call level_build,$(1))/$(word 1,$(subst :, ,$(picture))).png: $(call level_build,$(1))/$(word 2,$(subst :, ,$(picture))).def flow/picture.tcl \
+    $(if $(filter top,$(call level_base,$(1))),$(call chain_abstract,$(1))/brx_chain.lef)
+	$$(call run_pnr_line,$(1),$(call level_build,$(1)),flow/picture.tcl,,,SS,picture$(if $(filter final,$(word 2,$(subst :, ,$(picture)))),_final)$(if $(word 3,$(subst :, ,$(picture))),_spares),\
+	  QT_QPA_PLATFORM=offscreen PICTURE_STAGE=$(word 2,$(subst :, ,$(picture))) $(word 3,$(subst :, ,$(picture))),\
+	  $(OPENROAD) $(or $(word 4,$(subst :, ,$(picture))),-exit) -no_splash -threads $(PNR_THREADS))
+)
+
+.PHONY: $(1)-place $(1)-route $(1)-final
+$(1)-place: $(call level_build,$(1))/8_detail_place.odb
+$(1)-route: $(call level_build,$(1))/$(LAST_STAGE).odb
+$(1)-final: $(call level_build,$(1))/final.def $(call level_build,$(1))/final.gds
+endef
+
+$(foreach level,$(CHAIN_LEVELS) $(TOP_LEVELS),$(eval $(call level_rules,$(level))))
 
 # The spare check fails on copies of the placed partition with one spare
 # input untied, one spare removed and one cluster moved, each at its own
@@ -128,37 +179,9 @@ $(CHAIN_BUILD)/ci_checks.rpt: $(CHAIN_BUILD)/7_stitch.odb flow/ci_checks.tcl flo
 	$(call run_pnr_line,chain,$(CHAIN_BUILD),flow/ci_checks.tcl,$(CHAIN_NETLIST),$(CHAIN_SDC),SS,ci_checks_shift,SIGNOFF_MODE=shift SCAN_EN_FREE=1)
 	$(call run_pnr_line,chain,$(CHAIN_BUILD),flow/ci_checks.tcl,$(CHAIN_NETLIST),$(CHAIN_SDC),SS,ci_checks_func,SIGNOFF_MODE=func)
 
-# layout pictures, drawn by OpenROAD from the DEF of each level
-$(CHAIN_BUILD)/8_detail_place.def: $(CHAIN_BUILD)/8_detail_place.odb ;
-$(TOP_BUILD)/8_detail_place.def: $(TOP_BUILD)/8_detail_place.odb ;
-
-$(CHAIN_BUILD)/8_detail_place.png: $(CHAIN_BUILD)/8_detail_place.def flow/picture.tcl
-	$(call run_pnr_line,chain,$(CHAIN_BUILD),flow/picture.tcl,,,SS,picture,QT_QPA_PLATFORM=offscreen PICTURE_STAGE=8_detail_place,$(OPENROAD) -exit -no_splash -threads $(PNR_THREADS))
-
-$(TOP_BUILD)/8_detail_place.png: $(TOP_BUILD)/8_detail_place.def $(CHAIN_ABSTRACT)/brx_chain.lef flow/picture.tcl
-	$(call run_pnr_line,top,$(TOP_BUILD),flow/picture.tcl,,,SS,picture,QT_QPA_PLATFORM=offscreen PICTURE_STAGE=8_detail_place,$(OPENROAD) -exit -no_splash -threads $(PNR_THREADS))
-
-# the placed levels with their spare cells highlighted
-$(CHAIN_BUILD)/8_detail_place_spares.png: $(CHAIN_BUILD)/8_detail_place.def flow/picture.tcl
-	$(call run_pnr_line,chain,$(CHAIN_BUILD),flow/picture.tcl,,,SS,picture_spares,QT_QPA_PLATFORM=offscreen PICTURE_STAGE=8_detail_place PICTURE_SPARES=1,$(OPENROAD) -gui -no_splash -threads $(PNR_THREADS))
-
-$(TOP_BUILD)/8_detail_place_spares.png: $(TOP_BUILD)/8_detail_place.def $(CHAIN_ABSTRACT)/brx_chain.lef flow/picture.tcl
-	$(call run_pnr_line,top,$(TOP_BUILD),flow/picture.tcl,,,SS,picture_spares,QT_QPA_PLATFORM=offscreen PICTURE_STAGE=8_detail_place PICTURE_SPARES=1,$(OPENROAD) -gui -no_splash -threads $(PNR_THREADS))
-
-$(CHAIN_BUILD)/final.png: $(CHAIN_BUILD)/final.def flow/picture.tcl
-	$(call run_pnr_line,chain,$(CHAIN_BUILD),flow/picture.tcl,,,SS,picture_final,QT_QPA_PLATFORM=offscreen PICTURE_STAGE=final,$(OPENROAD) -exit -no_splash -threads $(PNR_THREADS))
-
-$(TOP_BUILD)/final.png: $(TOP_BUILD)/final.def $(CHAIN_ABSTRACT)/brx_chain.lef flow/picture.tcl
-	$(call run_pnr_line,top,$(TOP_BUILD),flow/picture.tcl,,,SS,picture_final,QT_QPA_PLATFORM=offscreen PICTURE_STAGE=final,$(OPENROAD) -exit -no_splash -threads $(PNR_THREADS))
-
-.PHONY: chain-place chain-route chain-final chain-abstract top-place top-route top-final layout-checks ci-layout layout-pictures
-chain-place: $(CHAIN_BUILD)/8_detail_place.odb
-chain-route: $(CHAIN_BUILD)/$(LAST_STAGE).odb
-chain-final: $(CHAIN_BUILD)/final.def $(CHAIN_BUILD)/final.gds
-chain-abstract: $(CHAIN_VIEW_GATE)
-top-place: $(TOP_BUILD)/8_detail_place.odb
-top-route: $(TOP_BUILD)/$(LAST_STAGE).odb
-top-final: $(TOP_BUILD)/final.def $(TOP_BUILD)/final.gds
+.PHONY: chain-abstract chain_tall-abstract layout-checks ci-layout layout-pictures
+chain-abstract: $(call chain_view_gate,chain)
+chain_tall-abstract: $(call chain_view_gate,chain_tall)
 layout-checks: $(CHAIN_BUILD)/check_floorplan.rpt $(TOP_BUILD)/check_floorplan.rpt
 ci-layout: $(CHAIN_BUILD)/ci_checks.rpt
 layout-pictures: $(CHAIN_BUILD)/final.png $(TOP_BUILD)/final.png
@@ -177,5 +200,11 @@ runs/brx_chain_spares.png: $(CHAIN_BUILD)/8_detail_place_spares.png flow/shrink_
 runs/brisling_rxic_spares.png: $(TOP_BUILD)/8_detail_place_spares.png flow/shrink_png.py
 	python3 flow/shrink_png.py $< $@ 2 colour
 
+runs/brx_chain_tall_routed.png: build/chain_tall/final.png flow/shrink_png.py
+	python3 flow/shrink_png.py $< $@ 3
+
+runs/brisling_rxic_tall_routed.png: build/top_tall/final.png flow/shrink_png.py
+	python3 flow/shrink_png.py $< $@ 2
+
 .PHONY: run-pictures
-run-pictures: runs/brx_chain_routed.png runs/brisling_rxic_routed.png
+run-pictures: runs/brx_chain_routed.png runs/brisling_rxic_routed.png runs/brx_chain_tall_routed.png runs/brisling_rxic_tall_routed.png

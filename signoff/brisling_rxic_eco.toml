@@ -11,6 +11,14 @@ synth = "build/eco/synth/brisling_rxic.v"
 def = "build/top_eco/final.def"
 gds = "build/top_eco/final.gds"
 
+# The hardened partition, placed four times, with its hand-off views: each
+# Liberty view holds the arcs of both modes, on sign-off's parasitics.
+[[macro]]
+name = "brx_chain"
+lef = "build/handoff/brx_chain/brx_chain.lef"
+gds = "build/chain/final.gds"
+lib = { slow = "build/handoff/brx_chain/brx_chain_SS.lib", typical = "build/handoff/brx_chain/brx_chain_TT.lib", fast = "build/handoff/brx_chain/brx_chain_FF.lib" }
+
 [frozen]
 start = "build/top/final.def"
 keep = ["base_layers", "placement", "ports", "pins", "pin_order", "outline", "clock_tree"]

@@ -1,5 +1,5 @@
 # Modes, macros, scan, crossings and allowances of the top, shared by the
-# base layout and the ECO's changed layout
+# base layout, the ECO's changed layout and the derivative's layout
 
 [[mode]]
 name = "func"
@@ -26,14 +26,6 @@ model = ["rtl/macros/fakeram_256x64.sv"]
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["rtl/macros/fakeregfile_64x64.sv"]
-
-# The hardened partition, placed four times, with its hand-off views: each
-# Liberty view holds the arcs of both modes, on sign-off's parasitics.
-[[macro]]
-name = "brx_chain"
-lef = "build/handoff/brx_chain/brx_chain.lef"
-gds = "build/chain/final.gds"
-lib = { slow = "build/handoff/brx_chain/brx_chain_SS.lib", typical = "build/handoff/brx_chain/brx_chain_TT.lib", fast = "build/handoff/brx_chain/brx_chain_FF.lib" }
 
 # scan
 [[inserted]]

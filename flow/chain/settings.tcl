@@ -1,6 +1,8 @@
 # brx_chain layout settings
 
 set design brx_chain
+# the sign-off configuration whose locked limits the floorplan check reads
+set config brx_chain
 set macro_masters {}
 
 proc partition_lef {} {

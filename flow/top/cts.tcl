@@ -24,34 +24,12 @@ foreach inst [[block] getInsts] {
 puts "cts: [llength $sram_clocks] SRAM clock pins taken off the tree"
 
 # Test clock muxes
-# Each clock port feeds one test clock mux, and the tree starts behind it. The
-# muxes stand next to their ports (the lane muxes in the channel beside their
-# chain), so that the way from the pin to the tree is short.
-proc mux_of {port} {
-  set net [[[block] findBTerm $port] getNet]
-  set insts [lsort -unique [lmap iterm [$net getITerms] {$iterm getInst}]]
-  if {[llength $insts] != 1} {
-    error "cts: $port feeds [llength $insts] cells, not one test clock mux"
-  }
-  return [lindex $insts 0]
-}
-
-set core [[block] getCoreArea]
+# The muxes were placed with the detailed placement (flow/top/clock_muxes.tcl).
+# A buffer at each clock pin gives the port the driver that sign-off asks of
+# every switching port.
+source [file join [file dirname [info script]] clock_muxes.tcl]
 foreach port $clock_ports {
-  set mux [mux_of $port]
-  set pin [lindex [[[block] findBTerm $port] getBPins] 0]
-  set box [$pin getBBox]
-  set x [expr {max([$core xMin], min([$core xMax] - [dbu 2.0], ([$box xMin] + [$box xMax]) / 2))}]
-  set y [expr {max([$core yMin], min([$core yMax] - [dbu 2.0], ([$box yMin] + [$box yMax]) / 2))}]
-  if {[regexp {^rx_clk([0-9]+)$} $port -> chain]} {
-    set channel [expr {min($chain, [package_constant N_CHAIN] - 2)}]
-    set x [dbu [expr {[partition_x $channel] + [partition_width] + $channel / 2.0}]]
-  }
-  $mux setLocation $x $y
-  $mux setPlacementStatus PLACED
-
-  # A buffer at the pin gives the port the driver that sign-off asks of
-  # every switching port.
+  lassign [[mux_of $port] getLocation] x y
   insert_buffer -net $port -buffer_cell $clock_port_buffer -buffer_name ${port}_port_buffer \
     -net_name ${port}_mux -location [list [microns $x] [microns $y]]
 }

@@ -70,6 +70,6 @@ for {set chain 0} {$chain < [package_constant N_CHAIN] - 1} {incr chain} {
 }
 
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
-  -halo_width_x $macro_halo -halo_width_y $macro_halo
+  -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width $row_min_width
 
 save_stage 3_macros

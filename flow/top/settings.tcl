@@ -1,6 +1,8 @@
 # brisling_rxic layout settings
 
 set design brisling_rxic
+# the sign-off configuration whose locked limits the floorplan check reads
+set config brisling_rxic
 set macro_masters {fakeregfile_64x64 fakeram_256x64}
 set partition_master brx_chain
 
@@ -68,6 +70,9 @@ set weight_bank_pattern {wport([0-9]+).*slice\\?\[([0-9]+)}
 set history_pattern {txh_sram}
 set history_location {2.16 1.08}
 set macro_halo 1.0
+# Row pieces narrower than this are dropped when the rows are cut around the
+# macros.
+set row_min_width 0.0
 
 # power grid
 # Sign-off feeds each partition's current in at the middle of each of its M5
@@ -79,7 +84,7 @@ set macro_halo 1.0
 # 9.0 um the SRAMs' pins dropped 1.12%, at 4.5 um 0.72%.
 set rail_width 0.018
 set m5_strap {width 0.12 spacing 0.072 pitch 2.7 offset 0.3}
-set m6_strap {width 0.288 spacing 0.096 pitch 5.4 offset 2.998}
+set m6_strap {width 0.288 spacing 0.096 pitch 5.4}
 set m7_strap {width 0.544 spacing 0.48 pitch 5.4 offset 1.0}
 set m8_strap {width 1.6 spacing 1.6 pitch 6.48 offset 2.0}
 set m9_strap {width 1.6 spacing 1.6 pitch 10.8 offset 2.0}
