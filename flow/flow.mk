@@ -80,9 +80,10 @@ endef
 # settings, and the stamp is rewritten only when these differ. The
 # content_stamp recipe is the Makefile's, shared with synthesis.
 # $(1) level, $(2) build folder, $(3) stage index, $(4) netlist, $(5) constraints, $(6) further inputs
+# of every stage (the top's: the partition's views, which each stage times against)
 define stage_rule
 $(2)/stamps/$(word $(3),$(LAYOUT_STAGES)).sha256: FORCE \
-    $(if $(filter 1,$(3)),$(4) $(6),$(2)/$(word $(3),$(LAYOUT_INPUTS)).odb)
+    $(if $(filter 1,$(3)),$(4),$(2)/$(word $(3),$(LAYOUT_INPUTS)).odb) $(6)
 	$$(call content_stamp,$$@,$$(filter-out FORCE,$$^) $(5) flow/$(word $(3),$(call STAGE_SCRIPTS,$(1))).tcl \
 	  $(call level_settings_files,$(1)) $(if $(filter eco,$(word $(3),$(call STAGE_SCRIPTS,$(1)))),flow/$(call level_base,$(1))/eco_edits.tcl) \
 	  $(if $(filter global_place,$(word $(3),$(call STAGE_SCRIPTS,$(1)))),flow/spares.tcl flow/spare_plan.tcl) \
@@ -101,9 +102,10 @@ $(foreach level,$(TOP_LEVELS),$(foreach index,$(STAGE_INDEXES),\
   $(eval $(call stage_rule,$(level),$(call level_build,$(level)),$(index),$(NETLIST_$(level)),$(TOP_SDC),$(call chain_view_gate,$(level))))))
 
 # final views of a level: database, DEF and netlist from the last stage, then GDS
-# $(1) level, $(2) build folder, $(3) netlist, $(4) constraints, $(5) macro GDS besides the kit's
+# $(1) level, $(2) build folder, $(3) netlist, $(4) constraints, $(5) macro GDS besides the kit's,
+# $(6) partition views that the final reports time against
 define final_rule
-$(2)/stamps/final.sha256: FORCE $(2)/$(LAST_STAGE).odb
+$(2)/stamps/final.sha256: FORCE $(2)/$(LAST_STAGE).odb $(6)
 	$$(call content_stamp,$$@,$$(filter-out FORCE,$$^) flow/final.tcl $(FLOW_COMMON),$(FLOW_SETTINGS))
 
 $(2)/final.odb: $(2)/stamps/final.sha256
@@ -122,7 +124,7 @@ endef
 
 $(foreach level,$(CHAIN_LEVELS),$(eval $(call final_rule,$(level),$(call level_build,$(level)),$(NETLIST_$(level)),$(CHAIN_SDC),)))
 $(foreach level,$(TOP_LEVELS),$(eval $(call final_rule,$(level),$(call level_build,$(level)),$(NETLIST_$(level)),$(TOP_SDC),\
-  $(call level_build,chain$(call level_suffix,$(level)))/final.gds)))
+  $(call level_build,chain$(call level_suffix,$(level)))/final.gds,$(call chain_view_gate,$(level)))))
 
 # placed-design checks, pictures and targets of each level
 SPARE_CHECK := flow/check_spares.tcl flow/spare_plan.tcl

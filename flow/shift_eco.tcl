@@ -38,7 +38,7 @@ proc shift_eco_round {round} {
   time_extracted_wires shift_eco_round$round
   report_timing_summary $build_dir/reports/shift_eco_round$round
 
-  set touched_nets {}
+  set touched_nets $::slew_nets
   if {$round == 1 && [file exists $flow_dir/$level/shift_clocks.tcl]} {
     set scan_balance_stage routed
     uplevel #0 [list source $flow_dir/$level/shift_clocks.tcl]
@@ -99,6 +99,36 @@ proc shift_eco_round {round} {
     -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
 }
 
+# Nets whose extracted slew lies within the check margin of the limit, or
+# over it. Sign-off's extraction read one routed repeater net 0.7% over the
+# limit where ours read it under, on a wire that the router had taken 60 um
+# round a weight bank, so such nets are routed again from scratch in the next
+# round, after repair has sized their drivers.
+proc slew_margin_nets {margin} {
+  set nets {}
+  set_max_transition [expr {(1.0 - $margin / 100.0) * $::slew_limit_ps}] [current_design]
+  set report $::build_dir/reports/shift_eco_slew_margin.rpt
+  report_check_types -max_slew -violators > $report
+  foreach line [split [read_file $report] \n] {
+    if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> name]} {
+      set pin [get_pins -quiet $name]
+      if {[llength $pin] == 1} {
+        set net [get_nets -quiet -of_objects $pin]
+        if {[llength $net] == 1} {
+          lappend nets [get_full_name $net]
+        }
+      }
+    }
+  }
+  set_max_transition $::slew_limit_ps [current_design]
+  return [lsort -unique $nets]
+}
+set slew_nets {}
+set slew_limit_ps 0.0
+if {[info exists shift_eco_slew_check_margin]} {
+  set slew_limit_ps [sta::max_slew_check_limit]
+}
+
 # The routed wires of a round's changes can move hold by 20 ps at the fast
 # corner and push a rerouted repeater net over the slew limit, so rounds go
 # on while extraction still shows either.
@@ -108,8 +138,12 @@ for {set round 1} {$round <= 4} {incr round} {
   report_timing_summary $build_dir/reports/shift_eco
   free_test_mode
   set slew_violations [sta::max_slew_violation_count]
+  if {[info exists shift_eco_slew_check_margin]} {
+    set slew_nets [slew_margin_nets $shift_eco_slew_check_margin]
+    puts "shift ECO round $round: [llength $slew_nets] nets within $shift_eco_slew_check_margin% of the slew limit [lrange $slew_nets 0 4]"
+  }
   hold_test_mode
-  if {[sta::worst_slack_cmd min] >= 0.0 && $slew_violations == 0} {
+  if {[sta::worst_slack_cmd min] >= 0.0 && $slew_violations == 0 && [llength $slew_nets] == 0} {
     break
   }
 }

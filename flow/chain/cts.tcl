@@ -5,7 +5,8 @@ source [file join [file dirname [info script]] .. common.tcl]
 open_stage 8_detail_place
 estimate_parasitics -placement
 
-clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew
+set leaf_options [expr {$clock_leaf_buffer eq "" ? {} : [list -sink_clustering_buffer $clock_leaf_buffer]}]
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew {*}$leaf_options
 hook post_clock_tree
 
 set ::clock_tree_built 1

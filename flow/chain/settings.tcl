@@ -114,6 +114,8 @@ proc channel_areas {} {
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_max_skew 50
+# the leaf clusters' buffer, when it is not the tree builder's own choice
+set clock_leaf_buffer {}
 
 # repair after the tree
 set setup_margin 5

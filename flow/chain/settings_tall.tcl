@@ -21,3 +21,15 @@ set core_sites 1479
 
 # Spare cells keep their mix and their tile plan: tiles of about 20 um give
 # 4 x 5 clusters over the narrower core, and the other four go by placed logic.
+
+# Power: the taller core lengthens the wires to the south pins (sign-off
+# 119,176 um against 115,058 um of wire), and with the released settings the
+# partition drew 14.92 mW, over the goal of 14.80 mW. The derivative's trunk
+# is about 130 um shorter and its top takes about 100 ps less to the
+# partition pins, so the partition's tree can take smaller leaf buffers:
+# BUFx4 leaf clusters kept core_clk at 172.5 ps (mean, SS) and saved the
+# tree's power. Hold repair keeps 5 ps as the top does, which took 275 hold
+# buffers out and left sign-off's hold at +8.9 ps (integration notes,
+# Derivative for a taller row).
+set clock_leaf_buffer BUFx4_ASAP7_75t_L
+set hold_margin 5

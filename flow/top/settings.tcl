@@ -194,6 +194,11 @@ set hold_margin 5
 # placement estimate (0.44 ns against the 0.32 ns limit at a margin of 10%).
 set shift_slew_margin 40
 set shift_eco_slew_margin 10
+# A net whose extracted slew comes within this share (%) of the limit is
+# routed again in the next round: sign-off read one routed repeater net at
+# 322 ps against 320 ps after four rounds, its wire taken 60 um round a
+# weight bank and over a partition.
+set shift_eco_slew_check_margin 5
 
 # Shift-mode hold is repaired on the routed layout alone, after scan_clk is
 # balanced there again. At placement the scan_clk wires to the test clock
