@@ -2,37 +2,54 @@ name,figure,value
 brisling_rxic,bench_cycles_per_residual,8
 brisling_rxic,bench_rx_to_residual_cycles,6
 brisling_rxic,bench_weight_loop_cycles,20
-brisling_rxic,cell_area_um2,3889.65
+brisling_rxic,cell_area_um2,4129.97
 brisling_rxic,core_area_um2,55495.6
 brisling_rxic,die_area_um2,55856.7
 brisling_rxic,excepted_endpoints,398
 brisling_rxic,exceptions,12
-brisling_rxic,hold_slack_ns,0.013588
+brisling_rxic,hold_slack_ns,0.01193
 brisling_rxic,max_delays_ns,1.01725
-brisling_rxic,own_power_mw,9.19831
+brisling_rxic,own_power_mw,9.43465
 brisling_rxic,period_ns,1.01725
-brisling_rxic,power_mw,133.324
-brisling_rxic,setup_slack_ns,0.065322
+brisling_rxic,power_mw,133.6
+brisling_rxic,setup_slack_ns,0.059744
 brisling_rxic,synth_cells,15476
 brisling_rxic,timed_endpoints,27577
-brisling_rxic,wire_length_um,436646
+brisling_rxic,wire_length_um,444504
 brisling_rxic_eco,bench_cycles_per_residual,8
 brisling_rxic_eco,bench_rx_to_residual_cycles,6
 brisling_rxic_eco,bench_weight_loop_cycles,20
-brisling_rxic_eco,cell_area_um2,3889.65
+brisling_rxic_eco,cell_area_um2,4129.97
 brisling_rxic_eco,core_area_um2,55495.6
 brisling_rxic_eco,die_area_um2,55856.7
 brisling_rxic_eco,excepted_endpoints,398
 brisling_rxic_eco,exceptions,12
-brisling_rxic_eco,hold_slack_ns,0.013575
+brisling_rxic_eco,hold_slack_ns,0.011948
 brisling_rxic_eco,max_delays_ns,1.01725
-brisling_rxic_eco,own_power_mw,9.20697
+brisling_rxic_eco,own_power_mw,9.44155
 brisling_rxic_eco,period_ns,1.01725
-brisling_rxic_eco,power_mw,133.333
-brisling_rxic_eco,setup_slack_ns,0.041492
+brisling_rxic_eco,power_mw,133.607
+brisling_rxic_eco,setup_slack_ns,0.019123
 brisling_rxic_eco,synth_cells,15682
 brisling_rxic_eco,timed_endpoints,27579
-brisling_rxic_eco,wire_length_um,439113
+brisling_rxic_eco,wire_length_um,446692
+brisling_rxic_tall,bench_cycles_per_residual,8
+brisling_rxic_tall,bench_rx_to_residual_cycles,6
+brisling_rxic_tall,bench_weight_loop_cycles,20
+brisling_rxic_tall,cell_area_um2,3725.89
+brisling_rxic_tall,core_area_um2,55354.8
+brisling_rxic_tall,die_area_um2,55648.8
+brisling_rxic_tall,excepted_endpoints,398
+brisling_rxic_tall,exceptions,12
+brisling_rxic_tall,hold_slack_ns,0.01173
+brisling_rxic_tall,max_delays_ns,1.01725
+brisling_rxic_tall,own_power_mw,9.24087
+brisling_rxic_tall,period_ns,1.01725
+brisling_rxic_tall,power_mw,133.184
+brisling_rxic_tall,setup_slack_ns,0.066802
+brisling_rxic_tall,synth_cells,15682
+brisling_rxic_tall,timed_endpoints,27581
+brisling_rxic_tall,wire_length_um,315856
 brx_chain,bench_cycles_per_residual,8
 brx_chain,bench_rx_to_residual_cycles,6
 brx_chain,bench_weight_loop_cycles,20
@@ -50,3 +67,20 @@ brx_chain,setup_slack_ns,0.04384
 brx_chain,synth_cells,22679
 brx_chain,timed_endpoints,27570
 brx_chain,wire_length_um,115058
+brx_chain_tall,bench_cycles_per_residual,8
+brx_chain_tall,bench_rx_to_residual_cycles,6
+brx_chain_tall,bench_weight_loop_cycles,20
+brx_chain_tall,cell_area_um2,4535.9
+brx_chain_tall,core_area_um2,7849.23
+brx_chain_tall,die_area_um2,7945.72
+brx_chain_tall,excepted_endpoints,112
+brx_chain_tall,exceptions,11
+brx_chain_tall,hold_slack_ns,0.008885
+brx_chain_tall,max_delays_ns,1.01725
+brx_chain_tall,own_power_mw,14.6737
+brx_chain_tall,period_ns,1.01725
+brx_chain_tall,power_mw,14.6737
+brx_chain_tall,setup_slack_ns,0.031462
+brx_chain_tall,synth_cells,22679
+brx_chain_tall,timed_endpoints,27570
+brx_chain_tall,wire_length_um,120217
