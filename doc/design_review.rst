@@ -381,3 +381,102 @@ were being written.
      - minor
      - The notes now say which cells the reach leaves out and why.
      - integration notes, Spare cells
+
+Review of the derivative for a taller row
+-----------------------------------------
+
+The derivative for a taller row (release 1.4) was reviewed the same way, from
+the requirements, the plan's section on the derivative, the derivative's
+locked limits and the released integration notes and scripts. Its outline and
+the figures behind it are in the integration notes, Derivative for a taller
+row.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 30 21
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - The first example outline of the partition, 1,498 sites by 364 rows,
+       has a core of 80.892 x 98.28 um. With the 0.27 um margin its die is
+       8,047 um2 against the goal of 7,951 um2.
+     - target
+     - Core 1,479 sites by 364 rows (7,849.2 um2) and die 80.406 x 98.82 um
+       (7,945.7 um2), since 1,480 sites already give 7,951.06 um2. The block
+       is 408.942 x 136.08 um.
+     - Sign-off goals of ``brx_chain_tall`` (die area) and
+       ``brisling_rxic_tall`` (die height and width); floorplan check,
+       ``outline`` and ``outline_goals``
+   * - D2
+     - The partition's 350 ps is not the insertion budget that binds. Release
+       1.3 spent about 372 ps in the top and 173 ps in the partition
+       (544.8 ps flat), so a partition tree that grew toward 350 ps would give
+       about 720 ps against 595 ps. The far partition pin was also taken as
+       160 um nearer the block pin, where it is about 130 um nearer.
+     - target
+     - The partition's tree is held near 173 ps, at most about 200 ps at SS,
+       until the derivative's trunk is measured. The plan's distances are
+       corrected.
+     - Clock check on the derivative (``make checks`` in ``make signoff``),
+       partition and flat ``core_clk`` insertion at SS, TT and FF against
+       350 and 595 ps
+   * - D3
+     - The IR risk was judged in the partition, whose own sign-off feeds its
+       M5 pins over their whole length. The top's sign-off feeds each pin at
+       its middle, and the top's M6 offset (2.998 um) was set for the
+       released partition's middle row. For the taller partition at
+       y = 36.18 um the nearest strap misses that row by about 1 um, which
+       puts about 0.8% of the top's 1.0% on the partition pins, and a miss of
+       about 1.3 um passes 1.0%. Each M5 pin also carries about 1.5 times its
+       released current.
+     - target
+     - The power-grid stage derives the M6 offset from the partitions'
+       placement and LEF, and fails if the nearest VDD strap misses their
+       middle row by more than 5 nm. The risk is judged at the top.
+     - The top's power-grid stage; sign-off ``ir`` of ``brisling_rxic_tall``
+       against 1.0%
+   * - D4
+     - A second settings file alone does not build a derivative. The level
+       scripts read only the released settings file, the stage stamps hashed
+       only that file, and the top read the partition's LEF, Liberty and GDS
+       from the released folders. The tall top would read the released LEF
+       and get a core 571.482 um wide against the 420 um slot, and a change
+       to the new settings would rebuild nothing.
+     - target
+     - A level tag per variant selects the settings file, build folder,
+       partition views, sign-off configuration and hand-off folder. A
+       derivative's settings file and the released one that it reads are
+       both in every stage's stamp.
+     - Floorplan check, ``partition_slot`` and ``outline_goals``;
+       ``make check-floorplan-fault``, in which the derivative top's check
+       fails on the released top's placement
+   * - D5
+     - CI ran the lock check and the early sign-off on the released levels
+       only, although every level needs them, and CI has about a minute to
+       spare.
+     - minor
+     - CI runs lock and ``--early`` of ``brx_chain_tall`` and
+       ``brisling_rxic_tall`` on their synthesized netlists (the released
+       partition netlist and the delivered function's top). The derivative
+       partition's placed floorplan check runs in ``make signoff``.
+     - CI step ``ci-early-tall``
+   * - D6
+     - The top's clock script wrote the channel index into the setting
+       ``channel`` (10.044 um) while it placed the lane clock muxes, and
+       ``partition_x`` then read it as the channel width. The ``rx_clk1`` mux
+       was first placed at x = 275.9 um, inside ``u_chain1``, and by the same
+       arithmetic the ``rx_clk2`` and ``rx_clk3`` muxes at x = 400.6 um,
+       inside ``u_chain2``. Legalization moved them, and the released top has
+       the placement that it gave.
+     - minor
+     - The index has a name of its own, and the muxes are placed ahead of
+       the detailed placement, so the floorplan check judges them where the
+       tree starts. The released top and its ECO are laid out and signed off
+       again in release 1.4, with the muxes in their channels.
+     - Floorplan check, ``clock_mux_channel`` (seen to fail on the fault
+       ``mux`` of ``make check-floorplan-fault``); sign-off of the released
+       configurations in release 1.4

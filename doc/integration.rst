@@ -80,7 +80,8 @@ Outline and pins
 
 The block is 571.482 x 97.74 um and the partition 121.176 x 65.61 um. Both
 LEFs obstruct every layer that their level uses over the whole outline, so
-nothing may be routed across either of them.
+nothing may be routed across either of them. The derivative's outline is
+given in Derivative for a taller row.
 
 ================  ============================================================  ========
 Edge              Block ports                                                   Layers
@@ -189,6 +190,220 @@ Release 1.3 met both goals: the partition draws 14.72 mW (2.5% below release
 The measured savings, the timing and clock figures before and after and the
 trials that were not taken are in the run record *Power recovery*, and the
 breakdown of the result in *Power breakdown of release 1.3*.
+
+Derivative for a taller row
+---------------------------
+
+A second SoC places the same block in a baseband row that is 136.08 um tall
+(504 rows of 0.27 um), in a slot at most 420 um wide. Its neighbours are as
+before, with the RX DFE to the north, the demodulator to the south, the
+transmit DFE to the west and the APB fabric to the east. The derivative keeps
+the function, clocks, modes, ports, budgets and targets of the release, and
+only the outline and what follows from it change. Its partition lays out the
+released partition netlist. Its top lays out the delivered function (the RTL
+with the ECO's patch applied to a copy, synthesized as for the ECO), so
+``TX_SWAP`` and its selects are ordinary logic there and not an ECO.
+
+Partition outline
+~~~~~~~~~~~~~~~~~
+
+The partition keeps its cells and its 58% utilization, so it keeps the area of
+the released core (2,234 sites by 241 rows, 120.636 x 65.07 um, 7,849.8 um2)
+and only its shape follows the row. We take 364 rows (98.28 um) and the widest
+core whose die, with 0.27 um on each side, stays within the goal of 7,951 um2:
+
+================  ================  ==========  ================  ==========
+Core              Core (um)         Core (um2)  Die (um)          Die (um2)
+================  ================  ==========  ================  ==========
+1,479 x 364 rows  79.866 x 98.28    7,849.2     80.406 x 98.82    7,945.7
+1,480 x 364 rows  79.920 x 98.28    7,854.5     80.460 x 98.82    7,951.06
+================  ================  ==========  ================  ==========
+
+One more site column already fails the goal, so the partition has 1,479
+sites. It holds the same cells at the same utilization as the released one.
+
+Block outline
+~~~~~~~~~~~~~
+
+The block's width is built up as released, from the die's west edge:
+
+=====================================================  ==========
+Part                                                   Width (um)
+=====================================================  ==========
+west column (history SRAM, TX intake, term generator)  32.076
+four partitions of 80.406 um                           321.624
+three channels of 10.062 um                            30.186
+east column (APB, clocks, resets, scan)                25.056
+die                                                    408.942
+=====================================================  ==========
+
+The core is the die less 0.27 um on each side, 408.402 um or 7,563 sites, by
+502 rows (135.54 um), so the die is 408.942 x 136.08 um, about 3.0:1 and
+55,649 um2. The east column comes out at 25.056 um to the die edge, about
+0.5 um wider than the released 24.57 um, because the core is set at 7,563
+sites.
+
+The channels are 18 nm wider than the released 10.044 um. The macro placer
+puts a partition's pins on the 36 nm track grid of M3, and a partition pitch
+of 80.406 + 10.044 = 90.45 um is not a multiple of 36 nm, so in the first
+floorplan it moved every other partition 18 nm east and the floorplan check
+failed their slots. With channels of 10.062 um the pitch is 90.468 um, on the
+grid, and every partition stands where the settings put it. The channels stay
+well within the 12 um limit.
+
+The partitions stand above the band at y = 36.18 um, so their top edge is at
+135.00 um and three rows of the core (0.81 um) stay free above them. The band
+under them is about 36 um tall instead of about 30 um. Each chain's share of
+the band is 90.47 um wide instead of 131.22 um,
+so the band under a chain loses about 17% of its area. The weight banks stay
+under their chain with their pin edges facing each other.
+
+Each partition is placed unrotated (R0) at x = 32.076 + 90.468 n um, where
+90.468 um is a partition and a channel:
+
+==============  ==============  ================
+Instance        x (um)          y (um)
+==============  ==============  ================
+``u_chain0``    32.076          36.18
+``u_chain1``    122.544         36.18
+``u_chain2``    213.012         36.18
+``u_chain3``    303.480         36.18
+==============  ==============  ================
+
+Pins
+~~~~
+
+The block keeps the pin sides, layers and groups of Outline and pins. Each
+lane group stands over its chain and each residual group under it, so the
+groups of neighbouring chains are 90.5 um apart instead of 131.2 um.
+
+The partition keeps its lane on the north edge and its other 491 signal pins
+on the south edge, with ``core_clk`` in the middle of that edge, all on M3.
+At two tracks a pin (0.072 um) the south edge has 1,116 slots, and the
+south pins take about 44% of them. The weight-port group (``wrd_*`` and
+``wwr_*``, 284 pins) has the middle 36% of the edge, over the gap between the
+weight banks, and takes 71% of its share.
+
+Power grid
+~~~~~~~~~~
+
+The block's M9 supply pins keep their width and their pitch of 10.8 um, so
+the narrower block has 38 of them a net, placed as in Power with n = 0 to
+37. The partition's M5 supply pins keep their pitch of 5.4 um, which
+gives 15 a net instead of 22. The partition draws the same current, so each
+pin carries about 1.5 times its released current.
+
+The partition's own sign-off feeds its current in over the whole length of
+its M5 pins, but the top's sign-off feeds it in at the middle of each pin. The
+top's M6 VDD strap is therefore centred on the partitions' middle row of M5
+pins. In release 1.3 the strap's offset was a setting. The power-grid stage
+now derives it from the partitions' placement and their LEF. With no offset
+the grid tool centres the first M6 strap (VSS) on the core's lower edge, and
+the first VDD strap lies one width and one spacing higher, so::
+
+   offset = (middle - core_y - width - spacing) mod pitch
+
+with a strap width of 0.288 um, a spacing of 0.096 um and a pitch of 5.4 um.
+For example, the released partition's M5 VDD pins run from 0.261 to
+65.363 um in its LEF, so their middle is 32.812 um above its origin and
+63.052 um above the block's. With the core's lower edge at 0.27 um,
+(63.052 - 0.27 - 0.288 - 0.096) mod 5.4 = 2.998 um, the released setting
+exactly. After building the grid the stage measures the VDD straps that
+cross the partitions and fails if the nearest one misses the middle row by
+more than 5 nm. The released offset would miss the derivative's middle row
+by about 1 um, which by estimate puts about 0.8% of the top's 1.0% on the
+partition pins.
+
+Clock
+~~~~~
+
+``core_clk`` enters at the middle of the east edge and runs west on the M6
+trunk as released, to each partition's clock pin in the middle of its south
+edge. The far pin (``u_chain0``) is about 368 um from the block pin, against
+497 um in the release. In release 1.3 the top took about 372 ps of the
+595 ps to the partition pins at SS and the partition 173 ps, so the flat
+budget binds before the partition's own 350 ps. A partition tree that grew
+toward 350 ps would take the flat insertion to about 720 ps. The partition's
+tree, now taller and narrower, is therefore held near its released 173 ps
+and at most about 200 ps at SS until the derivative's trunk is measured. The
+clock check (Clock insertion) runs on the derivative in ``make signoff`` and
+judges the partition and flat insertion at SS, TT and FF against 350 and
+595 ps.
+
+Scan and spare cells
+~~~~~~~~~~~~~~~~~~~~
+
+Scan keeps ``KP`` and ``KT``, so the block has 151 chains as released, of at
+most 250 flops each. The chains are stitched by placement again on the new
+outline, and the ``TX_SWAP`` register joins one of the top's chains. The
+spare cells keep their mix and their tile plan (Spare cells), spread over the
+new outline.
+
+In the derivative's top the band is 36 um tall, so its tiles come out in two
+rows, and the strip of rows between the history SRAM's halo and the core's
+west edge (0.86 um wide) lay 34.4 um from the nearest cluster, beyond the
+reach of 30 um, once a repair buffer was placed there. The derivative drops
+row pieces narrower than a cluster (4.32 um) when the rows are cut around the
+macros, so nothing is placed in that strip. The released top keeps its rows:
+dropping them there as well gave its ``core_clk`` tree 292 buffers instead of
+231 and about 0.5 mW more clock power by the stage estimate, for no gain.
+
+Test clock muxes
+~~~~~~~~~~~~~~~~
+
+The top's lane test clock muxes stand in the channels, each beside the
+partition whose lane clock it selects, with the last lane's mux in the
+channel west of its partition. Release 1.3's clock script wrote the channel's
+index into the setting that holds the channel's width, so the ``rx_clk1`` mux
+was first placed inside ``u_chain1`` and only legalization moved it. The
+index now has a name of its own, and the muxes are placed ahead of the
+detailed placement, 2 um under the partitions' top edge, so that the
+floorplan check sees them where the tree builder starts. This moves the
+released top's muxes as well, so release 1.4 lays out and signs off the
+released top and its ECO again.
+
+Partition power
+~~~~~~~~~~~~~~~
+
+With the released settings the derivative's partition drew 14.92 mW at TT,
+against the goal of 14.80 mW that it shares with the released partition. The
+taller core lengthens the wires to the south pins (sign-off read 119,176 um
+of wire against 115,058 um), and the repair and port buffers, the hold
+buffers and the logic all drew a little more. Its top takes about 100 ps less
+than the released one to the partition pins, so its partition can give up a
+little insertion. The derivative builds its leaf clusters on ``BUFx4`` and
+keeps a hold margin of 5 ps as the top does, which brought it to 14.67 mW at
+a mean ``core_clk`` arrival of 172.5 ps at SS, with hold at +8.9 ps. A hold
+margin of 5 ps alone gave 14.83 mW.
+
+Building a variant
+~~~~~~~~~~~~~~~~~~
+
+The build selects a variant by a level tag, ``chain`` and ``top`` for the
+released design and ``chain_tall`` and ``top_tall`` for the derivative (for
+example ``make chain_tall-place`` or ``make top_tall-final``). The tag selects
+everything that differs:
+
+==============  ================================  ====================  ==================================  ======================
+Tag             Settings                          Build folder          Partition views that the top reads  Sign-off configuration
+==============  ================================  ====================  ==================================  ======================
+``chain``       ``flow/chain/settings.tcl``       ``build/chain``                                           ``brx_chain``
+``top``         ``flow/top/settings.tcl``         ``build/top``         ``build/handoff/brx_chain``         ``brisling_rxic``
+``chain_tall``  ``flow/chain/settings_tall.tcl``  ``build/chain_tall``                                      ``brx_chain_tall``
+``top_tall``    ``flow/top/settings_tall.tcl``    ``build/top_tall``    ``build/handoff_tall/brx_chain``    ``brisling_rxic_tall``
+==============  ================================  ====================  ==================================  ======================
+
+The released views are handed off in ``build/handoff`` and the derivative's
+in ``build/handoff_tall``. A derivative's settings file reads the released one
+and overrides the outline, and every stage's stamp holds both, so a change to
+either rebuilds that stage. One ``make signoff`` builds and signs off the
+released design and then the derivative. The module, the partition's LEF
+macro and its Liberty cell keep the name ``brx_chain`` in both, because the
+top netlist instantiates that name, so only the folder tells the two
+partitions' views apart.
+
+Measured figures of the derivative are in the run record *Derivative for a
+taller row*.
 
 Clocks
 ------

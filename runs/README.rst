@@ -49,6 +49,12 @@ Run                              Stage reached  WNS       TNS      Hold         
 ``brx_chain`` sign-off 15        GDS, released  +43.8     0        +9.8 shift FF    1         0 / 0    4,559
 ``brisling_rxic`` sign-off 12    GDS, released  +65.3     0        +13.6 func FF    34        0 / 0    3,890
 ``brisling_rxic`` ECO 5          GDS, released  +41.5     0        +13.6 func FF    34        0 / 0    3,890
+``brx_chain_tall`` placement     detail place   +28.9 SS  0        +8.7             0         n/a      4,343
+``brx_chain_tall`` sign-off 1    GDS, judged    +51.6     0        +10.8            not kept  0 / 0    4,579
+``brisling_rxic_tall`` layout 1  GDS            +33.3     0        +13.1            6         0 / n/a  4,047
+``brisling_rxic_tall`` run 1     GDS, judged    +72.9     0        +12.0 func FF    3         0 / 0    3,724
+``brx_chain_tall`` sign-off 2    GDS, recorded  +31.5     0        +8.9 func FF     0         0 / 0    4,536
+``brisling_rxic_tall`` run 2     GDS, recorded  +66.8     0        +11.7 func FF    4         0 / 0    3,726
 ===============================  =============  ========  =======  ===============  ========  =======  ========
 
 The sign-off rows give sign-off's figures, the other rows the flow's own on
@@ -87,6 +93,9 @@ extracted or estimated wires. Records:
 - *Release 1.3* (``release_1_3.rst``): the clean release run of commit
   68570bf, sign-off 15 of the partition, 12 of the top and ECO 5, with *Power
   breakdown of release 1.3* (``power_breakdown_1_3.rst``) from its folders.
+- *Derivative for a taller row* (``derivative_tall.rst``): the derivative's
+  first placement, first full pass, closure by class and final figures, with
+  its partition's power trials
 
 The overflow is the global route's figure against the capacity less the
 layer adjustment. In sign-off 2 of the top every such edge still had free
