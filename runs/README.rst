@@ -55,6 +55,13 @@ Run                              Stage reached  WNS       TNS      Hold         
 ``brisling_rxic_tall`` run 1     GDS, judged    +72.9     0        +12.0 func FF    3         0 / 0    3,724
 ``brx_chain_tall`` sign-off 2    GDS, recorded  +31.5     0        +8.9 func FF     0         0 / 0    4,536
 ``brisling_rxic_tall`` run 2     GDS, recorded  +66.8     0        +11.7 func FF    4         0 / 0    3,726
+``brisling_rxic`` sign-off 13    GDS, recorded  +59.7     0        +11.9 func FF    18        0 / 0    4,130
+``brisling_rxic`` ECO 6          GDS, recorded  +19.1     0        +11.9 func FF    18        0 / 0    4,130
+``brx_chain`` sign-off 16        GDS, released  +43.8     0        +9.8 shift FF    1         0 / 0    4,559
+``brisling_rxic`` sign-off 14    GDS, released  +59.7     0        +11.9 func FF    18        0 / 0    4,130
+``brisling_rxic`` ECO 7          GDS, released  +19.1     0        +11.9 func FF    18        0 / 0    4,130
+``brx_chain_tall`` sign-off 3    GDS, released  +31.5     0        +8.9 func FF     0         0 / 0    4,536
+``brisling_rxic_tall`` run 3     GDS, released  +66.8     0        +11.7 func FF    4         0 / 0    3,726
 ===============================  =============  ========  =======  ===============  ========  =======  ========
 
 The sign-off rows give sign-off's figures, the other rows the flow's own on
@@ -93,6 +100,9 @@ extracted or estimated wires. Records:
 - *Release 1.3* (``release_1_3.rst``): the clean release run of commit
   68570bf, sign-off 15 of the partition, 12 of the top and ECO 5, with *Power
   breakdown of release 1.3* (``power_breakdown_1_3.rst``) from its folders.
+- *Release 1.4* (``release_1_4.rst``): the clean release run of commit
+  6dd0a0f, sign-off 16 of the partition, 14 of the top, ECO 7, sign-off 3 of
+  the derivative partition and run 3 of the derivative top
 - *Derivative for a taller row* (``derivative_tall.rst``): the derivative's
   first placement, first full pass, closure by class and final figures, with
   its partition's power trials

@@ -111,6 +111,26 @@ the shift ECO's four rounds. The shift ECO now routes again from scratch
 every net whose extracted slew comes within 5% of the limit, which cleared
 it in the third round; the derivative's top had no such net.
 
+The released top, laid out again, came out with more hold buffers than in
+release 1.3 in every trial, by the flow's final count:
+
+==============================================================  ============
+Released top, trial                                             Hold buffers
+==============================================================  ============
+release 1.3                                                     1,361
+channel index renamed, muxes still placed by the clock stage    1,358
+muxes placed with the detailed placement, narrow rows dropped   2,014
+muxes placed with the detailed placement, rows kept             1,698
+muxes placed by the clock stage, narrow rows dropped            1,615
+final: muxes with the detailed placement, 2 um under the        1,839
+partitions' top, rows kept
+==============================================================  ============
+
+The spread follows where the placement put the cells, not a trend, so the
+final scripts were kept. Sign-off of that layout read 9.43 mW of own cells
+(goal 9.45 mW), and its ECO, made with the same scripts, +19.1 ps of setup
+on the ``TX_SWAP`` select, under the +20 ps kept since release 1.3.
+
 Final figures
 -------------
 

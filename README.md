@@ -10,8 +10,13 @@ partition (`brx_chain`) placed four times, with nine SRAM macros. Most
 registers that load once a beat or less run behind ICG clock gates. Both
 levels carry spare cells, and the delivered top adds the `TX_SWAP` control
 (I and Q of the TX samples exchanged) as a metal-only ECO on its routed base.
+A derivative of the block for a second SoC's taller row (136.08 um tall, at
+most 420 um wide) lays the delivered function out afresh in that outline, as
+`brx_chain_tall` and `brisling_rxic_tall`.
 
 ![brisling_rxic routed, after its ECO](runs/brisling_rxic_eco_routed.png)
+
+![brisling_rxic_tall routed, the derivative for a taller row](runs/brisling_rxic_tall_routed.png)
 
 The design is described in `doc/`: the specification (*Brisling-RXIC
 specification*), the ports and registers (*Brisling-RXIC interface*), the
@@ -21,86 +26,98 @@ steps each one runs are listed in `tools/README.rst`.
 
 ## Status
 
-**Release 1.3, signed off.** The partition, the base top and the changed top
-(the delivered block) give SIGNOFF PASS with the sign-off command's release
-bars, the lock check included, in one `make signoff SIGNOFF_FLAGS=--release`
-from a clean clone of commit 68570bf beside the project's own checkout
-(`brx_chain` 28 checks passed, `brisling_rxic` 30, `brisling_rxic_eco` 31),
-and every own check and every hand-off read-back passes on the same layouts
-(run record *Release 1.3*, `runs/release_1_3.rst`). `signoff/pending` is
-empty.
+**Release 1.4, signed off.** The released design (partition, base top and
+changed top) and the derivative for a taller row (partition and top) give
+SIGNOFF PASS with the sign-off command's release bars, the lock check
+included, in one `make signoff SIGNOFF_FLAGS=--release` from a clean clone of
+commit 6dd0a0f beside the project's checkout, and every own check and every
+hand-off read-back passes on the same layouts (run record *Release 1.4*,
+`runs/release_1_4.rst`). `signoff/pending` is empty.
 
-Changed since release 1.2 (run record *Power recovery*):
+Changed since release 1.3 (run record *Derivative for a taller row*):
 
-- Power recovered in the implementation, on the same RTL, bench, workload,
-  periods, budgets, spares and outline: the partition is synthesized with a
-  price on switching power, and the top bars `SDFHx3` and `SDFHx4`, so
-  buffers drive its long wires and its clock tree has half the buffers. The
-  partition draws 14.72 mW against 15.10 mW (-2.5%), the changed top's own
-  cells 9.21 mW against 10.12 mW (-9.0%). Both meet the goals of the plan in
-  the integration notes (*Power recovery*); the aim of 10% at each level is
-  missed, since 55% of the partition's power is its flops, most of which
-  load in every cycle, and the kit has no cheaper scan flop.
-- Flat `core_clk` insertion at SS is 544.8 ps (560.2 in release 1.2) and
-  flat skew 63.9 ps (78.8); hold buffers take 3.65% of the partition's cell
-  area and 3.03% of the top's (4.02% and 3.80).
-- The TX I/Q swap ECO is made again, with the same scripts, on the new base
-  top. It takes at most 12 spares from one cluster (382 nets routed again,
-  goal 400), and ties off the cells that it leaves without a load.
-- The top's global route ends 34 tracks over its derated capacity (19 in
-  release 1.2, the aim then); the router finishes with no violation.
+- The derivative: the released partition netlist in a core of 1,479 sites by
+  364 rows (die 80.406 x 98.82 um, 7,945.7 um2 against 7,951), and the
+  delivered function (`TX_SWAP` as ordinary, scanned logic) in a top of
+  408.942 x 136.08 um. One level tag per variant selects settings, build
+  folders, partition views, sign-off configuration and hand-off folder, and
+  `make signoff` builds both designs (integration notes, *Derivative for a
+  taller row*).
+- The top's power grid derives its M6 strap offset from the partitions' row
+  and pins, and its lane test clock muxes stand in their channels: the clock
+  script no longer overwrites the channel width with an index, and the muxes
+  are placed ahead of the detailed placement. The released top and its ECO
+  were therefore laid out and signed off again.
+- The floorplan check judges each level against its own settings and locked
+  outline goals (partition slots, lane muxes in channels), and fails on four
+  damaged derivative inputs (`make check-floorplan-fault`). CI runs the lock
+  and early sign-off of both derivative configurations.
+- The shift-mode ECO routes again every net within 5% of the slew limit.
+
+Open or weaker:
+
+- The changed top's worst setup slack at SS is +19.1 ps (flat +18.5 ps) on
+  the ECO's `TX_SWAP` select (a spare flop, four spare repeaters and an inverter with
+  11 loads), under the +20 ps margin kept since release 1.3 (+41.5 ps
+  there); sign-off passes. The re-laid base top also drew more own-cell power
+  (9.43 mW against 9.20 mW, goal 9.45 mW) with 1,839 hold buffers against
+  1,361.
+- The derivative partition's power goal is met with 0.13 mW to spare, within
+  the spread between layouts (about 0.2 mW).
 
 ## Targets and measured results
 
 The delivered block is the top after its ECO, with the partition of the same
-build. Every figure is from the release run of commit 68570bf. Sign-off's
-figures are from its runs of the partition and of the changed top, the own checks from `make checks` on the parasitics of those
-runs, and the bench figures from the sign-off bench of the changed design
-(run record *Release 1.3*).
+build; the derivative is `brisling_rxic_tall` with `brx_chain_tall`. Every
+figure is from the release run of commit 6dd0a0f. Sign-off's figures are
+from its runs of each level, the own checks from `make checks` on the
+parasitics of those runs, and the bench figures from the sign-off bench of
+the delivered function (run record *Release 1.4*).
 
-| Target | Limit | Measured | Run |
-|---|---|---|---|
-| throughput, `cycles_per_residual` | at most 8 | 8 | bench, run workload |
-| weight loop, `weight_loop_cycles` | at most 24 | 20 | bench, every run |
-| RX to residual, `rx_to_residual_cycles` | at most 20 | 6 | bench, every run |
-| setup, both modes, SS/TT/FF, per level | slack >= 0 | partition +43.8 ps, top +41.5 ps (SS) | sign-off slack |
-| hold, both modes, SS/TT/FF, per level | slack >= 0 | partition +9.8 ps (shift, FF), top +13.6 ps (FF) | sign-off slack |
-| setup and hold, flat, func | slack >= 0 | setup +40.3 ps (SS), hold +12.8 ps (FF) | flat timing check |
-| setup and hold, flat, shift | slack >= 0 | setup +194.4 ps (SS), hold +11.0 ps (FF), `scan_en` held and free | flat timing check |
-| hold buffers | under 8% | partition 3.65%, top 3.03% | hold-buffer check |
-| `core_clk` skew | 80 ps partition, 100 ps flat | 15.4 ps, 63.9 ps (SS) | clock check |
-| `core_clk` insertion | 350 ps partition, 595 ps flat | 173.1 ps, 544.8 ps (SS) | clock check |
-| SLVT | at most 25% | partition 2.88%, top 3.85% | SLVT check |
-| partition utilization | 58% routed | 57.12% of design cells, 1.32% of spares beside (accepted 54 to 62%) | utilization check |
-| channels | at most 12 um | 10.044 um | utilization check |
-| layers | M1-M5, M1-M7, M8-M9 power | met | sign-off routing |
-| static IR drop | 2.0% partition, 1.0% top | 0.28%, 0.72% | sign-off ir |
-| scan chains | at most 250, inside one level | 219 longest, 151 chains | scan check |
-| slew, capacitance, fanout | Liberty and SDC | met at both levels | sign-off electrical |
-| DRC, LVS | clean | clean at both levels | sign-off drc, lvs |
-| coverage, lines and branches | 90% | partition 100%, 100%; top 98.8%, 98.7% | sign-off coverage |
-| mutants (all, control) | 85%, 70% | partition 100%, 90%; top 93.3%, 95% | sign-off mutants |
-| outline (goal) | 7,951 um2, 55,857 um2 | 7,950.4 um2, 55,857 um2 | sign-off goals |
-| ECO: cells added, moved, removed (goal) | 0 | 0, 0, 0 | sign-off frozen, goals |
-| ECO: nets routed again (goal) | at most 400 | 382 | sign-off frozen, goals |
-| own-cell power at TT (goal) | 14.80 mW partition, 9.45 mW top | 14.72 mW, 9.21 mW (changed top; base 9.20) | sign-off power, goals |
-| top global-route overflow (aim of release 1.2) | 0 to 19 tracks | 34 (missed, no router violation) | layout flow |
+| Target | Limit | Delivered block | Derivative | Run |
+|---|---|---|---|---|
+| throughput, `cycles_per_residual` | at most 8 | 8 | 8 | bench, run workload |
+| weight loop, `weight_loop_cycles` | at most 24 | 20 | 20 | bench, every run |
+| RX to residual, `rx_to_residual_cycles` | at most 20 | 6 | 6 | bench, every run |
+| setup, both modes, SS/TT/FF, per level | slack >= 0 (+20 ps kept at SS) | partition +43.8 ps, top +19.1 ps, under the +20 ps kept (base top +59.7) | partition +31.5 ps, top +66.8 ps | sign-off slack |
+| hold, both modes, SS/TT/FF, per level | slack >= 0 | partition +9.8 ps (shift FF), top +11.9 ps (func FF) | partition +8.9 ps, top +11.7 ps (func FF) | sign-off slack |
+| setup and hold, flat, func | slack >= 0 (+20 ps kept at SS) | setup +18.5 ps (SS, under the +20 ps kept), hold +11.9 ps (FF) | setup +31.1 ps (SS), hold +8.9 ps (FF) | flat timing check |
+| setup and hold, flat, shift | slack >= 0 | setup +252.2 ps (SS), hold +11.9 ps (FF) | setup +505.3 ps (SS), hold +8.9 ps (FF) | flat timing check |
+| hold buffers | under 8% | partition 3.65%, top 3.84% | partition 3.32%, top 3.16% | hold-buffer check |
+| `core_clk` skew | 80 ps partition, 100 ps flat | 15.4 ps, 63.1 ps (SS) | 29.2 ps, 35.7 ps (SS) | clock check |
+| `core_clk` insertion | 350 ps partition, 595 ps flat | 173.3 ps, 554.5 ps (SS) | 199.2 ps, 466.9 ps (SS) | clock check |
+| SLVT | at most 25% | partition 2.88%, top 3.21% | partition 4.27%, top 2.84% | SLVT check |
+| partition utilization | 58% routed | 57.12% of design cells (accepted 54 to 62%) | 56.94% | utilization check |
+| channels | at most 12 um | 10.044 um | 10.062 um | utilization check |
+| layers | M1-M5, M1-M7, M8-M9 power | met | met | sign-off routing |
+| static IR drop | 2.0% partition, 1.0% top | 0.28%, 0.72% | 0.21%, 0.75% | sign-off ir |
+| scan chains | at most 250, inside one level | 219 longest, 151 chains | 227 longest, 151 chains | scan check |
+| slew, capacitance, fanout | Liberty and SDC | met at both levels | met at both levels | sign-off electrical |
+| DRC, LVS | clean | clean at both levels | clean at both levels | sign-off drc, lvs |
+| coverage, lines and branches | 90% | partition 100%, 100%; top 98.8%, 98.7% | the same RTL and bench | sign-off coverage |
+| mutants (all, control) | 85%, 70% | partition 100%, 90%; top 93.3%, 95% | the same RTL and bench | sign-off mutants |
+| outline (goal) | 7,951 um2, 55,857 um2; derivative 136.08 um tall, 420 um wide | 7,950.4 um2, 55,857 um2 | 7,945.7 um2; 408.942 x 136.08 um | sign-off goals |
+| ECO: cells added, moved, removed (goal) | 0 | 0, 0, 0 | no ECO | sign-off frozen, goals |
+| ECO: nets routed again (goal) | at most 400 | 369 | no ECO | sign-off frozen, goals |
+| own-cell power at TT (goal) | 14.80 mW partition, 9.45 mW top | 14.72 mW, 9.44 mW (changed top; base 9.43) | 14.67 mW, 9.24 mW | sign-off power, goals |
+| top global-route overflow (aim) | 0 to 19 tracks | 18 | 4 | layout flow |
 
-The block is 571.482 x 97.74 um (5.85:1). Figures that rest on the SRAMs'
-typical-only views or on their assumed power are estimates.
+The block is 571.482 x 97.74 um (5.85:1) and the derivative 408.942 x
+136.08 um (3.0:1). Figures that rest on the SRAMs' typical-only views or on
+their assumed power are estimates.
 
 ## Power
 
-Sign-off's power at TT on the workload run of the changed design (run
-records *Release 1.3* and, before, *Release 1.2*):
+Sign-off's power at TT on the workload run of the delivered function (run
+records *Release 1.4* and, before, *Release 1.3*):
 
-| Part | Release 1.2 | Release 1.3 | Source |
-|---|---|---|---|
-| `brx_chain`, one partition | 15.10 mW | 14.72 mW | partition sign-off |
-| `brisling_rxic`, own cells | 10.12 mW | 9.21 mW | changed top's sign-off, total less macros |
-| SRAMs at the specification's estimates (8 x 2.0 + 3.0 mW) | 19.0 mW | 19.0 mW | specification, Targets |
-| block, sum at those estimates (4 partitions + own cells + SRAMs) | 89.5 mW | 87.1 mW | |
-| block, sign-off's figure | 135.76 mW | 133.33 mW | changed top's sign-off |
+| Part | Release 1.3 | Release 1.4 | Derivative | Source |
+|---|---|---|---|---|
+| `brx_chain`, one partition | 14.72 mW | 14.72 mW | 14.67 mW | partition sign-off |
+| `brisling_rxic`, own cells | 9.21 mW | 9.44 mW | 9.24 mW | changed top's (derivative top's) sign-off, total less macros |
+| SRAMs at the specification's estimates (8 x 2.0 + 3.0 mW) | 19.0 mW | 19.0 mW | 19.0 mW | specification, Targets |
+| block, sum at those estimates (4 partitions + own cells + SRAMs) | 87.1 mW | 87.3 mW | 86.9 mW | |
+| block, sign-off's figure | 133.33 mW | 133.61 mW | 133.18 mW | top's sign-off |
 
 Sign-off's block figure counts each partition at its own run's power and each
 SRAM at the specification's estimate plus the power that its Liberty view
@@ -160,6 +177,9 @@ flops, which the changed layout carries on its base's cells and those spares
     make check-readback-fault   # the views' read-back fails on a view without one scan arc
     make check-spares-fault     # the spare check fails on a placed partition with a spare untied, removed or moved
     make eco-final   # the ECO on the routed top: build/top_eco
+    make chain_tall-final top_tall-final   # the derivative for a taller row: build/chain_tall, build/top_tall
+    make handoff_tall                      # the derivative's views in build/handoff_tall
+    make check-floorplan-fault             # the floorplan check fails on four damaged derivative inputs
     make bench-eco   # the changed design's lock, design and bench checks
     make cases       # regenerates tests/cases/ from the reference model
 
@@ -167,10 +187,12 @@ flops, which the changed layout carries on its base's cells and those spares
 patches in `eco/` on a copy of the sources, mapped onto the routed base's
 spares), runs the sign-off command on the partition, the base top and the
 changed top, builds the hand-off views of the partition and of the changed
-top, and runs the own checks on both tops (59 minutes on this machine in the release 1.3 run). The partition's views are written on a
-sign-off parasitics run of the routed partition and read back before the
-top's layout starts. `make signoff SIGNOFF_FLAGS=--release` asks the sign-off
-command for its release bars as well.
+top, and runs the own checks on both tops (`make signoff-released`); then it
+does the same for the derivative's partition and top, with the floorplan
+checks and their fault target (`make signoff-tall`). The partition's views
+are written on a sign-off parasitics run of the routed partition and read
+back before the top's layout starts. `make signoff SIGNOFF_FLAGS=--release`
+asks the sign-off command for its release bars as well.
 
 `make test` runs, at both levels, the sign-off command's lock, design and
 bench checks, the same for the changed design (the patches in `eco/` applied
@@ -178,9 +200,9 @@ to a copy), then coverage and mutants; the partition's flow through scan
 stitching with its gate (unconstrained endpoints, constraints that match
 nothing, macros, supplies); the floorplan checks of both placed levels; early
 sign-off of both levels on their stitched placements, the top's after the
-partition's views have been written and read back; and equivalence of the
-stitched partition netlist with its RTL (19 minutes for commit 68570bf,
-beside a release run).
+partition's views have been written and read back; the lock and early
+sign-off of both derivative configurations on their synthesized netlists;
+and equivalence of the stitched partition netlist with its RTL.
 
 The project needs the machine's `signoff` command (its sign-off), the
 synthesis, layout, simulation and equivalence tools listed in
