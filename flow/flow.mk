@@ -12,14 +12,16 @@ CHAIN_SDC ?= constraints/brx_chain.sdc
 TOP_NETLIST ?= build/synth_top/brisling_rxic.v
 TOP_SDC ?= constraints/brisling_rxic.sdc
 
-# Variants: the released design, and its derivative for a taller row
-# (integration notes, Derivative for a taller row). A level's tag is chain or
+# Variants: the released design, its derivative for a taller row and its
+# speed grade at 1,228.8 MHz (integration notes, Derivative for a taller row,
+# Speed grade at 1,228.8 MHz). A level's tag is chain or
 # top with the variant's suffix, and the tag selects everything that differs:
 # the settings file, the build folder, the folder of the partition's views
-# that the top reads, the sign-off configuration and the hand-off folder.
+# that the top reads, the sign-off configuration, the hand-off folder, and
+# the netlist and constraints.
 # A derivative's settings file reads the released one and changes what
 # follows from its outline, so a stage's stamp holds both.
-VARIANT_SUFFIXES := _tall
+VARIANT_SUFFIXES := _tall _fast
 CHAIN_LEVELS := chain $(addprefix chain,$(VARIANT_SUFFIXES))
 TOP_LEVELS := top $(addprefix top,$(VARIANT_SUFFIXES))
 level_base = $(firstword $(subst _, ,$(1)))
@@ -50,6 +52,17 @@ NETLIST_chain = $(CHAIN_NETLIST)
 NETLIST_top = $(TOP_NETLIST)
 NETLIST_chain_tall = $(CHAIN_NETLIST)
 NETLIST_top_tall = build/eco/synth/brisling_rxic.v
+
+# the speed grade: its own RTL copy, synthesized at its clocks (flow/fast.mk)
+NETLIST_chain_fast = build/fast/synth_chain/brx_chain.v
+NETLIST_top_fast = build/fast/synth_top/brisling_rxic.v
+
+SDC_chain = $(CHAIN_SDC)
+SDC_top = $(TOP_SDC)
+SDC_chain_tall = $(CHAIN_SDC)
+SDC_top_tall = $(TOP_SDC)
+SDC_chain_fast = constraints/brx_chain_fast.sdc
+SDC_top_fast = constraints/brisling_rxic_fast.sdc
 
 LAYOUT_STAGES := 1_floorplan 2_pins 3_macros 4_pdn 5_scan_swap 6_global_place 7_stitch 8_detail_place \
   9_cts 10_repair 11_shift_repair 12_global_route 13_detail_route 14_eco 15_shift_eco
@@ -97,9 +110,9 @@ endef
 LAYOUT_INPUTS := none $(LAYOUT_STAGES)
 
 $(foreach level,$(CHAIN_LEVELS),$(foreach index,$(STAGE_INDEXES),\
-  $(eval $(call stage_rule,$(level),$(call level_build,$(level)),$(index),$(NETLIST_$(level)),$(CHAIN_SDC),))))
+  $(eval $(call stage_rule,$(level),$(call level_build,$(level)),$(index),$(NETLIST_$(level)),$(SDC_$(level)),))))
 $(foreach level,$(TOP_LEVELS),$(foreach index,$(STAGE_INDEXES),\
-  $(eval $(call stage_rule,$(level),$(call level_build,$(level)),$(index),$(NETLIST_$(level)),$(TOP_SDC),$(call chain_view_gate,$(level))))))
+  $(eval $(call stage_rule,$(level),$(call level_build,$(level)),$(index),$(NETLIST_$(level)),$(SDC_$(level)),$(call chain_view_gate,$(level))))))
 
 # final views of a level: database, DEF and netlist from the last stage, then GDS
 # $(1) level, $(2) build folder, $(3) netlist, $(4) constraints, $(5) macro GDS besides the kit's,
@@ -122,8 +135,8 @@ $(2)/final.gds: $(2)/stamps/gds.sha256
 	  $(KLAYOUT) -zz -r flow/merge_gds.py > $(2)/logs/gds.log 2>&1 || { tail -n 30 $(2)/logs/gds.log; exit 1; }
 endef
 
-$(foreach level,$(CHAIN_LEVELS),$(eval $(call final_rule,$(level),$(call level_build,$(level)),$(NETLIST_$(level)),$(CHAIN_SDC),)))
-$(foreach level,$(TOP_LEVELS),$(eval $(call final_rule,$(level),$(call level_build,$(level)),$(NETLIST_$(level)),$(TOP_SDC),\
+$(foreach level,$(CHAIN_LEVELS),$(eval $(call final_rule,$(level),$(call level_build,$(level)),$(NETLIST_$(level)),$(SDC_$(level)),)))
+$(foreach level,$(TOP_LEVELS),$(eval $(call final_rule,$(level),$(call level_build,$(level)),$(NETLIST_$(level)),$(SDC_$(level)),\
   $(call level_build,chain$(call level_suffix,$(level)))/final.gds,$(call chain_view_gate,$(level)))))
 
 # placed-design checks, pictures and targets of each level
@@ -133,7 +146,7 @@ SPARE_CHECK := flow/check_spares.tcl flow/spare_plan.tcl
 define level_rules
 $(call level_build,$(1))/check_floorplan.rpt: $(call level_build,$(1))/8_detail_place.odb flow/check_floorplan.tcl flow/scan_trace.tcl \
     $(SPARE_CHECK) $(call level_settings_files,$(1)) $(wildcard signoff/*.limits.toml)
-	$$(call run_pnr,$(1),$(call level_build,$(1)),flow/check_floorplan.tcl,$(NETLIST_$(1)),$(if $(filter top,$(call level_base,$(1))),$(TOP_SDC),$(CHAIN_SDC)),SS,check_floorplan)
+	$$(call run_pnr,$(1),$(call level_build,$(1)),flow/check_floorplan.tcl,$(NETLIST_$(1)),$(SDC_$(1)),SS,check_floorplan)
 
 $(call level_build,$(1))/8_detail_place.def: $(call level_build,$(1))/8_detail_place.odb ;
 
@@ -181,9 +194,10 @@ $(CHAIN_BUILD)/ci_checks.rpt: $(CHAIN_BUILD)/7_stitch.odb flow/ci_checks.tcl flo
 	$(call run_pnr_line,chain,$(CHAIN_BUILD),flow/ci_checks.tcl,$(CHAIN_NETLIST),$(CHAIN_SDC),SS,ci_checks_shift,SIGNOFF_MODE=shift SCAN_EN_FREE=1)
 	$(call run_pnr_line,chain,$(CHAIN_BUILD),flow/ci_checks.tcl,$(CHAIN_NETLIST),$(CHAIN_SDC),SS,ci_checks_func,SIGNOFF_MODE=func)
 
-.PHONY: chain-abstract chain_tall-abstract layout-checks ci-layout layout-pictures
+.PHONY: chain-abstract chain_tall-abstract chain_fast-abstract layout-checks ci-layout layout-pictures
 chain-abstract: $(call chain_view_gate,chain)
 chain_tall-abstract: $(call chain_view_gate,chain_tall)
+chain_fast-abstract: $(call chain_view_gate,chain_fast)
 layout-checks: $(CHAIN_BUILD)/check_floorplan.rpt $(TOP_BUILD)/check_floorplan.rpt
 ci-layout: $(CHAIN_BUILD)/ci_checks.rpt
 layout-pictures: $(CHAIN_BUILD)/final.png $(TOP_BUILD)/final.png

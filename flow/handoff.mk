@@ -1,8 +1,9 @@
 # Hand-off views of both levels from their final layouts and sign-off's
 # parasitics, each view read back once
 
-# Each variant's views go to its own hand-off folder (build/handoff and
-# build/handoff_tall); the partition's keep the name brx_chain in both.
+# Each variant's views go to its own hand-off folder (build/handoff,
+# build/handoff_tall and build/handoff_fast); the partition's keep the name
+# brx_chain in each.
 HANDOFF_CHAIN_LAYOUT ?= $(CHAIN_BUILD)
 # The delivered block is the top after its ECO. The derivative's top is laid
 # out from the delivered function, so it has no ECO.
@@ -27,7 +28,7 @@ HANDOFF_CHAIN_PARASITICS := $(call chain_view_parasitics,chain)
 # $(1) partition level tag
 define view_parasitics_rule
 $(call level_build,$(1))/stamps/view_parasitics.sha256: FORCE $(call level_build,$(1))/final.def
-	$$(call content_stamp,$$@,$$(filter-out FORCE,$$^) $(call signoff_config,$(1)) $(wildcard signoff/*.limits.toml) signoff/brx_chain_views.toml,$$(SIGNOFF))
+	$$(call content_stamp,$$@,$$(filter-out FORCE,$$^) $(wildcard signoff/brx_chain*.toml),$$(SIGNOFF))
 
 $(call level_build,$(1))/view_parasitics.done: $(call level_build,$(1))/stamps/view_parasitics.sha256
 	@rm -f $$@
@@ -206,6 +207,9 @@ $(eval $(call handoff_level,top,brisling_rxic,$(HANDOFF_TOP_LAYOUT),$(HANDOFF_TO
 $(eval $(call handoff_level,chain_tall,brx_chain,build/chain_tall,$(call chain_view_parasitics,chain_tall),$(CHAIN_SDC),$(CHAIN_NETLIST),))
 $(eval $(call handoff_level,top_tall,brisling_rxic,build/top_tall,build/signoff/brisling_rxic_tall/parasitics,$(TOP_SDC),$(NETLIST_top_tall),\
   $(call chain_abstract,top_tall)/brx_chain_%.lib))
+$(eval $(call handoff_level,chain_fast,brx_chain,build/chain_fast,$(call chain_view_parasitics,chain_fast),$(SDC_chain_fast),$(NETLIST_chain_fast),))
+$(eval $(call handoff_level,top_fast,brisling_rxic,build/top_fast,build/signoff/brisling_rxic_fast/parasitics,$(SDC_top_fast),$(NETLIST_top_fast),\
+  $(call chain_abstract,top_fast)/brx_chain_%.lib))
 
 # Every view of each variant's levels with its checksum, once every read-back passed
 # $(1) variant suffix

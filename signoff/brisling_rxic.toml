@@ -1,6 +1,6 @@
 # Brisling-RXIC top level (brisling_rxic), as built
 
-include = ["signoff/brisling_rxic.limits.toml", "signoff/brisling_rxic_views.toml"]
+include = ["signoff/brisling_rxic.limits.toml", "signoff/brisling_rxic_views.toml", "signoff/brisling_rxic_shared.toml"]
 design = "design.json"
 # The top's drc and lvs read the partitions' layout too, so its tools get twice the time.
 patience = 2

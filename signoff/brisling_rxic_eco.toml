@@ -1,7 +1,7 @@
 # Brisling-RXIC top level after the TX I/Q swap ECO, made in metal on the
 # routed base top (signoff/brisling_rxic.toml) with the patches in eco/
 
-include = ["signoff/brisling_rxic.limits.toml", "signoff/brisling_rxic_views.toml"]
+include = ["signoff/brisling_rxic.limits.toml", "signoff/brisling_rxic_views.toml", "signoff/brisling_rxic_shared.toml"]
 name = "brisling_rxic_eco"
 design = "build/eco/src/design.json"
 patience = 2

@@ -2,7 +2,7 @@
 # row: the delivered function, the RTL with the patches in eco/ applied to a
 # copy and synthesized as for the ECO, laid out in the derivative's outline
 
-include = ["signoff/brisling_rxic_tall.limits.toml", "signoff/brisling_rxic_views.toml"]
+include = ["signoff/brisling_rxic_tall.limits.toml", "signoff/brisling_rxic_views.toml", "signoff/brisling_rxic_shared.toml"]
 design = "build/eco/src/design.json"
 # The top's drc and lvs read the partitions' layout too, so its tools get twice the time.
 patience = 2

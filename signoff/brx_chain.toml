@@ -1,6 +1,6 @@
 # Brisling-RXIC chain partition (brx_chain), as built
 
-include = ["signoff/brx_chain.limits.toml", "signoff/brx_chain_views.toml"]
+include = ["signoff/brx_chain.limits.toml", "signoff/brx_chain_views.toml", "signoff/brx_chain_shared.toml"]
 design = "designs/brx_chain.json"
 
 [files]

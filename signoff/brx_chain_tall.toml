@@ -1,7 +1,7 @@
 # Brisling-RXIC chain partition (brx_chain) of the derivative for a taller
 # row: the released partition netlist in the derivative's outline
 
-include = ["signoff/brx_chain_tall.limits.toml", "signoff/brx_chain_views.toml"]
+include = ["signoff/brx_chain_tall.limits.toml", "signoff/brx_chain_views.toml", "signoff/brx_chain_shared.toml"]
 design = "designs/brx_chain.json"
 
 [files]

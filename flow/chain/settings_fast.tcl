@@ -1,0 +1,18 @@
+# brx_chain layout settings of the speed grade at 1,228.8 MHz
+# The released settings, with the outline and what follows from the grade's
+# clock and pipeline (integration notes, Speed grade at 1,228.8 MHz).
+source [file join [file dirname [info script]] settings.tcl]
+
+set config brx_chain_fast
+
+# scan chains of the grade's package
+set grade_package [read_file $repo_dir/build/fast/src/rtl/common/brx_pkg.sv]
+if {![regexp {localparam\s+int\s+KP\s*=\s*(\d+)\s*;} $grade_package -> scan_chain_count]} {
+  error "the grade's brx_pkg has no constant KP"
+}
+
+# floorplan
+# The released height (241 rows, 65.61 um die). The width is set from the
+# grade's first scan-inserted placement.
+set core_rows 241
+set core_sites 2330

@@ -1,0 +1,28 @@
+# brisling_rxic layout settings of the speed grade at 1,228.8 MHz
+# The released settings, with the outline and what follows from the grade's
+# clock and partition (integration notes, Speed grade at 1,228.8 MHz).
+source [file join [file dirname [info script]] settings.tcl]
+
+set config brisling_rxic_fast
+
+# scan chains of the grade's package
+set grade_package [read_file $repo_dir/build/fast/src/rtl/common/brx_pkg.sv]
+if {![regexp {localparam\s+int\s+KT\s*=\s*(\d+)\s*;} $grade_package -> scan_chain_count]} {
+  error "the grade's brx_pkg has no constant KT"
+}
+
+# floorplan
+# The released height (360 rows, 97.74 um die), column, channel and band
+# plan; the width follows the partition's LEF. The macro placer puts a
+# partition's pins on a 36 nm grid, and the core's sites are 54 nm, so the
+# partition pitch is a multiple of 108 nm and the channel the smallest
+# above 10 um that gives one. The east column keeps 24.57 um to the die edge.
+# For the released partition (121.176 um) this gives the released 10.044 um
+# channel and 10,573 sites.
+if {![regexp {SIZE\s+([0-9.]+)\s+BY\s+([0-9.]+)} [read_file $::env(CHAIN_ABSTRACT)/brx_chain.lef] -> grade_partition_width]} {
+  error "no SIZE in $::env(CHAIN_ABSTRACT)/brx_chain.lef"
+}
+set partition_pitch_grid 0.108
+set channel [expr {ceil(($grade_partition_width + 10.0) / $partition_pitch_grid - 1e-6) * $partition_pitch_grid - $grade_partition_width}]
+set east_column 24.57
+set core_sites [expr {round(($west_column + 4 * $grade_partition_width + 3 * $channel + $east_column - 2 * $core_margin) / 0.054)}]
