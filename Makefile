@@ -13,6 +13,7 @@ include scripts/checks.mk
 include flow/handoff.mk
 include flow/eco.mk
 include flow/floorplan_fault.mk
+include flow/fast.mk
 
 # RTL of each level, from its design description
 design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
