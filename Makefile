@@ -13,6 +13,7 @@ include scripts/checks.mk
 include flow/handoff.mk
 include flow/eco.mk
 include flow/floorplan_fault.mk
+include model/cases.mk
 include flow/fast.mk
 
 # RTL of each level, from its design description

@@ -181,3 +181,33 @@ STATUS write against a new event       an event in the same cycle as its clear s
 APB reset during a handshake           the core finishes or ignores the request, and no setting changes
 core reset during an APB access        the access ends with ``apb_pslverr``
 =====================================  ===========================================================================
+
+Speed grade at 1,228.8 MHz
+--------------------------
+
+The speed grade has the ports and registers above, and only its clocks, its
+port budgets and the width of its scan ports differ.
+
+=============  =========================  =================================  ==================================
+Clock          Period                     Ports                              Budget
+=============  =========================  =================================  ==================================
+``core_clk``   0.813802 ns (1,228.8 MHz)  ``res_data<c>``, ``res_valid<c>``  output delay 370 ps
+``rx_clk<c>``  6.510417 ns (153.6 MHz)    ``rx_data<c>``, ``rx_valid<c>``    input delay 2.7 ns
+``tx_clk``     6.510417 ns (153.6 MHz)    ``tx_data``, ``tx_valid``          input delay 3.3 ns
+``pclk``       10 ns                      ``apb_*``                          input and output delay 5.0 ns
+``scan_clk``   10 ns                      every port in shift                input and output delay 5.0 ns
+=============  =========================  =================================  ==================================
+
+Any crossing between clocks and any asynchronous input is bounded by one
+``core_clk`` period (0.8138 ns). A lane delivers 153.6 Msps, and a chain gives
+one residual every 8 ``core_clk`` cycles as before. ``DELAY`` still spans 256
+samples, which at 153.6 Msps is 1.67 us instead of 2.08 us.
+
+The scan ports are the only port change. The grade has ``KP`` = 35 and ``KT``
+= 29, so ``scan_in`` and ``scan_out`` of the top are ``NS`` = 169 bits wide
+(151 in the released grade), and those of the partition 35 bits.
+
+In the weight macros a chain writes a weight 22 edges after it reads it (19
+in the released grade). 22 is not a multiple of 8 either, so one address is
+still never read and written in one cycle. Every other outcome in the table of
+the previous section is the same.

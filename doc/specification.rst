@@ -635,3 +635,175 @@ throughput                               one residual per chain every 8 cycles  
 weight loop                              at most 24 cycles                                   bench ``weight_loop_cycles``
 RX to residual                           at most 20 cycles                                   bench ``rx_to_residual_cycles``
 =======================================  ==================================================  ==========================
+
+Speed grade at 1,228.8 MHz
+--------------------------
+
+A faster modem runs its lanes at 153.6 Msps and its sample-rate PLL at
+1,228.8 MHz (8 x 153.6 MHz). The speed grade is the delivered block, with the
+``TX_SWAP`` field, closed at that clock. Every sample gives exactly the same
+result as above, and the ports, registers, modes and memories stay as they
+are. The clocks, the port budgets, the depth of the pipeline with the event
+offsets that follow from it, and the width of the scan ports change.
+The grade's RTL is the released RTL with the TX I/Q swap patch and the grade's
+own patch applied to a copy, and its modules keep the names ``brisling_rxic``
+and ``brx_chain``.
+
+The targets of the Targets section hold for the grade, with one exception.
+The 3% of static IR drop is shared as 1.0% in a partition and 2.0% in the top,
+because the top's drop grows with the clock.
+
+Clocks and port budgets of the grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+===========  =========================  =================
+Clock        Period                     Setup uncertainty
+===========  =========================  =================
+core_clk     0.813802 ns (1,228.8 MHz)  24.4 ps
+rx_clk0-3    6.510417 ns (153.6 MHz)    195.3 ps
+tx_clk       6.510417 ns (153.6 MHz)    195.3 ps
+pclk         10 ns                      300 ps
+scan_clk     10 ns                      300 ps
+===========  =========================  =================
+
+Setup uncertainty is 3% of each period, and hold uncertainty stays 8 ps. The
+port budgets keep their share of the period and are rounded up as the
+released ones are:
+
+=================================  ===========  ==============================  =====================
+Ports                              Clock        Budget                          Share of the period
+=================================  ===========  ==============================  =====================
+``rx_data<c>``, ``rx_valid<c>``    rx_clk<c>    input delay 2.7 ns              40% is 2.604 ns
+``res_data<c>``, ``res_valid<c>``  core_clk     output delay 370 ps             45% is 366 ps
+``tx_data``, ``tx_valid``          tx_clk       input delay 3.3 ns              50% is 3.255 ns
+``apb_*``                          pclk         input and output delay 5.0 ns   as released
+=================================  ===========  ==============================  =====================
+
+Any crossing between clocks and any asynchronous input is bounded by one
+``core_clk`` period, 0.8138 ns. A chain still gives one residual every 8
+cycles, which is 153.6 Msps on each chain.
+
+The minimum reset lengths of the Resets section stay as they are (40 ns, 33 ns
+and 5 ns). Each is still longer than four cycles of every clock that the reset
+clears, which in the grade is 26.0 ns for a lane or TX and 3.3 ns for
+``core_clk``.
+
+Weight loop of the grade
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+At 0.8138 ns a stage holds about 630 ps of derated logic and wire at SS, so
+the grade splits the multiply and the LMS step, accumulates in carry-save
+form and resolves the sum in a stage of its own. The edges are counted as in
+the Weight loop section, from the edge at which the macro samples the read
+address of weight 0 of a frame:
+
+===============  ============================================================  =====================
+Edge             Step                                                          Released
+===============  ============================================================  =====================
+0 + k            macro read of weight k                                        the same
+1 + k            top register next to the macro                                the same
+2 + k            partition input register                                      the same
+3 to 6           complex multiply, four stages                                 3 to 5, three stages
+7 to 14          accumulate in carry-save form (weight 7 enters at edge 14)    6 to 13, ripple carry
+15               resolve the accumulator                                       none
+16 to 17         slice sum, subtract, round, sign of e                         14 to 15
+18 + k, 19 + k   LMS step for weight k, two stages                             16 + k, one stage
+20 + k           partition output register                                     17 + k
+21 + k           top register next to the macro                                18 + k
+22 + k           macro write of weight k                                       19 + k
+===============  ============================================================  =====================
+
+Every weight is written 22 edges after its read, so ``weight_loop_cycles`` is
+23 against the limit of 24. Frames start on the 8-cycle grid and 22 is not a
+multiple of 8, so one address is still never read and written in the same
+cycle.
+
+The delayed LMS of the Weight loop section is unchanged. Frame n-3 writes
+weight k at edge k - 2 of frame n, two edges before frame n reads it at edge
+k, so the bank holds every update up to frame n-3. The forwarding still covers
+exactly the two frames whose writes are in flight, n-1 and n-2. The gain hold
+of three frames is still enough, since the last write of a gain state that a
+chain leaves lands 10 edges before the chain can read that state again.
+
+Latency of the grade
+~~~~~~~~~~~~~~~~~~~~
+
+The pop moves to edge 13 of the frame, so that the sample meets the subtract
+at edge 16 just in time. The residual leaves the partition's output register
+at edge 18 and the top's register at edge 19. ``rx_to_residual_cycles``
+therefore stays 6 against the limit of 20.
+
+History range of the grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The history keeps its 256 words, so ``d_c`` still ranges over 256 samples (0
+to 255). At 153.6 Msps that is 1.67 us, 20% shorter in time than the 2.08 us
+of the released grade. An SoC that needs 2.08 us of alignment at 153.6 Msps
+needs 320 words of history, which this grade does not have.
+
+Scan ports of the grade
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The added stages bring a partition to about 7,660 flops by our estimate, so
+the grade sets ``KP`` = 35 and ``KT`` = 29 to keep about 220 flops a chain.
+``NS = 4 KP + KT`` is then 169 instead of 151, and ``scan_in`` and
+``scan_out`` of the top widen to 169 bits, as the partition's scan pins widen
+to 35. This is the grade's only port change.
+
+Bench timing contract of the speed grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The model places the grade's events with the offsets below when it writes the
+grade's cases. They are counted as in the Bench timing contract, and only two
+rows differ from it. The pop moves two edges later with the subtract, and the
+last weight write three edges later with the loop.
+
+======================  =======  ===================================================================
+Constant                Edges    Event
+======================  =======  ===================================================================
+``tx_decision``         0        TX FIFO decision of beat b
+``history_write``       0        history write of beat b
+``history_read``        1 + c    history read for chain c
+``txh_valid``           7 + c    ``txh_valid`` of beat b sampled by chain c's input register
+``frame_start``         8 + c    start of frame b of chain c, where CTRL and the gain are taken up
+``weight_read``         11 + c   macro read of weight 0 in frame b of chain c
+``pop``                 24 + c   pop decision of chain c for frame b
+``residual``            6        residual of that frame valid at the top port, counted from the pop
+``weight_write_end``    32       macro write of weight 7, counted from the frame start
+``ctrl_lag``            8        CTRL is taken up at the first frame start at least this many edges
+                                 after exec
+``fcw_lag``             7        the same for FCW, which is loaded one edge after the frame start
+``gain_lag``            7        the same for GAIN, through its register and the gain bus
+``delay_lag``           7        DELAY is taken up at the first beat start at least this many edges
+                                 after exec
+``swap_take``           5        edge of beat b at which the term generator takes ``TX_SWAP`` for
+                                 the sample of beat b
+``swap_lag``            2        ``TX_SWAP`` applies from the first ``swap_take`` edge at least this
+                                 many edges after exec
+``sync_stages``         2        synchronizer stages of every crossing
+``fifo_full_seen``      11       entries seen by a FIFO write side at which it stops writing
+``reset_enter``         3        first edge of a domain in reset, counted after its reset falls
+``reset_leave``         5        first edge of a domain out of reset, counted after its reset rises
+``apb_request``         2        pclk edge at which the request leaves the APB slave
+``apb_core_check``      1        pclk edge at which the slave looks at the core reset
+``apb_ack``             1        core edges from exec to the acknowledge of a register access
+``apb_ready``           2        pclk edges from the synchronized acknowledge to the edge that
+                                 completes the access
+``ctrl_settle``         26       core edges from exec to the earliest acknowledge of a CTRL write
+``ctrl_ack``            6        core edges from the CTRL take-up to its acknowledge, once the chain
+                                 reports the new enable
+``weight_answer``       14 - 2c  core edges from exec to the acknowledge of a ``WDATA0`` read or a
+                                 ``WDATA1`` write to chain c
+``rx_status_lag``       6        core edges from an RX FIFO decision to its bit in ``STATUS``
+``tx_status_lag``       5        core edges from a TX FIFO decision to its bit in ``STATUS``
+``enable_status_lag``   5        core edges from an enable take-up to the drained bit that a
+                                 register access sees
+``write_status_lag``    4        core edges from the last weight write to the drained bit that a
+                                 register access sees
+``bank_clear``          72       core edges from the first edge out of a core reset until the
+                                 register block accepts a request
+======================  =======  ===================================================================
+
+For example, the pop of chain 2 in beat 100 is at edge ``E(5 + 800 + 26)``,
+and its residual is valid at the port in the cycle after ``E(837)``. The last
+weight write of chain 0's frame 100 is at ``E(5 + 800 + 8 + 32)``.

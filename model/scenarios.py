@@ -7,9 +7,8 @@ import zlib
 
 import arith
 from block import N_CHAIN, REG_GAIN, REG_ID, REG_STATUS, REG_WADDR, REG_WDATA0, REG_WDATA1, Access, Block
-from timing import Clock, SAFE_MARGIN, ScheduledClock, constant
+from timing import CORE_PS, Clock, SAFE_MARGIN, ScheduledClock, constant
 
-CORE_PS = 1017
 SCAN_PS = 10000
 SCAN_MODE = 7
 CLOCK_INDEX = {"core_clk": 0, "rx_clk0": 1, "rx_clk1": 2, "rx_clk2": 3, "rx_clk3": 4, "tx_clk": 5, "pclk": 6,
@@ -416,10 +415,15 @@ def status_read_before(case, c, beats):
     for step in range(10):
         t0 = (request - 250 + 50 * step) % PCLK_PS
         pclk = Clock("pclk", PCLK_PS * 1000, t0)
-        if all(pclk.distance_to_edge(t) >= 300 for which, _, t in case.resets if which in (0, 6)):
+        # The request must also cross clear of the synchronizer's sampling
+        # edge, which the grade's shorter core_clk period brings closer.
+        seen = request - 250 + 50 * step + constant("sync_stages") * period
+        clearance = (case.core.edge(edge - 1) - seen) / period
+        if 0.2 <= clearance <= 0.8 and all(pclk.distance_to_edge(t) >= 300
+                                           for which, _, t in case.resets if which in (0, 6)):
             break
     else:
-        raise RuntimeError(f"{case.name}: no pclk phase keeps the resets clear")
+        raise RuntimeError(f"{case.name}: no pclk phase keeps the resets and the sampling edge clear")
     case.pclk_t0 = t0
     case.pclk = pclk
     setup = pclk.index_after(request - 260) - constant("apb_request")
@@ -612,6 +616,10 @@ def run_resets():
     fall = aligned_fall(case, 2500, between, 0, case.core)
     fall, rise = case.pulse(0, fall, 20000)
     release = align_release(case, rise)
+    # At a shorter core_clk period the bank clear ends sooner, so the release
+    # moves on by a beat until the write below still reaches the clear.
+    while not write_meets_clear(case, release):
+        release = align_release(case, release + CORE_PS)
     case.resets[-1] = (0, 1, release)
     case.core_restart = release
 
@@ -647,6 +655,20 @@ def aligned_fall(case, beat, offset, which, clock):
     target = case.k5 + 8 * beat + offset - constant("reset_enter")
     t = case.core.edge(target) + CORE_PS // 2
     return case.quiet(t, which, clearance=200)
+
+
+def write_meets_clear(case, release):
+    """Whether a weight write to chain 0 on the first pclk edge that the slave accepts after a
+    core release reaches the core while the bank clear runs, and its acknowledge crosses into
+    pclk clear of the sampling edge, each with the margin of every decision."""
+    setup = case.pclk.nth_after(release, constant("reset_leave")) - constant("apb_core_check")
+    request = case.pclk.edge(setup + constant("apb_request"))
+    exec_edge = case.core.synchronized(request, constant("sync_stages"))
+    cleared = case.core.nth_after(release, constant("reset_leave")) + constant("bank_clear")
+    acknowledge = case.core.edge(cleared + constant("weight_answer", 0))
+    sampled = acknowledge + constant("sync_stages") * case.pclk.period_ps
+    return (cleared - exec_edge - 1 >= SAFE_MARGIN
+            and case.pclk.distance_to_edge(sampled) / case.core.period_ps >= SAFE_MARGIN)
 
 
 def align_release(case, rise):
@@ -755,19 +777,25 @@ def run_scan():
                    for which, level, t in case.resets]
     standard_setup(case, case.beat_ns(20), mus, delays, tones)
 
-    # The 11 edges of the window start in slot 7 of a beat, which gives each
-    # FIFO at most two decisions in it. The lanes and TX stop a few beats
-    # early, so that each FIFO's decision on a record written on scan_clk sees
-    # 7 or 8 entries. One write more or less then pops another record or
-    # trips the FIFO's occupancy assertion, and no decision sees more than 8.
+    # The 11 edges of the window start on the edge after chain 0's pop (slot 7
+    # of a beat in the released grade), which gives each FIFO at most two
+    # decisions in it. The lanes and TX stop a few beats early, so that each
+    # FIFO's decision on a record written on scan_clk sees 7 or 8 entries. One
+    # write more or less then pops another record or trips the FIFO's
+    # occupancy assertion, and no decision sees more than 8.
+    # Each lane stops against its own pop, so a longer pipeline moves the
+    # window and the lane stops together. TX decides at the beat start, which
+    # does not move, so it may get only one decision in the window. It then
+    # stops a beat later, which again puts 7 entries before that decision.
     beat = 1400
     lane_early = (1, 2, 2, 3)
-    tx_early = 2
-    core_last = case.k5 + 8 * beat + 6
-    lane_last = [case.rx_clocks[c].index_after(case.core.edge(case.k5 + 8 * (beat - lane_early[c]) + c) - 1)
+    core_last = case.k5 + 8 * (beat - 2) + constant("pop", 0)
+    window = range(core_last + 1, core_last + 12)
+    tx_early = sum(1 for k in window if (k - case.k5 - constant("tx_decision")) % 8 == 0)
+    lane_last = [case.rx_clocks[c].index_after(case.core.edge(window[0] - 7 + c - 8 * lane_early[c]) - 1)
                  for c in range(N_CHAIN)]
     tx_last = case.tx.index_after(case.core.edge(case.k5 + 8 * (beat - tx_early) + 2) - 1)
-    switch, leave = case.scan_window(core_last, lane_last, tx_last, 11)
+    switch, leave = case.scan_window(core_last, lane_last, tx_last, len(window))
     case.read(switch // 1000 + 1, delay_reg(1), timed=False, anchored=True, cycles=True)
 
     # Lanes 0, 1 and 3 and TX hold more entries than they can take after the

@@ -4,9 +4,21 @@ import bisect
 import os
 import re
 
-SPECIFICATION = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "doc", "specification.rst")
-SECTION = "Bench timing contract"
 CHAINS = 4
+
+# Each grade has its own table in the specification and its own core_clk
+# period in whole picoseconds. gen_cases.py sets BRX_GRADE, and
+# BRX_SPECIFICATION for a copy of the model that has no doc/ beside it.
+GRADES = {
+    "released": ("Bench timing contract", 1017),
+    "fast": ("Bench timing contract of the speed grade", 814),
+}
+GRADE = os.environ.get("BRX_GRADE", "released")
+if GRADE not in GRADES:
+    raise SystemExit(f"BRX_GRADE={GRADE}: the grades are " + ", ".join(GRADES))
+SECTION, CORE_PS = GRADES[GRADE]
+SPECIFICATION = os.environ.get("BRX_SPECIFICATION") or os.path.join(
+    os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "doc", "specification.rst")
 
 # Pipeline constants that the model uses. They are read from the table in the
 # specification's bench timing contract, which may hold more rows.

@@ -1,0 +1,70 @@
+# Testbench cases of the speed grade, and their comparison with the released cases
+
+# The grade carries the TX I/Q swap, so its cases come from the model with the
+# patches in eco/ applied to a copy, as in flow/eco.mk. The copy's
+# tests/cases/ are then the released cases of the delivered function, with
+# txswap added and registers changed. The grade's own cases stay out of it.
+FAST_CASES_DIR := build/fast_cases
+FAST_CASES_SRC := $(FAST_CASES_DIR)/src
+FAST_CASES_PATCHES := $(sort $(wildcard eco/*.patch))
+CASE_RUNS := workload gaps drift delays gain load registers resets resetmin saturate scan txswap
+
+.PHONY: fast-cases-src cases-fast
+fast-cases-src:
+	rm -rf $(FAST_CASES_SRC) && mkdir -p $(FAST_CASES_SRC)/tests/cases
+	cp -r rtl tb model design.json $(FAST_CASES_SRC)/
+	for run in tests/cases/*; do [ $$run = tests/cases/fast ] || cp -r $$run $(FAST_CASES_SRC)/tests/cases/; done
+	rm -rf $(FAST_CASES_SRC)/model/__pycache__
+	for patch in $(FAST_CASES_PATCHES); do patch -p1 -s --no-backup-if-mismatch -d $(FAST_CASES_SRC) < $$patch || exit 1; done
+
+cases-fast: fast-cases-src
+	rm -rf $(FAST_CASES_DIR)/cases
+	python3 $(FAST_CASES_SRC)/model/gen_cases.py --grade fast --specification doc/specification.rst \
+	  --out $(FAST_CASES_DIR)/cases
+	rm -rf tests/cases/fast && cp -r $(FAST_CASES_DIR)/cases tests/cases/fast
+
+# What does not follow the clocks must be equal in the grade's cases and the
+# released ones. The load and resetmin runs start and stop their lanes at
+# set times (after the APB weight load, and around each reset), so there the
+# lengths of the valid and idle stretches follow the clocks and only their
+# order is compared.
+COMPARE_CASES = python3 scripts/compare_cases.py --released $(FAST_CASES_SRC)/tests/cases --timed-lanes load resetmin
+
+.PHONY: compare-cases compare-cases-fault
+compare-cases: fast-cases-src
+	$(COMPARE_CASES) --grade tests/cases/fast --runs $(CASE_RUNS)
+
+# Every damaged copy of a grade case must fail the comparison: in the gain
+# case one APB write with other data, one TX sample changed, one RX valid bit
+# flipped, a missing lane file, a line that cannot be read, and the released
+# case in place of the grade's; in the resetmin case, whose lanes are
+# compared as stretches, one valid edge dropped inside a stretch.
+flip_digit = awk -v line=$(2) -v column=$(3) 'NR == line { digit = substr($$0, column, 1); \
+  $$0 = substr($$0, 1, column - 1) (digit == "0" ? "1" : "0") substr($$0, column + 1) } { print }' $(1) > $(1).new && mv $(1).new $(1)
+FAULT_DIR := $(FAST_CASES_DIR)/fault
+
+compare-cases-fault: fast-cases-src
+	@rm -rf $(FAULT_DIR) && failed=0; \
+	for fault in apb_write_data tx_sample rx_valid missing_file unreadable_line released_case resetmin_stretch; do \
+	  run=gain; [ $$fault = resetmin_stretch ] && run=resetmin; \
+	  copy=$(FAULT_DIR)/$$fault; mkdir -p $$copy && cp -r tests/cases/fast/$$run $$copy/ || exit 1; \
+	  case $$fault in \
+	    apb_write_data) line=$$(awk 'substr($$0, 9, 1) == "1" { print NR; exit }' $$copy/gain/apb.hex); \
+	      $(call flip_digit,$$copy/gain/apb.hex,$$line,24) ;; \
+	    tx_sample) $(call flip_digit,$$copy/gain/tx.hex,1000,9) ;; \
+	    rx_valid) $(call flip_digit,$$copy/gain/rx2.hex,2001,1) ;; \
+	    missing_file) rm $$copy/gain/rx3.hex ;; \
+	    unreadable_line) sed -i '3000s/.*/1xyz/' $$copy/gain/tx.hex ;; \
+	    released_case) rm -rf $$copy/gain && cp -r $(FAST_CASES_SRC)/tests/cases/gain $$copy/ ;; \
+	    resetmin_stretch) $(call flip_digit,$$copy/resetmin/rx1.hex,300,1) ;; \
+	  esac; \
+	  echo "== $$fault"; diff -r tests/cases/fast/$$run $$copy/$$run | head -n 5; \
+	  if $(COMPARE_CASES) --grade $$copy --runs $$run > $$copy/compare.log 2>&1; then \
+	    echo "passed on a damaged case"; failed=1; \
+	  elif [ "$$(tail -n 1 $$copy/compare.log)" != FAIL ]; then \
+	    echo "ended without FAIL"; failed=1; \
+	  fi; \
+	  grep -v '^compared\|^not compared\|^grade cases\|^RX valid compared' $$copy/compare.log; \
+	done; \
+	if [ $$failed -eq 0 ]; then echo "compare-cases-fault: PASS, every damaged copy failed"; \
+	else echo "compare-cases-fault: FAIL"; exit 1; fi
