@@ -241,3 +241,89 @@ cuts on register outputs took the base's own inverted nets.
 
 Not checked: the ECO's register and its selects are on no scan chain, so scan
 does not test them (integration notes, Metal-only ECO).
+
+Release 1.5: the TX_SWAP select
+-------------------------------
+
+Release 1.4 laid the base top out again, and the ECO made on it with the same
+scripts left the changed top at +19.1 ps of setup slack at SS (+18.5 ps flat),
+under the +20 ps that we keep. The worst path was the ECO's own select, from
+the ``TX_SWAP`` register (``spare_c22_dff_1``, beside its data cone in
+``u_regs``) through the four ``BUFx4`` repeaters across the band and the
+select inverter ``spare_c2_inv_2`` to ``u_termgen.xq_2[4]``. Two choices of
+the placement step (``scripts/eco_spares.py``) made it slow, and neither of
+them was in the repeaters.
+
+The register drove more than its first repeater. Only loads past 80 um went
+onto the repeaters, so the NOR2 of the ``ack_rdata[24]`` read-back, 51.5 um
+west of the register, stayed on its output. The ``DFFHQNx1`` drove 12.7 fF
+with a 158 ps slew, and the first repeater then took that slow edge. Now
+only the loads within 10 um stay on the driver of a repeated net, and the
+rest hang on the first repeater, which stands beside it.
+
+The select inverter that kept the first share of the 32 selects also kept
+the spare that averaging had found for all of them, at x = 52.7 um. Its 11
+selects lie at x = 12.6 to 25.8 um, so it drove 12.2 fF, while its three
+twins stood at the middle of their own shares. The split now moves that
+inverter as well, to the free spare nearest the middle of the loads that it
+keeps (``spare_c32_inv_1``, 3.0 um from it).
+
+Nothing else changed. The register, its clock leaf, the repeaters and their
+spacing, the twins and the split of the loads are as they were, so the ECO
+still takes 62 spares and makes 62 new nets, now from 12 clusters since c2
+gives none. The patch step routed 139 nets again (140 before). The path's
+stages at SS, from the flow's final timing on its own extraction of each
+layout:
+
+=====================================  =========================  =========================
+Stage                                  Release 1.4 (ps)           Release 1.5 (ps)
+=====================================  =========================  =========================
+register, clock to output              162.2 (12.7 fF)            98.1 (1.8 fF)
+repeater in c22, beside the register   110.6                      75.9
+repeater in c15                        120.8                      112.2
+repeater in c10                        99.9                       98.1
+repeater in c5, 35 loads               108.0                      108.1
+select inverter, 11 loads              172.5 (c2, 12.2 fF)        157.4 (c32, 7.0 fF)
+select ``AO22``                        105.4                      84.1
+slack at ``u_termgen.xq_2[4]``         +18.5                      +166.4
+=====================================  =========================  =========================
+
+The select no longer limits the changed top. Its worst path is now the base's
+own cubic stage, which the base top has at +59.7 ps. The table gives
+sign-off of the changed top before (the record run of release 1.4,
+``build/signoff/brisling_rxic_eco``, which the clean release run repeats)
+and after (``build/signoff/h4_eco_full``, with the timing alone first in
+``build/signoff/h4_eco_timing``). The flat figures and the hold buffers are
+the own checks on each run's parasitics (*Release 1.4* before,
+``build/checks_eco_h4`` after).
+
+========================================  ==========================  ===================================  ==============
+Figure                                    Release 1.4                 Release 1.5                          Goal
+========================================  ==========================  ===================================  ==============
+setup, worst (SS)                         +19.1 ps, the select        +59.3 ps, ``u_termgen.power[2]``     >= 0, +20 kept
+                                                                      to ``cube_i[29]``
+setup of the select (SS)                  +19.1 ps                    +167.0 ps
+flat func, setup SS / hold FF             +18.5 / +11.9 ps            +32.5 / +11.9 ps
+hold, worst                               +11.9 ps                    +11.9 ps                             >= 0
+hold of the register's own loop (FF)      +72.4 ps                    +41.0 ps
+nets rerouted                             369                         271                                  at most 400
+cells added, moved, removed, resized      0, 0, 0, 0                  0, 0, 0, 0                           0
+own-cell power at TT                      9.44 mW                     9.44 mW                              at most 9.45
+hold buffers, top                         3.84%                       3.84%                                under 8%
+========================================  ==========================  ===================================  ==============
+
+Every check of the whole run passed but ``record``, which compares the run
+with ``runs/signoff.csv`` and still holds release 1.4's worst setup slack::
+
+    FAIL  record       18 of 19 items passed, 0 s
+            fail setup_slack_ns: 0.059341, recorded as 0.019123 (within 0.0203)
+
+The figures of this layout still have to be recorded there. Every own check
+of the changed top passed. The hold of the register's loop through its
+enable select fell by 31 ps, because the lighter output is faster, and it is
+still well above the worst hold of the block. We made one trial of these two
+changes and tried nothing else, so smaller shares for the select inverters
+and the register's clock leaf stay untried. By the flow's timing that leaf
+arrives 82 ps later than the selects' (530.8 against 448.5 ps at SS), which
+the path no longer needs to win back. Why the nets rerouted fell from 369 to
+271 was not looked into.

@@ -22,6 +22,9 @@ from eco_logic import read_liberty, read_verilog  # noqa: E402
 SPARE = re.compile(r"^spare_c(\d+)_([a-z0-9]+)_(\d+)$")
 # a repeater for every so many microns of a new net
 REPEATER_SPACING = 80.0
+# On a net with repeaters, only the loads this close stay on the driver. The
+# rest hang on the first repeater beside it, since a spare's drive is weak.
+DRIVER_REACH = 10.0
 # A pin in the base pulls a new cell this much harder than another new cell.
 ANCHOR_WEIGHT = 4.0
 # loads of a spare inverter or buffer before it gets a twin
@@ -244,9 +247,11 @@ def main():
         return new_nets[net]
 
     report = ["cell\tspare\tmaster\tx\ty\tdistance_um"]
+    rows = {}
     for name in order:
         spare, x, y = taken[name]
         target = position[name]
+        rows[name] = len(report)
         report.append(f"{name}\t{spare}\t{mapped[name].cell}\t{x:.2f}\t{y:.2f}\t"
                       f"{math.hypot(x - target[0], y - target[1]):.1f}")
 
@@ -325,11 +330,14 @@ def main():
         uses[twin] = [[input_pin, input_net], [output_pin, f"{net}_t"]]
         for connection, _ in far:
             connection[-1] = f"{net}_t"
+        rows[twin] = len(report)
         report.append(f"twin of {driver}\t{spare[0]}\t{masters[twin]}\t{spare[1]:.2f}\t{spare[2]:.2f}\t"
                       f"{math.hypot(spare[1] - x, spare[2] - y):.1f}")
 
     # An inverter or buffer with more than MAX_FANOUT loads shares them with
-    # twins, the loads split by place.
+    # twins, the loads split by place. The driver itself moves to the spare
+    # nearest the loads that it keeps, since averaging over a wide net can
+    # leave it tens of microns from all of them.
     for net, ends in sorted(net_ends().items()):
         driver = ends["driver"]
         if driver is None or masters[driver][:3] not in ("INV", "BUF") or len(ends["loads"]) <= MAX_FANOUT:
@@ -337,6 +345,13 @@ def main():
         loads = sorted(ends["loads"], key=lambda load: (load[1][0], load[1][1]))
         groups = math.ceil(len(loads) / MAX_FANOUT)
         size = math.ceil(len(loads) / groups)
+        x, y = middle(loads[:size])
+        free[masters[driver]].append(taken[driver])
+        taken[driver] = nearest_free(masters[driver], x, y)
+        spare, spare_x, spare_y = taken[driver]
+        label = report[rows[driver]].split("\t")[0]
+        report[rows[driver]] = (f"{label}\t{spare}\t{masters[driver]}\t{spare_x:.2f}\t{spare_y:.2f}\t"
+                                f"{math.hypot(spare_x - x, spare_y - y):.1f}")
         for group in range(1, groups):
             share = loads[group * size:(group + 1) * size]
             x, y = middle(share)
@@ -351,6 +366,7 @@ def main():
             uses[twin] = [[input_pin, input_net], [output_pin, f"{net}_s{group}"]]
             for connection, _ in share:
                 connection[-1] = f"{net}_s{group}"
+            rows[twin] = len(report)
             report.append(f"twin of {driver}\t{spare[0]}\t{masters[twin]}\t{spare[1]:.2f}\t{spare[2]:.2f}\t"
                           f"{math.hypot(spare[1] - x, spare[2] - y):.1f}")
 
@@ -378,6 +394,10 @@ def main():
             source = target
         for connection, _ in far:
             connection[-1] = source
+        far_ones = {id(connection) for connection, _ in far}
+        for connection, (x, y) in ends["loads"]:
+            if id(connection) not in far_ones and math.hypot(x - x0, y - y0) > DRIVER_REACH:
+                connection[-1] = f"{net}_r1"
 
     lines = ["# ECO edits, written by scripts/eco_spares.py"]
     for name in order:
