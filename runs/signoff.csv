@@ -24,12 +24,12 @@ brisling_rxic_eco,core_area_um2,55495.6
 brisling_rxic_eco,die_area_um2,55856.7
 brisling_rxic_eco,excepted_endpoints,398
 brisling_rxic_eco,exceptions,12
-brisling_rxic_eco,hold_slack_ns,0.011948
+brisling_rxic_eco,hold_slack_ns,0.011938
 brisling_rxic_eco,max_delays_ns,1.01725
 brisling_rxic_eco,own_power_mw,9.44155
 brisling_rxic_eco,period_ns,1.01725
 brisling_rxic_eco,power_mw,133.607
-brisling_rxic_eco,setup_slack_ns,0.019123
+brisling_rxic_eco,setup_slack_ns,0.059341
 brisling_rxic_eco,synth_cells,15682
 brisling_rxic_eco,timed_endpoints,27579
 brisling_rxic_eco,wire_length_um,446692
