@@ -39,10 +39,11 @@ TOP_BLOCK_LIBS ?=
 # stamp holds the hashes of the inputs and the settings, and is rewritten
 # only when these differ.
 # $(1) stamp, $(2) input files, $(3) settings
+# Two makes may stamp the same input at once, so each writes its own copy.
 define content_stamp
 	@mkdir -p $(dir $(1))
-	@{ sha256sum $(2); echo '$(3)'; } > $(1).new
-	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+	@{ sha256sum $(2); echo '$(3)'; } > $(1).new.$$$$$$$$ && \
+	  if cmp -s $(1).new.$$$$$$$$ $(1); then rm $(1).new.$$$$$$$$; else mv $(1).new.$$$$$$$$ $(1); fi
 endef
 
 .PHONY: FORCE
@@ -102,8 +103,18 @@ early-top: $(SYNTH_TOP)/brisling_rxic.v
 	$(SIGNOFF) run signoff/brisling_rxic.toml --early $<
 
 # continuous integration
+# The steps run in lanes side by side. A lane's steps run in turn, and no two
+# lanes build the same file: what several lanes read is built first.
 CI_CHAIN_STAGE := $(CHAIN_BUILD)/7_stitch
-CI_STEPS := bench-chain bench-top bench-eco mutants-chain mutants-top ci-layout layout-checks ci-early ci-early-tall ci-equiv
+CI_FIRST := $(SYNTH_CHAIN)/brx_chain.v eco-src fast-src
+CI_LANES := \
+  layout:ci-layout,layout-checks,ci-early,ci-equiv \
+  released:bench-chain,bench-top,mutants-chain,mutants-top \
+  delivered:bench-eco,ci-early-tall \
+  grade_cases:compare-cases,compare-cases-fault,bench-fast-chain,bench-fast-top \
+  grade:mutants-fast-chain,mutants-fast-top,ci-early-fast
+CI_STEPS := $(foreach lane,$(CI_LANES),$(subst $(comma), ,$(word 2,$(subst :, ,$(lane)))))
+CI_LOGS := build/ci
 .PHONY: test ci-bench $(CI_STEPS)
 
 bench-chain:
@@ -144,15 +155,48 @@ ci-early-tall: $(SYNTH_CHAIN)/brx_chain.v $(ECO_SYNTH)/brisling_rxic.v
 	$(SIGNOFF) run signoff/brx_chain_tall.toml --early $(SYNTH_CHAIN)/brx_chain.v
 	$(SIGNOFF) run signoff/brisling_rxic_tall.toml --early $(ECO_SYNTH)/brisling_rxic.v
 
+# the speed grade: the patched copy's bench, mutants and coverage on both
+# levels, and both levels judged on their synthesized netlists. The bench
+# and mutant steps read the copy that fast-src makes, which CI makes first,
+# so that no two of its lanes stamp the copy at once.
+bench-fast-chain:
+	$(SIGNOFF) run signoff/brx_chain_fast.toml --only lock,design,bench --out build/signoff/ci_bench_fast_chain
+
+bench-fast-top:
+	$(SIGNOFF) run signoff/brisling_rxic_fast.toml --only lock,design,bench --out build/signoff/ci_bench_fast_top
+
+mutants-fast-chain:
+	$(SIGNOFF) run signoff/brx_chain_fast.toml --only coverage,mutants --out build/signoff/ci_mutants_fast_chain
+
+mutants-fast-top:
+	$(SIGNOFF) run signoff/brisling_rxic_fast.toml --only coverage,mutants --out build/signoff/ci_mutants_fast_top
+
+ci-early-fast: $(FAST_SYNTH)/synth_chain/brx_chain.v $(FAST_SYNTH)/synth_top/brisling_rxic.v
+	$(SIGNOFF) run signoff/brx_chain_fast.toml --early $(FAST_SYNTH)/synth_chain/brx_chain.v
+	$(SIGNOFF) run signoff/brisling_rxic_fast.toml --early $(FAST_SYNTH)/synth_top/brisling_rxic.v
+
 ci-equiv: $(CI_CHAIN_STAGE).v
 	$(MAKE) equiv-chain EQUIV_NETLIST=$(CI_CHAIN_STAGE).v EQUIV_SCAN=1
 
-# Every step runs, and the closing line counts them.
+# Every step runs, each with its own log, and the closing line counts them.
 test:
+	@rm -rf $(CI_LOGS) && mkdir -p $(CI_LOGS)
+	@echo "== shared inputs"; $(MAKE) --no-print-directory $(CI_FIRST) > $(CI_LOGS)/first.log 2>&1 \
+	  || { tail -n 30 $(CI_LOGS)/first.log; echo "FAILED: shared inputs"; exit 1; }
+	@for lane in $(CI_LANES); do \
+	  ( for step in $$(echo $${lane#*:} | tr , ' '); do \
+	      start=$$(date +%s); \
+	      if $(MAKE) --no-print-directory $$step > $(CI_LOGS)/$$step.log 2>&1; then status=PASS; else status=FAIL; fi; \
+	      echo "$$status $$step $$(( $$(date +%s) - start )) s" > $(CI_LOGS)/$$step.status; \
+	    done ) & \
+	done; wait
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
 	  echo "== $$step"; \
-	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "FAILED: $$step"; fi; \
+	  if [ -f $(CI_LOGS)/$$step.log ]; then cat $(CI_LOGS)/$$step.log; fi; \
+	  status=$$(cat $(CI_LOGS)/$$step.status 2>/dev/null || echo "FAIL $$step: no status"); \
+	  echo "$$status"; \
+	  case $$status in PASS*) passed=$$((passed + 1)) ;; *) failed=$$((failed + 1)); echo "FAILED: $$step" ;; esac; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0

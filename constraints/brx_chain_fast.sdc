@@ -138,10 +138,13 @@ if {$mode eq "func"} {
   }
 
   # scan outputs
-  # Functional mode needs no more than a settled value at the scan outputs,
-  # 100 ps before the end of the period. A chain that ends in another domain
-  # is held to the crossing bounds above.
-  set_output_delay {*}[at_mean_arrival core_clk] -max 100.0 [get_ports scan_out*]
+  # Functional mode needs no more than a settled value at the block's scan
+  # outputs, 100 ps before the end of the period. In this grade the top
+  # carries the west partition's scan outputs about 600 um to the east edge,
+  # about 330 ps of repeated wire, so the partition keeps them to 450 ps
+  # before the end of the period. A chain that ends in another domain is held
+  # to the crossing bounds above.
+  set_output_delay {*}[at_mean_arrival core_clk] -max 450.0 [get_ports scan_out*]
   set_output_delay {*}[at_mean_arrival core_clk] -min 0.0 [get_ports scan_out*]
 
 } else {

@@ -480,3 +480,84 @@ row.
      - Floorplan check, ``clock_mux_channel`` (seen to fail on the fault
        ``mux`` of ``make check-floorplan-fault``); sign-off of the released
        configurations in release 1.4
+
+Review of the speed grade at 1,228.8 MHz
+----------------------------------------
+
+The speed grade (release 1.5) was reviewed from the requirements, the plan's
+section on the grade, the grade's locked limits, the released RTL and the
+first trial layouts of the delivered function at the grade's clock. Its
+figures are in the integration notes, Speed grade at 1,228.8 MHz, and in the
+run record *Speed grade at 1,228.8 MHz*.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 30 21
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - Flat ``core_clk`` insertion passes 595 ps at the grade's width. With
+       partitions 10% to 15% wider the block is 620 to 650 um wide, and at
+       the released trunk speed and partition tree the far partition's
+       registers come to 595 to 610 ps. The first trial tree of the grade's
+       top put its own registers at up to 593 ps at SS.
+     - target
+     - A flat budget at the grade's width: at most about 420 ps in the top
+       to the far partition's pin and about 165 ps in the partition at SS,
+       with the trunk's drivers and wires sized for it and the partition's
+       gated subtrees kept shallow.
+     - Clock check on the grade (``make signoff``), partition and flat
+       ``core_clk`` insertion at SS, TT and FF against 350 and 595 ps
+   * - S2
+     - The stage budget of about 700 ps was 55 to 70 ps too generous: the
+       required arrival at SS is 813.8 - 24.4 - 42 (scan flop setup)
+       = 747 ps, and less about 100 ps of clock to output and 15 ps of skew a
+       stage holds about 630 ps.
+     - target
+     - Stages sized to about 630 ps of derated logic and wire before the
+       edge table was frozen: four multiply stages, carry-save accumulation
+       with a resolve stage, two stages each for the residual and the LMS
+       step (22 edges in the loop), and the top's term generator, history
+       address, weight port select and register read split without moving
+       an event.
+     - Placed setup at SS of both grade levels before the first full pass;
+       sign-off timing of ``brx_chain_fast`` and ``brisling_rxic_fast``
+   * - S3
+     - The TX history no longer holds 2.08 us: 256 words are 1.67 us at
+       153.6 Msps, so a chain whose leakage path is 1.9 us would need a
+       delay of about 291 samples.
+     - function
+     - The grade keeps the 256x64 macro and states its range as 256
+       samples (1.67 us) in the specification, the integration notes and the
+       README. 2.08 us at 153.6 Msps needs 320 words, a memory derivative and
+       not this grade.
+     - The grade's cases use delays up to 255, and the interface gives the
+       range. No test can show 2.08 us, and none claims it.
+   * - S4
+     - A check that the grade's RX, TX and APB streams equal the released
+       cases cannot pass: APB accesses are placed in nanoseconds on
+       ``pclk``, which does not scale, and RX data built from the references
+       in effect differ by design. The model also read exactly one bench
+       timing contract.
+     - minor
+     - The comparison takes only what does not depend on the clocks: the TX
+       samples, the RX valid pattern by edge and the APB operation, address,
+       write data and order. The grade's offsets have a section of their
+       own, and the released cases come from the released table. In the
+       ``load`` and ``resetmin`` runs the lanes start and stop at set times,
+       so there only the order of valid and idle stretches is compared.
+     - ``make compare-cases`` in CI, seen to fail on seven damaged copies
+       (``make compare-cases-fault``); the released cases unchanged under the
+       lock
+   * - S5
+     - The scan ports change: the edge table adds about 890 flops to a
+       partition, 247 a chain with 31 chains, past the plan's own 240.
+     - target
+     - ``KP`` = 35 and ``KT`` = 29 in the grade, so ``NS`` = 169. The
+       widened scan ports are the grade's only port change.
+     - Our scan check (at most 250 flops, inside one level) and the scan
+       shift simulation on the grade's top

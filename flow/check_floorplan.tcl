@@ -52,8 +52,12 @@ if {[info exists utilization_window]} {
   verdict utilization 1 [format "placed %.1f%% of the core outside macros, no window at this level, %s" $utilization $spare_note]
 }
 
-# die against the outline goals of the locked limits
+# die against the outline goals of the locked limits and of the level's own
+# configuration, which adds the goal set at RTL freeze
 set limits [read_file $repo_dir/signoff/$config.limits.toml]
+if {[file exists $repo_dir/signoff/$config.toml]} {
+  append limits \n [read_file $repo_dir/signoff/$config.toml]
+}
 set goals {}
 set in_goal 0
 foreach line [split $limits \n] {
@@ -100,7 +104,7 @@ foreach goal $goals {
   incr outline_goals
 }
 if {$outline_goals == 0} {
-  verdict outline_goals 0 "signoff/$config.limits.toml holds no goal on [dict keys $die_figures]"
+  verdict outline_goals 0 "signoff/$config.limits.toml and signoff/$config.toml hold no goal on [dict keys $die_figures]"
 }
 
 # macros: legal orientation, fixed, inside the core, on the grid, apart

@@ -26,7 +26,7 @@ check-floorplan-fault: $(FLOORPLAN_FAULT_BASE) $(FLOORPLAN_FAULT_DB) $(FLOORPLAN
 	  rm -rf $$folder && mkdir -p $$folder/logs; \
 	  if LEVEL=$(call level_base,$(FLOORPLAN_FAULT_LEVEL)) LEVEL_SETTINGS=$(call level_settings,$(FLOORPLAN_FAULT_LEVEL)) \
 	    BUILD_DIR=$$folder PLATFORM_DIR=$(PLATFORM_DIR) PNR_THREADS=$(PNR_THREADS) CORNER=SS \
-	    NETLIST=$(NETLIST_$(FLOORPLAN_FAULT_LEVEL)) SDC_FILE=$(TOP_SDC) CHAIN_ABSTRACT=$(FLOORPLAN_FAULT_ABSTRACT) PNR_HOOKS=$(PNR_HOOKS) \
+	    NETLIST=$(NETLIST_$(FLOORPLAN_FAULT_LEVEL)) SDC_FILE=$(SDC_$(FLOORPLAN_FAULT_LEVEL)) CHAIN_ABSTRACT=$(FLOORPLAN_FAULT_ABSTRACT) PNR_HOOKS=$(PNR_HOOKS) \
 	    FLOORPLAN_FAULT=$$kind FLOORPLAN_FAULT_DB=$$database FLOORPLAN_FAULT_STAGE=$(FLOORPLAN_FAULT_STAGE) \
 	    $(PNR) flow/floorplan_fault.tcl > $$folder/logs/floorplan_fault.log 2>&1; then \
 	    echo "FAIL: the floorplan check passed the fault $$kind"; exit 1; fi; \

@@ -145,7 +145,7 @@ SPARE_CHECK := flow/check_spares.tcl flow/spare_plan.tcl
 # $(1) level tag
 define level_rules
 $(call level_build,$(1))/check_floorplan.rpt: $(call level_build,$(1))/8_detail_place.odb flow/check_floorplan.tcl flow/scan_trace.tcl \
-    $(SPARE_CHECK) $(call level_settings_files,$(1)) $(wildcard signoff/*.limits.toml)
+    $(SPARE_CHECK) $(call level_settings_files,$(1)) $(wildcard signoff/*.toml)
 	$$(call run_pnr,$(1),$(call level_build,$(1)),flow/check_floorplan.tcl,$(NETLIST_$(1)),$(SDC_$(1)),SS,check_floorplan)
 
 $(call level_build,$(1))/8_detail_place.def: $(call level_build,$(1))/8_detail_place.odb ;

@@ -55,13 +55,14 @@ modes = ["shift"]
 input_ns = [0.0, 6.0]
 output_ns = [0.0, 6.0]
 
-# In functional mode the scan outputs only have to settle 100 ps before the
-# end of the core_clk period, since the test controller reads them in shift
-# mode alone.
+# In functional mode the block's scan outputs only have to settle 100 ps
+# before the end of the core_clk period, since the test controller reads them
+# in shift mode alone. The top's wire from the west partition to the east
+# edge takes about 330 ps of that, so the partition's settle 450 ps before it.
 [[timing.port]]
 name = ["scan_out*"]
 modes = ["func"]
-output_ns = [0.0, 0.1]
+output_ns = [0.0, 0.45]
 
 [[timing.port]]
 name = ["*"]
