@@ -6,8 +6,16 @@ open_stage 8_detail_place
 estimate_parasitics -placement
 
 set leaf_options [expr {$clock_leaf_buffer eq "" ? {} : [list -sink_clustering_buffer $clock_leaf_buffer]}]
+if {[info exists clock_cluster_size]} {
+  lappend leaf_options -sink_clustering_size $clock_cluster_size
+}
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew {*}$leaf_options
 hook post_clock_tree
+
+# The speed grade's faster clock nets
+if {[info exists clock_wide_layers]} {
+  source [file join [file dirname [info script]] .. clock_speed.tcl]
+}
 
 set ::clock_tree_built 1
 read_constraints

@@ -16,3 +16,15 @@ if {![regexp {localparam\s+int\s+KP\s*=\s*(\d+)\s*;} $grade_package -> scan_chai
 # grade's first scan-inserted placement.
 set core_rows 241
 set core_sites 2330
+
+# clock tree
+# The partition's tree is at most about 160 ps at SS from its pin, so that
+# the block's flat insertion stays under 595 ps with the top's wider trunk.
+# SLVT buffers take about 5 ps off each level. Leaf clusters of up to 64
+# registers on BUFx16f leave one level fewer than the default clusters.
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set clock_root_buffer BUFx16f_ASAP7_75t_SL
+set clock_leaf_buffer BUFx16f_ASAP7_75t_SL
+set clock_cluster_size 64
+set clock_wide_layers M4:M5
+set unbuffered_clock_ports {}

@@ -145,6 +145,11 @@ foreach inst [lsort -unique [lmap iterm $sram_clocks {$iterm getInst}]] {
   puts "cts: [$inst getName] clocked from [$net getName]"
 }
 
+# The speed grade's faster clock nets
+if {[info exists clock_wide_layers]} {
+  source [file join [file dirname [info script]] .. clock_speed.tcl]
+}
+
 # core_clk trunk
 set trunk_nets {}
 set nets [list [[[block] findBTerm core_clk] getNet]]

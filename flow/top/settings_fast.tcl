@@ -26,3 +26,15 @@ set partition_pitch_grid 0.108
 set channel [expr {ceil(($grade_partition_width + 10.0) / $partition_pitch_grid - 1e-6) * $partition_pitch_grid - $grade_partition_width}]
 set east_column 24.57
 set core_sites [expr {round(($west_column + 4 * $grade_partition_width + 3 * $channel + $east_column - 2 * $core_margin) / 0.054)}]
+
+# clock tree
+# The top's tree reaches the far partition pin in at most about 410 ps at SS,
+# for a flat insertion under 595 ps. The nets between the tree's levels stay
+# on M6 and M7, at double width and spacing, and are priced there while the
+# tree is built. The released layers (M4 to M7) priced them at the resistance
+# of M4 and M5 and gave about 45 ps a level.
+set clock_layers M6-M7
+set clock_wide_layers M6:M7
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set clock_root_buffer BUFx16f_ASAP7_75t_SL
+set unbuffered_clock_ports {core_clk}
