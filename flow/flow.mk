@@ -102,7 +102,6 @@ $(2)/stamps/$(word $(3),$(LAYOUT_STAGES)).sha256: FORCE \
 	  $(if $(filter global_place,$(word $(3),$(call STAGE_SCRIPTS,$(1)))),flow/spares.tcl flow/spare_plan.tcl) \
 	  $(if $(filter shift_repair shift_eco,$(word $(3),$(call STAGE_SCRIPTS,$(1)))),$(wildcard flow/$(call level_base,$(1))/shift_clocks.tcl)) \
 	  $(if $(filter detail_place %/cts,$(word $(3),$(call STAGE_SCRIPTS,$(1)))),$(wildcard flow/$(call level_base,$(1))/clock_muxes.tcl)) \
-	  $(if $(filter %/cts,$(word $(3),$(call STAGE_SCRIPTS,$(1)))),flow/clock_speed.tcl) \
 	  $(FLOW_COMMON),$(FLOW_SETTINGS))
 
 $(2)/$(word $(3),$(LAYOUT_STAGES)).odb: $(2)/stamps/$(word $(3),$(LAYOUT_STAGES)).sha256

@@ -12,11 +12,6 @@ if {[info exists clock_cluster_size]} {
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew {*}$leaf_options
 hook post_clock_tree
 
-# The speed grade's faster clock nets
-if {[info exists clock_wide_layers]} {
-  source [file join [file dirname [info script]] .. clock_speed.tcl]
-}
-
 set ::clock_tree_built 1
 read_constraints
 estimate_parasitics -placement

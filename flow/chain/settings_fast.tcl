@@ -26,5 +26,3 @@ set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set clock_root_buffer BUFx16f_ASAP7_75t_SL
 set clock_leaf_buffer BUFx16f_ASAP7_75t_SL
 set clock_cluster_size 64
-set clock_wide_layers M4:M5
-set unbuffered_clock_ports {}

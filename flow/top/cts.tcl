@@ -42,6 +42,22 @@ detailed_placement
 # a partition's clock pin came 48 ps after another's.
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew
 
+# The tree builder also gives a clock port's own net a root buffer, ahead of
+# the port buffer placed above, and that buffer drives nothing else. Where the
+# settings name the port, it is taken out again (about 20 ps of core_clk
+# insertion at SS in the speed grade).
+if {[info exists unbuffered_clock_ports]} {
+  foreach port $unbuffered_clock_ports {
+    foreach iterm [[[[block] findBTerm $port] getNet] getITerms] {
+      set inst [$iterm getInst]
+      if {[string match clkbuf_* [$inst getName]]} {
+        puts "cts: root buffer [$inst getName] taken off port $port"
+        remove_buffers [$inst getName]
+      }
+    }
+  }
+}
+
 # The net that clocks most of the registers wired to an instance's pins
 proc register_leaf_net {inst} {
   set counts [dict create]
@@ -143,11 +159,6 @@ foreach inst [lsort -unique [lmap iterm $sram_clocks {$iterm getInst}]] {
   $buffer setLocation $x [$pin_box yMin]
   $buffer setPlacementStatus PLACED
   puts "cts: [$inst getName] clocked from [$net getName]"
-}
-
-# The speed grade's faster clock nets
-if {[info exists clock_wide_layers]} {
-  source [file join [file dirname [info script]] .. clock_speed.tcl]
 }
 
 # core_clk trunk

@@ -28,13 +28,14 @@ set east_column 24.57
 set core_sites [expr {round(($west_column + 4 * $grade_partition_width + 3 * $channel + $east_column - 2 * $core_margin) / 0.054)}]
 
 # clock tree
-# The top's tree reaches the far partition pin in at most about 410 ps at SS,
-# for a flat insertion under 595 ps. The nets between the tree's levels stay
-# on M6 and M7, at double width and spacing, and are priced there while the
-# tree is built. The released layers (M4 to M7) priced them at the resistance
-# of M4 and M5 and gave about 45 ps a level.
+# The flat insertion of core_clk must stay under 595 ps on the grade's wider
+# block, which leaves the top about 410 ps to the far partition pin at SS.
+# The nets between the tree's levels keep to M6 and M7, whose resistance the
+# tree is then built for. On the released layers (M4 to M7) they were priced
+# and largely routed on M4 and M5, at about 45 ps a level. The router writes
+# every wide rule on M4 to M7 as default-width wire in this kit, because the
+# layers' width tables hold no double width, so the trunk is not widened.
 set clock_layers M6-M7
-set clock_wide_layers M6:M7
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set clock_root_buffer BUFx16f_ASAP7_75t_SL
 set unbuffered_clock_ports {core_clk}
