@@ -18,10 +18,10 @@ set core_rows 241
 set core_sites 2330
 
 # clock tree
-# The partition's tree is at most about 160 ps at SS from its pin, so that
-# the block's flat insertion stays under 595 ps with the top's wider trunk.
-# SLVT buffers take about 5 ps off each level. Leaf clusters of up to 64
-# registers on BUFx16f leave one level fewer than the default clusters.
+# The partition's tree stays near 150 ps at SS from its pin, so that the
+# block's flat insertion keeps under 595 ps with the grade's wider top. SLVT
+# buffers are about 5 ps faster a level, and leaf clusters of up to 64
+# registers on BUFx16f take one level off the deepest branch.
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set clock_root_buffer BUFx16f_ASAP7_75t_SL
 set clock_leaf_buffer BUFx16f_ASAP7_75t_SL

@@ -30,12 +30,10 @@ set core_sites [expr {round(($west_column + 4 * $grade_partition_width + 3 * $ch
 # clock tree
 # The flat insertion of core_clk must stay under 595 ps on the grade's wider
 # block, which leaves the top about 410 ps to the far partition pin at SS.
-# The nets between the tree's levels keep to M6 and M7, whose resistance the
-# tree is then built for. On the released layers (M4 to M7) they were priced
-# and largely routed on M4 and M5, at about 45 ps a level. The router writes
-# every wide rule on M4 to M7 as default-width wire in this kit, because the
-# layers' width tables hold no double width, so the trunk is not widened.
-set clock_layers M6-M7
+# SLVT buffers take about 6 ps off each level of the trunk there, and the
+# tree's root buffer on the core_clk port net, ahead of the port buffer,
+# about 20 ps more. The buffers are a few hundred cells against the SLVT
+# limit of 25% of the level's cells.
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set clock_root_buffer BUFx16f_ASAP7_75t_SL
 set unbuffered_clock_ports {core_clk}
