@@ -26,3 +26,14 @@ set partition_pitch_grid 0.108
 set channel [expr {ceil(($grade_partition_width + 10.0) / $partition_pitch_grid - 1e-6) * $partition_pitch_grid - $grade_partition_width}]
 set east_column 24.57
 set core_sites [expr {round(($west_column + 4 * $grade_partition_width + 3 * $channel + $east_column - 2 * $core_margin) / 0.054)}]
+
+# clock tree
+# The flat insertion of core_clk must stay under 595 ps on the grade's wider
+# block, which leaves the top about 410 ps to the far partition pin at SS.
+# SLVT buffers take about 6 ps off each level of the trunk there, and the
+# tree's root buffer on the core_clk port net, ahead of the port buffer,
+# about 20 ps more. The buffers are a few hundred cells against the SLVT
+# limit of 25% of the level's cells.
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set clock_root_buffer BUFx16f_ASAP7_75t_SL
+set unbuffered_clock_ports {core_clk}
