@@ -12,10 +12,15 @@ if {![regexp {localparam\s+int\s+KP\s*=\s*(\d+)\s*;} $grade_package -> scan_chai
 }
 
 # floorplan
-# The released height (241 rows, 65.61 um die). The width is set from the
-# grade's first scan-inserted placement.
+# The released height (241 rows, 65.61 um die). The width came from the
+# grade's first scan-inserted placement: on a trial core of 2,600 sites the
+# placed cells and taps took 4,995.3 um2 (54.7%), and on the trial netlist of
+# the delivered function the cells grew by 5.8% from placement to routing.
+# 4,995.3 x 1.058 / 0.58 / 65.07 um gives 140.0 um of core, so the core
+# keeps 2,600 sites (140.4 um) and the die is 140.94 x 65.61 um.
 set core_rows 241
-set core_sites 2330
+set core_sites 2600
+set growth_allowance 1.058
 
 # clock tree
 # The partition's tree stays near 150 ps at SS from its pin, so that the
