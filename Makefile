@@ -218,10 +218,21 @@ TALL_CHECKS = CHECKS_DIR=build/checks_tall CHECK_DESIGN=$(ECO_SRC)/design.json \
   CHECK_TOP_DEF=build/top_tall/final.def CHECK_TOP_NETLIST=build/top_tall/final.v \
   CHECK_CHAIN_LEF=$(call chain_abstract,top_tall)/brx_chain.lef \
   CHECK_CHAIN_SPEF=build/signoff/brx_chain_tall/parasitics/%.spef CHECK_TOP_SPEF=build/signoff/brisling_rxic_tall/parasitics/%.spef
-.PHONY: signoff signoff-released signoff-tall
+FAST_CHECKS = CHECKS_DIR=build/checks_fast CHECK_DESIGN=$(FAST_DESIGN) \
+  CHECK_CHAIN_DEF=build/chain_fast/final.def CHECK_CHAIN_NETLIST=build/chain_fast/final.v \
+  CHECK_TOP_DEF=build/top_fast/final.def CHECK_TOP_NETLIST=build/top_fast/final.v \
+  CHECK_CHAIN_LEF=$(call chain_abstract,top_fast)/brx_chain.lef CHECK_TOP_SDC=$(SDC_top_fast) \
+  CHECK_CHAIN_SPEF=build/signoff/brx_chain_fast/parasitics/%.spef CHECK_TOP_SPEF=build/signoff/brisling_rxic_fast/parasitics/%.spef
+# The grade's floorplan check fails on the same damaged copies of its placed
+# top; the size fault is the released top, with narrower partitions and 27
+# top chains, checked with the grade's settings.
+FAST_FLOORPLAN_FAULT = FLOORPLAN_FAULT_LEVEL=top_fast FLOORPLAN_FAULTS="slot:partition_slot/u_chain1 pin:pin_side/res_data1[0] \
+  mux:clock_mux_channel/@ size:outline,partition_slot/u_chain0,partition_fit,scan_chain_count"
+.PHONY: signoff signoff-released signoff-tall signoff-fast
 signoff:
 	$(MAKE) signoff-released
 	$(MAKE) signoff-tall
+	$(MAKE) signoff-fast
 
 signoff-released:
 	$(MAKE) chain-final
@@ -245,3 +256,13 @@ signoff-tall:
 	$(SIGNOFF) run signoff/brisling_rxic_tall.toml $(SIGNOFF_FLAGS)
 	$(MAKE) handoff_tall
 	$(MAKE) -k checks $(TALL_CHECKS)
+
+signoff-fast:
+	$(MAKE) chain_fast-final build/chain_fast/check_floorplan.rpt
+	$(SIGNOFF) run signoff/brx_chain_fast.toml $(SIGNOFF_FLAGS)
+	$(MAKE) chain_fast-abstract check-view-parasitics_fast
+	$(MAKE) top_fast-final build/top_fast/check_floorplan.rpt
+	$(MAKE) check-floorplan-fault $(FAST_FLOORPLAN_FAULT)
+	$(SIGNOFF) run signoff/brisling_rxic_fast.toml $(SIGNOFF_FLAGS)
+	$(MAKE) handoff_fast
+	$(MAKE) -k checks $(FAST_CHECKS)

@@ -14,6 +14,7 @@ CHECK_TOP_NETLIST ?= build/top/final.v
 CHECK_CHAIN_SPEF ?= build/chain/final_%.spef
 CHECK_TOP_SPEF ?= build/top/final_%.spef
 CHECK_CHAIN_LEF ?= build/handoff/brx_chain/brx_chain.lef
+CHECK_TOP_SDC ?= constraints/brisling_rxic.sdc
 
 # limits, from the Targets of the Brisling-RXIC specification
 PARTITION_SKEW_PS := 80
@@ -36,7 +37,7 @@ CHECK_CELL_LEFS = $(foreach vt,R L SL,$(KIT_LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220
 
 flat_settings = PLATFORM_DIR=$(PLATFORM_DIR) CORNER=$(1) TOP_NETLIST=$(CHECK_TOP_NETLIST) CHAIN_NETLIST=$(CHECK_CHAIN_NETLIST) \
   TOP_SPEF=$(subst %,$(1),$(CHECK_TOP_SPEF)) CHAIN_SPEF=$(subst %,$(1),$(CHECK_CHAIN_SPEF)) \
-  TOP_SDC_FILE=constraints/brisling_rxic.sdc
+  TOP_SDC_FILE=$(CHECK_TOP_SDC)
 
 .PHONY: power-breakdown checks check-flat-timing check-clock check-clock-gating check-hold-buffers check-slvt check-utilization check-scan check-reset
 checks: check-flat-timing check-clock check-clock-gating check-hold-buffers check-slvt check-utilization check-scan check-reset
@@ -159,7 +160,7 @@ check-reset: $(CHECK_CELL_MODELS)
 	$(call run_check_simulation,$(CHECK_CELL_MODELS) $(CHECK_RTL) $(CHECK_MACRO_MODELS) scripts/reset_xcheck_tb.sv,reset_xcheck_tb,+id=$(CHECK_ID),\
 	  $(CHECKS_DIR)/reset/rtl.log)
 	grep '^PASS reset four-state' $(CHECKS_DIR)/reset/rtl.log | sed 's/^PASS /PASS RTL /'
-	$(call run_check_simulation,$(CHECK_CELL_MODELS) rtl/common/brx_pkg.sv $(CHECK_MACRO_MODELS) $(CHECK_TOP_NETLIST) \
+	$(call run_check_simulation,$(CHECK_CELL_MODELS) $(filter %/brx_pkg.sv,$(CHECK_RTL)) $(CHECK_MACRO_MODELS) $(CHECK_TOP_NETLIST) \
 	  $(CHECK_CHAIN_NETLIST) scripts/reset_xcheck_tb.sv,reset_xcheck_tb,+id=$(CHECK_ID),$(CHECKS_DIR)/reset/netlist.log)
 	grep '^PASS reset four-state' $(CHECKS_DIR)/reset/netlist.log | sed 's/^PASS /PASS netlist /'
 

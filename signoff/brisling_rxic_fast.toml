@@ -18,3 +18,10 @@ name = "brx_chain"
 lef = "build/handoff_fast/brx_chain/brx_chain.lef"
 gds = "build/chain_fast/final.gds"
 lib = { slow = "build/handoff_fast/brx_chain/brx_chain_SS.lib", typical = "build/handoff_fast/brx_chain/brx_chain_TT.lib", fast = "build/handoff_fast/brx_chain/brx_chain_FF.lib" }
+
+# outline at the grade's RTL freeze: four partitions of 140.94 um at 58%
+# utilization with three 10.044 um channels, the band, the west and east
+# columns (650.538 x 97.74 um)
+[[goal]]
+figure = "die_area_um2"
+max = 63584

@@ -37,3 +37,10 @@ set core_sites [expr {round(($west_column + 4 * $grade_partition_width + 3 * $ch
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set clock_root_buffer BUFx16f_ASAP7_75t_SL
 set unbuffered_clock_ports {core_clk}
+
+# shift repair
+# Shift hold is repaired on the scan paths alone: the functional inputs of
+# the scan flops are not used in shift, and hold buffers there cost the
+# grade's functional setup (the register block's write data lost 56 ps flat
+# at SS to eight of them in the first full pass).
+set shift_hold_scan_inputs_only 1

@@ -135,6 +135,8 @@ proc output_net {inst} {
 }
 
 # the mux pins that scan_clk reaches, through the buffers of its own nets
+# Repair may drive a long scan_clk net through a pair of inverters, which
+# counts as a buffer when the pair is whole.
 proc scan_clock_pins {mux} {
   set pins {}
   foreach iterm [$mux getITerms] {
@@ -142,8 +144,9 @@ proc scan_clock_pins {mux} {
     if {[$iterm isOutputSignal] || $net eq "NULL"} {
       continue
     }
+    set inverted 0
     for {set depth 0} {$depth < 50 && $net ne "NULL"} {incr depth} {
-      if {[[block] findBTerm scan_clk] ne "NULL" && [[[block] findBTerm scan_clk] getNet] eq $net} {
+      if {!$inverted && [[block] findBTerm scan_clk] ne "NULL" && [[[block] findBTerm scan_clk] getNet] eq $net} {
         lappend pins $iterm
         break
       }
@@ -153,8 +156,11 @@ proc scan_clock_pins {mux} {
           set driver [$other getInst]
         }
       }
-      if {$driver eq "NULL" || ![regexp {^BUF} [[$driver getMaster] getName]]} {
+      if {$driver eq "NULL" || ![regexp {^(BUF|INV)} [[$driver getMaster] getName]]} {
         break
+      }
+      if {[regexp {^INV} [[$driver getMaster] getName]]} {
+        set inverted [expr {!$inverted}]
       }
       set net [[$driver findITerm A] getNet]
     }
