@@ -62,6 +62,14 @@ Run                              Stage reached  WNS       TNS      Hold         
 ``brisling_rxic`` ECO 7          GDS, released  +19.1     0        +11.9 func FF    18        0 / 0    4,130
 ``brx_chain_tall`` sign-off 3    GDS, released  +31.5     0        +8.9 func FF     0         0 / 0    4,536
 ``brisling_rxic_tall`` run 3     GDS, released  +66.8     0        +11.7 func FF    4         0 / 0    3,726
+``brx_chain_fast`` clock 1       GDS            +26.1     0        +13.7            1         0 / n/a  4,761
+``brisling_rxic_fast`` clock 1   GDS            +4.5      0        +14.9            222       0 / n/a  4,173
+``brx_chain_fast`` clock 2       GDS            +23.2     0        +14.0            not kept  0 / n/a  4,749
+``brisling_rxic_fast`` clock 2   GDS            -84.6     -1,487   +11.8            169       0 / n/a  4,220
+``brx_chain_fast`` clock 3       GDS            +25.7     0        +14.0            1         0 / n/a  4,749
+``brisling_rxic_fast`` clock 3   GDS            -28.1     -128     +11.9            395       0 / n/a  4,221
+``brx_chain_fast`` clock 4       GDS            +25.7     0        +14.0            1         0 / n/a  4,749
+``brisling_rxic_fast`` clock 4   GDS            -35.9     -317     +13.0            313       0 / n/a  4,121
 ===============================  =============  ========  =======  ===============  ========  =======  ========
 
 The sign-off rows give sign-off's figures, the other rows the flow's own on
@@ -106,6 +114,11 @@ extracted or estimated wires. Records:
 - *Derivative for a taller row* (``derivative_tall.rst``): the derivative's
   first placement, first full pass, closure by class and final figures, with
   its partition's power trials
+- *Clock trees of the speed grade* (``clock_trees_grade.rst``): the grade's
+  trial netlists laid out with the released clock settings (clock 1), with
+  SLVT clock cells, clock layers of M6 and M7 and a double-width rule
+  (clock 2), without the rule (clock 3) and with the grade's settings
+  (clock 4). Their final setup misses are the TX FIFO's read side.
 
 The overflow is the global route's figure against the capacity less the
 layer adjustment. In sign-off 2 of the top every such edge still had free
