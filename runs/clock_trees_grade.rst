@@ -199,16 +199,17 @@ The flat timing ran with the grade's constraints on the same parasitics. The
 worst setup path at global route is in both layouts the weight read data of
 ``u_wport3`` into ``u_chain3``, which later repair clears. The final miss of
 the grade's layout is the TX FIFO's read side (``u_tx.u_fifo``, from the
-synchronized write pointer to ``rdata``), which the repair of shift-mode
-hold padded with four hold buffers on the data pin, against three in the
-released settings. In shift mode the FIFO's entries hang on the ``tx_clk``
-tree and its read registers on the ``core_clk`` tree, and at FF the read
-registers see ``scan_clk`` 81 ps after the entries (69 ps with the released
-settings), because the shift-mode balance aligns the mean of each tree and
-not the registers that talk across them. The group is the top's slowest with
-the released settings too, so the grade's pipeline work on the top has to
-leave it room for these buffers, or the shift-mode balance has to align it.
-The higher overflow lies in the same east part of the band (x from 400 to
+synchronized write pointer to ``rdata``), which the repair of shift-mode hold
+padded with four hold buffers on the data pin, against three in the released
+settings. In shift mode the FIFO's entries hang on the ``tx_clk`` tree and
+its read registers on the ``core_clk`` tree. The balance of ``scan_clk`` at
+the test clock muxes is struck at SS, where the read registers see the edge
+2 ps after the entries on average (13 ps before them with the released
+settings). At FF they see it 19 ps after the entries (8 ps after), and with
+the derates on the two unshared trees the worst pair is 81 ps apart (69 ps). The group is the top's slowest with the released
+settings too, so the grade's pipeline work on the top has to leave it room
+for these buffers, or the shift-mode balance has to hold at FF as well. The
+higher overflow lies in the same east part of the band (x from 400 to
 590 um) as before, and detailed routing closed with no violation in every
 run.
 
