@@ -226,8 +226,10 @@ These figures rest on the trial netlists and outline. The grade's pipeline
 patch adds flops and width, so the check must run again on the grade's
 first full pass. Sign-off was run for parasitics only. The released design
 and the derivative were not rebuilt here. Their stage stamps take in the
-changed clock scripts, so their tree stages run again once, with the same
-commands. Left open:
+changed clock scripts, so their tree stages run again once. We ran the tree
+stage of each of their four levels with the changed scripts in a scratch
+folder, on copies of their placed databases, and each wrote a database equal
+byte for byte to its own. Left open:
 
 - The test clock mux (an ``OA222x2`` from synthesis, 39.5 ps) and the LVT
   port buffer (27.5 ps) are now a fifth of the way to the far pin.
