@@ -70,6 +70,8 @@ Run                              Stage reached  WNS       TNS      Hold         
 ``brisling_rxic_fast`` clock 3   GDS            -28.1     -128     +11.9            395       0 / n/a  4,221
 ``brx_chain_fast`` clock 4       GDS            +25.7     0        +14.0            1         0 / n/a  4,749
 ``brisling_rxic_fast`` clock 4   GDS            -35.9     -317     +13.0            313       0 / n/a  4,121
+``brx_chain_fast`` clock 5       GDS            +18.3     0        +13.5            3         0 / n/a  4,737
+``brisling_rxic_fast`` clock 5   GDS            -18.1     -18      +14.5            6         0 / n/a  4,216
 ===============================  =============  ========  =======  ===============  ========  =======  ========
 
 The sign-off rows give sign-off's figures, the other rows the flow's own on
@@ -118,7 +120,8 @@ extracted or estimated wires. Records:
   trial netlists laid out with the released clock settings (clock 1), with
   SLVT clock cells, clock layers of M6 and M7 and a double-width rule
   (clock 2), without the rule (clock 3) and with the grade's settings
-  (clock 4). Their final setup misses are the TX FIFO's read side.
+  (clock 4), and the grade's settings on a partition 12% wider (clock 5).
+  Their final setup misses are the TX FIFO's read side.
 
 The overflow is the global route's figure against the capacity less the
 layer adjustment. In sign-off 2 of the top every such edge still had free

@@ -218,9 +218,28 @@ Margin and what is open
 
 The routed trunk costs about 0.39 ps a micron from the root to the far leaf.
 A block 620 to 650 um wide puts the far pin 30 to 60 um farther out, which
-adds about 12 to 23 ps to the pins and, through the balance, to the top
-registers, so the flat insertion would stay near 490 to 500 ps at SS. No cap
-on the partition's growth follows from the trunk.
+would add about 12 to 23 ps to the pins and, through the balance, to the top
+registers. We checked this with the run clock 5, the grade's settings on a
+partition outline of 2,610 sites (141.48 um, 12% wider, the same cells) and
+a block 652.7 um wide:
+
+===============================  ======================  ======================
+Clock check, SS                  Clock 4, 592.2 um       Clock 5, 652.7 um
+===============================  ======================  ======================
+flat insertion (ps)              475.5                   483.5
+flat skew (ps)                   38.5                    57.7
+partition pins (ps)              304.3 - 316.0           293.6 - 332.0
+partition insertion (ps)         147.9                   145.4
+top overflow at global route     313                     6
+top hold buffers, area           1,291, 2.83%            1,685, 3.60%
+===============================  ======================  ======================
+
+The far partition gained little, but the tree builder balanced the four pins
+less evenly (38 ps apart, against 12 ps), which took the flat skew to
+57.7 ps. The grade's extra flops (about 890 a partition) were in none of
+these runs. They may add a level to the partition's tree, about 25 ps, which
+the check has to show on the first full pass. No cap on the partition's
+growth follows from the trunk.
 
 These figures rest on the trial netlists and outline. The grade's pipeline
 patch adds flops and width, so the check must run again on the grade's
