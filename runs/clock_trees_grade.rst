@@ -127,8 +127,8 @@ clock 3, SLVT, M6 and M7               480.9     69.9     302.1     145.1      3
 clock 4, grade settings                475.5     38.5     316.0     147.9      313       1,291
 =====================================  ========  =======  ========  =========  ========  ==========
 
-The hold buffers are those of the top; the partition had 2,076 to 2,087 in
-every run.
+The hold buffers are the top's. The partition had 2,076 to 2,087 in every
+run.
 
 What the grade keeps
 --------------------
