@@ -100,7 +100,7 @@ $(2)/stamps/$(word $(3),$(LAYOUT_STAGES)).sha256: FORCE \
 	$$(call content_stamp,$$@,$$(filter-out FORCE,$$^) $(5) flow/$(word $(3),$(call STAGE_SCRIPTS,$(1))).tcl \
 	  $(call level_settings_files,$(1)) $(if $(filter eco,$(word $(3),$(call STAGE_SCRIPTS,$(1)))),flow/$(call level_base,$(1))/eco_edits.tcl) \
 	  $(if $(filter global_place,$(word $(3),$(call STAGE_SCRIPTS,$(1)))),flow/spares.tcl flow/spare_plan.tcl) \
-	  $(if $(filter shift_repair shift_eco,$(word $(3),$(call STAGE_SCRIPTS,$(1)))),$(wildcard flow/$(call level_base,$(1))/shift_clocks.tcl)) \
+	  $(if $(filter shift_repair shift_eco,$(word $(3),$(call STAGE_SCRIPTS,$(1)))),$(wildcard flow/$(call level_base,$(1))/shift_clocks.tcl) flow/shift_scan_inputs.tcl) \
 	  $(if $(filter detail_place %/cts,$(word $(3),$(call STAGE_SCRIPTS,$(1)))),$(wildcard flow/$(call level_base,$(1))/clock_muxes.tcl)) \
 	  $(FLOW_COMMON),$(FLOW_SETTINGS))
 

@@ -2,6 +2,7 @@
 # scan_mode at 1 and scan_en free as in the shift repair, on extracted
 # parasitics
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] shift_scan_inputs.tcl]
 
 set ::env(SIGNOFF_MODE) shift
 set ::env(SCAN_EN_FREE) 1
@@ -67,13 +68,7 @@ proc shift_eco_round {round} {
       $inst setDoNotTouch 1
     }
   }
-  # With scan_en free the timer also times each scan flop's functional
-  # input under scan_clk, which shifting never uses and sign-off, holding
-  # scan_en at 1, does not time. Hold buffers there lengthen functional
-  # paths, so a level may leave those inputs out of the shift hold repair.
-  if {[info exists shift_hold_scan_inputs_only] && $shift_hold_scan_inputs_only} {
-    set_false_path -hold -to [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDFH*"] -filter "name == D"]
-  }
+  free_shifting_data_inputs
   repair_hold $shift_eco_hold_margin
 
   # Functional-mode stages see no path through these, as in the shift repair.

@@ -1,6 +1,7 @@
 # Shift-mode repair: scan_clk balance, slew and hold, with scan_mode at 1 and
 # scan_en free
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] shift_scan_inputs.tcl]
 
 # scan_en is left free, so that registers behind a clock gate are clocked in
 # the timer and the scan_en paths themselves are timed. It also times the
@@ -40,13 +41,7 @@ if {![info exists shift_hold_routed_only] || !$shift_hold_routed_only} {
   if {![info exists shift_hold_margin]} {
     set shift_hold_margin $hold_margin
   }
-    # With scan_en free the timer also times each scan flop's functional
-    # input under scan_clk, which shifting never uses and sign-off, holding
-    # scan_en at 1, does not time. Hold buffers there lengthen functional
-    # paths, so a level may leave those inputs out of the shift hold repair.
-    if {[info exists shift_hold_scan_inputs_only] && $shift_hold_scan_inputs_only} {
-      set_false_path -hold -to [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDFH*"] -filter "name == D"]
-    }
+  free_shifting_data_inputs
   repair_hold $shift_hold_margin
 }
 detailed_placement
