@@ -68,8 +68,7 @@ proc shift_eco_round {round} {
       $inst setDoNotTouch 1
     }
   }
-  free_shifting_data_inputs
-  repair_hold $shift_eco_hold_margin
+  repair_shift_hold $shift_eco_hold_margin
 
   # Functional-mode stages see no path through these, as in the shift repair.
   set kept 0

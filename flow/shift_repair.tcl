@@ -41,8 +41,7 @@ if {![info exists shift_hold_routed_only] || !$shift_hold_routed_only} {
   if {![info exists shift_hold_margin]} {
     set shift_hold_margin $hold_margin
   }
-  free_shifting_data_inputs
-  repair_hold $shift_hold_margin
+  repair_shift_hold $shift_hold_margin
 }
 detailed_placement
 

@@ -1,12 +1,13 @@
-# The functional inputs of the scan flops that shift, left out of shift hold
-# repair where the level's settings ask for it
+# Shift hold repair that keeps its buffers off the functional inputs of the
+# flops that shift, where the level's settings ask for it
 #
-# With scan_en free the timer also times each shifting flop's functional
-# input under scan_clk, which shifting never uses and sign-off, holding
-# scan_en at 1, does not time. Hold buffers there lengthen functional paths.
-# Scan flops off the chains (a synchronizer's first stage, say) keep their
-# test enable tied low and capture their functional input in shift too, so
-# only flops whose test enable comes from the scan_en port are left out.
+# With scan_en free the timer times each shifting flop's functional input
+# under scan_clk as well, and sign-off does too. A hold buffer right at that
+# input also delays the functional path into it, which cost the grade's
+# functional setup up to 83 ps flat at SS. The nets into those inputs are
+# held first, so the repair buffers the violating branch further up, and a
+# second repair, with the nets free, takes what is left.
+
 # whether a net carries scan_en through buffers and pairs of inverters
 proc scan_en_driven {net} {
   set port [[block] findBTerm scan_en]
@@ -32,22 +33,31 @@ proc scan_en_driven {net} {
   return 0
 }
 
-proc free_shifting_data_inputs {} {
+proc repair_shift_hold {margin} {
   if {!([info exists ::shift_hold_scan_inputs_only] && $::shift_hold_scan_inputs_only)} {
+    repair_hold $margin
     return
   }
-  set pins {}
+  set held {}
   foreach inst [[block] getInsts] {
     if {![string match SDFH* [[$inst getMaster] getName]]} {
       continue
     }
     set enable [$inst findITerm SE]
-    if {$enable ne "NULL" && [$enable getNet] ne "NULL" && [scan_en_driven [$enable getNet]]} {
-      lappend pins [get_pins [$inst getName]/D]
+    set data [$inst findITerm D]
+    if {$enable eq "NULL" || [$enable getNet] eq "NULL" || $data eq "NULL" || [$data getNet] eq "NULL"} {
+      continue
+    }
+    set net [$data getNet]
+    if {![$net isDoNotTouch] && [scan_en_driven [$enable getNet]]} {
+      $net setDoNotTouch 1
+      lappend held $net
     }
   }
-  puts "shift hold: [llength $pins] functional inputs of shifting flops left out"
-  if {[llength $pins] > 0} {
-    set_false_path -hold -to $pins
+  puts "shift hold: [llength $held] nets into the functional inputs of shifting flops held"
+  repair_hold $margin
+  foreach net $held {
+    $net setDoNotTouch 0
   }
+  repair_hold $margin
 }

@@ -39,8 +39,8 @@ set clock_root_buffer BUFx16f_ASAP7_75t_SL
 set unbuffered_clock_ports {core_clk}
 
 # shift repair
-# Shift hold is repaired on the scan paths alone: the functional inputs of
-# the scan flops are not used in shift, and hold buffers there cost the
-# grade's functional setup (the register block's write data lost 56 ps flat
-# at SS to eight of them in the first full pass).
+# Shift hold buffers stay off the functional inputs of the flops that shift
+# where they can: at the inputs themselves they cost the grade's functional
+# setup (the register block's write data lost 56 ps flat at SS, and the RX
+# FIFO's read data 83 ps, in the first full pass).
 set shift_hold_scan_inputs_only 1
