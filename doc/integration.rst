@@ -381,8 +381,9 @@ Building a variant
 
 The build selects a variant by a level tag, ``chain`` and ``top`` for the
 released design and ``chain_tall`` and ``top_tall`` for the derivative (for
-example ``make chain_tall-place`` or ``make top_tall-final``). The tag selects
-everything that differs:
+example ``make chain_tall-place`` or ``make top_tall-final``), and
+``chain_fast`` and ``top_fast`` for the speed grade. The tag selects
+everything that differs, the netlist and constraints included:
 
 ==============  ================================  ====================  ==================================  ======================
 Tag             Settings                          Build folder          Partition views that the top reads  Sign-off configuration
@@ -391,6 +392,8 @@ Tag             Settings                          Build folder          Partitio
 ``top``         ``flow/top/settings.tcl``         ``build/top``         ``build/handoff/brx_chain``         ``brisling_rxic``
 ``chain_tall``  ``flow/chain/settings_tall.tcl``  ``build/chain_tall``                                      ``brx_chain_tall``
 ``top_tall``    ``flow/top/settings_tall.tcl``    ``build/top_tall``    ``build/handoff_tall/brx_chain``    ``brisling_rxic_tall``
+``chain_fast``  ``flow/chain/settings_fast.tcl``  ``build/chain_fast``                                      ``brx_chain_fast``
+``top_fast``    ``flow/top/settings_fast.tcl``    ``build/top_fast``    ``build/handoff_fast/brx_chain``    ``brisling_rxic_fast``
 ==============  ================================  ====================  ==================================  ======================
 
 The released views are handed off in ``build/handoff`` and the derivative's
@@ -404,6 +407,151 @@ partitions' views apart.
 
 Measured figures of the derivative are in the run record *Derivative for a
 taller row*.
+
+Speed grade at 1,228.8 MHz
+--------------------------
+
+A faster modem runs its lanes at 153.6 Msps and its sample-rate PLL at
+1,228.8 MHz, and places the block in the released row (97.74 um tall) with
+the same neighbours on the same sides. The speed grade is the delivered
+function (the RTL with the ECO's patch) pipelined deeper by one more patch,
+``fast/pipeline.patch``, which make applies to a copy after the ECO's. Its
+clocks, port budgets and event offsets are in *Brisling-RXIC
+specification*, Speed grade at 1,228.8 MHz, and its ports in *Brisling-RXIC
+interface*. The function, the memories and every target of the release
+stay as they are. The differences a user of the block sees are these:
+
+====================================  ==============================  ==============================
+Item                                  Released                        Speed grade
+====================================  ==============================  ==============================
+``core_clk``                          983.04 MHz (1.01725 ns)         1,228.8 MHz (0.813802 ns)
+``rx_clk<c>``, ``tx_clk``             122.88 MHz (8.138 ns)           153.6 MHz (6.510417 ns)
+RX input budget                       3.3 ns                          2.7 ns
+residual output budget                460 ps                          370 ps
+TX input budget                       4.1 ns                          3.3 ns
+``weight_loop_cycles``                20                              23 (limit 24)
+``rx_to_residual_cycles``             6                               6 (limit 20)
+history range                         256 samples, 2.08 us            256 samples, 1.67 us
+``scan_in``, ``scan_out``             151 bits                        169 bits
+block outline                         571.482 x 97.74 um              650.538 x 97.74 um
+partition outline                     121.176 x 65.61 um              140.94 x 65.61 um
+====================================  ==============================  ==============================
+
+An SoC that needs 2.08 us of alignment between a chain's RX sample and the
+TX sample at 153.6 Msps needs 320 words of history, which this grade does
+not have.
+
+Partition outline
+~~~~~~~~~~~~~~~~~
+
+The grade's partition holds 7,890 flip-flops against 6,770 and 26,494 cells
+against 22,679 at synthesis, 11% more area than the delivered function
+synthesized at the same clock (4,167.6 against 3,747.6 um2). It keeps the
+released height (241 rows, 65.61 um die) and its 58% routed utilization.
+On a trial core of 2,600 sites its stitched and repaired placement took
+4,995.3 um2 (54.7%). On the trial layout of the delivered function at the
+grade's clock the cells grew by 5.8% from placement to routing, so the core
+needs 4,995.3 x 1.058 / 0.58 / 65.07 = 140.0 um and keeps 2,600 sites
+(140.4 um). The die is 140.94 x 65.61 um (9,247 um2). After the first full
+pass the routed cells and taps took 56.51% of it, within the accepted 54 to
+62%, so the width stands and is the grade's outline goal (at most 9,248 um2,
+and 63,584 um2 for the block).
+
+Block outline
+~~~~~~~~~~~~~
+
+The block keeps its height, its columns, its band and the weight banks under
+their chain, and its width follows the partitions:
+
+=====================================================  ==========
+Part                                                   Width (um)
+=====================================================  ==========
+west column (history SRAM, TX intake, term generator)  32.076
+four partitions of 140.94 um                           563.760
+three channels of 10.044 um                            30.132
+east column (APB, clocks, resets, scan)                24.570
+die                                                    650.538
+=====================================================  ==========
+
+The macro placer puts a partition's pins on the 36 nm grid of M3 and the
+core's sites are 54 nm wide, so the partition pitch must be a multiple of
+108 nm. The settings take the smallest channel above 10 um that gives one
+(10.044 um, a pitch of 150.984 um), and with the released partition the same
+rule gives the released channel and core exactly. The core is 12,037 sites by
+360 rows, so the die is 650.538 x 97.74 um. The partitions stand at
+x = 32.076, 183.060, 334.044 and 485.028 um, y = 30.24 um. The block is
+about 5 um wider than the plan's 645 um, since the partition holds about 230
+more flip-flops than planned (mostly the multiply's nibble-product stage);
+the clock budget below holds at this width, so the partition was not capped.
+
+Pins, power and scan
+~~~~~~~~~~~~~~~~~~~~
+
+Pins keep their sides, layers and groups; each lane and residual group
+follows its chain. The block's M9 supply straps keep their width and pitch of 10.8 um, and the M6 offset is derived from the partitions' row as in
+Derivative for a taller row, which gives the released 2.998 um since the
+partitions keep their height and row. The static IR drop shares 1.0% in the
+partition and 2.0% in the top in this grade, with each 64x64 SRAM taken at
+2.5 mW and the 256x64 at 3.75 mW (the estimates scaled by the access rate).
+Sign-off read 0.41% in the partition and @IRT@% in the top (run record
+*Speed grade at 1,228.8 MHz*), so the grid stays as released.
+
+Scan has ``KP`` = 35 and ``KT`` = 29, 169 chains of at most 226 flops,
+stitched by placement inside each level. The spare cells keep their mix and
+tile plan. In functional mode the block's scan outputs must settle 100 ps
+before the end of the period. The top carries the west partition's scan
+outputs about 600 um to the east edge, about 330 ps of repeated wire, so the
+grade's partition keeps its own scan outputs to 450 ps before the end of the
+period instead of 100 ps.
+
+Clock
+~~~~~
+
+``core_clk`` enters at the middle of the east edge as released, and the far
+partition's pin is about 550 um from it. At the released trunk speed and
+partition tree the flat insertion would come to 595 to 610 ps, so the grade
+budgets about 420 ps in the top to the far partition's pin and about 165 ps
+in the partition at SS. Three changes, each a setting of the grade only, bring
+it well under that:
+
+- SLVT clock buffers in both levels, about 5 to 6 ps faster a level. They
+  are a few hundred cells against the SLVT limit of 25% of each level's cells.
+- In the partition, leaf clusters of up to 64 registers on ``BUFx16f``, which
+  take one level off the deepest branch.
+- In the top, the tree builder's root buffer on the ``core_clk`` port net,
+  ahead of the port buffer and the test clock mux, is taken out again (about
+  20 ps).
+
+Our clock check on the grade's final layouts (sign-off's parasitics of both
+levels, SS) reads:
+
+============================================  ==============  ==============
+Figure                                        Released, 1.4   Grade
+============================================  ==============  ==============
+latest partition pin (``u_chain3`` here)      about 381 ps    341.7 ps
+insertion in a partition                      173.3 ps        144.4 ps
+flat insertion                                554.5 ps        516.0 ps
+skew in a partition                           15.4 ps         18.9 ps
+flat skew                                     63.1 ps         81.8 ps
+============================================  ==============  ==============
+
+The flat skew is nearer its limit of 100 ps than in the released block,
+because the wider block spreads the top's own registers (371 to 516 ps).
+
+Building the grade
+~~~~~~~~~~~~~~~~~~
+
+The grade's level tags are ``chain_fast`` and ``top_fast`` (for example
+``make chain_fast-place`` or ``make top_fast-final``), with settings in
+``flow/<level>/settings_fast.tcl``, build folders ``build/chain_fast`` and
+``build/top_fast``, views in ``build/handoff_fast`` and the configurations
+``brx_chain_fast`` and ``brisling_rxic_fast``. The patched copy is made in
+``build/fast/src`` (``make fast-src``) and synthesized into
+``build/fast/synth_chain`` and ``build/fast/synth_top``. Its constraints are
+``constraints/brx_chain_fast.sdc`` and ``constraints/brisling_rxic_fast.sdc``.
+``make signoff`` builds and signs off the released design, the derivative and
+the grade in turn.
+
 
 Clocks
 ------

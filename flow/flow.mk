@@ -222,5 +222,12 @@ runs/brx_chain_tall_routed.png: build/chain_tall/final.png flow/shrink_png.py
 runs/brisling_rxic_tall_routed.png: build/top_tall/final.png flow/shrink_png.py
 	python3 flow/shrink_png.py $< $@ 2
 
+runs/brx_chain_fast_routed.png: build/chain_fast/final.png flow/shrink_png.py
+	python3 flow/shrink_png.py $< $@ 3
+
+runs/brisling_rxic_fast_routed.png: build/top_fast/final.png flow/shrink_png.py
+	python3 flow/shrink_png.py $< $@ 2
+
 .PHONY: run-pictures
-run-pictures: runs/brx_chain_routed.png runs/brisling_rxic_routed.png runs/brx_chain_tall_routed.png runs/brisling_rxic_tall_routed.png
+run-pictures: runs/brx_chain_routed.png runs/brisling_rxic_routed.png runs/brx_chain_tall_routed.png runs/brisling_rxic_tall_routed.png \
+  runs/brx_chain_fast_routed.png runs/brisling_rxic_fast_routed.png

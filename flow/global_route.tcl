@@ -32,11 +32,28 @@ foreach inst [[block] getInsts] {
     $inst setDoNotTouch 0
   }
 }
+# Setup repair can move loads from an input port's buffer onto the port's
+# own net, which leaves the port meeting logic without a buffer. Where the
+# level's settings ask for it, the input ports' nets are held while it runs.
+set held_port_nets {}
+if {[info exists keep_input_port_buffers] && $keep_input_port_buffers} {
+  foreach bterm [[block] getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] eq "INPUT" && $net ne "NULL" && ![$net isDoNotTouch]} {
+      $net setDoNotTouch 1
+      lappend held_port_nets $net
+    }
+  }
+}
+
 repair_design -case_ports
 foreach inst $kept {
   $inst setDoNotTouch 1
 }
 repair_timing -setup -setup_margin $setup_margin
+foreach net $held_port_nets {
+  $net setDoNotTouch 0
+}
 repair_hold $hold_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_repair.rpt

@@ -44,3 +44,9 @@ set unbuffered_clock_ports {core_clk}
 # setup (the register block's write data lost 56 ps flat at SS, and the RX
 # FIFO's read data 83 ps, in the first full pass).
 set shift_hold_scan_inputs_only 1
+
+# repair after the tree
+# In the grade's first full pass, setup repair moved the APB decode's loads
+# from four input buffers onto the ports' own nets, which sign-off fails
+# (a port meeting logic with no buffer), so the input ports' nets are held.
+set keep_input_port_buffers 1
