@@ -36,6 +36,20 @@ foreach bterm [[block] getBTerms] {
   }
 }
 
+# Setup repair can move loads from an input port's buffer onto the port's
+# own net, which leaves the port meeting logic without a buffer. Where the
+# level's settings ask for it, the input ports' nets are held while it runs.
+set held_port_nets {}
+if {[info exists keep_input_port_buffers] && $keep_input_port_buffers} {
+  foreach bterm [[block] getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] eq "INPUT" && $net ne "NULL" && ![$net isDoNotTouch]} {
+      $net setDoNotTouch 1
+      lappend held_port_nets $net
+    }
+  }
+}
+
 # scan_en and scan_mode are held by case analysis in the functional mode, and
 # their nets would keep every load without -case_ports.
 repair_design -case_ports
@@ -43,6 +57,9 @@ repair_design -case_ports
 # Timing repair here works on ideal clocks, so it leaves margin for the tree
 # and stays away from hold, which is repaired after the tree is built.
 repair_timing -setup -setup_margin $placed_setup_margin
+foreach net $held_port_nets {
+  $net setDoNotTouch 0
+}
 detailed_placement
 optimize_mirroring
 check_placement -verbose

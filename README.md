@@ -12,11 +12,16 @@ levels carry spare cells, and the delivered top adds the `TX_SWAP` control
 (I and Q of the TX samples exchanged) as a metal-only ECO on its routed base.
 A derivative of the block for a second SoC's taller row (136.08 um tall, at
 most 420 um wide) lays the delivered function out afresh in that outline, as
-`brx_chain_tall` and `brisling_rxic_tall`.
+`brx_chain_tall` and `brisling_rxic_tall`. A speed grade at 1,228.8 MHz
+(lanes at 153.6 Msps) closes the delivered function, pipelined deeper by the
+patch in `fast/`, in the released row as `brx_chain_fast` and
+`brisling_rxic_fast`.
 
 ![brisling_rxic routed, after its ECO](runs/brisling_rxic_eco_routed.png)
 
 ![brisling_rxic_tall routed, the derivative for a taller row](runs/brisling_rxic_tall_routed.png)
+
+![brisling_rxic_fast routed, the speed grade at 1,228.8 MHz](runs/brisling_rxic_fast_routed.png)
 
 The design is described in `doc/`: the specification (*Brisling-RXIC
 specification*), the ports and registers (*Brisling-RXIC interface*), the
@@ -25,6 +30,57 @@ synthesis, layout, simulation and equivalence tools, their versions and the
 steps each one runs are listed in `tools/README.rst`.
 
 ## Status
+
+**Release 1.5 in work: the speed grade at 1,228.8 MHz is built and signed
+off level by level, not yet released.** Both grade levels give SIGNOFF PASS
+in the working build with `--record` (`brx_chain_fast` and
+`brisling_rxic_fast`, 2026-12-24), and the own checks pass on them
+(run record *Speed grade at 1,228.8 MHz*, `runs/speed_grade.rst`). The
+release run from a clean clone (`make signoff SIGNOFF_FLAGS=--release` over
+the released design, the derivative and the grade) has not been made yet, so
+release 1.4 below is the last release. Open for the grade:
+
+- The grade keeps +16 ps of setup margin at SS (2% of the period). Each level
+  meets it on its own (partition +49.0 ps, top @TOPSETUP@), but the flat
+  functional timing across the hierarchy reads @FLATSETUP@ at SS, on the top's TX
+  FIFO read data, behind two shift-mode hold buffers one gate ahead of the D
+  pin. The cause is the skew between the `tx_clk` and `core_clk` trees under
+  `scan_clk` at FF, which the scan clock balance sets at SS. One attempt at
+  it has been made (shift hold kept off the shifting flops' own inputs), and
+  the flat check passes; the margin is the miss.
+- Own-cell power at TT is above the grade's aims: partition 21.70 mW against
+  20.2 mW, top @TOPPOWER@ against 13.0 mW.
+- The top's global-route overflow is @OVERFLOW@ tracks against an aim of 19,
+  mostly on M6 over the weight banks in the east half of the band, where the
+  grade's wider scan ports (169) run to the partitions; detailed routing
+  finished clean.
+- The mutant survivors of the grade's RTL and the reasons are listed in the
+  verification plan, *The speed grade at 1,228.8 MHz*; two (the sticky bits
+  of the LMS step) would need a case longer than the bench's time budget.
+
+Changed since release 1.4:
+
+- The speed grade: specification section and the grade's own bench timing
+  table (*Brisling-RXIC specification*, Speed grade at 1,228.8 MHz), the
+  model writing the grade's cases into `tests/cases/fast/` from the same
+  scenarios and seeds, a CI comparison of the clock-independent streams with
+  the released cases, the grade's RTL patch (weight loop of 22 edges, so
+  `weight_loop_cycles` 23 against 24), constraints, configurations, level
+  tags `chain_fast` and `top_fast`, and its clock trees (SLVT clock cells,
+  larger leaf clusters in the partition; run record *Clock trees of the speed
+  grade*). Differences for a user: integration notes, *Speed grade at
+  1,228.8 MHz*.
+- The changed top's `TX_SWAP` select: the ECO's register drives only its near
+  loads and a split inverter moves to the middle of its loads, which took the
+  select path from +19.1 to +167.0 ps and the changed top's worst setup at SS
+  to +59.3 ps, with 271 nets routed again (run record *TX I/Q swap ECO*,
+  Release 1.5; recorded with `--only timing,frozen --record`).
+- The released scripts gained grade-only settings (clock cluster size, the
+  port-net root buffer, shift hold kept off shifting flops' inputs, held input
+  port nets during setup repair). The released design and the derivative do
+  not set them. Their tree stage was rerun with the changed clock scripts and
+  wrote the same databases byte for byte; their other stages have not been
+  rebuilt with the changed scripts yet, which the release run will do.
 
 **Release 1.4, signed off.** The released design (partition, base top and
 changed top) and the derivative for a taller row (partition and top) give
