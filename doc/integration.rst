@@ -493,7 +493,7 @@ Derivative for a taller row, which gives the released 2.998 um since the
 partitions keep their height and row. The static IR drop shares 1.0% in the
 partition and 2.0% in the top in this grade, with each 64x64 SRAM taken at
 2.5 mW and the 256x64 at 3.75 mW (the estimates scaled by the access rate).
-Sign-off read 0.41% in the partition and @IRT@% in the top (run record
+Sign-off read 0.41% in the partition and 0.85% in the top (run record
 *Speed grade at 1,228.8 MHz*), so the grid stays as released.
 
 Scan has ``KP`` = 35 and ``KT`` = 29, 169 chains of at most 226 flops,
@@ -987,12 +987,25 @@ What the views assume
 Open items
 ----------
 
-Nothing stands in ``signoff/pending``. Release 1.4 lays the released top
-out again with its lane test clock muxes in their channels, and its ECO
+The speed grade (Speed grade at 1,228.8 MHz) is built to GDS at both levels
+but not yet signed off: its top misses setup at SS by 1.3 ps at one
+endpoint, the TX FIFO's read data, behind shift-mode hold buffers that the
+shift ECO adds after the routed top's functional repair (flat: -2.1 ps),
+and the +16 ps that the grade keeps is not met there. Its partition draws
+21.70 mW against the aim of 20.2 mW, and the top's global route overflows
+by 192 tracks against an aim of 19. The released trunk's double-width rule
+is written by the router as default-width wire in this kit (*Clock trees of
+the speed grade*), so the released trunk was never built at double width,
+though the Clock insertion section and the settings describe it so.
+
+The grade's two misses stand in ``signoff/pending``. Release 1.4 laid the
+released top out again with its lane test clock muxes in their channels, and its ECO
 made again on that base gives the changed top a worst setup slack of
 +19.1 ps at SS (+18.5 ps flat), on the ``TX_SWAP`` select that runs from a spare flop
 through four spare repeaters to an inverter with 11 loads. That is under the
-+20 ps kept since release 1.3 (+41.5 ps there); sign-off passes. The new
++20 ps kept since release 1.3 (+41.5 ps there). Release 1.5 fixed it in
+the ECO's scripts, at +167.0 ps on the select and +59.3 ps worst (run record
+*TX I/Q swap ECO*). The new
 base top also carries 1,839 hold buffers against 1,361 and draws 9.43 mW of
 own cells (9.44 mW after the ECO) against the goal of 9.45 mW. Both come
 from where the placement put the cells this time: with the same scripts,

@@ -72,6 +72,8 @@ Run                              Stage reached  WNS       TNS      Hold         
 ``brisling_rxic_fast`` clock 4   GDS            -35.9     -317     +13.0            313       0 / n/a  4,121
 ``brx_chain_fast`` clock 5       GDS            +18.3     0        +13.5            3         0 / n/a  4,737
 ``brisling_rxic_fast`` clock 5   GDS            -18.1     -18      +14.5            6         0 / n/a  4,216
+``brx_chain_fast`` sign-off 1    GDS, recorded  +49.0     0        +11.1            0         0 / 0    5,234
+``brisling_rxic_fast`` sign-off  GDS, recorded  -1.3      -1.3     +13.6 func FF    192       0 / 0    4,300
 ===============================  =============  ========  =======  ===============  ========  =======  ========
 
 The sign-off rows give sign-off's figures, the other rows the flow's own on
@@ -116,6 +118,10 @@ extracted or estimated wires. Records:
 - *Derivative for a taller row* (``derivative_tall.rst``): the derivative's
   first placement, first full pass, closure by class and final figures, with
   its partition's power trials
+- *Speed grade at 1,228.8 MHz* (``speed_grade.rst``): the grade's trial
+  netlists, its floorplan and first clock tree, the first full pass and its
+  closure runs, and the final figures of ``brx_chain_fast`` sign-off 1 and
+  ``brisling_rxic_fast`` sign-off (failing only ``slack``, by 1.3 ps)
 - *Clock trees of the speed grade* (``clock_trees_grade.rst``): the grade's
   trial netlists laid out with the released clock settings (clock 1), with
   SLVT clock cells, clock layers of M6 and M7 and a double-width rule

@@ -33,6 +33,22 @@ brisling_rxic_eco,setup_slack_ns,0.059341
 brisling_rxic_eco,synth_cells,15682
 brisling_rxic_eco,timed_endpoints,27579
 brisling_rxic_eco,wire_length_um,446692
+brisling_rxic_fast,bench_cycles_per_residual,8
+brisling_rxic_fast,bench_rx_to_residual_cycles,6
+brisling_rxic_fast,bench_weight_loop_cycles,23
+brisling_rxic_fast,cell_area_um2,4299.9
+brisling_rxic_fast,core_area_um2,63179.8
+brisling_rxic_fast,die_area_um2,63583.6
+brisling_rxic_fast,excepted_endpoints,404
+brisling_rxic_fast,exceptions,12
+brisling_rxic_fast,hold_slack_ns,0.013568
+brisling_rxic_fast,max_delays_ns,0.813802
+brisling_rxic_fast,period_ns,0.813802
+brisling_rxic_fast,power_mw,180.522
+brisling_rxic_fast,setup_slack_ns,-0.001342
+brisling_rxic_fast,synth_cells,15972
+brisling_rxic_fast,timed_endpoints,28219
+brisling_rxic_fast,wire_length_um,507405
 brisling_rxic_tall,bench_cycles_per_residual,8
 brisling_rxic_tall,bench_rx_to_residual_cycles,6
 brisling_rxic_tall,bench_weight_loop_cycles,20
@@ -67,6 +83,22 @@ brx_chain,setup_slack_ns,0.04384
 brx_chain,synth_cells,22679
 brx_chain,timed_endpoints,27570
 brx_chain,wire_length_um,115058
+brx_chain_fast,bench_cycles_per_residual,8
+brx_chain_fast,bench_rx_to_residual_cycles,6
+brx_chain_fast,bench_weight_loop_cycles,23
+brx_chain_fast,cell_area_um2,5234.39
+brx_chain_fast,core_area_um2,9135.83
+brx_chain_fast,die_area_um2,9247.07
+brx_chain_fast,excepted_endpoints,112
+brx_chain_fast,exceptions,11
+brx_chain_fast,hold_slack_ns,0.011114
+brx_chain_fast,max_delays_ns,0.813802
+brx_chain_fast,period_ns,0.813802
+brx_chain_fast,power_mw,21.7003
+brx_chain_fast,setup_slack_ns,0.049039
+brx_chain_fast,synth_cells,26494
+brx_chain_fast,timed_endpoints,32062
+brx_chain_fast,wire_length_um,126859
 brx_chain_tall,bench_cycles_per_residual,8
 brx_chain_tall,bench_rx_to_residual_cycles,6
 brx_chain_tall,bench_weight_loop_cycles,20

@@ -31,26 +31,32 @@ steps each one runs are listed in `tools/README.rst`.
 
 ## Status
 
-**Release 1.5 in work: the speed grade at 1,228.8 MHz is built and signed
-off level by level, not yet released.** Both grade levels give SIGNOFF PASS
-in the working build with `--record` (`brx_chain_fast` and
-`brisling_rxic_fast`, 2026-12-24), and the own checks pass on them
-(run record *Speed grade at 1,228.8 MHz*, `runs/speed_grade.rst`). The
+**Release 1.5 in work: the speed grade at 1,228.8 MHz is built to GDS at
+both levels and not yet signed off.** In the working build with `--record`
+(2026-12-24), `brx_chain_fast` gives SIGNOFF PASS, and `brisling_rxic_fast`
+fails only `slack`, by 1.3 ps of setup at SS at one endpoint (listed in
+`signoff/pending`). Every own check of the grade passes but flat functional
+setup at SS (-2.1 ps on the same path), and the grade's views are handed off
+and read back in `build/handoff_fast` (run record *Speed grade at
+1,228.8 MHz*, `runs/speed_grade.rst`). The
 release run from a clean clone (`make signoff SIGNOFF_FLAGS=--release` over
 the released design, the derivative and the grade) has not been made yet, so
 release 1.4 below is the last release. Open for the grade:
 
-- The grade keeps +16 ps of setup margin at SS (2% of the period). Each level
-  meets it on its own (partition +49.0 ps, top @TOPSETUP@), but the flat
-  functional timing across the hierarchy reads @FLATSETUP@ at SS, on the top's TX
-  FIFO read data, behind two shift-mode hold buffers one gate ahead of the D
-  pin. The cause is the skew between the `tx_clk` and `core_clk` trees under
-  `scan_clk` at FF, which the scan clock balance sets at SS. One attempt at
-  it has been made (shift hold kept off the shifting flops' own inputs), and
-  the flat check passes; the margin is the miss.
-- Own-cell power at TT is above the grade's aims: partition 21.70 mW against
-  20.2 mW, top @TOPPOWER@ against 13.0 mW.
-- The top's global-route overflow is @OVERFLOW@ tracks against an aim of 19,
+- Setup at SS of the top and flat: -1.3 ps (sign-off) and -2.1 ps (flat),
+  against at least 0 and the +16 ps that the grade keeps; the partition has
+  +49.0 ps. The path is the top's TX FIFO read data (`u_tx.u_fifo.rdata[15]`),
+  behind three hold buffers that the shift-mode ECO adds for the skew between
+  the `tx_clk` and `core_clk` trees under `scan_clk` at FF, after the
+  functional repair of the routed top has run. One attempt was made (shift
+  hold kept off the shifting flops' own inputs, which took the first full
+  pass from -82.7 to +3.8 ps flat; the next layout read -2.1 ps). The next
+  work is a functional setup repair after the shift ECO, or a shift-mode
+  scan clock balance that holds at FF.
+- Own-cell power at TT: the partition draws 21.70 mW against the aim of
+  20.2 mW (its clock tree 3.82 mW, with SLVT buffers and larger leaf clusters
+  for the insertion budget); the top's own cells 12.49 mW against 13.0 mW.
+- The top's global-route overflow is 192 tracks against an aim of 19,
   mostly on M6 over the weight banks in the east half of the band, where the
   grade's wider scan ports (169) run to the partitions; detailed routing
   finished clean.
@@ -158,6 +164,31 @@ the delivered function (run record *Release 1.4*).
 | own-cell power at TT (goal) | 14.80 mW partition, 9.45 mW top | 14.72 mW, 9.44 mW (changed top; base 9.43) | 14.67 mW, 9.24 mW | sign-off power, goals |
 | top global-route overflow (aim) | 0 to 19 tracks | 18 | 4 | layout flow |
 
+The speed grade's figures, from its sign-off runs with `--record` in the
+working build (2026-12-24) and our checks on their parasitics (run record
+*Speed grade at 1,228.8 MHz*); the limits are the grade's, at its clocks:
+
+| Target | Limit | Speed grade (`brx_chain_fast`, `brisling_rxic_fast`) | Run |
+|---|---|---|---|
+| throughput, weight loop, RX to residual | 8, 24, 20 cycles | 8, 23, 6 | bench, every run |
+| setup, both modes, SS/TT/FF, per level | slack >= 0 (+16 ps kept at SS) | partition +49.0 ps; top -1.3 ps (func SS, one endpoint, pending) | sign-off slack |
+| hold, both modes, per level | slack >= 0 | partition +11.1 ps, top +13.6 ps (FF) | sign-off slack |
+| setup and hold, flat, func | slack >= 0 (+16 ps kept at SS) | setup -2.1 ps (SS, pending), hold +12.5 ps (FF) | flat timing check |
+| setup and hold, flat, shift | slack >= 0 | setup +186.1 ps (SS), hold +12.5 ps (FF) | flat timing check |
+| hold buffers | under 8% | partition 3.72%, top 3.49% | hold-buffer check |
+| `core_clk` skew | 80 ps partition, 100 ps flat | 18.9 ps, 68.3 ps (SS) | clock check |
+| `core_clk` insertion | 350 ps partition, 595 ps flat | 141.9 ps, 496.2 ps (SS) | clock check |
+| SLVT | at most 25% | partition 6.01%, top 12.63% | SLVT check |
+| partition utilization, channels | 58% routed, at most 12 um | 56.51%, 10.044 um | utilization check |
+| static IR drop | 1.0% partition, 2.0% top | 0.41%, 0.85% | sign-off ir |
+| scan chains | at most 250, inside one level | 226 longest, 169 chains | scan check |
+| DRC, LVS, electrical | clean | clean at both levels | sign-off drc, lvs, electrical |
+| coverage, lines and branches | 90% | partition 100%, 100%; top 98.8%, 98.7% | sign-off coverage |
+| mutants (all, control) | 85%, 70% | partition 93.3%, 85%; top 93.3%, 95% | sign-off mutants |
+| outline (goal) | 97.74 um tall; 9,248 and 63,584 um2 at RTL freeze | 140.94 x 65.61 um (9,247.1 um2); 650.538 x 97.74 um (63,583.6 um2) | sign-off goals |
+| own-cell power at TT (aim) | 20.2 mW partition, 13.0 mW top | 21.70 mW (over), 12.49 mW | sign-off power |
+| top global-route overflow (aim) | 0 to 19 tracks | 192 | layout flow |
+
 The block is 571.482 x 97.74 um (5.85:1) and the derivative 408.942 x
 136.08 um (3.0:1). Figures that rest on the SRAMs' typical-only views or on
 their assumed power are estimates.
@@ -237,6 +268,10 @@ flops, which the changed layout carries on its base's cells and those spares
     make handoff_tall                      # the derivative's views in build/handoff_tall
     make check-floorplan-fault             # the floorplan check fails on four damaged derivative inputs
     make bench-eco   # the changed design's lock, design and bench checks
+    make fast-src fast-synth-chain fast-synth-top   # the speed grade's patched copy and its synthesis
+    make chain_fast-final top_fast-final            # the speed grade's layouts: build/chain_fast, build/top_fast
+    make signoff-fast                               # the speed grade alone, as the last part of make signoff
+    make cases-fast compare-cases compare-cases-fault   # the grade's cases, their comparison, and its fault test
     make cases       # regenerates tests/cases/ from the reference model
 
 `make signoff` rebuilds both levels to GDS, applies the top's ECO (the
@@ -245,7 +280,8 @@ spares), runs the sign-off command on the partition, the base top and the
 changed top, builds the hand-off views of the partition and of the changed
 top, and runs the own checks on both tops (`make signoff-released`); then it
 does the same for the derivative's partition and top, with the floorplan
-checks and their fault target (`make signoff-tall`). The partition's views
+checks and their fault target (`make signoff-tall`); then the same for the
+speed grade (`make signoff-fast`). The partition's views
 are written on a sign-off parasitics run of the routed partition and read
 back before the top's layout starts. `make signoff SIGNOFF_FLAGS=--release`
 asks the sign-off command for its release bars as well.
@@ -258,7 +294,11 @@ nothing, macros, supplies); the floorplan checks of both placed levels; early
 sign-off of both levels on their stitched placements, the top's after the
 partition's views have been written and read back; the lock and early
 sign-off of both derivative configurations on their synthesized netlists;
-and equivalence of the stitched partition netlist with its RTL.
+equivalence of the stitched partition netlist with its RTL; and for the speed
+grade the comparison of its cases with the released ones (and its fault
+test), lock, design, bench, coverage and mutants at both levels, and early
+sign-off of both levels on their synthesized netlists. The steps run in five
+lanes side by side, each with its own log in `build/ci/`.
 
 The project needs the machine's `signoff` command (its sign-off), the
 synthesis, layout, simulation and equivalence tools listed in
@@ -279,6 +319,7 @@ holds every result and can be a link to a cache folder.
 | `scripts/` | the project's own checks beside sign-off |
 | `signoff/` | sign-off configurations, locked limits and pending items |
 | `eco/` | the patch of the top's ECO (RTL, model, bench and cases) |
+| `fast/` | the speed grade's RTL patch, applied after the ECO's |
 | `tools/` | everything that names a particular tool |
 | `runs/` | run records, report excerpts and layout pictures |
 | `doc/` | specification, interface, integration notes, verification plan, design review |
