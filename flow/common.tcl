@@ -369,3 +369,77 @@ proc report_sram_clocks {path} {
   close $report
   puts [read_file $path]
 }
+
+# Logic cells out of the channels between partitions
+# The channels carry a soft blockage, which the global placer keeps but
+# legalization does not: in the grade's top a resized AND2x4 and a tie cell
+# of the TX write reset synchronizer came to rest in a channel, which the
+# floorplan plan keeps for repair buffers and the lane test clock muxes.
+# Such cells go out again through a second legalization with each channel
+# hard-blocked and the cells that may stay there held. Where no logic cell
+# is in a channel, nothing changes.
+# Synthesis flattens the lane test clock muxes, which the plan puts in the
+# channels: they are known by their inputs, scan_clk and a lane clock port.
+proc lane_test_clock_mux {inst} {
+  set inputs {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$iterm isOutputSignal]} {
+      lappend inputs [$net getName]
+    }
+  }
+  return [expr {[lsearch -exact $inputs scan_clk] >= 0 && [lsearch -glob $inputs rx_clk*] >= 0}]
+}
+
+proc keep_logic_out_of_channels {} {
+  global channel_cells channel_instances
+  if {[info commands channel_areas] eq ""} {
+    return
+  }
+  set areas [channel_areas]
+  set in_channel {}
+  set strays {}
+  foreach inst [[block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || ![$inst isPlaced]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+    set y [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+    foreach area $areas {
+      lassign $area x0 y0 x1 y1
+      if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+        if {[$master isFiller] || [regexp $channel_cells [$master getName]] || [regexp $channel_instances [$inst getName]] ||
+            [$inst getPlacementStatus] ne "PLACED" || [lane_test_clock_mux $inst]} {
+          lappend in_channel $inst
+        } else {
+          lappend strays $inst
+        }
+      }
+    }
+  }
+  if {[llength $strays] == 0} {
+    return
+  }
+  puts "channels: [llength $strays] logic cells moved out: [lmap inst [lrange $strays 0 9] {$inst getName}]"
+  set held {}
+  foreach inst $in_channel {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus FIRM
+      lappend held $inst
+    }
+  }
+  set blockages {}
+  foreach area $areas {
+    lassign $area x0 y0 x1 y1
+    lappend blockages [odb::dbBlockage_create [block] [dbu $x0] [dbu $y0] [dbu $x1] [dbu $y1]]
+  }
+  detailed_placement
+  foreach blockage $blockages {
+    odb::dbBlockage_destroy $blockage
+  }
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+}

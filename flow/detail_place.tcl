@@ -61,6 +61,7 @@ foreach net $held_port_nets {
   $net setDoNotTouch 0
 }
 detailed_placement
+keep_logic_out_of_channels
 optimize_mirroring
 check_placement -verbose
 

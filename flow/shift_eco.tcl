@@ -132,8 +132,12 @@ if {[info exists shift_eco_slew_check_margin]} {
 
 # The routed wires of a round's changes can move hold by 20 ps at the fast
 # corner and push a rerouted repeater net over the slew limit, so rounds go
-# on while extraction still shows either.
-for {set round 1} {$round <= 4} {incr round} {
+# on while extraction still shows either, up to four or the level's
+# shift_eco_rounds.
+if {![info exists shift_eco_rounds]} {
+  set shift_eco_rounds 4
+}
+for {set round 1} {$round <= $shift_eco_rounds} {incr round} {
   shift_eco_round $round
   time_extracted_wires shift_eco
   report_timing_summary $build_dir/reports/shift_eco

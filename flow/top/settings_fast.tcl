@@ -44,9 +44,36 @@ set unbuffered_clock_ports {core_clk}
 # setup (the register block's write data lost 56 ps flat at SS, and the RX
 # FIFO's read data 83 ps, in the first full pass).
 set shift_hold_scan_inputs_only 1
+# scan_clk balance counts the registers behind clock gates, not the gates:
+# the TX FIFO's entry registers, behind eight gates, are most of the TX tree
+# and talk to the core tree's read data (integration notes, Speed grade at
+# 1,228.8 MHz).
+set scan_balance_through_gates 1
+# The TX tree and the core tree share only the scan_clk port in shift mode,
+# so the 5% derates split their registers by about 60 ps at FF even when
+# their mean arrivals meet, and the hold of the entries into the core's read
+# data then took five buffers on the read data's functional path (86 ps at
+# SS). The TX registers are launched about three delay buffers later
+# instead: the hold need moves to the core-to-TX crossings, which are
+# asynchronous in functional mode, into the TX tree's 6.5 ns period.
+set scan_balance_offsets {tx_clk 110}
 
 # repair after the tree
 # In the grade's first full pass, setup repair moved the APB decode's loads
 # from four input buffers onto the ports' own nets, which sign-off fails
 # (a port meeting logic with no buffer), so the input ports' nets are held.
 set keep_input_port_buffers 1
+
+# repair after the tree
+# The grade keeps +16 ps of setup at SS (2% of its period). With the
+# released 5 ps the term generator's cube products came out at +16.0 ps in
+# the flow's last report and +16.1 ps at sign-off once the TX FIFO's read
+# data were clear, so repair aims at the kept margin and a little more.
+set setup_margin 25
+
+# shift ECO
+# The scan inputs cross the band under the east banks, where the router
+# took two rerouted repeater nets of the fourth round 239 um round for 19 um
+# (sign-off read 0.328 ns against 0.32): two more rounds let the nets that
+# end within 5% of the limit be sized and routed again.
+set shift_eco_rounds 6

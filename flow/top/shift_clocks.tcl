@@ -60,8 +60,15 @@ proc internal_latency {inst pin} {
   return [table_value $latency_table($pin) $slew]
 }
 
-# registers and partition clock pins behind a net, through buffers
+# registers and partition clock pins behind a net, through buffers, and
+# through clock gates where the level's settings ask for it
+# (scan_balance_through_gates). Without that a gate counts as one register
+# at its own clock pin: in the grade's first full pass the TX FIFO's 256
+# entry registers sat behind eight gates 75 ps ahead of the ungated TX
+# registers at FF in shift mode, and their hold into the core's read data
+# took buffers that cost functional setup.
 proc clock_sinks {net} {
+  set through_gates [expr {[info exists ::scan_balance_through_gates] && $::scan_balance_through_gates}]
   set sinks {}
   set nets [list $net]
   while {[llength $nets] > 0} {
@@ -73,7 +80,15 @@ proc clock_sinks {net} {
         }
         set inst [$iterm getInst]
         set master [$inst getMaster]
-        if {[$master isBlock] || [$master isSequential]} {
+        if {$through_gates && [regexp {^ICG} [$master getName]]} {
+          if {[[$iterm getMTerm] getName] eq "CLK"} {
+            foreach other [$inst getITerms] {
+              if {[$other isOutputSignal] && [$other getNet] ne "NULL"} {
+                lappend next [$other getNet]
+              }
+            }
+          }
+        } elseif {[$master isBlock] || [$master isSequential]} {
           lappend sinks $iterm
         } elseif {[regexp {^(BUF|INV|CKINV)} [$master getName]]} {
           foreach other [$inst getITerms] {
@@ -274,6 +289,11 @@ foreach port $clock_ports {
   set port_target $target
   if {$partition ne "NULL"} {
     set port_target [core_arrival $partition]
+  }
+  # A level may launch a tree's registers later than the core's on purpose
+  # (scan_balance_offsets, ps at SS): see the grade's settings.
+  if {[info exists ::scan_balance_offsets] && [dict exists $::scan_balance_offsets $port]} {
+    set port_target [expr {$port_target + [dict get $::scan_balance_offsets $port]}]
   }
 
   while {[mean_arrival $mux] < $port_target - $scan_balance_tolerance && [llength [delay_chain $port]] < 60} {
