@@ -36,19 +36,19 @@ brisling_rxic_eco,wire_length_um,446692
 brisling_rxic_fast,bench_cycles_per_residual,8
 brisling_rxic_fast,bench_rx_to_residual_cycles,6
 brisling_rxic_fast,bench_weight_loop_cycles,23
-brisling_rxic_fast,cell_area_um2,4299.9
+brisling_rxic_fast,cell_area_um2,4218.99
 brisling_rxic_fast,core_area_um2,63179.8
 brisling_rxic_fast,die_area_um2,63583.6
 brisling_rxic_fast,excepted_endpoints,404
 brisling_rxic_fast,exceptions,12
-brisling_rxic_fast,hold_slack_ns,0.013568
+brisling_rxic_fast,hold_slack_ns,0.014415
 brisling_rxic_fast,max_delays_ns,0.813802
 brisling_rxic_fast,period_ns,0.813802
-brisling_rxic_fast,power_mw,180.522
-brisling_rxic_fast,setup_slack_ns,-0.001342
+brisling_rxic_fast,power_mw,180.459
+brisling_rxic_fast,setup_slack_ns,0.044122
 brisling_rxic_fast,synth_cells,15972
 brisling_rxic_fast,timed_endpoints,28219
-brisling_rxic_fast,wire_length_um,507405
+brisling_rxic_fast,wire_length_um,504792
 brisling_rxic_tall,bench_cycles_per_residual,8
 brisling_rxic_tall,bench_rx_to_residual_cycles,6
 brisling_rxic_tall,bench_weight_loop_cycles,20
