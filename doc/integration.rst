@@ -523,20 +523,33 @@ it well under that:
   20 ps).
 
 Our clock check on the grade's final layouts (sign-off's parasitics of both
-levels, SS) reads:
+levels, SS; run record *Speed grade at 1,228.8 MHz*, final figures) reads:
 
 ============================================  ==============  ==============
 Figure                                        Released, 1.4   Grade
 ============================================  ==============  ==============
-latest partition pin (``u_chain3`` here)      about 381 ps    341.7 ps
-insertion in a partition                      173.3 ps        144.4 ps
-flat insertion                                554.5 ps        516.0 ps
+latest partition pin (``u_chain3`` here)      about 381 ps    325.0 ps
+insertion in a partition                      173.3 ps        141.7 ps
+flat insertion                                554.5 ps        493.6 ps
 skew in a partition                           15.4 ps         18.9 ps
-flat skew                                     63.1 ps         81.8 ps
+flat skew                                     63.1 ps         70.0 ps
 ============================================  ==============  ==============
 
 The flat skew is nearer its limit of 100 ps than in the released block,
-because the wider block spreads the top's own registers (371 to 516 ps).
+because the wider block spreads the top's own registers (362 to 494 ps).
+
+In shift mode every tree hangs below ``scan_clk`` through its test clock
+mux, and the top delays ``scan_clk`` on its way to the smaller trees' muxes
+until their registers meet the core's (*Clock insertion*). The grade counts
+the registers behind clock gates in that balance, not the gates, and
+launches the ``tx_clk`` tree's registers about 110 ps (three delay buffers)
+after the core's at SS. The TX tree and the core tree share only the
+``scan_clk`` port, so the 5% derates set their registers about 60 ps apart
+at FF even with equal mean arrivals; launched late, the TX FIFO's entries
+need no hold buffer on the core's read data, whose functional path has
+44 ps to spare at SS, and the hold buffers go to the core-to-TX crossings,
+which are asynchronous in functional mode. The test controller sees no
+difference: the shift procedure and the ``scan_clk`` rate are as released.
 
 Building the grade
 ~~~~~~~~~~~~~~~~~~
@@ -987,18 +1000,15 @@ What the views assume
 Open items
 ----------
 
-The speed grade (Speed grade at 1,228.8 MHz) is built to GDS at both levels
-but not yet signed off: its top misses setup at SS by 1.3 ps at one
-endpoint, the TX FIFO's read data, behind shift-mode hold buffers that the
-shift ECO adds after the routed top's functional repair (flat: -2.1 ps),
-and the +16 ps that the grade keeps is not met there. Its partition draws
-21.70 mW against the aim of 20.2 mW, and the top's global route overflows
-by 192 tracks against an aim of 19. The released trunk's double-width rule
+The speed grade (Speed grade at 1,228.8 MHz) meets every target at both
+levels and flat; two aims are missed. Its partition draws 21.70 mW against
+the aim of 20.2 mW, and the top's global route overflows by 150 tracks
+against an aim of 19 (detailed routing is clean). The released trunk's double-width rule
 is written by the router as default-width wire in this kit (*Clock trees of
 the speed grade*), so the released trunk was never built at double width,
 though the Clock insertion section and the settings describe it so.
 
-The grade's two misses stand in ``signoff/pending``. Release 1.4 laid the
+Release 1.4 laid the
 released top out again with its lane test clock muxes in their channels, and its ECO
 made again on that base gives the changed top a worst setup slack of
 +19.1 ps at SS (+18.5 ps flat), on the ``TX_SWAP`` select that runs from a spare flop

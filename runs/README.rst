@@ -120,8 +120,9 @@ extracted or estimated wires. Records:
   its partition's power trials
 - *Speed grade at 1,228.8 MHz* (``speed_grade.rst``): the grade's trial
   netlists, its floorplan and first clock tree, the first full pass and its
-  closure runs, and the final figures of ``brx_chain_fast`` sign-off 1 and
-  ``brisling_rxic_fast`` sign-off (failing only ``slack``, by 1.3 ps)
+  closure runs (runs 6 to 8 on the TX FIFO path), and the final figures of
+  the working build's ``brx_chain_fast`` and ``brisling_rxic_fast``
+  sign-off with ``--record`` (both SIGNOFF PASS)
 - *Clock trees of the speed grade* (``clock_trees_grade.rst``): the grade's
   trial netlists laid out with the released clock settings (clock 1), with
   SLVT clock cells, clock layers of M6 and M7 and a double-width rule

@@ -255,6 +255,9 @@ byte for byte to its own. Left open:
 - The released trunk rule still covers the first four nets behind the
   ``core_clk`` port, where the router writes it as default-width wire and
   the nets lose the double spacing that the tree builder would give them.
-- The shift-mode skew across the TX FIFO, described above.
+- The shift-mode skew across the TX FIFO, described above (settled in the
+  grade's closure, run record *Speed grade at 1,228.8 MHz*, runs 6 to 8:
+  the balance counts the registers behind clock gates and launches the TX
+  tree late).
 - The weight banks' clock lead fell to 51 ps at its least, near their 50 ps
   hold requirement.

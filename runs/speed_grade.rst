@@ -133,30 +133,89 @@ skew in a partition                    <= 80 ps     18.9
 
 So the partition's growth needed no cap.
 
+Second attempt at the TX FIFO path
+----------------------------------
+
+We timed the top of run 5 again in shift mode at FF, on the flow's
+extraction, and read the hold path into ``u_tx.u_fifo.rdata[15]`` before the
+shift ECO: the entries (``u_tx.u_fifo.entry[*]``, on the ``tx_clk`` tree,
+behind eight clock gates) launched at 457 ps and the read data (on the
+``core_clk`` tree) captured at 597 ps, -94.6 ps of hold. The routed scan
+clock balance had added five delay buffers to the ``tx_clk`` mux, yet the
+entries stayed 59 ps ahead of the read data. Two causes:
+
+- The balance counted a clock gate as one register at its own clock pin, so
+  the mean of the ``tx_clk`` tree came from its 33 ungated registers and the
+  gates, not from the 256 entries behind the gates.
+- The two trees share only the ``scan_clk`` port in shift mode. With the 5%
+  derates a hold check sets the entries' early arrival against the read
+  data's late one over about 600 ps of separate clock path each, so equal
+  mean arrivals still leave the entries about 60 ps early at FF.
+
+The hold repair then buffered the read data's cone one gate ahead of the D
+pin, on the functional path from the read pointer. Each run below is one
+layout of the top, from the floorplan, with the partition of run 5:
+
+===  ==========================================================  ==================  ============
+Run  What changed                                                Flow's last         Sign-off
+                                                                 report, setup SS    setup SS
+===  ==========================================================  ==================  ============
+6    the balance counts the registers behind clock gates         -86.3 ps (five      \
+     (``scan_balance_through_gates``)                            hold buffers on
+                                                                 the read data)
+7    the ``tx_clk`` registers are launched 110 ps later than     +16.0 ps            +16.1 ps
+     the core's at SS (``scan_balance_offsets``, three delay                         (timing only)
+     buffers); logic cells legalized out of the channels
+8    setup repair aims at 25 ps; up to six shift ECO rounds      +44.0 ps            +44.1 ps
+===  ==========================================================  ==================  ============
+
+Run 6 balanced the means (entries 605 ps, read data 602 ps, at FF) and made
+the path worse, which showed the derates as the cause. In run 7 the entries'
+hold into the read data needs no buffer, and the hold need moves to the
+core-to-TX crossings, which are asynchronous in functional mode and land in
+the ``tx_clk`` tree's 6.5 ns period. Its worst path was then the term
+generator's cube products (``u_termgen.cube_q_upper[15]``), at +16.1 ps at
+sign-off, on the edge of the +16 ps kept: the released top's repair margin
+of 5 ps was too small for the grade, and run 8 aims at 25 ps. Run 7 also
+failed sign-off's slew check on two repeater nets of the fourth shift ECO
+round (0.328 ns against 0.32), which the router had taken 239 um round for
+19 um under the east banks; run 8 allows two more rounds, and the fifth ended
+with no net within 5% of the limit.
+
+Runs 6 and 7 failed our floorplan check: a resized ``AND2x4`` and the tie
+cell of the TX write reset synchronizer came to rest in a channel at
+placement (run 5's layout had them too; its floorplan report was older than
+the layout). The channels carry a soft blockage, which legalization does not
+keep. Placement now legalizes such cells again with the channels
+hard-blocked and the cells that may stay there held (repair buffers and the
+lane test clock muxes); the released and derivative tops have none, so
+nothing changes for them.
+
 Final figures
 -------------
 
-Sign-off runs of 2026-12-24 with ``--record`` on run 5 (``brx_chain_fast``
-SIGNOFF PASS; ``brisling_rxic_fast`` SIGNOFF FAIL on ``slack`` alone), and our checks
-(``make checks`` with the grade's files) on their parasitics:
+Sign-off runs of 2026-12-24 with ``--record`` in the working build:
+``brx_chain_fast`` on run 5's partition and ``brisling_rxic_fast`` on run 8's
+top, both SIGNOFF PASS, and our checks (``make checks`` with the grade's
+files) on their parasitics:
 
 ==========================================  ======================  ======================
 Figure                                      ``brx_chain_fast``      ``brisling_rxic_fast``
 ==========================================  ======================  ======================
-setup, worst, SS (sign-off)                 +49.0 ps                -1.3 ps (one endpoint)
-hold, worst (sign-off)                      +11.1 ps                +13.6 ps (FF)
-flat func setup SS / hold FF                \                       -2.1 / +12.5 ps
-flat shift setup SS / hold FF               \                       +186.1 / +12.5 ps
+setup, worst, SS (sign-off)                 +49.0 ps                +44.1 ps
+hold, worst (sign-off)                      +11.1 ps                +14.4 ps (FF)
+flat func setup SS / hold FF                \                       +44.0 / +12.5 ps
+flat shift setup SS / hold FF               \                       +247.2 / +12.5 ps
 synthesized cells, flip-flops               26,494, 7,890           15,972, 5,956
-placed cells                                31,089                  28,774
+placed cells                                31,089                  28,186
 utilization                                 56.51% (check)          \
-hold buffers                                2,231, 3.72%            1,720, 3.49%
-SLVT                                        6.01%                   12.63%
+hold buffers                                2,231, 3.72%            1,735, 3.57%
+SLVT                                        6.01%                   9.07%
 static IR drop                              0.41% of 1.0%           0.85% of 2.0%
-own-cell power at TT                        21.70 mW (aim 20.2)     12.49 mW (aim 13.0)
+own-cell power at TT                        21.70 mW (aim 20.2)     12.42 mW (aim 13.0)
 clock power at TT                           3.82 mW                 \
-wire                                        126,859 um              507,405 um
-global-route overflow                       0                       192 tracks
+wire                                        126,859 um              504,792 um
+global-route overflow                       0                       150 tracks
 coverage, lines / branches                  100% / 100%             98.8% / 98.7%
 mutants, all / control                      93.3% / 85%             93.3% / 95%
 scan chains, longest                        35, 226                 169, 226
@@ -164,9 +223,9 @@ scan chains, longest                        35, 226                 169, 226
 
 The partition's power is 7% over the grade's aim. Its clock tree draws
 3.82 mW, with SLVT buffers and 64-register leaf clusters on ``BUFx16f`` for
-the insertion budget, and the flat insertion came out at 496.2 ps against
+the insertion budget, and the flat insertion came out at 493.6 ps against
 595 ps, so the next layout can give some of that speed back for power. The
-top's overflow of 192 tracks lies mostly on M6 over the weight banks in the
+top's overflow of 150 tracks lies mostly on M6 over the weight banks in the
 east half of the band, where the scan ports (169 at the block, 35 a
 partition) run east and west; detailed routing finished without a
 violation.
