@@ -258,7 +258,7 @@ signoff-tall:
 	$(MAKE) -k checks $(TALL_CHECKS)
 
 signoff-fast:
-	$(MAKE) chain_fast-final build/chain_fast/check_floorplan.rpt
+	$(MAKE) fast-src chain_fast-final build/chain_fast/check_floorplan.rpt
 	$(SIGNOFF) run signoff/brx_chain_fast.toml $(SIGNOFF_FLAGS)
 	$(MAKE) chain_fast-abstract check-view-parasitics_fast
 	$(MAKE) top_fast-final build/top_fast/check_floorplan.rpt
