@@ -118,6 +118,9 @@ extracted or estimated wires. Records:
 - *Derivative for a taller row* (``derivative_tall.rst``): the derivative's
   first placement, first full pass, closure by class and final figures, with
   its partition's power trials
+- *Release 1.5* (``release_1_5.rst``): the release run of commit 5bdf7b3,
+  with the grade's part from commit 3afb33c, over the released design, the
+  derivative and the speed grade (seven configurations SIGNOFF PASS)
 - *Speed grade at 1,228.8 MHz* (``speed_grade.rst``): the grade's trial
   netlists, its floorplan and first clock tree, the first full pass and its
   closure runs (runs 6 to 8 on the TX FIFO path), and the final figures of

@@ -133,6 +133,15 @@ skew in a partition                    <= 80 ps     18.9
 
 So the partition's growth needed no cap.
 
+RTL freeze
+----------
+
+The grade's RTL froze with the first full pass, at commit 31a6726
+(``fast/pipeline.patch`` as it stands since), and both grade configurations
+took their ``die_area_um2`` goals from the outlines that 58% gave then
+(9,248 um2 for the partition, 63,584 um2 for the top). The closure below
+changed the layout scripts and settings only.
+
 Second attempt at the TX FIFO path
 ----------------------------------
 
@@ -231,11 +240,12 @@ partition) run east and west; detailed routing finished without a
 violation.
 
 The hand-off views of both grade levels are in ``build/handoff_fast``
-(``make handoff_fast``), 40 read-backs PASS. The floorplan check passes on
-both placed levels and fails on the four damaged inputs of ``make
+(``make handoff_fast``): 36 view and constraint read-backs and the
+partition's view parasitics at three corners, all PASS, in the release run
+(for run 8's top; the working build's read-backs were of run 5's). The floorplan check passes on both placed
+levels and fails on the four damaged inputs of ``make
 check-floorplan-fault`` with the grade's level (slot, pin, mux, and the
 released top checked with the grade's settings).
 
-What was not run: the release run from a clean clone over the released
-design, the derivative and the grade, and a second attempt at the TX FIFO
-path.
+The release run (run record *Release 1.5*) rebuilt both grade levels from an
+empty build folder and gave every figure above again, to the last digit.

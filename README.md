@@ -31,64 +31,69 @@ steps each one runs are listed in `tools/README.rst`.
 
 ## Status
 
-**Release 1.5 in work: the speed grade at 1,228.8 MHz is built to GDS at
-both levels and not yet signed off.** In the working build with `--record`
-(2026-12-24), `brx_chain_fast` gives SIGNOFF PASS, and `brisling_rxic_fast`
-fails only `slack`, by 1.3 ps of setup at SS at one endpoint (listed in
-`signoff/pending`). Every own check of the grade passes but flat functional
-setup at SS (-2.1 ps on the same path), and the grade's views are handed off
-and read back in `build/handoff_fast` (run record *Speed grade at
-1,228.8 MHz*, `runs/speed_grade.rst`). The
-release run from a clean clone (`make signoff SIGNOFF_FLAGS=--release` over
-the released design, the derivative and the grade) has not been made yet, so
-release 1.4 below is the last release. Open for the grade:
-
-- Setup at SS of the top and flat: -1.3 ps (sign-off) and -2.1 ps (flat),
-  against at least 0 and the +16 ps that the grade keeps; the partition has
-  +49.0 ps. The path is the top's TX FIFO read data (`u_tx.u_fifo.rdata[15]`),
-  behind three hold buffers that the shift-mode ECO adds for the skew between
-  the `tx_clk` and `core_clk` trees under `scan_clk` at FF, after the
-  functional repair of the routed top has run. One attempt was made (shift
-  hold kept off the shifting flops' own inputs, which took the first full
-  pass from -82.7 to +3.8 ps flat; the next layout read -2.1 ps). The next
-  work is a functional setup repair after the shift ECO, or a shift-mode
-  scan clock balance that holds at FF.
-- Own-cell power at TT: the partition draws 21.70 mW against the aim of
-  20.2 mW (its clock tree 3.82 mW, with SLVT buffers and larger leaf clusters
-  for the insertion budget); the top's own cells 12.49 mW against 13.0 mW.
-- The top's global-route overflow is 192 tracks against an aim of 19,
-  mostly on M6 over the weight banks in the east half of the band, where the
-  grade's wider scan ports (169) run to the partitions; detailed routing
-  finished clean.
-- The mutant survivors of the grade's RTL and the reasons are listed in the
-  verification plan, *The speed grade at 1,228.8 MHz*; two (the sticky bits
-  of the LMS step) would need a case longer than the bench's time budget.
+**Release 1.5, signed off.** The released design (partition, base top and
+changed top), the derivative for a taller row and the speed grade at
+1,228.8 MHz give SIGNOFF PASS in all seven configurations with the sign-off
+command's release bars, the lock check included, and every own check and
+every hand-off read-back passes on the same layouts (run record *Release
+1.5*, `runs/release_1_5.rst`). The release ran from a clean clone of commit
+5bdf7b3 beside the project's checkout with an empty build folder; that
+`make signoff SIGNOFF_FLAGS=--release` signed off the released design and the
+derivative and stopped at the grade's partition, because `signoff-fast` did
+not yet write the grade's design descriptions. Commit 3afb33c (Makefile
+only) fixed that, and `make signoff-fast SIGNOFF_FLAGS=--release` in the same
+clone signed off the grade. `signoff/pending` is empty.
 
 Changed since release 1.4:
 
-- The speed grade: specification section and the grade's own bench timing
-  table (*Brisling-RXIC specification*, Speed grade at 1,228.8 MHz), the
-  model writing the grade's cases into `tests/cases/fast/` from the same
-  scenarios and seeds, a CI comparison of the clock-independent streams with
-  the released cases, the grade's RTL patch (weight loop of 22 edges, so
+- The speed grade (`brx_chain_fast`, `brisling_rxic_fast`): specification
+  section and the grade's own bench timing table (*Brisling-RXIC
+  specification*, Speed grade at 1,228.8 MHz), the model writing the grade's
+  cases into `tests/cases/fast/` from the same scenarios and seeds, a CI
+  comparison of the clock-independent streams with the released cases, the
+  grade's RTL patch (`fast/pipeline.patch`: weight loop of 22 edges, so
   `weight_loop_cycles` 23 against 24), constraints, configurations, level
   tags `chain_fast` and `top_fast`, and its clock trees (SLVT clock cells,
-  larger leaf clusters in the partition; run record *Clock trees of the speed
-  grade*). Differences for a user: integration notes, *Speed grade at
-  1,228.8 MHz*.
+  larger leaf clusters in the partition; run record *Clock trees of the
+  speed grade*). In shift mode the grade's top counts the registers behind
+  clock gates in its scan clock balance and launches the TX tree about
+  110 ps late, so that the TX FIFO's shift-mode hold costs the core's read
+  data nothing (run record *Speed grade at 1,228.8 MHz*, runs 6 to 8). The
+  grade's RTL froze at commit 31a6726 with its first full pass, which set
+  its outline goals (9,248 and 63,584 um2).
 - The changed top's `TX_SWAP` select: the ECO's register drives only its near
   loads and a split inverter moves to the middle of its loads, which took the
   select path from +19.1 to +167.0 ps and the changed top's worst setup at SS
-  to +59.3 ps, with 271 nets routed again (run record *TX I/Q swap ECO*,
-  Release 1.5; recorded with `--only timing,frozen --record`).
-- The released scripts gained grade-only settings (clock cluster size, the
-  port-net root buffer, shift hold kept off shifting flops' inputs, held input
-  port nets during setup repair). The released design and the derivative do
-  not set them. Their tree stage was rerun with the changed clock scripts and
-  wrote the same databases byte for byte; their other stages have not been
-  rebuilt with the changed scripts yet, which the release run will do.
+  to +59.3 ps (flat +32.5 ps), with 271 nets routed again (run record *TX
+  I/Q swap ECO*, Release 1.5).
+- The released scripts gained settings that only the grade sets (clock
+  cluster size, the port-net root buffer, shift hold kept off shifting flops'
+  inputs, held input port nets during setup repair, the scan clock balance
+  through clock gates and with a per-tree offset, more shift ECO rounds).
+  Placement now legalizes logic cells out of the partition channels again
+  where any land there; the released and derivative tops have none. Their
+  layouts and every sign-off figure are as in release 1.4.
 
-**Release 1.4, signed off.** The released design (partition, base top and
+Open or weaker:
+
+- Own-cell power of the grade's partition: 21.70 mW against the aim of
+  20.2 mW (its clock tree 3.82 mW, with SLVT buffers and larger leaf clusters
+  for the insertion budget; the flat insertion has 101 ps to spare, which a
+  later layout could give back for power). The grade's top draws 12.42 mW
+  against 13.0 mW.
+- Top global-route overflow against the aim of 19 tracks: the grade 150
+  tracks (M6 over the weight banks in the east half of the band, where its
+  169 scan ports run to the partitions), the base top 20 (this release's run;
+  18 was given for release 1.4 on the same layout). Detailed routing finished
+  clean on every level.
+- The mutant survivors of the grade's RTL and the reasons are listed in the
+  verification plan, *The speed grade at 1,228.8 MHz*; two (the sticky bits
+  of the LMS step) would need a case longer than the bench's time budget.
+- The released trunk's double-width rule is written by the router as
+  default-width wire, so the released docs' double-width trunk was never
+  built (integration notes, Open items).
+
+**Release 1.4** (the previous release). The released design (partition, base top and
 changed top) and the derivative for a taller row (partition and top) give
 SIGNOFF PASS with the sign-off command's release bars, the lock check
 included, in one `make signoff SIGNOFF_FLAGS=--release` from a clean clone of
@@ -116,7 +121,7 @@ Changed since release 1.3 (run record *Derivative for a taller row*):
   and early sign-off of both derivative configurations.
 - The shift-mode ECO routes again every net within 5% of the slew limit.
 
-Open or weaker:
+Open or weaker at release 1.4 (the first item was fixed in release 1.5):
 
 - The changed top's worst setup slack at SS is +19.1 ps (flat +18.5 ps) on
   the ECO's `TX_SWAP` select (a spare flop, four spare repeaters and an inverter with
@@ -130,64 +135,56 @@ Open or weaker:
 ## Targets and measured results
 
 The delivered block is the top after its ECO, with the partition of the same
-build; the derivative is `brisling_rxic_tall` with `brx_chain_tall`. Every
-figure is from the release run of commit 6dd0a0f. Sign-off's figures are
-from its runs of each level, the own checks from `make checks` on the
-parasitics of those runs, and the bench figures from the sign-off bench of
-the delivered function (run record *Release 1.4*).
+build; the derivative is `brisling_rxic_tall` with `brx_chain_tall`; the
+speed grade is `brisling_rxic_fast` with `brx_chain_fast`, held to the same
+targets at its own clocks. Every figure is from the release 1.5 run (run
+record *Release 1.5*). Sign-off's figures are from its runs of each level,
+the own checks from `make checks` on the parasitics of those runs, and the
+bench figures from the sign-off bench of each function.
 
-| Target | Limit | Delivered block | Derivative | Run |
-|---|---|---|---|---|
-| throughput, `cycles_per_residual` | at most 8 | 8 | 8 | bench, run workload |
-| weight loop, `weight_loop_cycles` | at most 24 | 20 | 20 | bench, every run |
-| RX to residual, `rx_to_residual_cycles` | at most 20 | 6 | 6 | bench, every run |
-| setup, both modes, SS/TT/FF, per level | slack >= 0 (+20 ps kept at SS) | partition +43.8 ps, top +19.1 ps, under the +20 ps kept (base top +59.7) | partition +31.5 ps, top +66.8 ps | sign-off slack |
-| hold, both modes, SS/TT/FF, per level | slack >= 0 | partition +9.8 ps (shift FF), top +11.9 ps (func FF) | partition +8.9 ps, top +11.7 ps (func FF) | sign-off slack |
-| setup and hold, flat, func | slack >= 0 (+20 ps kept at SS) | setup +18.5 ps (SS, under the +20 ps kept), hold +11.9 ps (FF) | setup +31.1 ps (SS), hold +8.9 ps (FF) | flat timing check |
-| setup and hold, flat, shift | slack >= 0 | setup +252.2 ps (SS), hold +11.9 ps (FF) | setup +505.3 ps (SS), hold +8.9 ps (FF) | flat timing check |
-| hold buffers | under 8% | partition 3.65%, top 3.84% | partition 3.32%, top 3.16% | hold-buffer check |
-| `core_clk` skew | 80 ps partition, 100 ps flat | 15.4 ps, 63.1 ps (SS) | 29.2 ps, 35.7 ps (SS) | clock check |
-| `core_clk` insertion | 350 ps partition, 595 ps flat | 173.3 ps, 554.5 ps (SS) | 199.2 ps, 466.9 ps (SS) | clock check |
-| SLVT | at most 25% | partition 2.88%, top 3.21% | partition 4.27%, top 2.84% | SLVT check |
-| partition utilization | 58% routed | 57.12% of design cells (accepted 54 to 62%) | 56.94% | utilization check |
-| channels | at most 12 um | 10.044 um | 10.062 um | utilization check |
-| layers | M1-M5, M1-M7, M8-M9 power | met | met | sign-off routing |
-| static IR drop | 2.0% partition, 1.0% top | 0.28%, 0.72% | 0.21%, 0.75% | sign-off ir |
-| scan chains | at most 250, inside one level | 219 longest, 151 chains | 227 longest, 151 chains | scan check |
-| slew, capacitance, fanout | Liberty and SDC | met at both levels | met at both levels | sign-off electrical |
-| DRC, LVS | clean | clean at both levels | clean at both levels | sign-off drc, lvs |
-| coverage, lines and branches | 90% | partition 100%, 100%; top 98.8%, 98.7% | the same RTL and bench | sign-off coverage |
-| mutants (all, control) | 85%, 70% | partition 100%, 90%; top 93.3%, 95% | the same RTL and bench | sign-off mutants |
-| outline (goal) | 7,951 um2, 55,857 um2; derivative 136.08 um tall, 420 um wide | 7,950.4 um2, 55,857 um2 | 7,945.7 um2; 408.942 x 136.08 um | sign-off goals |
-| ECO: cells added, moved, removed (goal) | 0 | 0, 0, 0 | no ECO | sign-off frozen, goals |
-| ECO: nets routed again (goal) | at most 400 | 369 | no ECO | sign-off frozen, goals |
-| own-cell power at TT (goal) | 14.80 mW partition, 9.45 mW top | 14.72 mW, 9.44 mW (changed top; base 9.43) | 14.67 mW, 9.24 mW | sign-off power, goals |
-| top global-route overflow (aim) | 0 to 19 tracks | 18 | 4 | layout flow |
+| Target | Limit | Delivered block | Derivative | Speed grade | Run |
+|---|---|---|---|---|---|
+| throughput, `cycles_per_residual` | at most 8 | 8 | 8 | 8 | bench, run workload |
+| weight loop, `weight_loop_cycles` | at most 24 | 20 | 20 | 23 | bench, every run |
+| RX to residual, `rx_to_residual_cycles` | at most 20 | 6 | 6 | 6 | bench, every run |
+| setup, both modes, SS/TT/FF, per level | slack >= 0 (kept at SS: +20 ps, grade +16 ps) | partition +43.8 ps, top +59.3 ps (base top +59.7) | partition +31.5 ps, top +66.8 ps | partition +49.0 ps, top +44.1 ps | sign-off slack |
+| hold, both modes, SS/TT/FF, per level | slack >= 0 | partition +9.8 ps, top +11.9 ps | partition +8.9 ps, top +11.7 ps | partition +11.1 ps, top +14.4 ps | sign-off slack |
+| setup and hold, flat, func | slack >= 0 (kept as above) | setup +32.5 ps (SS), hold +11.9 ps (FF) | setup +31.1 ps, hold +8.9 ps | setup +44.0 ps, hold +12.5 ps | flat timing check |
+| setup and hold, flat, shift | slack >= 0 | setup +252.2 ps (SS), hold +11.9 ps (FF) | setup +505.3 ps, hold +8.9 ps | setup +247.2 ps, hold +12.5 ps | flat timing check |
+| hold buffers | under 8% | partition 3.65%, top 3.84% | partition 3.32%, top 3.16% | partition 3.72%, top 3.57% | hold-buffer check |
+| `core_clk` skew | 80 ps partition, 100 ps flat | 15.4 ps, 63.1 ps (SS) | 29.2 ps, 35.7 ps | 18.9 ps, 70.0 ps | clock check |
+| `core_clk` insertion | 350 ps partition, 595 ps flat | 173.3 ps, 554.4 ps (SS) | 199.2 ps, 466.9 ps | 141.7 ps, 493.6 ps | clock check |
+| SLVT | at most 25% | partition 2.88%, top 3.21% | partition 4.27%, top 2.84% | partition 6.01%, top 9.07% | SLVT check |
+| partition utilization | 58% routed | 57.12% of design cells (accepted 54 to 62%) | 56.94% | 56.51% | utilization check |
+| channels | at most 12 um | 10.044 um | 10.062 um | 10.044 um | utilization check |
+| layers | M1-M5, M1-M7, M8-M9 power | met | met | met | sign-off routing |
+| static IR drop | 1.0% partition, 2.0% top | 0.28%, 0.72% | 0.21%, 0.75% | 0.41%, 0.85% | sign-off ir |
+| scan chains | at most 250, inside one level | 219 longest, 151 chains | 227 longest, 151 chains | 226 longest, 169 chains | scan check |
+| slew, capacitance, fanout | Liberty and SDC | met at both levels | met at both levels | met at both levels | sign-off electrical |
+| DRC, LVS | clean | clean at both levels | clean at both levels | clean at both levels | sign-off drc, lvs |
+| coverage, lines and branches | 90% | partition 100%, 100%; top 98.8%, 98.7% | the same RTL and bench | partition 100%, 100%; top 98.8%, 98.7% | sign-off coverage |
+| mutants (all, control) | 85%, 70% | partition 100%, 90%; top 93.3%, 95% | the same RTL and bench | partition 93.3%, 85%; top 93.3%, 95% | sign-off mutants |
+| outline (goal) | 7,951 um2, 55,857 um2; derivative 136.08 um tall, 420 um wide; grade 97.74 um tall, 9,248 and 63,584 um2 | 7,950.4 um2, 55,857 um2 | 7,945.7 um2; 408.942 x 136.08 um | 140.94 x 65.61 um (9,247.1 um2); 650.538 x 97.74 um (63,583.6 um2) | sign-off goals |
+| ECO: cells added, moved, removed (goal) | 0 | 0, 0, 0 | no ECO | no ECO | sign-off frozen, goals |
+| ECO: nets routed again (goal) | at most 400 | 271 | no ECO | no ECO | sign-off frozen, goals |
+| own-cell power at TT (goal; grade: aim) | 14.80 mW partition, 9.45 mW top; grade 20.2 and 13.0 mW | 14.72 mW, 9.44 mW (changed top; base 9.43) | 14.67 mW, 9.24 mW | 21.70 mW (aim missed), 12.42 mW | sign-off power, goals |
+| top global-route overflow (aim) | 0 to 19 tracks | 20 (base top) | 4 | 150 | layout flow |
 
-The speed grade's figures, from its sign-off runs with `--record` in the
-working build (2026-12-24) and our checks on their parasitics (run record
-*Speed grade at 1,228.8 MHz*); the limits are the grade's, at its clocks:
+The speed grade differs from the delivered block for a user as follows
+(integration notes, *Speed grade at 1,228.8 MHz*):
 
-| Target | Limit | Speed grade (`brx_chain_fast`, `brisling_rxic_fast`) | Run |
-|---|---|---|---|
-| throughput, weight loop, RX to residual | 8, 24, 20 cycles | 8, 23, 6 | bench, every run |
-| setup, both modes, SS/TT/FF, per level | slack >= 0 (+16 ps kept at SS) | partition +49.0 ps; top -1.3 ps (func SS, one endpoint, pending) | sign-off slack |
-| hold, both modes, per level | slack >= 0 | partition +11.1 ps, top +13.6 ps (FF) | sign-off slack |
-| setup and hold, flat, func | slack >= 0 (+16 ps kept at SS) | setup -2.1 ps (SS, pending), hold +12.5 ps (FF) | flat timing check |
-| setup and hold, flat, shift | slack >= 0 | setup +186.1 ps (SS), hold +12.5 ps (FF) | flat timing check |
-| hold buffers | under 8% | partition 3.72%, top 3.49% | hold-buffer check |
-| `core_clk` skew | 80 ps partition, 100 ps flat | 18.9 ps, 68.3 ps (SS) | clock check |
-| `core_clk` insertion | 350 ps partition, 595 ps flat | 141.9 ps, 496.2 ps (SS) | clock check |
-| SLVT | at most 25% | partition 6.01%, top 12.63% | SLVT check |
-| partition utilization, channels | 58% routed, at most 12 um | 56.51%, 10.044 um | utilization check |
-| static IR drop | 1.0% partition, 2.0% top | 0.41%, 0.85% | sign-off ir |
-| scan chains | at most 250, inside one level | 226 longest, 169 chains | scan check |
-| DRC, LVS, electrical | clean | clean at both levels | sign-off drc, lvs, electrical |
-| coverage, lines and branches | 90% | partition 100%, 100%; top 98.8%, 98.7% | sign-off coverage |
-| mutants (all, control) | 85%, 70% | partition 93.3%, 85%; top 93.3%, 95% | sign-off mutants |
-| outline (goal) | 97.74 um tall; 9,248 and 63,584 um2 at RTL freeze | 140.94 x 65.61 um (9,247.1 um2); 650.538 x 97.74 um (63,583.6 um2) | sign-off goals |
-| own-cell power at TT (aim) | 20.2 mW partition, 13.0 mW top | 21.70 mW (over), 12.49 mW | sign-off power |
-| top global-route overflow (aim) | 0 to 19 tracks | 192 | layout flow |
+| Item | Delivered block | Speed grade |
+|---|---|---|
+| `core_clk` | 983.04 MHz (1.01725 ns) | 1,228.8 MHz (0.813802 ns) |
+| `rx_clk<c>`, `tx_clk` | 122.88 MHz (8.138 ns) | 153.6 MHz (6.510417 ns) |
+| RX input budget | 3.3 ns | 2.7 ns |
+| residual output budget | 460 ps | 370 ps |
+| TX input budget | 4.1 ns | 3.3 ns |
+| `weight_loop_cycles` | 20 | 23 (limit 24) |
+| `rx_to_residual_cycles` | 6 | 6 (limit 20) |
+| history range | 256 samples, 2.08 us | 256 samples, 1.67 us |
+| `scan_in`, `scan_out` | 151 bits | 169 bits |
+| block outline | 571.482 x 97.74 um | 650.538 x 97.74 um |
 
 The block is 571.482 x 97.74 um (5.85:1) and the derivative 408.942 x
 136.08 um (3.0:1). Figures that rest on the SRAMs' typical-only views or on
@@ -195,16 +192,34 @@ their assumed power are estimates.
 
 ## Power
 
-Sign-off's power at TT on the workload run of the delivered function (run
-records *Release 1.4* and, before, *Release 1.3*):
+Sign-off's power at TT on the workload run of each function (run records
+*Release 1.5*, *Release 1.4* and, before, *Release 1.3*; release 1.5 equals
+release 1.4 for the delivered block):
 
-| Part | Release 1.3 | Release 1.4 | Derivative | Source |
-|---|---|---|---|---|
-| `brx_chain`, one partition | 14.72 mW | 14.72 mW | 14.67 mW | partition sign-off |
-| `brisling_rxic`, own cells | 9.21 mW | 9.44 mW | 9.24 mW | changed top's (derivative top's) sign-off, total less macros |
-| SRAMs at the specification's estimates (8 x 2.0 + 3.0 mW) | 19.0 mW | 19.0 mW | 19.0 mW | specification, Targets |
-| block, sum at those estimates (4 partitions + own cells + SRAMs) | 87.1 mW | 87.3 mW | 86.9 mW | |
-| block, sign-off's figure | 133.33 mW | 133.61 mW | 133.18 mW | top's sign-off |
+| Part | Release 1.3 | Release 1.4 | Derivative | Speed grade | Source |
+|---|---|---|---|---|---|
+| `brx_chain`, one partition | 14.72 mW | 14.72 mW | 14.67 mW | 21.70 mW | partition sign-off |
+| `brisling_rxic`, own cells | 9.21 mW | 9.44 mW | 9.24 mW | 12.42 mW | changed top's (derivative's, grade's top) sign-off, total less macros |
+| SRAMs at the specification's estimates (8 x 2.0 + 3.0 mW) | 19.0 mW | 19.0 mW | 19.0 mW | 19.0 mW | specification, Targets |
+| block, sum at those estimates (4 partitions + own cells + SRAMs) | 87.1 mW | 87.3 mW | 86.9 mW | 118.2 mW | |
+| block, sign-off's figure | 133.33 mW | 133.61 mW | 133.18 mW | 180.46 mW | top's sign-off |
+
+The speed grade against release 1.4 by cell class (sign-off's power at TT,
+release 1.5 run):
+
+| Class | Partition, 1.4 | Partition, grade | Ratio | Top own, 1.4 | Top own, grade | Ratio |
+|---|---|---|---|---|---|---|
+| clock network | 2.53 mW | 3.82 mW | 1.51 | 2.62 mW | 3.67 mW | 1.40 |
+| sequential | 8.20 mW | 12.38 mW | 1.51 | 4.60 mW | 5.78 mW | 1.26 |
+| combinational | 3.98 mW | 5.50 mW | 1.38 | 2.23 mW | 2.98 mW | 1.34 |
+| total | 14.72 mW | 21.70 mW | 1.47 | 9.44 mW | 12.42 mW | 1.32 |
+
+The aims (20.2 and 13.0 mW) are the released figures times 1.25 for the
+clock and 1.1 for the new flops. The grade's partition has 7,890 flops
+against 6,770 (1.17 times), more than the 1.1 allowed, and its clock tree
+uses SLVT buffers and 64-register leaf clusters on `BUFx16f` for the
+insertion budget, so its flops and clock draw 1.51 times the released
+figures and the partition misses its aim by 1.50 mW (7%).
 
 Sign-off's block figure counts each partition at its own run's power and each
 SRAM at the specification's estimate plus the power that its Liberty view
