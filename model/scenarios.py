@@ -7,7 +7,7 @@ import zlib
 
 import arith
 from block import N_CHAIN, REG_GAIN, REG_ID, REG_STATUS, REG_WADDR, REG_WDATA0, REG_WDATA1, Access, Block
-from timing import CORE_PS, Clock, SAFE_MARGIN, ScheduledClock, constant
+from timing import CORE_PS, GRADE, Clock, SAFE_MARGIN, ScheduledClock, constant
 
 SCAN_PS = 10000
 SCAN_MODE = 7
@@ -741,20 +741,32 @@ def run_saturate():
         case.lane_valid(c, 0, beats)
         case.leakage(c, scale_tx=1.5, scale_tone=0.5, wanted=4000.0, noise=3000.0)
     full = [0xFFFFFF, 0x800000, 0x7FFFFF, 0x000001, 0x400000, 0xC00000, 0x200000, 0x555555]
+
+    # The chains adapt from the last control write below to the end of the
+    # lanes' 2,400 beats. At the grade's clocks the beats last 15.6 us, less
+    # than the programming at 200 ns an access (about 17 us), and no chain
+    # would adapt. The grade's accesses therefore follow each other at 100 ns.
+    # Their order and content stay those of the released case.
+    spacing = 200 if GRADE == "released" else 100
+
+    def program(t_ns, addr, data):
+        case.write(t_ns, addr, data)
+        return t_ns + spacing
+
     t = case.beat_ns(10)
     for c in range(N_CHAIN):
-        t = case.write(t, delay_reg(c), 255 if c == 3 else c)
+        t = program(t, delay_reg(c), 255 if c == 3 else c)
         for j, value in enumerate(full):
-            t = case.write(t, fcw_reg(c, j), value)
+            t = program(t, fcw_reg(c, j), value)
     for s in range(2):
         for k in range(8):
             value = (0x7FFFFFFF, 0x7FFFFFFF) if (k + s) % 2 == 0 else (-0x80000000, -0x80000000)
             word = arith.pack64(*value)
-            t = case.write(t, REG_WADDR, (3 << 12) | (s << 8) | k)
-            t = case.write(t, REG_WDATA0, word & 0xFFFFFFFF)
-            t = case.write(t, REG_WDATA1, word >> 32)
+            t = program(t, REG_WADDR, (3 << 12) | (s << 8) | k)
+            t = program(t, REG_WDATA0, word & 0xFFFFFFFF)
+            t = program(t, REG_WDATA1, word >> 32)
     for c in range(N_CHAIN):
-        t = case.write(t, ctrl(c), (mus[c] << 8) | 1)
+        t = program(t, ctrl(c), (mus[c] << 8) | 1)
     case.finish(case.beat_ns(beats + 100), mus)
     return case
 
