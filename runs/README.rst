@@ -74,6 +74,21 @@ Run                              Stage reached  WNS       TNS      Hold         
 ``brisling_rxic_fast`` clock 5   GDS            -18.1     -18      +14.5            6         0 / n/a  4,216
 ``brx_chain_fast`` sign-off 1    GDS, recorded  +49.0     0        +11.1            0         0 / 0    5,234
 ``brisling_rxic_fast`` sign-off  GDS, recorded  -1.3      -1.3     +13.6 func FF    192       0 / 0    4,300
+``brisling_rxic_fast`` run 8     GDS, recorded  +44.1     0        +14.4 func FF    150       0 / 0    4,219
+``brx_chain`` sign-off 17        GDS, released  +43.8     0        +9.8 shift FF    1         0 / 0    4,559
+``brisling_rxic`` sign-off 15    GDS, released  +59.7     0        +11.9 func FF    20        0 / 0    4,130
+``brisling_rxic`` ECO 8          GDS, released  +59.3     0        +11.9 func FF    20        0 / 0    4,130
+``brx_chain_tall`` sign-off 4    GDS, released  +31.5     0        +8.9 func FF     0         0 / 0    4,536
+``brisling_rxic_tall`` run 4     GDS, released  +66.8     0        +11.7 func FF    4         0 / 0    3,726
+``brx_chain_fast`` sign-off 2    GDS, released  +49.0     0        +11.1 shift FF   0         0 / 0    5,234
+``brisling_rxic_fast`` run 9     GDS, released  +44.1     0        +14.4 func FF    150       0 / 0    4,219
+``brx_chain`` sign-off 18        GDS, released  +43.8     0        +9.8 shift FF    1         0 / 0    4,559
+``brisling_rxic`` sign-off 16    GDS, released  +59.7     0        +11.9 func FF    20        0 / 0    4,130
+``brisling_rxic`` ECO 9          GDS, released  +59.3     0        +11.9 func FF    20        0 / 0    4,130
+``brx_chain_tall`` sign-off 5    GDS, released  +31.5     0        +8.9 func FF     0         0 / 0    4,536
+``brisling_rxic_tall`` run 5     GDS, released  +66.8     0        +11.7 func FF    4         0 / 0    3,726
+``brx_chain_fast`` sign-off 3    GDS, released  +49.0     0        +11.1 shift FF   0         0 / 0    5,234
+``brisling_rxic_fast`` run 10    GDS, released  +44.1     0        +14.4 func FF    150       0 / 0    4,219
 ===============================  =============  ========  =======  ===============  ========  =======  ========
 
 The sign-off rows give sign-off's figures, the other rows the flow's own on
@@ -118,9 +133,12 @@ extracted or estimated wires. Records:
 - *Derivative for a taller row* (``derivative_tall.rst``): the derivative's
   first placement, first full pass, closure by class and final figures, with
   its partition's power trials
-- *Release 1.5* (``release_1_5.rst``): the release run of commit 5bdf7b3,
-  with the grade's part from commit 3afb33c, over the released design, the
-  derivative and the speed grade (seven configurations SIGNOFF PASS)
+- *Release 1.5* (``release_1_5.rst``): the release runs over the released
+  design, the derivative and the speed grade (seven configurations SIGNOFF
+  PASS in each): the second, of record, one run of commit dcb839f from an
+  empty build folder (rows ``brx_chain`` sign-off 18 to
+  ``brisling_rxic_fast`` run 10); the first, of commit 5bdf7b3 with the
+  grade's part from commit 3afb33c (sign-off 17 to run 9)
 - *Speed grade at 1,228.8 MHz* (``speed_grade.rst``): the grade's trial
   netlists, its floorplan and first clock tree, the first full pass and its
   closure runs (runs 6 to 8 on the TX FIFO path), and the final figures of

@@ -1,6 +1,46 @@
 Release 1.5
 ===========
 
+The run of record is the second release run below: one ``make signoff
+SIGNOFF_FLAGS=--release`` from an empty build folder, on commit dcb839f.
+The first run, on commit 5bdf7b3, follows it.
+
+Second run (commit dcb839f)
+---------------------------
+
+Commit dcb839f changed the grade's saturate case after the first run: its
+programming accesses follow each other at 100 ns, so that its chains adapt
+(912 to 993 frames a chain, none before), which took the grade partition's
+mutant draw from 28 to 30 of 30 (verification plan, *The speed grade at
+1,228.8 MHz*). It changed no RTL, constraint, setting or released case. We
+cloned commit dcb839f into a folder beside the project's checkout, linked
+its ``build/`` to an empty cache folder and ran ``make signoff
+SIGNOFF_FLAGS=--release`` on 2026-12-25 (02:11 to 04:35 UTC, 144 minutes,
+exit 0). It built and signed off every level of the released design, the
+derivative and the grade in turn, with their own checks, floorplan fault
+checks and hand-off views::
+
+    SIGNOFF PASS brx_chain: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS brisling_rxic: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS brisling_rxic_eco: 31 passed; not applicable: antenna, rebuilt, faults
+    SIGNOFF PASS brx_chain_tall: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS brisling_rxic_tall: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS brx_chain_fast: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS brisling_rxic_fast: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Each record check passed against ``runs/signoff.csv``, and every figure of
+the tables below is the same in both runs, to the last digit printed, but
+one: the grade partition's mutant draw caught 30 of 30 (100%) of all
+mutants, against 28 of 30 (93.3%) in the first run, and 17 of 20 (85%) of
+control mutants in both. Its gate-level simulation ran the changed saturate
+case on the synthesized and the final netlist with the other eleven runs (24
+items). The own checks gave the figures of the second table, and the global
+routes of the tops overflowed by 20 (base), 4 (derivative) and 150 (grade)
+tracks, as in the first run.
+
+First run (commit 5bdf7b3)
+--------------------------
+
 Release 1.5 adds the speed grade at 1,228.8 MHz (*Speed grade at
 1,228.8 MHz*) to the released design and the derivative for a taller row,
 and fixes the changed top's ``TX_SWAP`` select in the ECO's scripts (*TX I/Q
@@ -19,12 +59,13 @@ first; it changes the Makefile alone, and no input of the released design
 or the derivative. We pulled it into the same clone and ran ``make
 signoff-fast SIGNOFF_FLAGS=--release`` there (00:14 to 01:01 UTC, 47
 minutes), on the build folder as the first run left it: the grade's
-partition layout was already built and was not built again. So the release
-is not one uninterrupted ``make signoff`` from an empty folder; it is that
-run up to the grade, and the grade's part of it from the fixed commit.
+partition layout was already built and was not built again. So the first
+run is not one uninterrupted ``make signoff`` from an empty folder; it is
+that run up to the grade, and the grade's part of it from the fixed commit.
+The second run above is one such run.
 
 Sign-off
---------
+~~~~~~~~
 
 Every configuration passed with the release bars, the lock judged::
 
@@ -50,6 +91,7 @@ static IR drop         0.28%       0.72%       0.72%       0.21%       0.75%    
 own-cell power, TT     14.72 mW    9.43 mW     9.44 mW     14.67 mW    9.24 mW     21.70 mW    12.42 mW
 power, TT              14.72 mW    133.60 mW   133.61 mW   14.67 mW    133.18 mW   21.70 mW    180.46 mW
 mutants, all, control  100%, 90%   93.3%, 95%  93.3%, 95%  100%, 90%   93.3%, 95%  93.3%, 85%  93.3%, 95%
+mutants, second run    100%, 90%   93.3%, 95%  93.3%, 95%  100%, 90%   93.3%, 95%  100%, 85%   93.3%, 95%
 wire                   115,058 um  444,504 um  446,553 um  120,217 um  315,856 um  126,859 um  504,792 um
 =====================  ==========  ==========  ==========  ==========  ==========  ==========  ==========
 
@@ -60,7 +102,7 @@ The grade's partition misses its power aim by 1.50 mW (7%); the top meets
 its aim.
 
 Own checks and views
---------------------
+~~~~~~~~~~~~~~~~~~~~
 
 In the same runs, ``make checks`` with each variant's files passed every
 check, and the floorplan check failed at the expected verdict on each of the

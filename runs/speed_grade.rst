@@ -226,9 +226,12 @@ clock power at TT                           3.82 mW                 \
 wire                                        126,859 um              504,792 um
 global-route overflow                       0                       150 tracks
 coverage, lines / branches                  100% / 100%             98.8% / 98.7%
-mutants, all / control                      93.3% / 85%             93.3% / 95%
+mutants, all / control                      100% / 85% (1)          93.3% / 95%
 scan chains, longest                        35, 226                 169, 226
 ==========================================  ======================  ======================
+
+(1) With the grade's saturate case changed so that its chains adapt
+(commit dcb839f, run record *Release 1.5*, second run); 93.3% / 85% before.
 
 The partition's power is 7% over the grade's aim. Its clock tree draws
 3.82 mW, with SLVT buffers and 64-register leaf clusters on ``BUFx16f`` for

@@ -36,13 +36,15 @@ changed top), the derivative for a taller row and the speed grade at
 1,228.8 MHz give SIGNOFF PASS in all seven configurations with the sign-off
 command's release bars, the lock check included, and every own check and
 every hand-off read-back passes on the same layouts (run record *Release
-1.5*, `runs/release_1_5.rst`). The release ran from a clean clone of commit
-5bdf7b3 beside the project's checkout with an empty build folder; that
-`make signoff SIGNOFF_FLAGS=--release` signed off the released design and the
-derivative and stopped at the grade's partition, because `signoff-fast` did
-not yet write the grade's design descriptions. Commit 3afb33c (Makefile
-only) fixed that, and `make signoff-fast SIGNOFF_FLAGS=--release` in the same
-clone signed off the grade. `signoff/pending` is empty.
+1.5*, `runs/release_1_5.rst`, second run). That run was one `make signoff
+SIGNOFF_FLAGS=--release` from a clean clone of commit dcb839f beside the
+project's checkout with an empty build folder (2026-12-25, 144 minutes).
+The first release run, of commit 5bdf7b3, stopped at the grade's partition
+because `signoff-fast` did not yet write the grade's design descriptions,
+and its grade part ran after the Makefile fix (commit 3afb33c). Between the
+two runs the grade's saturate case changed so that its chains adapt, which
+took the grade partition's mutant draw from 28 to 30 of 30; every other
+figure is the same in both runs. `signoff/pending` is empty.
 
 Changed since release 1.4:
 
@@ -66,6 +68,13 @@ Changed since release 1.4:
   select path from +19.1 to +167.0 ps and the changed top's worst setup at SS
   to +59.3 ps (flat +32.5 ps), with 271 nets routed again (run record *TX
   I/Q swap ECO*, Release 1.5).
+- The grade's saturate case (after the first release run, commit dcb839f):
+  at the grade's clocks its lanes stopped before the writes that enable its
+  chains, so no chain adapted in it and mutants 13 and 14 of the grade's
+  partition draw (the LMS step's sticky bit) survived. Its programming
+  accesses now follow each other at 100 ns, the chains adapt for 912 to 993
+  frames, and both mutants are caught (verification plan, *The speed grade
+  at 1,228.8 MHz*). The released cases are unchanged.
 - The released scripts gained settings that only the grade sets (clock
   cluster size, the port-net root buffer, shift hold kept off shifting flops'
   inputs, held input port nets during setup repair, the scan clock balance
@@ -86,9 +95,10 @@ Open or weaker:
   169 scan ports run to the partitions), the base top 20 (this release's run;
   18 was given for release 1.4 on the same layout). Detailed routing finished
   clean on every level.
-- The mutant survivors of the grade's RTL and the reasons are listed in the
-  verification plan, *The speed grade at 1,228.8 MHz*; two (the sticky bits
-  of the LMS step) would need a case longer than the bench's time budget.
+- The mutant survivors of the grade's RTL (three in the partition's draw,
+  three in the top's) and the reasons are listed in the verification plan,
+  *The speed grade at 1,228.8 MHz*. Five are as in the release, and one is
+  unobservable at the ports.
 - The released trunk's double-width rule is written by the router as
   default-width wire, so the released docs' double-width trunk was never
   built (integration notes, Open items).
@@ -163,7 +173,7 @@ bench figures from the sign-off bench of each function.
 | slew, capacitance, fanout | Liberty and SDC | met at both levels | met at both levels | met at both levels | sign-off electrical |
 | DRC, LVS | clean | clean at both levels | clean at both levels | clean at both levels | sign-off drc, lvs |
 | coverage, lines and branches | 90% | partition 100%, 100%; top 98.8%, 98.7% | the same RTL and bench | partition 100%, 100%; top 98.8%, 98.7% | sign-off coverage |
-| mutants (all, control) | 85%, 70% | partition 100%, 90%; top 93.3%, 95% | the same RTL and bench | partition 93.3%, 85%; top 93.3%, 95% | sign-off mutants |
+| mutants (all, control) | 85%, 70% | partition 100%, 90%; top 93.3%, 95% | the same RTL and bench | partition 100%, 85%; top 93.3%, 95% | sign-off mutants |
 | outline (goal) | 7,951 um2, 55,857 um2; derivative 136.08 um tall, 420 um wide; grade 97.74 um tall, 9,248 and 63,584 um2 | 7,950.4 um2, 55,857 um2 | 7,945.7 um2; 408.942 x 136.08 um | 140.94 x 65.61 um (9,247.1 um2); 650.538 x 97.74 um (63,583.6 um2) | sign-off goals |
 | ECO: cells added, moved, removed (goal) | 0 | 0, 0, 0 | no ECO | no ECO | sign-off frozen, goals |
 | ECO: nets routed again (goal) | at most 400 | 271 | no ECO | no ECO | sign-off frozen, goals |
