@@ -211,3 +211,47 @@ In the weight macros a chain writes a weight 22 edges after it reads it (19
 in the released grade). 22 is not a multiple of 8 either, so one address is
 still never read and written in one cycle. Every other outcome in the table of
 the previous section is the same.
+
+Derivative with 16 PA gain states
+---------------------------------
+
+The derivative has the top ports of the delivered block, with their clocks,
+budgets and scan widths (``KP`` = 31, ``KT`` = 27, ``NS`` = 151). Only the
+gain state, the weight address and the ``ID`` value widen or change
+(*Brisling-RXIC specification*, Derivative with 16 PA gain states).
+
+Partition ports that differ from the table of the Partition ports section:
+
+=====================  =====  =============  ==========  =======================================================
+Port                   Dir    Width          Clock       Function
+=====================  =====  =============  ==========  =======================================================
+``gain``               in     4              core_clk    gain state, 0 to 15
+``wrd_addr``           out    7 N_SLICE      core_clk    weight read address ``{gain, k}`` of slice s in bits
+                                                         7s+6:7s
+``wwr_addr``           out    7 N_SLICE      core_clk    weight write address ``{gain, k}``, as ``wrd_addr``
+=====================  =====  =============  ==========  =======================================================
+
+Registers that differ from the table of the Registers section:
+
+=============================  ======  ======  ===========================================================
+Address                        Name    Access  Fields
+=============================  ======  ======  ===========================================================
+0x000                          ID      RO      32'h4252_5833
+0x004                          GAIN    RW      [3:0] gain state, global; [24] ``TX_SWAP``
+0x010                          WADDR   RW      [6:0] weight address {gain, k} (gain state in 6:3), [9:8]
+                                               slice, [13:12] chain
+=============================  ======  ======  ===========================================================
+
+``ID`` reads 32'h4252_5833 ("BRX3"), so that software tells the derivative
+from the delivered block (32'h4252_5832) before it writes ``GAIN[3]`` or
+``WADDR[6]``. A gain routine that writes ``GAIN[3]`` and ``WADDR[6]`` as zero
+drives the derivative exactly as the delivered block, except that the first
+register access after a core reset completes later (next paragraph). Every
+other register, field, error rule and outcome of the Order where requests
+meet section is the delivered block's.
+
+After the core reset the top clears all 128 words of every weight bank, which
+takes 128 core cycles instead of 64. A register access that arrives during
+the clear waits with ``apb_pready`` low and completes when the clear has
+ended, as on the delivered block, so the first access may complete about
+65 ns later than there.

@@ -807,3 +807,142 @@ Constant                Edges    Event
 For example, the pop of chain 2 in beat 100 is at edge ``E(5 + 800 + 26)``,
 and its residual is valid at the port in the cycle after ``E(837)``. The last
 weight write of chain 0's frame 100 is at ``E(5 + 800 + 8 + 32)``.
+
+Derivative with 16 PA gain states
+---------------------------------
+
+A handset with a finer PA gain ladder needs weight sets for 16 PA gain states
+instead of 8. The derivative is the delivered block, with the ``TX_SWAP``
+field, with weight banks twice as deep, at the released clocks. The
+algorithm, the result of every sample in gain states 0 to 7, the functional
+ports and their budgets, the clocks, the modes, the TX history and every
+target of the Targets section stay as they are. Only the weight banks, the
+width of the gain state and what follows from them change. The derivative's
+RTL is the released RTL with the TX I/Q swap patch and the derivative's own
+patch applied to a copy, and its modules keep the names ``brisling_rxic`` and
+``brx_chain``.
+
+The targets of the Targets section hold for the derivative, with one
+exception. The 3% of static IR drop is shared as 1.0% in a partition and
+2.0% in the top, because the deeper banks draw about twice the released SRAM
+current in the top's band. For that analysis a ``fakeregfile_128x64`` draws
+4.5 mW and the history 3.0 mW: the energy per access, fitted between the two
+estimates of the Power section's SRAMs (about 1.0 pJ for a 64x64 bank at two
+accesses a cycle, 4.9 pJ for the 256x64 history at five accesses in eight
+cycles), grows about 2.2 times for twice the bits.
+
+Memories of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+==================  ======================  =============================  ===========================
+Instance            Macro                   Size                           Use
+==================  ======================  =============================  ===========================
+``u_txh_sram``      ``fakeram_256x64``      256 x 64, single port          TX history, as released
+``u_wbank<c>_<s>``  ``fakeregfile_128x64``  128 x 64 1R1W, 8.36 x 33.6 um  weights of slice s, chain c
+==================  ======================  =============================  ===========================
+
+The kit's view of ``fakeregfile_128x64`` has the timing and the access
+energy of the 64x64 one and a 7-bit address, so the weight loop of the
+Weight loop section, its edges and the macro's clock offset stay as they
+are, and ``weight_loop_cycles`` stays 20 against 24.
+
+Gain state and weight address
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The gain state is 4 bits wherever it is held: the ``GAIN`` field
+(``GAIN[3:0]``), its core register, the gain bus to the chains, each chain's
+taken-up state and its frame contexts, and the gain tag of every forwarding
+entry, which matches the frame's state in all four bits. A weight is
+addressed by ``{gain state[3:0], k[2:0]}``, 7 bits, on the chain's read and
+write ports and in ``WADDR``, which takes the state in bits 6:3. A chain
+takes up a new state at a frame start after three frames in its current
+state, as released, so a state that is left and taken up again still never
+has a write in flight, and two states that differ only in bit 3 are two
+states like any others. A gain routine that writes bit 3 as zero sees the
+released block: in states 0 to 7 every residual, every weight and every
+register read is the delivered block's.
+
+Bank clear and register access after reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+After the core reset the top writes zero to all 128 addresses of every weight
+macro (128 cycles) before any register access completes, so no chain can be
+enabled before the banks are clear. A register access that arrives during the
+clear is held, with ``apb_pready`` low, and completes when the clear has
+ended, exactly as a released access that arrives during the released clear.
+The register block accepts its first request 136 core edges after the first
+edge out of the core reset (``bank_clear`` below, 64 more than released), so
+an access that software times to the released clear, for example 80 ns after
+the core reset, completes about 65 ns later than on the delivered block.
+
+Identification
+~~~~~~~~~~~~~~
+
+``ID`` reads 32'h4252_5833 ("BRX3"). The delivered block reads 32'h4252_5832
+and release 1.1 blocks 32'h4252_5831, so software tells the three apart by
+``ID`` before it writes ``GAIN[3]`` or ``WADDR[6]``.
+
+Scan of the derivative
+~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative keeps ``KP`` = 31 and ``KT`` = 27 (``NS`` = 151, the released
+scan ports), at most 250 flops a chain, each chain inside one level.
+
+Bench timing contract of the derivative with 16 PA gain states
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The model places the derivative's events with the offsets below when it
+writes the derivative's cases. They are counted as in the Bench timing
+contract, which stays as it is for the delivered block, and only one row
+differs from it: the bank clear takes 64 more edges.
+
+======================  =======  ===================================================================
+Constant                Edges    Event
+======================  =======  ===================================================================
+``tx_decision``         0        TX FIFO decision of beat b
+``history_write``       0        history write of beat b
+``history_read``        1 + c    history read for chain c
+``txh_valid``           7 + c    ``txh_valid`` of beat b sampled by chain c's input register
+``frame_start``         8 + c    start of frame b of chain c, where CTRL and the gain are taken up
+``weight_read``         11 + c   macro read of weight 0 in frame b of chain c
+``pop``                 22 + c   pop decision of chain c for frame b
+``residual``            6        residual of that frame valid at the top port, counted from the pop
+``weight_write_end``    29       macro write of weight 7, counted from the frame start
+``ctrl_lag``            8        CTRL is taken up at the first frame start at least this many edges
+                                 after exec
+``fcw_lag``             7        the same for FCW, which is loaded one edge after the frame start
+``gain_lag``            7        the same for GAIN, through its register and the gain bus
+``delay_lag``           7        DELAY is taken up at the first beat start at least this many edges
+                                 after exec
+``swap_take``           5        edge of beat b at which the term generator takes ``TX_SWAP`` for
+                                 the sample of beat b
+``swap_lag``            2        ``TX_SWAP`` applies from the first ``swap_take`` edge at least this
+                                 many edges after exec
+``sync_stages``         2        synchronizer stages of every crossing
+``fifo_full_seen``      11       entries seen by a FIFO write side at which it stops writing
+``reset_enter``         3        first edge of a domain in reset, counted after its reset falls
+``reset_leave``         5        first edge of a domain out of reset, counted after its reset rises
+``apb_request``         2        pclk edge at which the request leaves the APB slave
+``apb_core_check``      1        pclk edge at which the slave looks at the core reset
+``apb_ack``             1        core edges from exec to the acknowledge of a register access
+``apb_ready``           2        pclk edges from the synchronized acknowledge to the edge that
+                                 completes the access
+``ctrl_settle``         26       core edges from exec to the earliest acknowledge of a CTRL write
+``ctrl_ack``            6        core edges from the CTRL take-up to its acknowledge, once the chain
+                                 reports the new enable
+``weight_answer``       14 - 2c  core edges from exec to the acknowledge of a ``WDATA0`` read or a
+                                 ``WDATA1`` write to chain c
+``rx_status_lag``       6        core edges from an RX FIFO decision to its bit in ``STATUS``
+``tx_status_lag``       5        core edges from a TX FIFO decision to its bit in ``STATUS``
+``enable_status_lag``   5        core edges from an enable take-up to the drained bit that a
+                                 register access sees
+``write_status_lag``    4        core edges from the last weight write to the drained bit that a
+                                 register access sees
+``bank_clear``          136      core edges from the first edge out of a core reset until the
+                                 register block accepts a request
+======================  =======  ===================================================================
+
+A request that the released contract would accept before edge 136 is
+accepted at edge 136 or later, under the rule of the Bench timing contract
+for exec, and completes ``apb_ack`` and ``apb_ready`` later as there; every
+later access keeps the order in which the bench issues them.
