@@ -696,6 +696,23 @@ The lockup latches (4 on ``core_clk``, 2 on each lane clock, 3 on ``tx_clk``,
 1 on ``pclk`` and 16 on ``scan_clk``) never arrive after the latest sink of
 their clock, and at most 2.5 ps before its earliest.
 
+The ``core_clk`` tree below the test clock mux is the tree builder's own, and
+its upper nets carry the builder's rule of default width (32 nm on M6 and M7)
+and double spacing (64 nm). The four nets ahead of the tree's first buffer
+(the port net, the outputs of the root buffer and of the port buffer, and the
+mux output) are kept to M6 and M7 under a rule of double width and spacing
+instead. The width tables of M6 and M7 go from 32 nm straight to 160 nm, so
+the router writes every M6 and M7 piece of these four nets as taper, at
+default width and spacing. In the routed top of the release 1.5 run of record
+(run record *Release 1.5*, second run) the four nets hold 4.1 um of M6 and 0.3
+um of M7 beside the east pin, all of it taper, and the 58 nets below the mux
+that carry the builder's rule hold 2,234 um of M6 and 516 um of M7 at its
+spacing. The changed top and the top for the taller row have the same four
+nets. The grade's top takes the port net's root buffer out, so there the
+fourth net is the first of the tree's own, and its routed layout was not read
+for this. We keep the rule, because taking it off would give these 4 um the
+builder's spacing and change the layouts that were signed off.
+
 Port budgets
 ------------
 
@@ -1003,10 +1020,7 @@ Open items
 The speed grade (Speed grade at 1,228.8 MHz) meets every target at both
 levels and flat; two aims are missed. Its partition draws 21.70 mW against
 the aim of 20.2 mW, and the top's global route overflows by 150 tracks
-against an aim of 19 (detailed routing is clean). The released trunk's double-width rule
-is written by the router as default-width wire in this kit (*Clock trees of
-the speed grade*), so the released trunk was never built at double width,
-though the Clock insertion section and the settings describe it so.
+against an aim of 19 (detailed routing is clean).
 
 Release 1.4 laid the
 released top out again with its lane test clock muxes in their channels, and its ECO

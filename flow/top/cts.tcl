@@ -189,7 +189,7 @@ foreach net $trunk_nets {
 set ::clock_trunk_nets [lmap net $trunk_nets {$net getName}]
 set ::clock_trunk_layers $trunk_layers
 hook clock_trunk
-puts "cts: [llength $trunk_nets] trunk nets at double width and spacing"
+puts "cts: [llength $trunk_nets] trunk nets kept to $trunk_layers under rule clock_trunk, routed at default width and spacing"
 
 set ::clock_tree_built 1
 read_constraints

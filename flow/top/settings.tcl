@@ -172,8 +172,13 @@ set sram_clock_lead_levels 4
 set sram_clock_buffer BUFx16f_ASAP7_75t_L
 set clock_ports {core_clk rx_clk0 rx_clk1 rx_clk2 rx_clk3 tx_clk pclk}
 set clock_port_buffer BUFx4_ASAP7_75t_L
-# The core_clk trunk runs at double width and spacing on M6, with M7 drops,
-# for this many levels below the test clock mux.
+# The core_clk port net and the nets this many cells below it keep to M6 and
+# M7 under a rule of double width and spacing. The layers have no wire of
+# double width, so the router writes these nets at default width and spacing
+# (in the released top the four nets up to the tree's first buffer behind the
+# test clock mux, 4 um of wire). The rule stays, because taking it off would
+# give these nets the tree builder's double spacing and change the layouts
+# that were signed off.
 set trunk_levels 3
 set trunk_layers M6-M7
 
