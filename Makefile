@@ -15,6 +15,7 @@ include flow/eco.mk
 include flow/floorplan_fault.mk
 include model/cases.mk
 include flow/fast.mk
+include flow/gain16.mk
 
 # RTL of each level, from its design description
 design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
