@@ -1,5 +1,7 @@
-# Modes and port budgets of the top, shared by the base layout, the ECO's
-# changed layout and the derivative's layout
+# Modes of the top, shared by the base layout, the ECO's changed layout and
+# the derivative for a taller row
+
+include = ["signoff/brisling_rxic_ports.toml"]
 
 [[mode]]
 name = "func"
@@ -8,11 +10,3 @@ sdc = ["constraints/brisling_rxic.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/brisling_rxic.sdc"]
-
-# In functional mode the scan outputs only have to settle 100 ps before the
-# end of the core_clk period, since the test controller reads them in shift
-# mode alone.
-[[timing.port]]
-name = ["scan_out*"]
-modes = ["func"]
-output_ns = [0.0, 0.1]

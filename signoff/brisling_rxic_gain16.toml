@@ -1,0 +1,24 @@
+# Brisling-RXIC top level (brisling_rxic) of the derivative with 16 PA gain
+# states: the RTL with the patches in eco/ and gain16/ applied to a copy
+
+include = ["signoff/brisling_rxic_gain16.limits.toml", "signoff/brisling_rxic_ports.toml", "signoff/brisling_rxic_shared.toml"]
+design = "build/gain16/design.json"
+# The top's drc and lvs read the partitions' layout too, so its tools get twice the time.
+patience = 2
+
+[files]
+synth = "build/gain16/synth_top/brisling_rxic.v"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/brisling_rxic_gain16.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/brisling_rxic_gain16.sdc"]
+
+# The weight banks are the deeper macro, with our own model like the
+# released one.
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["build/gain16/src/rtl/macros/fakeregfile_128x64.sv"]

@@ -1,0 +1,21 @@
+# Brisling-RXIC chain partition (brx_chain) of the derivative with 16 PA gain
+# states: the RTL with the patches in eco/ and gain16/ applied to a copy
+
+include = ["signoff/brx_chain_gain16.limits.toml", "signoff/brx_chain_ports.toml", "signoff/brx_chain_shared.toml"]
+design = "build/gain16/brx_chain.json"
+
+[files]
+synth = "build/gain16/synth_chain/brx_chain.v"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/brx_chain_gain16.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/brx_chain_gain16.sdc"]
+
+# The bench runs the whole block, whose weight banks are the deeper macro.
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["build/gain16/src/rtl/macros/fakeregfile_128x64.sv"]
