@@ -253,5 +253,5 @@ meet section is the delivered block's.
 After the core reset the top clears all 128 words of every weight bank, which
 takes 128 core cycles instead of 64. A register access that arrives during
 the clear waits with ``apb_pready`` low and completes when the clear has
-ended, as on the delivered block, so the first access may complete about
-65 ns later than there.
+ended, as on the delivered block, so the first access may complete up to
+about 65 ns later than there.

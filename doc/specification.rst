@@ -866,14 +866,19 @@ Bank clear and register access after reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 After the core reset the top writes zero to all 128 addresses of every weight
-macro (128 cycles) before any register access completes, so no chain can be
-enabled before the banks are clear. A register access that arrives during the
-clear is held, with ``apb_pready`` low, and completes when the clear has
-ended, exactly as a released access that arrives during the released clear.
-The register block accepts its first request 136 core edges after the first
-edge out of the core reset (``bank_clear`` below, 64 more than released), so
-an access that software times to the released clear, for example 80 ns after
-the core reset, completes about 65 ns later than on the delivered block.
+macro (128 cycles) before the register block accepts a request, so no chain
+can be enabled before the banks are clear. A register access that arrives
+during the clear is held, with ``apb_pready`` low, and completes when the
+clear has ended, exactly as a released access that arrives during the
+released clear. As released, an ``ID`` read and an access that fails in the
+APB slave complete in the first cycle of the access phase, during the clear
+too. The register block accepts its first request 136 core edges after the
+first edge out of the core reset (``bank_clear`` below, 64 more than
+released). An access that software times to the end of the released clear
+therefore completes about 65 ns (64 core cycles) later than on the delivered
+block, and one that arrives later in the derivative's clear waits less (an
+access issued 80 ns after the core reset reaches the register block at about
+edge 100 and completes about 30 ns later).
 
 Identification
 ~~~~~~~~~~~~~~
