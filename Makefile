@@ -211,7 +211,8 @@ cases:
 # sign-off command on each level in turn, the partition first, and the
 # project's own checks on the parasitics that those runs extracted, for the
 # base top and for the changed one; then the same for the derivative for a
-# taller row, whose top is laid out from the delivered function.
+# taller row, whose top is laid out from the delivered function, for the
+# speed grade and for the derivative with 16 PA gain states.
 # SIGNOFF_FLAGS=--release asks for the release bars as well.
 SIGNOFF_FLAGS ?=
 TALL_CHECKS = CHECKS_DIR=build/checks_tall CHECK_DESIGN=$(ECO_SRC)/design.json \
@@ -229,11 +230,23 @@ FAST_CHECKS = CHECKS_DIR=build/checks_fast CHECK_DESIGN=$(FAST_DESIGN) \
 # top chains, checked with the grade's settings.
 FAST_FLOORPLAN_FAULT = FLOORPLAN_FAULT_LEVEL=top_fast FLOORPLAN_FAULTS="slot:partition_slot/u_chain1 pin:pin_side/res_data1[0] \
   mux:clock_mux_channel/@ size:outline,partition_slot/u_chain0,partition_fit,scan_chain_count"
-.PHONY: signoff signoff-released signoff-tall signoff-fast
+GAIN16_CHECKS = CHECKS_DIR=build/checks_gain16 CHECK_DESIGN=$(GAIN16_DESIGN) CHECK_MACROS="$(SRAM_MASTERS_gain16)" \
+  CHECK_MACRO_MODELS="$(addprefix $(GAIN16_SRC)/rtl/macros/,$(addsuffix .sv,$(SRAM_MASTERS_gain16)))" \
+  CHECK_CHAIN_DEF=build/chain_gain16/final.def CHECK_CHAIN_NETLIST=build/chain_gain16/final.v \
+  CHECK_TOP_DEF=build/top_gain16/final.def CHECK_TOP_NETLIST=build/top_gain16/final.v \
+  CHECK_CHAIN_LEF=$(call chain_abstract,top_gain16)/brx_chain.lef CHECK_TOP_SDC=$(SDC_top_gain16) \
+  CHECK_CHAIN_SPEF=build/signoff/brx_chain_gain16/parasitics/%.spef CHECK_TOP_SPEF=build/signoff/brisling_rxic_gain16/parasitics/%.spef
+# The derivative's floorplan check fails on the same damaged copies of its
+# placed top; the size fault is the released top, with its 64-word banks and
+# its partitions' row, checked with the derivative's settings.
+GAIN16_FLOORPLAN_FAULT = FLOORPLAN_FAULT_LEVEL=top_gain16 FLOORPLAN_FAULTS="slot:partition_slot/u_chain1 pin:pin_side/res_data1[0] \
+  mux:clock_mux_channel/@ size:outline,partition_slot/u_chain0,partition_fit,macro_masters"
+.PHONY: signoff signoff-released signoff-tall signoff-fast signoff-gain16
 signoff:
 	$(MAKE) signoff-released
 	$(MAKE) signoff-tall
 	$(MAKE) signoff-fast
+	$(MAKE) signoff-gain16
 
 signoff-released:
 	$(MAKE) chain-final
@@ -267,3 +280,13 @@ signoff-fast:
 	$(SIGNOFF) run signoff/brisling_rxic_fast.toml $(SIGNOFF_FLAGS)
 	$(MAKE) handoff_fast
 	$(MAKE) -k checks $(FAST_CHECKS)
+
+signoff-gain16:
+	$(MAKE) gain16-src chain_gain16-final build/chain_gain16/check_floorplan.rpt
+	$(SIGNOFF) run signoff/brx_chain_gain16.toml $(SIGNOFF_FLAGS)
+	$(MAKE) chain_gain16-abstract check-view-parasitics_gain16
+	$(MAKE) top_gain16-final build/top_gain16/check_floorplan.rpt
+	$(MAKE) check-floorplan-fault $(GAIN16_FLOORPLAN_FAULT)
+	$(SIGNOFF) run signoff/brisling_rxic_gain16.toml $(SIGNOFF_FLAGS)
+	$(MAKE) handoff_gain16
+	$(MAKE) -k checks $(GAIN16_CHECKS)

@@ -135,6 +135,14 @@ foreach inst $macros {
   }
 }
 verdict macro_count [expr {[llength $macros] == $expected_macros}] "[llength $macros] macros, $expected_macros planned"
+set foreign {}
+foreach inst $macros {
+  set master [[$inst getMaster] getName]
+  if {$master ni $macro_masters && !([info exists partition_master] && $master eq $partition_master)} {
+    lappend foreign "[$inst getName] ($master)"
+  }
+}
+verdict macro_masters [expr {[llength $foreign] == 0}] "masters outside the settings' [list $macro_masters]: [llength $foreign] [lrange $foreign 0 2]"
 
 # partitions in their slots, and the partition's LEF in the plan
 if {[info exists partition_master]} {

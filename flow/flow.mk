@@ -12,16 +12,17 @@ CHAIN_SDC ?= constraints/brx_chain.sdc
 TOP_NETLIST ?= build/synth_top/brisling_rxic.v
 TOP_SDC ?= constraints/brisling_rxic.sdc
 
-# Variants: the released design, its derivative for a taller row and its
-# speed grade at 1,228.8 MHz (integration notes, Derivative for a taller row,
-# Speed grade at 1,228.8 MHz). A level's tag is chain or
+# Variants: the released design, its derivative for a taller row, its
+# speed grade at 1,228.8 MHz and its derivative with 16 PA gain states
+# (integration notes, Derivative for a taller row, Speed grade at 1,228.8 MHz,
+# Derivative with 16 PA gain states). A level's tag is chain or
 # top with the variant's suffix, and the tag selects everything that differs:
 # the settings file, the build folder, the folder of the partition's views
 # that the top reads, the sign-off configuration, the hand-off folder, and
 # the netlist and constraints.
 # A derivative's settings file reads the released one and changes what
 # follows from its outline, so a stage's stamp holds both.
-VARIANT_SUFFIXES := _tall _fast
+VARIANT_SUFFIXES := _tall _fast _gain16
 CHAIN_LEVELS := chain $(addprefix chain,$(VARIANT_SUFFIXES))
 TOP_LEVELS := top $(addprefix top,$(VARIANT_SUFFIXES))
 level_base = $(firstword $(subst _, ,$(1)))
@@ -57,12 +58,24 @@ NETLIST_top_tall = build/eco/synth/brisling_rxic.v
 NETLIST_chain_fast = build/fast/synth_chain/brx_chain.v
 NETLIST_top_fast = build/fast/synth_top/brisling_rxic.v
 
+# the derivative with 16 PA gain states: its own RTL copy with the deeper
+# weight banks, synthesized at the released clocks (flow/gain16.mk)
+NETLIST_chain_gain16 = build/gain16/synth_chain/brx_chain.v
+NETLIST_top_gain16 = build/gain16/synth_top/brisling_rxic.v
+
 SDC_chain = $(CHAIN_SDC)
 SDC_top = $(TOP_SDC)
 SDC_chain_tall = $(CHAIN_SDC)
 SDC_top_tall = $(TOP_SDC)
 SDC_chain_fast = constraints/brx_chain_fast.sdc
 SDC_top_fast = constraints/brisling_rxic_fast.sdc
+SDC_chain_gain16 = constraints/brx_chain_gain16.sdc
+SDC_top_gain16 = constraints/brisling_rxic_gain16.sdc
+
+# SRAM masters of a variant, as its top's settings name them (macro_masters)
+SRAM_MASTERS := fakeram_256x64 fakeregfile_64x64
+SRAM_MASTERS_gain16 := fakeram_256x64 fakeregfile_128x64
+level_srams = $(or $(SRAM_MASTERS$(call level_suffix,$(1))),$(SRAM_MASTERS))
 
 LAYOUT_STAGES := 1_floorplan 2_pins 3_macros 4_pdn 5_scan_swap 6_global_place 7_stitch 8_detail_place \
   9_cts 10_repair 11_shift_repair 12_global_route 13_detail_route 14_eco 15_shift_eco
@@ -127,11 +140,12 @@ $(2)/final.odb: $(2)/stamps/final.sha256
 $(2)/final.def $(2)/final.v: $(2)/final.odb ;
 
 $(2)/stamps/gds.sha256: FORCE $(2)/final.def $(5)
-	$$(call content_stamp,$$@,$$(filter-out FORCE,$$^) flow/merge_gds.py,$(KLAYOUT) | $(PLATFORM_DIR))
+	$$(call content_stamp,$$@,$$(filter-out FORCE,$$^) flow/merge_gds.py,$(KLAYOUT) | $(PLATFORM_DIR) | $(call level_srams,$(1)))
 
 $(2)/final.gds: $(2)/stamps/gds.sha256
 	@mkdir -p $(2)/logs
 	LEVEL=$(call level_base,$(1)) BUILD_DIR=$(2) PLATFORM_DIR=$(PLATFORM_DIR) CHAIN_ABSTRACT=$(call chain_abstract,$(1)) MACRO_GDS="$(5)" \
+	  SRAM_MASTERS="$(call level_srams,$(1))" \
 	  $(KLAYOUT) -zz -r flow/merge_gds.py > $(2)/logs/gds.log 2>&1 || { tail -n 30 $(2)/logs/gds.log; exit 1; }
 endef
 
@@ -194,10 +208,11 @@ $(CHAIN_BUILD)/ci_checks.rpt: $(CHAIN_BUILD)/7_stitch.odb flow/ci_checks.tcl flo
 	$(call run_pnr_line,chain,$(CHAIN_BUILD),flow/ci_checks.tcl,$(CHAIN_NETLIST),$(CHAIN_SDC),SS,ci_checks_shift,SIGNOFF_MODE=shift SCAN_EN_FREE=1)
 	$(call run_pnr_line,chain,$(CHAIN_BUILD),flow/ci_checks.tcl,$(CHAIN_NETLIST),$(CHAIN_SDC),SS,ci_checks_func,SIGNOFF_MODE=func)
 
-.PHONY: chain-abstract chain_tall-abstract chain_fast-abstract layout-checks ci-layout layout-pictures
+.PHONY: chain-abstract chain_tall-abstract chain_fast-abstract chain_gain16-abstract layout-checks ci-layout layout-pictures
 chain-abstract: $(call chain_view_gate,chain)
 chain_tall-abstract: $(call chain_view_gate,chain_tall)
 chain_fast-abstract: $(call chain_view_gate,chain_fast)
+chain_gain16-abstract: $(call chain_view_gate,chain_gain16)
 layout-checks: $(CHAIN_BUILD)/check_floorplan.rpt $(TOP_BUILD)/check_floorplan.rpt
 ci-layout: $(CHAIN_BUILD)/ci_checks.rpt
 layout-pictures: $(CHAIN_BUILD)/final.png $(TOP_BUILD)/final.png
@@ -228,6 +243,12 @@ runs/brx_chain_fast_routed.png: build/chain_fast/final.png flow/shrink_png.py
 runs/brisling_rxic_fast_routed.png: build/top_fast/final.png flow/shrink_png.py
 	python3 flow/shrink_png.py $< $@ 2
 
+runs/brx_chain_gain16_routed.png: build/chain_gain16/final.png flow/shrink_png.py
+	python3 flow/shrink_png.py $< $@ 3
+
+runs/brisling_rxic_gain16_routed.png: build/top_gain16/final.png flow/shrink_png.py
+	python3 flow/shrink_png.py $< $@ 2
+
 .PHONY: run-pictures
 run-pictures: runs/brx_chain_routed.png runs/brisling_rxic_routed.png runs/brx_chain_tall_routed.png runs/brisling_rxic_tall_routed.png \
-  runs/brx_chain_fast_routed.png runs/brisling_rxic_fast_routed.png
+  runs/brx_chain_fast_routed.png runs/brisling_rxic_fast_routed.png runs/brx_chain_gain16_routed.png runs/brisling_rxic_gain16_routed.png

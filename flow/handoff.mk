@@ -2,8 +2,8 @@
 # parasitics, each view read back once
 
 # Each variant's views go to its own hand-off folder (build/handoff,
-# build/handoff_tall and build/handoff_fast); the partition's keep the name
-# brx_chain in each.
+# build/handoff_tall, build/handoff_fast and build/handoff_gain16); the
+# partition's keep the name brx_chain in each.
 HANDOFF_CHAIN_LAYOUT ?= $(CHAIN_BUILD)
 # The delivered block is the top after its ECO. The derivative's top is laid
 # out from the delivered function, so it has no ECO.
@@ -61,7 +61,7 @@ HANDOFF_HOLD_STAGES := $(wordlist 9,$(words $(LAYOUT_STAGES)),$(LAYOUT_STAGES)) 
 HANDOFF_TOLERANCE_PS := 2
 
 handoff_lefs = $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
-  $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef $(call chain_abstract,$(1))/brx_chain.lef
+  $(foreach macro,$(call level_srams,$(1)),$(PLATFORM_DIR)/lef/$(macro).lef) $(call chain_abstract,$(1))/brx_chain.lef
 HANDOFF_LEFS = $(call handoff_lefs,top)
 
 # $(1) folder, $(2) name of the copy, $(3) file to copy
@@ -210,6 +210,9 @@ $(eval $(call handoff_level,top_tall,brisling_rxic,build/top_tall,build/signoff/
 $(eval $(call handoff_level,chain_fast,brx_chain,build/chain_fast,$(call chain_view_parasitics,chain_fast),$(SDC_chain_fast),$(NETLIST_chain_fast),))
 $(eval $(call handoff_level,top_fast,brisling_rxic,build/top_fast,build/signoff/brisling_rxic_fast/parasitics,$(SDC_top_fast),$(NETLIST_top_fast),\
   $(call chain_abstract,top_fast)/brx_chain_%.lib))
+$(eval $(call handoff_level,chain_gain16,brx_chain,build/chain_gain16,$(call chain_view_parasitics,chain_gain16),$(SDC_chain_gain16),$(NETLIST_chain_gain16),))
+$(eval $(call handoff_level,top_gain16,brisling_rxic,build/top_gain16,build/signoff/brisling_rxic_gain16/parasitics,$(SDC_top_gain16),$(NETLIST_top_gain16),\
+  $(call chain_abstract,top_gain16)/brx_chain_%.lib))
 
 # Every view of each variant's levels with its checksum, once every read-back passed
 # $(1) variant suffix

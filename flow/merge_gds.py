@@ -7,6 +7,9 @@ platform = os.environ["PLATFORM_DIR"]
 build = os.environ["BUILD_DIR"]
 level = os.environ["LEVEL"]
 design = {"chain": "brx_chain", "top": "brisling_rxic"}[level]
+srams = os.environ["SRAM_MASTERS"].split()
+if level == "top" and not srams:
+    raise RuntimeError("merge_gds: SRAM_MASTERS names no macro")
 
 technology = pya.Technology()
 technology.load(os.path.join(platform, "KLayout", "asap7.lyt"))
@@ -18,7 +21,7 @@ lefs = [os.path.join(lef_dir, "asap7_tech_1x_201209.lef")]
 for vt in ("R", "L", "SL"):
     lefs.append(os.path.join(lef_dir, f"asap7sc7p5t_28_{vt}_1x_220121a.lef"))
 if level == "top":
-    lefs += [os.path.join(lef_dir, name + ".lef") for name in ("fakeram_256x64", "fakeregfile_64x64")]
+    lefs += [os.path.join(lef_dir, name + ".lef") for name in srams]
     lefs.append(os.path.abspath(os.path.join(os.environ["CHAIN_ABSTRACT"], "brx_chain.lef")))
 config.lef_files = lefs
 config.read_lef_with_def = False
@@ -43,14 +46,14 @@ if top is None:
     raise RuntimeError(f"merge_gds: no cell {design} in the DEF")
 # The SRAMs have no layout in the kit, so their cells stay empty and are
 # judged as black boxes at their pins.
-for name in ("fakeram_256x64", "fakeregfile_64x64"):
+for name in srams:
     cell = layout.cell(name)
     if cell is not None:
         cell.clear()
 
 empty = sorted(cell.name for cell in layout.each_cell() if cell.cell_index() != top.cell_index() and cell.is_empty())
 print(f"merge_gds: {layout.cells()} cells, empty: {empty}")
-unexpected = [name for name in empty if name not in ("fakeram_256x64", "fakeregfile_64x64")]
+unexpected = [name for name in empty if name not in srams]
 if unexpected:
     raise RuntimeError(f"merge_gds: cells without layout: {unexpected}")
 

@@ -15,6 +15,7 @@ CHECK_CHAIN_SPEF ?= build/chain/final_%.spef
 CHECK_TOP_SPEF ?= build/top/final_%.spef
 CHECK_CHAIN_LEF ?= build/handoff/brx_chain/brx_chain.lef
 CHECK_TOP_SDC ?= constraints/brisling_rxic.sdc
+CHECK_MACROS ?= fakeram_256x64 fakeregfile_64x64
 
 # limits, from the Targets of the Brisling-RXIC specification
 PARTITION_SKEW_PS := 80
@@ -32,12 +33,12 @@ UTILIZATION_TOLERANCE_PCT := 4
 
 KIT_LEF_DIR = $(PLATFORM_DIR)/lef
 CHECK_LEFS = $(foreach vt,R L SL,$(KIT_LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
-  $(KIT_LEF_DIR)/fakeram_256x64.lef $(KIT_LEF_DIR)/fakeregfile_64x64.lef $(CHECK_CHAIN_LEF)
+  $(foreach macro,$(CHECK_MACROS),$(KIT_LEF_DIR)/$(macro).lef) $(CHECK_CHAIN_LEF)
 CHECK_CELL_LEFS = $(foreach vt,R L SL,$(KIT_LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 
 flat_settings = PLATFORM_DIR=$(PLATFORM_DIR) CORNER=$(1) TOP_NETLIST=$(CHECK_TOP_NETLIST) CHAIN_NETLIST=$(CHECK_CHAIN_NETLIST) \
   TOP_SPEF=$(subst %,$(1),$(CHECK_TOP_SPEF)) CHAIN_SPEF=$(subst %,$(1),$(CHECK_CHAIN_SPEF)) \
-  TOP_SDC_FILE=$(CHECK_TOP_SDC)
+  TOP_SDC_FILE=$(CHECK_TOP_SDC) CHECK_MACROS="$(CHECK_MACROS)"
 
 .PHONY: power-breakdown checks check-flat-timing check-clock check-clock-gating check-hold-buffers check-slvt check-utilization check-scan check-reset
 checks: check-flat-timing check-clock check-clock-gating check-hold-buffers check-slvt check-utilization check-scan check-reset
@@ -150,7 +151,7 @@ check-scan: $(CHECK_CELL_MODELS)
 # The RTL's clock gates are kit cells, so the RTL run reads the cell models too.
 CHECK_DESIGN ?= design.json
 CHECK_RTL = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(CHECK_DESIGN))
-CHECK_MACRO_MODELS := rtl/macros/fakeram_256x64.sv rtl/macros/fakeregfile_64x64.sv
+CHECK_MACRO_MODELS ?= rtl/macros/fakeram_256x64.sv rtl/macros/fakeregfile_64x64.sv
 
 # the ID that the RTL under check declares
 CHECK_ID = $(shell sed -n "s/.*ID_VALUE = 32'h\([0-9A-Fa-f_]*\);.*/\1/p" $(filter %/brx_apb_slave.sv,$(CHECK_RTL)) | tr -d _)

@@ -21,6 +21,7 @@ set chain_netlist [require_input CHAIN_NETLIST file]
 set top_spef [require_input TOP_SPEF file]
 set chain_spef [require_input CHAIN_SPEF file]
 set top_sdc [require_input TOP_SDC_FILE file]
+set macro_masters [require_input CHECK_MACROS]
 set partition_master brx_chain
 set_thread_count [require_input CHECK_THREADS]
 
@@ -42,7 +43,9 @@ foreach vt {RVT LVT SLVT} {
   }
 }
 # The SRAMs have a typical view only, which serves every corner.
-lappend liberty $lib_dir/fakeram_256x64.lib $lib_dir/fakeregfile_64x64.lib
+foreach macro $macro_masters {
+  lappend liberty $lib_dir/$macro.lib
+}
 foreach file $liberty {
   read_liberty $file
 }

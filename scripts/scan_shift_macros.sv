@@ -26,3 +26,17 @@ module fakeregfile_64x64 (
 );
   assign rdata_out = '0;
 endmodule
+
+module fakeregfile_128x64 (
+  input  logic        rclk,
+  input  logic        ren_in,
+  input  logic [6:0]  raddr_in,
+  output logic [63:0] rdata_out,
+  input  logic        wclk,
+  input  logic        wen_in,
+  input  logic [6:0]  waddr_in,
+  input  logic [63:0] wdata_in,
+  input  logic [63:0] wmask_in
+);
+  assign rdata_out = '0;
+endmodule

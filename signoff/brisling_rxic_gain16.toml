@@ -8,6 +8,8 @@ patience = 2
 
 [files]
 synth = "build/gain16/synth_top/brisling_rxic.v"
+def = "build/top_gain16/final.def"
+gds = "build/top_gain16/final.gds"
 
 [[mode]]
 name = "func"
@@ -22,3 +24,11 @@ sdc = ["constraints/brisling_rxic_gain16.sdc"]
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["build/gain16/src/rtl/macros/fakeregfile_128x64.sv"]
+
+# The hardened partition, placed four times, with its hand-off views: each
+# Liberty view holds the arcs of both modes, on sign-off's parasitics.
+[[macro]]
+name = "brx_chain"
+lef = "build/handoff_gain16/brx_chain/brx_chain.lef"
+gds = "build/chain_gain16/final.gds"
+lib = { slow = "build/handoff_gain16/brx_chain/brx_chain_SS.lib", typical = "build/handoff_gain16/brx_chain/brx_chain_TT.lib", fast = "build/handoff_gain16/brx_chain/brx_chain_FF.lib" }

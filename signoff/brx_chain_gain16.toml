@@ -6,6 +6,8 @@ design = "build/gain16/brx_chain.json"
 
 [files]
 synth = "build/gain16/synth_chain/brx_chain.v"
+def = "build/chain_gain16/final.def"
+gds = "build/chain_gain16/final.gds"
 
 [[mode]]
 name = "func"
