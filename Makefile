@@ -107,13 +107,15 @@ early-top: $(SYNTH_TOP)/brisling_rxic.v
 # The steps run in lanes side by side. A lane's steps run in turn, and no two
 # lanes build the same file: what several lanes read is built first.
 CI_CHAIN_STAGE := $(CHAIN_BUILD)/7_stitch
-CI_FIRST := $(SYNTH_CHAIN)/brx_chain.v eco-src fast-src
+CI_FIRST := $(SYNTH_CHAIN)/brx_chain.v eco-src fast-src gain16-src
 CI_LANES := \
   layout:ci-layout,layout-checks,ci-early,ci-equiv \
   released:bench-chain,bench-top,mutants-chain,mutants-top \
   delivered:bench-eco,ci-early-tall \
   grade_cases:compare-cases,compare-cases-fault,bench-fast-chain,bench-fast-top \
-  grade:mutants-fast-chain,mutants-fast-top,ci-early-fast
+  grade:mutants-fast-chain,mutants-fast-top,ci-early-fast \
+  gain16_cases:compare-cases-gain16,compare-cases-gain16-fault,bench-gain16-chain,bench-gain16-top,mutants-gain16-chain \
+  gain16:ci-early-gain16,mutants-gain16-top
 CI_STEPS := $(foreach lane,$(CI_LANES),$(subst $(comma), ,$(word 2,$(subst :, ,$(lane)))))
 CI_LOGS := build/ci
 .PHONY: test ci-bench $(CI_STEPS)
@@ -175,6 +177,25 @@ mutants-fast-top:
 ci-early-fast: $(FAST_SYNTH)/synth_chain/brx_chain.v $(FAST_SYNTH)/synth_top/brisling_rxic.v
 	$(SIGNOFF) run signoff/brx_chain_fast.toml --early $(FAST_SYNTH)/synth_chain/brx_chain.v
 	$(SIGNOFF) run signoff/brisling_rxic_fast.toml --early $(FAST_SYNTH)/synth_top/brisling_rxic.v
+
+# the derivative with 16 PA gain states: the patched copy's bench, mutants
+# and coverage on both levels, and both levels judged on their synthesized
+# netlists, as for the speed grade
+bench-gain16-chain:
+	$(SIGNOFF) run signoff/brx_chain_gain16.toml --only lock,design,bench --out build/signoff/ci_bench_gain16_chain
+
+bench-gain16-top:
+	$(SIGNOFF) run signoff/brisling_rxic_gain16.toml --only lock,design,bench --out build/signoff/ci_bench_gain16_top
+
+mutants-gain16-chain:
+	$(SIGNOFF) run signoff/brx_chain_gain16.toml --only coverage,mutants --out build/signoff/ci_mutants_gain16_chain
+
+mutants-gain16-top:
+	$(SIGNOFF) run signoff/brisling_rxic_gain16.toml --only coverage,mutants --out build/signoff/ci_mutants_gain16_top
+
+ci-early-gain16: $(GAIN16_DIR)/synth_chain/brx_chain.v $(GAIN16_DIR)/synth_top/brisling_rxic.v
+	$(SIGNOFF) run signoff/brx_chain_gain16.toml --early $(GAIN16_DIR)/synth_chain/brx_chain.v
+	$(SIGNOFF) run signoff/brisling_rxic_gain16.toml --early $(GAIN16_DIR)/synth_top/brisling_rxic.v
 
 ci-equiv: $(CI_CHAIN_STAGE).v
 	$(MAKE) equiv-chain EQUIV_NETLIST=$(CI_CHAIN_STAGE).v EQUIV_SCAN=1
