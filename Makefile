@@ -256,7 +256,8 @@ GAIN16_CHECKS = CHECKS_DIR=build/checks_gain16 CHECK_DESIGN=$(GAIN16_DESIGN) CHE
   CHECK_CHAIN_DEF=build/chain_gain16/final.def CHECK_CHAIN_NETLIST=build/chain_gain16/final.v \
   CHECK_TOP_DEF=build/top_gain16/final.def CHECK_TOP_NETLIST=build/top_gain16/final.v \
   CHECK_CHAIN_LEF=$(call chain_abstract,top_gain16)/brx_chain.lef CHECK_TOP_SDC=$(SDC_top_gain16) \
-  CHECK_CHAIN_SPEF=build/signoff/brx_chain_gain16/parasitics/%.spef CHECK_TOP_SPEF=build/signoff/brisling_rxic_gain16/parasitics/%.spef
+  CHECK_CHAIN_SPEF=build/signoff/brx_chain_gain16/parasitics/%.spef CHECK_TOP_SPEF=build/signoff/brisling_rxic_gain16/parasitics/%.spef \
+  CHECK_SCAN_DEFINES="-DSCAN_GAIN_BITS=4 -DSCAN_WEIGHT_ADDRESS_BITS=7"
 # The derivative's floorplan check fails on the same damaged copies of its
 # placed top; the size fault is the released top, with its 64-word banks and
 # its partitions' row, checked with the derivative's settings.

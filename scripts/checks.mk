@@ -16,6 +16,8 @@ CHECK_TOP_SPEF ?= build/top/final_%.spef
 CHECK_CHAIN_LEF ?= build/handoff/brx_chain/brx_chain.lef
 CHECK_TOP_SDC ?= constraints/brisling_rxic.sdc
 CHECK_MACROS ?= fakeram_256x64 fakeregfile_64x64
+# the partition's port widths in the scan shift testbench, where a variant's differ
+CHECK_SCAN_DEFINES ?=
 
 # limits, from the Targets of the Brisling-RXIC specification
 PARTITION_SKEW_PS := 80
@@ -133,7 +135,7 @@ check-scan: $(CHECK_CELL_MODELS)
 	tail -n 1 $(CHECKS_DIR)/scan/brisling_rxic_chains.txt
 	@rm -f $(CHECKS_DIR)/scan/*.trace
 	$(call run_check_simulation,$(CHECK_CELL_MODELS) $(CHECK_CHAIN_NETLIST) scripts/scan_shift_tb.sv,scan_shift_tb,\
-	  -DSCAN_PARTITION -DSCAN_CHAINS=$(call chain_count,$(CHECKS_DIR)/scan/brx_chain.json) \
+	  -DSCAN_PARTITION -DSCAN_CHAINS=$(call chain_count,$(CHECKS_DIR)/scan/brx_chain.json) $(CHECK_SCAN_DEFINES) \
 	  +trace=$(CHECKS_DIR)/scan/brx_chain.trace,$(CHECKS_DIR)/scan/brx_chain_shift.log)
 	python3 scripts/scan_shift_check.py --chains $(CHECKS_DIR)/scan/brx_chain.json \
 	  --trace $(CHECKS_DIR)/scan/brx_chain.trace --limit $(SCAN_CHAIN_LIMIT) > $(CHECKS_DIR)/scan/brx_chain_shift.txt \

@@ -1,6 +1,14 @@
 // Scan shift through every chain of a final netlist
 `timescale 1ns/1ps
 
+// partition port widths: the released gain state and weight address
+`ifndef SCAN_GAIN_BITS
+`define SCAN_GAIN_BITS 3
+`endif
+`ifndef SCAN_WEIGHT_ADDRESS_BITS
+`define SCAN_WEIGHT_ADDRESS_BITS 6
+`endif
+
 module scan_shift_tb;
 
   localparam int CHAINS = `SCAN_CHAINS;
@@ -31,9 +39,9 @@ module scan_shift_tb;
   logic cfg_we = 1'b0;
   logic [3:0] cfg_addr = '0;
   logic [31:0] cfg_wdata = '0;
-  logic [2:0] gain = '0;
+  logic [`SCAN_GAIN_BITS-1:0] gain = '0;
   wire sts_under, sts_over, sts_enabled, sts_drained;
-  wire [11:0] wrd_addr, wwr_addr;
+  wire [2*`SCAN_WEIGHT_ADDRESS_BITS-1:0] wrd_addr, wwr_addr;
   wire [1:0] wrd_en, wwr_en;
   logic [127:0] wrd_data = '0;
   wire [127:0] wwr_data;
