@@ -51,7 +51,11 @@ foreach vt $vt_tags {
   lappend lef_files $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
 foreach macro $macro_masters {
-  lappend lef_files $platform_dir/lef/$macro.lef
+  if {[info exists macro_lef_copies] && [dict exists $macro_lef_copies $macro]} {
+    lappend lef_files [dict get $macro_lef_copies $macro]
+  } else {
+    lappend lef_files $platform_dir/lef/$macro.lef
+  }
 }
 
 proc liberty_files {corner} {

@@ -77,6 +77,19 @@ SRAM_MASTERS := fakeram_256x64 fakeregfile_64x64
 SRAM_MASTERS_gain16 := fakeram_256x64 fakeregfile_128x64
 level_srams = $(or $(SRAM_MASTERS$(call level_suffix,$(1))),$(SRAM_MASTERS))
 
+# The kit's view of fakeregfile_128x64 starts its M4 supply rails 24 nm from
+# the pins on its edge, under M4's end-to-end spacing (40 nm) and its spacing
+# to wide metal (72 nm), so no wire can land on a pin beside a rail, and the
+# router shorted pins to the rails. The layout, the GDS merge and sign-off
+# read a copy whose rails keep the 64x64 view's 96 nm from either edge.
+MACRO_LEF_DIR_gain16 := build/macros_gain16
+MACRO_LEFS_gain16 := $(MACRO_LEF_DIR_gain16)/fakeregfile_128x64.lef
+level_macro_lefs = $(MACRO_LEFS$(call level_suffix,$(1)))
+
+$(MACRO_LEF_DIR_gain16)/fakeregfile_128x64.lef: $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef flow/macro_lef.py
+	@mkdir -p $(@D)
+	python3 flow/macro_lef.py $< $@ --layer M4 --x-min 0.096 --x-max 8.264
+
 LAYOUT_STAGES := 1_floorplan 2_pins 3_macros 4_pdn 5_scan_swap 6_global_place 7_stitch 8_detail_place \
   9_cts 10_repair 11_shift_repair 12_global_route 13_detail_route 14_eco 15_shift_eco
 STAGE_SCRIPTS = floorplan pins $(call level_base,$(1))/macros $(call level_base,$(1))/pdn scan_swap global_place scan_stitch detail_place \
@@ -125,7 +138,7 @@ LAYOUT_INPUTS := none $(LAYOUT_STAGES)
 $(foreach level,$(CHAIN_LEVELS),$(foreach index,$(STAGE_INDEXES),\
   $(eval $(call stage_rule,$(level),$(call level_build,$(level)),$(index),$(NETLIST_$(level)),$(SDC_$(level)),))))
 $(foreach level,$(TOP_LEVELS),$(foreach index,$(STAGE_INDEXES),\
-  $(eval $(call stage_rule,$(level),$(call level_build,$(level)),$(index),$(NETLIST_$(level)),$(SDC_$(level)),$(call chain_view_gate,$(level))))))
+  $(eval $(call stage_rule,$(level),$(call level_build,$(level)),$(index),$(NETLIST_$(level)),$(SDC_$(level)),$(call chain_view_gate,$(level)) $(call level_macro_lefs,$(level))))))
 
 # final views of a level: database, DEF and netlist from the last stage, then GDS
 # $(1) level, $(2) build folder, $(3) netlist, $(4) constraints, $(5) macro GDS besides the kit's,
@@ -139,13 +152,13 @@ $(2)/final.odb: $(2)/stamps/final.sha256
 
 $(2)/final.def $(2)/final.v: $(2)/final.odb ;
 
-$(2)/stamps/gds.sha256: FORCE $(2)/final.def $(5)
+$(2)/stamps/gds.sha256: FORCE $(2)/final.def $(5) $(call level_macro_lefs,$(1))
 	$$(call content_stamp,$$@,$$(filter-out FORCE,$$^) flow/merge_gds.py,$(KLAYOUT) | $(PLATFORM_DIR) | $(call level_srams,$(1)))
 
 $(2)/final.gds: $(2)/stamps/gds.sha256
 	@mkdir -p $(2)/logs
 	LEVEL=$(call level_base,$(1)) BUILD_DIR=$(2) PLATFORM_DIR=$(PLATFORM_DIR) CHAIN_ABSTRACT=$(call chain_abstract,$(1)) MACRO_GDS="$(5)" \
-	  SRAM_MASTERS="$(call level_srams,$(1))" \
+	  SRAM_MASTERS="$(call level_srams,$(1))" $(if $(call level_macro_lefs,$(1)),MACRO_LEFS="$(call level_macro_lefs,$(1))") \
 	  $(KLAYOUT) -zz -r flow/merge_gds.py > $(2)/logs/gds.log 2>&1 || { tail -n 30 $(2)/logs/gds.log; exit 1; }
 endef
 

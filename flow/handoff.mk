@@ -61,7 +61,8 @@ HANDOFF_HOLD_STAGES := $(wordlist 9,$(words $(LAYOUT_STAGES)),$(LAYOUT_STAGES)) 
 HANDOFF_TOLERANCE_PS := 2
 
 handoff_lefs = $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
-  $(foreach macro,$(call level_srams,$(1)),$(PLATFORM_DIR)/lef/$(macro).lef) $(call chain_abstract,$(1))/brx_chain.lef
+  $(foreach macro,$(call level_srams,$(1)),$(or $(filter %/$(macro).lef,$(call level_macro_lefs,$(1))),$(PLATFORM_DIR)/lef/$(macro).lef)) \
+  $(call chain_abstract,$(1))/brx_chain.lef
 HANDOFF_LEFS = $(call handoff_lefs,top)
 
 # $(1) folder, $(2) name of the copy, $(3) file to copy

@@ -21,7 +21,9 @@ lefs = [os.path.join(lef_dir, "asap7_tech_1x_201209.lef")]
 for vt in ("R", "L", "SL"):
     lefs.append(os.path.join(lef_dir, f"asap7sc7p5t_28_{vt}_1x_220121a.lef"))
 if level == "top":
-    lefs += [os.path.join(lef_dir, name + ".lef") for name in srams]
+    # a variant's own copy of a macro's LEF takes the kit's place
+    copies = {os.path.basename(path): os.path.abspath(path) for path in os.environ.get("MACRO_LEFS", "").split()}
+    lefs += [copies.get(name + ".lef", os.path.join(lef_dir, name + ".lef")) for name in srams]
     lefs.append(os.path.abspath(os.path.join(os.environ["CHAIN_ABSTRACT"], "brx_chain.lef")))
 config.lef_files = lefs
 config.read_lef_with_def = False

@@ -20,9 +20,13 @@ name = "shift"
 sdc = ["constraints/brisling_rxic_gain16.sdc"]
 
 # The weight banks are the deeper macro, with our own model like the
-# released one.
+# released one, and the view of it that the layout read: the kit's, with its
+# M4 supply rails held 96 nm from the pin edge as in the 64x64 view, because
+# the kit's rails stand too close to the pins for a wire to land on them
+# (integration notes, Derivative with 16 PA gain states).
 [[macro]]
 name = "fakeregfile_128x64"
+lef = "build/macros_gain16/fakeregfile_128x64.lef"
 model = ["build/gain16/src/rtl/macros/fakeregfile_128x64.sv"]
 
 # The hardened partition, placed four times, with its hand-off views: each

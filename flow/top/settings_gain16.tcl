@@ -7,7 +7,11 @@ source [file join [file dirname [info script]] settings.tcl]
 set config brisling_rxic_gain16
 
 # weight banks of 128 words
+# The banks' view is the copy with its M4 supply rails 96 nm clear of the
+# pin edge, which flow/flow.mk writes from the kit's (the kit's rails stand
+# 24 nm from the pins, closer than M4's spacing rules allow a landing wire).
 set macro_masters {fakeregfile_128x64 fakeram_256x64}
+set macro_lef_copies [dict create fakeregfile_128x64 $repo_dir/build/macros_gain16/fakeregfile_128x64.lef]
 
 # scan chains of the derivative's package
 set derivative_package [read_file $repo_dir/build/gain16/src/rtl/common/brx_pkg.sv]
