@@ -36,3 +36,10 @@ name = "brx_chain"
 lef = "build/handoff_gain16/brx_chain/brx_chain.lef"
 gds = "build/chain_gain16/final.gds"
 lib = { slow = "build/handoff_gain16/brx_chain/brx_chain_SS.lib", typical = "build/handoff_gain16/brx_chain/brx_chain_TT.lib", fast = "build/handoff_gain16/brx_chain/brx_chain_FF.lib" }
+
+# outline at the derivative's RTL freeze: four partitions of 131.274 um at
+# 58% utilization with three 10.098 um channels, the band, the west and east
+# columns (612.036 x 97.74 um, 59,820.4 um2)
+[[goal]]
+figure = "die_area_um2"
+max = 59821

@@ -21,3 +21,12 @@ sdc = ["constraints/brx_chain_gain16.sdc"]
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["build/gain16/src/rtl/macros/fakeregfile_128x64.sv"]
+
+# outline at the derivative's RTL freeze: the core of 2,421 sites by 220 rows
+# (130.734 x 59.4 um) that 58% of the placed cells and taps gives with the
+# released growth to routing, with its 0.27 um margin (131.274 x 59.94 um,
+# 7,868.6 um2); the first full pass routed at 57.79% of it
+# (integration notes, Derivative with 16 PA gain states)
+[[goal]]
+figure = "die_area_um2"
+max = 7869
