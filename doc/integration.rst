@@ -566,6 +566,159 @@ The grade's level tags are ``chain_fast`` and ``top_fast`` (for example
 the grade in turn.
 
 
+Derivative with 16 PA gain states
+---------------------------------
+
+A handset with a finer PA gain ladder needs weights for 16 PA gain states
+instead of 8. The derivative is the delivered block with weight banks of 128
+words (``fakeregfile_128x64``, 8.36 x 33.6 um) and a 4-bit gain state, at the
+released clocks, in the released row (97.74 um tall) and with the same
+neighbours on the same sides. Its function, registers and bank clear are
+given in *Brisling-RXIC specification* and its ports in *Brisling-RXIC
+interface*, each in its section of the same name. Note that the bank clear
+takes 128 core cycles, so a register access that software times to the
+released clear (for example 80 ns after the core reset) completes about 65 ns
+later than on the delivered block.
+
+Outline
+~~~~~~~
+
+The banks stand at y = 1.08 um, upright under their chain with their pin
+edges facing each other, and the register row above them is kept as
+released. The band therefore grows from 112 to 133 rows (35.91 um), and with
+the released 1.89 um above the partitions the partition's die is 222 rows
+(59.94 um) and its core 220 rows (59.4 um), against 243 and 241 rows
+released. The partition holds 6,797 flip-flops against 6,770, so it keeps
+about the released area and grows wider.
+
+The width came from the first scan-inserted placement of the derivative's
+netlist on a trial core of 2,448 sites, where the placed cells and taps took
+4,257.1 um2 (54.2%, spares apart). The released partition's cells grew by
+5.8% from placement to routing in this flow (4,237.4 to 4,483.1 um2), so the
+core needs 4,257.1 x 1.058 / 0.58 / 59.4 = 130.73 um, 2,421 sites
+(130.734 um). After the first full pass the routed cells and taps took
+4,487.7 um2, 57.79% of the core, within the accepted 54 to 62%, so the width
+stands. It is also the outline goal of both levels at the RTL freeze:
+
+=====================================================  ==========
+Part                                                   Width (um)
+=====================================================  ==========
+west column (history SRAM, TX intake, term generator)  32.076
+four partitions of 131.274 um                          525.096
+three channels of 10.098 um                            30.294
+east column (APB, clocks, resets, scan)                24.570
+die                                                    612.036
+=====================================================  ==========
+
+The partition's die is 131.274 x 59.94 um (7,868.6 um2, goal at most
+7,869 um2) and the block's 612.036 x 97.74 um (59,820.4 um2, goal at most
+59,821 um2), on a core of 11,324 sites by 360 rows. The channel is the
+smallest above 10 um that puts the partition pitch on the 108 nm grid (Speed
+grade at 1,228.8 MHz), which gives 141.372 um. The partitions stand
+unrotated at x = 32.076, 173.448, 314.820 and 456.192 um, y = 35.91 um.
+
+Pins, power grid and IR drop
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Pins keep their sides, layers and groups. The lane pins stand north over
+their chain, the other partition pins south on M3 with ``core_clk`` in the
+middle of the south edge, which is 10 um longer than released. The
+partition's M5 VDD pins run from 0.261 to 59.679 um in its LEF, so their
+middle row is 29.97 um above its origin and 65.88 um above the block's. As in
+Derivative for a taller row, the top's M6 offset is then
+(65.88 - 0.27 - 0.288 - 0.096) mod 5.4 = 0.426 um, and the power-grid stage
+measured its nearest VDD strap on that row.
+
+The kit's view of ``fakeregfile_128x64`` starts its M4 supply rails 48 nm
+from the macro's edge, 24 nm from the signal pins on that edge, where the
+64x64 view keeps 96 nm. That is closer than M4's end-to-end spacing (40 nm)
+and its spacing to wide metal (72 nm), so no wire can land on a pin that
+faces a rail. On the kit's view the router left 1,552 markers at the banks'
+pin edges, among them 183 shorts to the rails, and sign-off's LVS found
+three groups of nets shorted to ``VDD`` or ``VSS``. The layout therefore
+reads a copy of the view with every M4 rail held to x = 0.096 to 8.264 um,
+as in the 64x64 view (``flow/macro_lef.py``, written into
+``build/macros_gain16``). The kit has no layout for the macro, so the GDS
+merge and sign-off read the same copy. The pins, sizes, obstructions and
+timing are the kit's. On the copy the router ends with no marker.
+
+The static IR drop is shared as 1.0% in the partition and 2.0% in the top,
+with each 128x64 bank taken at 4.5 mW and the history at 3.0 mW (the band
+draws 39 mW of SRAM power instead of 19 mW). The figures below are from
+sign-off's power and ir checks on the final layouts of the first full pass,
+with the derivative's workload case (run record *Derivative with 16 PA gain
+states*, IR map):
+
+==========  ======  =====  ==================================================
+Level       Drop    Limit  Worst place
+==========  ======  =====  ==================================================
+partition   0.25%   1.0%   a clock leaf buffer mid-core (x = 95.3 um,
+                           y = 26.5 um)
+top         0.61%   2.0%   ``VDD`` pins of bank ``u_wport2.g_slice[1]``
+                           (x = 399.6 um, y = 18.0 um)
+==========  ======  =====  ==================================================
+
+As in release 1.5 the banks' supply pins set the top's worst drop, and the
+deeper banks' current leaves it well inside the top's 2.0% (``VSS`` reads
+0.55% at bank ``u_wport0.g_slice[1]``). The band's grid therefore stays as
+released, with each SRAM's own M6 straps at 4.5 um over the taller macros.
+The derivative's committed cases did not exist yet at this pass, so both
+figures rest on a workload case that its model wrote for the pass, and they
+are to be read again from the whole sign-off.
+
+Clock
+~~~~~
+
+The far partition pin is about 40 um further from the block pin than
+released. The top takes the grade's trunk settings (SLVT clock buffers, no
+root buffer on the ``core_clk`` port net) and the partition keeps the
+released tree settings. The budget at SS is about 400 ps from the block pin
+to the latest partition pin and about 175 ps in the partition, at least
+20 ps under 595 ps flat:
+
+=================================  ==========  ========  ======
+Figure at SS                       First tree  Final     Budget
+=================================  ==========  ========  ======
+latest partition pin (u_chain0)    300.5 ps    287.5 ps  400 ps
+insertion in a partition           190.3 ps    174.8 ps  175 ps
+flat insertion                     about 491   484.6 ps  575 ps
+skew in a partition                            21.8 ps   80 ps
+flat skew                                      52.9 ps   100 ps
+=================================  ==========  ========  ======
+
+The first tree's figures come from the clock tree stage of each level, on
+placement parasitics, so its flat figure is their sum. The final ones are our
+clock check's on sign-off's parasitics of both levels. The partition's tree
+reads about 15 ps more on placement parasitics than once routed and
+extracted, and ends at the budget of 175 ps. At TT the flat insertion is
+379.0 ps and at FF 324.9 ps.
+
+Scan and spare cells
+~~~~~~~~~~~~~~~~~~~~
+
+Scan keeps ``KP`` = 31 and ``KT`` = 27, so the block has 151 chains, stitched
+by placement inside each level. The partition's chains hold 191 to 220 flops
+and the block's 191 to 226, against the limit of 250. The spare cells keep
+their mix and tile plan over the new outline:
+
+=================  =====================  ========  ======  ==========  ===========
+Level              Tiles with a cluster   Clusters  Cells   Area (um2)  Reach (um)
+=================  =====================  ========  ======  ==========  ===========
+``brx_chain``      21                     24        864     103.9       13.6 of 20
+``brisling_rxic``  28                     40        1,440   173.2       25.2 of 30
+=================  =====================  ========  ======  ==========  ===========
+
+Building the derivative
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The level tags are ``chain_gain16`` and ``top_gain16``, with settings in
+``flow/<level>/settings_gain16.tcl``, build folders ``build/chain_gain16`` and
+``build/top_gain16``, views in ``build/handoff_gain16`` and the
+configurations ``brx_chain_gain16`` and ``brisling_rxic_gain16``. The patched
+copy is made in ``build/gain16/src`` (``make gain16-src``) and synthesized
+into ``build/gain16/synth_chain`` and ``build/gain16/synth_top``. ``make
+signoff`` builds and signs off the derivative after the grade.
+
 Clocks
 ------
 

@@ -78,6 +78,11 @@ Run                              Stage reached  WNS       TNS      Hold         
 ``brx_chain`` sign-off 17        GDS, released  +43.8     0        +9.8 shift FF    1         0 / 0    4,559
 ``brisling_rxic`` sign-off 15    GDS, released  +59.7     0        +11.9 func FF    20        0 / 0    4,130
 ``brisling_rxic`` ECO 8          GDS, released  +59.3     0        +11.9 func FF    20        0 / 0    4,130
+``brx_chain_gain16`` placement   detail place   +21.8 SS  0        +8.7             n/a       n/a      4,361
+``brisling_rxic_gain16`` trial   detail place   +47.0 SS  0        +40.3            n/a       n/a      4,175
+``brx_chain_gain16`` sign-off 1  GDS, judged    +47.0     0        +11.7 func FF    3         0 / 0    4,563
+``brisling_rxic_gain16`` run 1   GDS            +51.3     0        +14.8            not kept  1,552    4,397
+``brisling_rxic_gain16`` run 2   GDS, judged    +52.3     0        +6.3 shift FF    11        0 / 0    4,216
 ``brx_chain_tall`` sign-off 4    GDS, released  +31.5     0        +8.9 func FF     0         0 / 0    4,536
 ``brisling_rxic_tall`` run 4     GDS, released  +66.8     0        +11.7 func FF    4         0 / 0    3,726
 ``brx_chain_fast`` sign-off 2    GDS, released  +49.0     0        +11.1 shift FF   0         0 / 0    5,234
@@ -161,6 +166,13 @@ levels and record (see *Clock gating* and *Release 1.0*). From sign-off 9 of
 the partition and 6 of the top on, the top reads the partition's views of
 both modes, written on sign-off's parasitics, and the routed stages are
 extracted as sign-off extracts.
+
+The derivative with 16 PA gain states is in its own record (*Derivative
+with 16 PA gain states*). Run 1 of its top read the kit's view of the 128x64
+bank and ended with 1,552 router markers, run 2 the copy of that view, and
+both of its sign-off runs judged the layout only, since the derivative's
+cases were not yet written. Its pictures are ``brx_chain_gain16_routed.png``
+and ``brisling_rxic_gain16_routed.png``.
 
 Pictures of the routed levels: ``brx_chain_routed.png`` and
 ``brisling_rxic_routed.png`` (``make run-pictures``). Both are drawn from the
