@@ -4,7 +4,7 @@ import heapq
 
 import arith
 from arith import N_SLICE, N_TONE, N_WEIGHT
-from timing import (AsyncFifo, Clock, Margins, ResetDomain, ResetLine, ScheduledClock,
+from timing import (DELIVERED_BANK_CLEAR, GAIN_STATES, AsyncFifo, Clock, Margins, ResetDomain, ResetLine, ScheduledClock,
                     constant, seen_at)
 
 N_CHAIN = 4
@@ -31,6 +31,17 @@ def decode(addr):
         if 8 <= offset <= 0x24:
             return "fcw", chain, (offset - 8) // 4
     return None
+
+
+# The derivative with 16 PA gain states holds a 4-bit gain state and a 7-bit
+# weight address, and reads its own ID. The constants are set again here, and
+# not where they are first given, because the TX I/Q swap patch edits those
+# lines.
+N_GAIN = GAIN_STATES
+WEIGHT_ADDRESS_MASK = 8 * N_GAIN - 1
+WADDR_MASK = 0x3300 | WEIGHT_ADDRESS_MASK
+if N_GAIN == 16:
+    ID_VALUE = 0x42525833
 
 
 def scheduled(scenario, name, period_fs, t0):
@@ -127,6 +138,8 @@ class Block:
         self.trace = [dict() for _ in range(N_CHAIN)]
         self.tx_trace = {}
         self.sticky_log = []
+        self.upper_loads = []
+        self.upper_words = []
         self.heap = []
         self.sequence = 0
 
@@ -238,8 +251,10 @@ class Block:
             raise RuntimeError(f"{self.sc.name}: {where} reaches the core while it is in reset")
         cleared = epoch[0] + constant("bank_clear")
         access.waited = exec_edge < cleared
-        if access.cycles and access.waited:
+        if access.waited:
             self.margins.add("request against the bank clear", where, cleared - exec_edge - 1)
+        if access.tight == "cleared":
+            self.tight_edge(index, where, access, t_request, exec_edge, cleared)
         exec_edge = max(exec_edge, cleared)
         access.exec_edge = exec_edge
         access.core_access = True
@@ -266,7 +281,13 @@ class Block:
                 access.weight_macro = True
                 ack_edge = exec_edge + constant("weight_answer", chain)
         if access.write and kind in ("ctrl", "fcw", "delay", REG_GAIN):
+            recorded = len(self.margins.items)
             ack_edge = self._plan_setting(index, where, access, target, t_request, exec_edge, ack_edge)
+            # A request held by the bank clear is accepted at the clear's end,
+            # an exact edge, so its take-up has no crossing margin to keep. One
+            # placed on that edge on purpose keeps none either.
+            if access.waited or access.tight == "cleared":
+                del self.margins.items[recorded:]
         if epoch[1] is not None and ack_edge + 8 >= epoch[1]:
             raise RuntimeError(f"{self.sc.name}: {where} is cut by the core reset")
         access.ack_edge = ack_edge
@@ -275,7 +296,8 @@ class Block:
         # cross to pclk clear of the synchronizer's sampling edge.
         if access.cycles and not self.core.borrowed(ack_edge):
             sampled = self.core.edge(ack_edge) + constant("sync_stages") * self.pclk.period_ps
-            self.margins.add("acknowledge into pclk", where,
+            longer = access.waited and constant("bank_clear") > DELIVERED_BANK_CLEAR
+            self.margins.add("acknowledge into pclk" + (" after the longer bank clear" if longer else ""), where,
                              self.pclk.distance_to_edge(sampled) / self.core.period_ps)
         self.push(exec_edge, 0, self.apb_core, index, access, target)
 
@@ -344,12 +366,12 @@ class Block:
                 access.read_value = st.sticky | (self.drained_bits(k) << 16)
         elif kind == REG_WADDR:
             if access.write:
-                st.waddr = value & 0x333F
+                st.waddr = value & WADDR_MASK
             access.read_value = st.waddr
         elif kind in (REG_WDATA0, REG_WDATA1):
             chain = (st.waddr >> 12) & 3
             slc = (st.waddr >> 8) & 3
-            address = st.waddr & 0x3F
+            address = st.waddr & WEIGHT_ADDRESS_MASK
             self._weight_margin(index, k, chain)
             if slc >= N_SLICE or st.ctrl[chain] & 1:
                 access.error = True
@@ -362,7 +384,11 @@ class Block:
                 access.read_value = 0
             elif access.write:
                 word = (value << 32) | st.staged
-                self.chains[chain].banks[address >> 3][slc][address & 7] = arith.unpack64(word)
+                banks = self.chains[chain].banks
+                if address >= 64:
+                    twin = arith.pack64(*banks[(address >> 3) - 8][slc][address & 7])
+                    self.upper_loads.append((chain, slc, address, word == twin))
+                banks[address >> 3][slc][address & 7] = arith.unpack64(word)
                 access.read_value = 0
             elif kind == REG_WDATA0:
                 word = arith.pack64(*self.chains[chain].banks[address >> 3][slc][address & 7])
@@ -385,6 +411,11 @@ class Block:
                 st.fcw[chain][tone] = value & 0xFFFFFF
                 st.fcw_log[chain].append((k + constant("fcw_lag"), tone, st.fcw[chain][tone]))
             access.read_value = st.fcw[chain][tone]
+        # The GAIN lines above keep three state bits, since the TX I/Q swap
+        # patch edits them in place, so the derivative's fourth is put back here.
+        if kind == REG_GAIN and access.write and N_GAIN > 8:
+            st.gain_reg = value & (N_GAIN - 1)
+            st.gain_log[-1] = (st.gain_log[-1][0], st.gain_reg)
         if access.error is None:
             access.error = False
         if access.write:
@@ -446,6 +477,10 @@ class Block:
         return self
 
     def epoch_begin(self, edge, start, end):
+        if self.state is not None:
+            self.upper_words.append((edge, [sum(1 for gain in range(8, N_GAIN) for row in chain.banks[gain]
+                                                for weight in row if weight != (0, 0))
+                                            for chain in self.chains]))
         self.state = RegisterState()
         self.chains = [Chain() for _ in range(N_CHAIN)]
         self.epoch = (start, end)

@@ -11,7 +11,8 @@ import time
 def arguments():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("runs", nargs="*", help="runs to rewrite (default: all)")
-    parser.add_argument("--grade", help="released (default) or fast, the speed grade at 1,228.8 MHz")
+    parser.add_argument("--grade", help="released (default), fast (the speed grade at 1,228.8 MHz) or gain16 "
+                        "(the derivative with 16 PA gain states)")
     parser.add_argument("--specification", help="specification with the grade's timing table "
                         "(default: doc/specification.rst beside model/)")
     parser.add_argument("--out", help="folder for the run folders (default: tests/cases, or tests/cases/fast)")
@@ -28,7 +29,7 @@ if ARGS.specification:
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from block import N_CHAIN, Block  # noqa: E402
+from block import N_CHAIN, N_GAIN, Block  # noqa: E402
 import arith  # noqa: E402
 import scenarios  # noqa: E402
 from timing import CORE_PS, GRADE, PIPELINE, SAFE_MARGIN, SECTION, SPECIFICATION  # noqa: E402
@@ -150,16 +151,50 @@ def convergence(case, block):
     return lines
 
 
+def enabled_frames(case, block):
+    """Frames with a lane sample per chain, and how many of them had their chain enabled.
+
+    A run with an extension is also counted from the extension's start.
+    """
+    lines = []
+    starts = [("", None)]
+    if getattr(case, "extension_ns", None) is not None:
+        starts.append((" from the extension", case.extension_ns * 1000))
+    for label, start in starts:
+        counts = []
+        for c in range(N_CHAIN):
+            frames = [enable for record, (_, _, enable) in block.trace[c].items()
+                      if start is None or block.rx_clocks[c].edge(record) >= start]
+            counts.append(f"{sum(frames)}/{len(frames)}")
+        lines.append(f"enabled frames{label} of the frames with a sample, chains 0 to 3: " + ", ".join(counts))
+    return lines
+
+
+def upper_states(block):
+    """Loads of states 8 to 15 must differ from the word of the state eight below, which a dropped
+    WADDR[6] would overwrite, and every bank clear reports the upper words that it cleared."""
+    problems = []
+    if block.upper_loads:
+        same = [load for load in block.upper_loads if load[3]]
+        print(f"  APB loads of states 8 to 15: {len(block.upper_loads)} words, {len(same)} equal to the word "
+              "of the state eight below")
+        problems += [f"chain {c} slice {s} word {address} is loaded with the value of word {address - 64}"
+                     for c, s, address, _ in same[:4]]
+    for edge, counts in block.upper_words if N_GAIN > 8 else []:
+        print(f"  core reset at edge {edge}: words of states 8 to 15 holding a weight, chains 0 to 3: {counts}")
+    return problems
+
+
 def main():
     args = ARGS
     if args.out is None:
         args.out = os.path.join(ROOT, "tests", "cases")
         if GRADE != "released":
             args.out = os.path.join(args.out, GRADE)
-    # The speed grade carries the TX I/Q swap, which only the model with the
-    # patches in eco/ applied knows.
-    if GRADE == "fast" and "txswap" not in scenarios.RUNS:
-        print("the speed grade's cases need the model with the patches in eco/ applied (make cases-fast)")
+    # The speed grade and the derivative carry the TX I/Q swap, which only
+    # the model with the patches in eco/ applied knows.
+    if GRADE != "released" and "txswap" not in scenarios.RUNS:
+        print(f"the cases of grade {GRADE} need the model with the patches in eco/ applied (make cases-{GRADE})")
         print("FAILED")
         sys.exit(1)
     print(f"grade {GRADE}: core_clk {CORE_PS} ps, lanes and TX {8 * CORE_PS} ps, "
@@ -191,10 +226,15 @@ def main():
             print(f"  sticky events (bit, beat) {events[:8]}, write-side drops (lane, beats) {drop_beats}")
         for line in convergence(case, block):
             print("  " + line)
+        for line in enabled_frames(case, block):
+            print("  " + line)
+        problems += upper_states(block)
         if case.enforce:
             smallest.append((low[0] if low else 99, name))
             for margin, kind, where in violations[:10]:
                 print(f"  MARGIN {margin:.2f} < {SAFE_MARGIN}: {kind}, {where}")
+            for margin, kind, where in block.margins.waived():
+                print(f"  waived margin {margin:.2f} < {SAFE_MARGIN}: {kind}, {where}")
             if violations:
                 failed = True
         for index, where, kind, exec_edge, target, clearance, ok in block.tight:

@@ -6,8 +6,10 @@ import random
 import zlib
 
 import arith
-from block import N_CHAIN, REG_GAIN, REG_ID, REG_STATUS, REG_WADDR, REG_WDATA0, REG_WDATA1, Access, Block
-from timing import CORE_PS, GRADE, Clock, SAFE_MARGIN, ScheduledClock, constant
+from block import (N_CHAIN, N_GAIN, REG_GAIN, REG_ID, REG_STATUS, REG_WADDR, REG_WDATA0, REG_WDATA1,
+                   WEIGHT_ADDRESS_MASK, Access, Block)
+from timing import (CORE_PS, DELIVERED_BANK_CLEAR, GRADE, SAFE_MARGIN, Clock, ScheduledClock, constant,
+                    set_constant)
 
 SCAN_PS = 10000
 SCAN_MODE = 7
@@ -244,31 +246,34 @@ class Case:
             t_ns = self.write(t_ns, fcw_reg(c, j), value)
         return self.write(t_ns, ctrl(c), (mu << 8) | enable)
 
-    def weights_touched(self):
-        """Weight addresses per (chain, slice): the gain states written and every loaded word."""
-        gains = {0}
+    def weights_touched(self, first=0, gains=(0,)):
+        """Weight addresses per (chain, slice): the gain states written and every loaded word.
+
+        Only the accesses from index first on count, and gains are the states in use before them.
+        """
+        gains = set(gains)
         waddr = 0
         touched = {(c, s): set() for c in range(N_CHAIN) for s in range(2)}
-        for access in self.apb:
+        for access in self.apb[first:]:
             if not access.write or access.strobe != 0xF:
                 continue
             if access.addr == REG_GAIN:
-                gains.add(access.data & 7)
+                gains.add(access.data & (N_GAIN - 1))
             elif access.addr == REG_WADDR:
                 waddr = access.data
             elif access.addr == REG_WDATA1 and (waddr >> 8) & 3 < 2:
-                touched[((waddr >> 12) & 3, (waddr >> 8) & 3)].add(waddr & 0x3F)
+                touched[((waddr >> 12) & 3, (waddr >> 8) & 3)].add(waddr & WEIGHT_ADDRESS_MASK)
         for addresses in touched.values():
             addresses.update(8 * gain + k for gain in gains for k in range(8))
         return touched
 
-    def finish(self, t_ns, mus, status_mask=0xFFFFFFFF, clear_status=False):
+    def finish(self, t_ns, mus, status_mask=0xFFFFFFFF, clear_status=False, first=0, gains=(0,)):
         """Disable every chain, read back the weights that the run used, then read STATUS."""
-        touched = self.weights_touched()
+        touched = self.weights_touched(first, gains)
         for c in range(N_CHAIN):
             t_ns = self.write(t_ns, ctrl(c), mus[c] << 8)
         t_ns += 400
-        self.readback_start = t_ns
+        self.readback_start = min(t_ns, getattr(self, "readback_start", t_ns))
         for c in range(N_CHAIN):
             for s in range(2):
                 for address in sorted(touched[(c, s)]):
@@ -282,7 +287,27 @@ class Case:
             self.read(t_ns, REG_STATUS, timed=False)
 
     def place(self):
-        """Move timed setting writes by whole pclk periods until every take-up has its margin."""
+        """Move timed setting writes by whole pclk periods until every take-up has its margin.
+
+        The accesses of the first call are placed once, and later calls move
+        only those added since. A derivative whose bank clear is longer than
+        the delivered block's places the first ones with the delivered
+        block's clear, so that they start exactly when they do in its case,
+        and then takes the end of the run from its own clear.
+        """
+        first = getattr(self, "placed", 0)
+        own = constant("bank_clear")
+        if first == 0 and own != DELIVERED_BANK_CLEAR:
+            set_constant("bank_clear", DELIVERED_BANK_CLEAR)
+            try:
+                self.place_from(0)
+            finally:
+                set_constant("bank_clear", own)
+            first = len(self.apb)
+        self.place_from(first)
+        self.placed = len(self.apb)
+
+    def place_from(self, first):
         for _ in range(2000):
             block = Block(self)
             block.schedule_apb()
@@ -294,9 +319,10 @@ class Case:
             # An access placed at zero margin on purpose moves by one pclk
             # period at a time until it reaches the core at its target edge.
             off_target = [item[0] for item in block.tight if not item[-1]]
-            if not bad and not block.conflicts and not off_target:
+            movable = [index for index in bad + block.conflicts + off_target if index >= first]
+            if not movable:
                 break
-            index = min(bad + block.conflicts + off_target)
+            index = min(movable)
             shift = 50 if index in block.conflicts else 7 if index in bad else 10
             if self.apb[index].anchored:
                 raise RuntimeError(f"{self.name}: APB {index} is anchored to a reset and cannot move")
@@ -474,6 +500,8 @@ def run_gain():
         case.write(case.beat_ns(beat), REG_GAIN, gain)
     case.read(case.beat_ns(2700), REG_GAIN)
     case.finish(case.beat_ns(beats + 100), mus)
+    if N_GAIN > 8:
+        extend_gain(case, mus)
     return case
 
 
@@ -575,6 +603,8 @@ def run_registers():
     t = case.read(t, REG_STATUS)
     t = case.read(t, REG_ID)
     case.finish(max(case.beat_ns(beats + 100), t + 1000), [10, 0x1F, 11, 0x1F])
+    if N_GAIN > 8:
+        extend_registers(case)
     return case
 
 
@@ -647,6 +677,8 @@ def run_resets():
         t = case.read(t, delay_reg(c))
     standard_setup(case, t, mus, delays, tones)
     case.finish(case.beat_ns(beats + 100), mus)
+    if N_GAIN > 8:
+        extend_resets(case, mus)
     return case
 
 
@@ -664,7 +696,8 @@ def write_meets_clear(case, release):
     setup = case.pclk.nth_after(release, constant("reset_leave")) - constant("apb_core_check")
     request = case.pclk.edge(setup + constant("apb_request"))
     exec_edge = case.core.synchronized(request, constant("sync_stages"))
-    cleared = case.core.nth_after(release, constant("reset_leave")) + constant("bank_clear")
+    # The delivered block's clear, so that a derivative keeps the delivered release
+    cleared = case.core.nth_after(release, constant("reset_leave")) + DELIVERED_BANK_CLEAR
     acknowledge = case.core.edge(cleared + constant("weight_answer", 0))
     sampled = acknowledge + constant("sync_stages") * case.pclk.period_ps
     return (cleared - exec_edge - 1 >= SAFE_MARGIN
@@ -747,7 +780,7 @@ def run_saturate():
     # than the programming at 200 ns an access (about 17 us), and no chain
     # would adapt. The grade's accesses therefore follow each other at 100 ns.
     # Their order and content stay those of the released case.
-    spacing = 200 if GRADE == "released" else 100
+    spacing = 100 if GRADE == "fast" else 200
 
     def program(t_ns, addr, data):
         case.write(t_ns, addr, data)
@@ -835,3 +868,190 @@ RUNS = {
 }
 
 DRIFT_BEATS = 154000
+
+
+# extensions of the derivative with 16 PA gain states
+
+# They run after the released part of their run has ended, so that the
+# released part stays exactly as it is in the delivered block's case.
+EXTENSION_GAP_NS = 1000
+WALK_ADDRESSES = (0, 1, 2, 4, 8, 16, 32, 64, 127)
+
+
+def released_end(case):
+    """Place the released part of a run and give the time from which its extension may run."""
+    case.place()
+    case.extension_ns = case.end_ns + EXTENSION_GAP_NS
+    return case.extension_ns
+
+
+def beat_after(case, t_ns):
+    return (t_ns * 1000 - case.beat_ps(0)) // (8 * CORE_PS) + 1
+
+
+def grow(case, end_ps):
+    """Add idle lane and TX records up to the given time, as the bench drives them past the last record."""
+    records = max(case.records, case.record_at(case.tx, end_ps) + 16)
+    extra = records - case.records
+    case.records = records
+    case.tx_records += [(0, 0)] * extra
+    for c in range(N_CHAIN):
+        case.rx_valid[c] += [0] * extra
+
+
+def traffic(case, first_beat, last_beat, tx_lead=300):
+    """TX from tx_lead beats before the lanes, so that every chain's history is full when they start."""
+    grow(case, case.beat_ps(last_beat + 100))
+    case.tx_signal(case.record_at(case.tx, case.beat_ps(first_beat - tx_lead)),
+                   case.record_at(case.tx, case.beat_ps(last_beat)))
+    for c in range(N_CHAIN):
+        case.lane_valid(c, case.record_at(case.rx_clocks[c], case.beat_ps(first_beat)),
+                        case.record_at(case.rx_clocks[c], case.beat_ps(last_beat)))
+
+
+def extend_gain(case, mus):
+    """Every chain adapts in states 8 to 15 from weights loaded over APB."""
+    t = released_end(case)
+    first = len(case.apb)
+    rng = case.rng
+
+    # Weights of states 8 to 15 in every bank, at about a quarter of full
+    # scale. One WDATA0 write stages the low half of the eight words of a
+    # state, so that the load and the read-back fit the bench's APB records.
+    def half():
+        return rng.randrange(-(1 << 24), 1 << 24) & 0xFFFFFFFF
+
+    for c in range(N_CHAIN):
+        for s in range(2):
+            for gain in range(8, N_GAIN):
+                for k in range(8):
+                    case.write(t, REG_WADDR, (c << 12) | (s << 8) | (gain << 3) | k, timed=False)
+                    if k == 0:
+                        case.write(t, REG_WDATA0, half(), timed=False)
+                    case.write(t, REG_WDATA1, half(), timed=False)
+    case.place()
+    start = beat_after(case, case.end_ns + EXTENSION_GAP_NS)
+    case.gain_extension_beat = start
+
+    # The chains start in state 4, where the released part left them. Each
+    # write below changes the state while every chain adapts, so the frames
+    # of the old state still have their weight writes in flight. 4 to 12 and
+    # 12 to 4 and back differ in bit 3 alone.
+    t = case.beat_ns(start)
+    for c in range(N_CHAIN):
+        t = case.write(t, ctrl(c), (mus[c] << 8) | 1)
+    sequence = [(150, 12), (400, 8), (650, 9), (900, 13), (1150, 12), (1190, 4), (1230, 12), (1450, 10),
+                (1700, 14), (1950, 11), (2200, 15)]
+    for beat, gain in sequence:
+        case.write(case.beat_ns(start + beat), REG_GAIN, gain)
+    case.read(case.beat_ns(start + 2300), REG_GAIN)
+    traffic(case, start - 20, start + 2600)
+    case.finish(case.beat_ns(start + 2700), mus, first=first, gains=())
+
+
+def extend_registers(case):
+    """Distinct words in every bank, all written before any is read back."""
+    t = released_end(case)
+    rng = case.rng
+
+    # Every word of the bank of chain 3, slice 1, and the walking addresses of
+    # the other banks. A write that lands in another word then shows in the
+    # read-back of that word or of its own.
+    words = [(3, 1, address) for address in range(8 * N_GAIN)]
+    words += [(c, s, address) for c in range(N_CHAIN) for s in range(2) if (c, s) != (3, 1)
+              for address in WALK_ADDRESSES]
+    halves = set()
+    patterns = []
+    while len(patterns) < len(words):
+        low, high = rng.getrandbits(32), rng.getrandbits(32)
+        if low not in halves and high not in halves:
+            halves.update((low, high))
+            patterns.append((low, high))
+    for (c, s, address), (low, high) in zip(words, patterns):
+        case.write(t, REG_WADDR, (c << 12) | (s << 8) | address, timed=False)
+        case.write(t, REG_WDATA0, low, timed=False)
+        case.write(t, REG_WDATA1, high, timed=False)
+    for c, s, address in words:
+        case.write(t, REG_WADDR, (c << 12) | (s << 8) | address, timed=False)
+        case.read(t, REG_WDATA0, timed=False)
+        case.read(t, REG_WDATA1, timed=False)
+
+
+def first_after_clear(case, release):
+    """A pclk setup edge whose request reaches the core exactly at the end of the bank clear after
+    a core release, as a CTRL write to chain 0 just in time for a frame start; None if this
+    release has none."""
+    period = case.core_period_ps
+    k5 = case.core.nth_after(release, constant("reset_leave"))
+    cleared = k5 + constant("bank_clear")
+    if (cleared + constant("ctrl_lag") - k5 - constant("frame_start", 0)) % 8:
+        raise RuntimeError(f"{case.name}: the bank clear does not end just in time for a frame of chain 0")
+    for setup in range(case.pclk.index_after(release), case.pclk.index_after(case.core.edge(cleared))):
+        request = case.pclk.edge(setup + constant("apb_request"))
+        seen = request + constant("sync_stages") * period
+        if case.core.index_after(request + int(constant("sync_stages") * period)) == cleared \
+                and 0.3 <= (case.core.edge(cleared) - seen) / period <= 0.7:
+            return setup
+    return None
+
+
+def extend_resets(case, mus):
+    """A core reset after every bank has weights in words 64 to 127, then the first access after the clear."""
+    t = released_end(case)
+    start = beat_after(case, t) + 300
+    case.reset_extension_beat = start
+
+    # every chain adapts in states 8 to 15 for 100 beats each
+    t = case.beat_ns(start)
+    for c in range(N_CHAIN):
+        t = case.write(t, ctrl(c), (mus[c] << 8) | 1)
+    for n, gain in enumerate(range(8, N_GAIN)):
+        case.write(case.beat_ns(start + 100 * (n + 1)), REG_GAIN, gain)
+
+    # core reset half way between the residual edges of two beats, as in the released part
+    # The fall moves on by a beat where keeping it clear of the other clocks'
+    # edges would take it past the core edge it aims at.
+    reset_beat = start + 100 * (N_GAIN - 8 + 1) + 100
+    between = (constant("pop", 0) + constant("residual") - 2) % 8
+    while True:
+        fall = aligned_fall(case, reset_beat, between, 0, case.core)
+        if case.core.nth_after(fall, constant("reset_enter")) == case.k5 + 8 * reset_beat + between:
+            break
+        reset_beat += 1
+    fall, rise = case.pulse(0, fall, 20000)
+    release = align_release(case, rise)
+    setup = first_after_clear(case, release)
+    while setup is None:
+        release = align_release(case, release + CORE_PS)
+        setup = first_after_clear(case, release)
+    case.resets[-1] = (0, 1, release)
+
+    # The first access after the clear enables chain 0 on the first edge at
+    # which the register block accepts a request. That edge is just in time
+    # for a frame start, so a clear one edge longer enables the chain a frame
+    # later. Its acknowledge crosses into pclk about a cycle from the
+    # sampling edge, so the length of the access is not checked.
+    after_reset = len(case.apb)
+    t = case.pclk.edge(setup) // 1000
+    case.write(t, ctrl(0), (mus[0] << 8) | 1, tight="cleared", anchored=True)
+
+    # Words 64 to 127 of every bank, read while nothing has used them since
+    # the clear. Chain 0 runs in state 0 meanwhile and is disabled for its
+    # own, by a write placed like every other setting.
+    for chains in ((1, 2, 3), (0,)):
+        if chains == (0,):
+            case.place()
+            case.write(case.end_ns + EXTENSION_GAP_NS, ctrl(0), mus[0] << 8)
+        for c in chains:
+            for s in range(2):
+                for address in range(64, 8 * N_GAIN):
+                    case.write(t, REG_WADDR, (c << 12) | (s << 8) | address, timed=False)
+                    case.read(t, REG_WDATA0, timed=False)
+                    case.read(t, REG_WDATA1, timed=False)
+    case.place()
+    end = beat_after(case, case.end_ns)
+    traffic(case, start - 20, end)
+    for c in (1, 2, 3):
+        case.lane_valid(c, case.record_at(case.rx_clocks[c], case.beat_ps(reset_beat + 200)),
+                        case.record_at(case.rx_clocks[c], case.beat_ps(end)), lambda k: 0)
+    case.finish(case.beat_ns(end + 20), mus, first=after_reset, gains=(0,))

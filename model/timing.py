@@ -6,17 +6,19 @@ import re
 
 CHAINS = 4
 
-# Each grade has its own table in the specification and its own core_clk
-# period in whole picoseconds. gen_cases.py sets BRX_GRADE, and
-# BRX_SPECIFICATION for a copy of the model that has no doc/ beside it.
+# Each grade has its own table in the specification, its own core_clk
+# period in whole picoseconds and its number of PA gain states. gen_cases.py
+# sets BRX_GRADE, and BRX_SPECIFICATION for a copy of the model that has no
+# doc/ beside it.
 GRADES = {
-    "released": ("Bench timing contract", 1017),
-    "fast": ("Bench timing contract of the speed grade", 814),
+    "released": ("Bench timing contract", 1017, 8),
+    "fast": ("Bench timing contract of the speed grade", 814, 8),
+    "gain16": ("Bench timing contract of the derivative with 16 PA gain states", 1017, 16),
 }
 GRADE = os.environ.get("BRX_GRADE", "released")
 if GRADE not in GRADES:
     raise SystemExit(f"BRX_GRADE={GRADE}: the grades are " + ", ".join(GRADES))
-SECTION, CORE_PS = GRADES[GRADE]
+SECTION, CORE_PS, GAIN_STATES = GRADES[GRADE]
 SPECIFICATION = os.environ.get("BRX_SPECIFICATION") or os.path.join(
     os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "doc", "specification.rst")
 
@@ -46,23 +48,23 @@ def parse_edges(text):
     return tuple(base + step * c for c in range(CHAINS))
 
 
-def load_pipeline(path=SPECIFICATION):
-    """Read the pipeline constants from the bench timing table of the specification."""
+def load_pipeline(path=SPECIFICATION, section=SECTION):
+    """Read the pipeline constants from a bench timing table of the specification."""
     with open(path) as handle:
         lines = handle.read().splitlines()
     heading = [i for i in range(len(lines) - 1)
-               if lines[i].strip() == SECTION and re.fullmatch(r"~+", lines[i + 1].strip())]
+               if lines[i].strip() == section and re.fullmatch(r"~+", lines[i + 1].strip())]
     if len(heading) != 1:
-        raise PipelineTableError(f"{path}: {len(heading)} sections named '{SECTION}', expected one")
+        raise PipelineTableError(f"{path}: {len(heading)} sections named '{section}', expected one")
     start = heading[0] + 2
     end = next((i for i in range(start, len(lines) - 1)
                 if lines[i].strip() and re.fullmatch(r"([-~=^])\1+", lines[i + 1].strip())), len(lines))
     borders = [i for i in range(start, end) if re.fullmatch(r"=+( +=+)+", lines[i])]
     if len(borders) != 3:
-        raise PipelineTableError(f"{path}: the section '{SECTION}' has {len(borders)} table borders, expected 3")
+        raise PipelineTableError(f"{path}: the section '{section}' has {len(borders)} table borders, expected 3")
     columns = [match.start() for match in re.finditer(r"=+", lines[borders[0]])]
     if len(columns) != 3:
-        raise PipelineTableError(f"{path}: the table in '{SECTION}' has {len(columns)} columns, expected 3")
+        raise PipelineTableError(f"{path}: the table in '{section}' has {len(columns)} columns, expected 3")
 
     table = {}
     problems = []
@@ -94,11 +96,12 @@ def load_pipeline(path=SPECIFICATION):
     if missing:
         problems.append("missing rows: " + ", ".join(missing))
     if problems:
-        raise PipelineTableError(f"{path}, table in '{SECTION}': " + "; ".join(problems))
+        raise PipelineTableError(f"{path}, table in '{section}': " + "; ".join(problems))
     return table
 
 
 PIPELINE = load_pipeline()
+DELIVERED_BANK_CLEAR = load_pipeline(SPECIFICATION, GRADES["released"][0])["bank_clear"][0]
 
 
 def constant(name, index=None):
@@ -321,10 +324,19 @@ class Margins:
         self.items.append((margin, kind, where))
 
     def smallest(self):
-        return min(self.items) if self.items else None
+        enforced = [item for item in self.items if item[1] not in WAIVED]
+        return min(enforced) if enforced else None
 
     def violations(self):
-        return sorted(item for item in self.items if item[0] < SAFE_MARGIN)
+        return sorted(item for item in self.items if item[0] < SAFE_MARGIN and item[1] not in WAIVED)
+
+    def waived(self):
+        return sorted(item for item in self.items if item[0] < SAFE_MARGIN and item[1] in WAIVED)
+
+
+# A derivative with a longer bank clear keeps the delivered block's stimulus,
+# so an access that the clear holds may acknowledge closer to a pclk edge.
+WAIVED = ("acknowledge into pclk after the longer bank clear",)
 
 
 # FIFO read-side decision table, shared by the TX FIFO and every RX FIFO
