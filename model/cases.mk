@@ -1,27 +1,31 @@
-# Testbench cases of the speed grade, and their comparison with the released cases
+# Testbench cases of the speed grade and of the derivative with 16 PA gain
+# states, and their comparison with the released cases
 
-# The grade carries the TX I/Q swap, so its cases come from the model with the
+# Both carry the TX I/Q swap, so their cases come from the model with the
 # patches in eco/ applied to a copy, as in flow/eco.mk. The copy's
 # tests/cases/ are then the released cases of the delivered function, with
-# txswap added and registers changed. The grade's own cases stay out of it.
+# txswap added and registers changed. The grades' own cases stay out of it.
 FAST_CASES_DIR := build/fast_cases
 FAST_CASES_SRC := $(FAST_CASES_DIR)/src
 FAST_CASES_PATCHES := $(sort $(wildcard eco/*.patch))
+CASE_GRADES := fast gain16
 CASE_RUNS := workload gaps drift delays gain load registers resets resetmin saturate scan txswap
 
-.PHONY: fast-cases-src cases-fast
+.PHONY: fast-cases-src $(addprefix cases-,$(CASE_GRADES))
 fast-cases-src:
 	rm -rf $(FAST_CASES_SRC) && mkdir -p $(FAST_CASES_SRC)/tests/cases
 	cp -r rtl tb model design.json $(FAST_CASES_SRC)/
-	for run in tests/cases/*; do [ $$run = tests/cases/fast ] || cp -r $$run $(FAST_CASES_SRC)/tests/cases/; done
+	for run in tests/cases/*; do case " $(CASE_GRADES) " in *" $${run#tests/cases/} "*) ;; \
+	  *) cp -r $$run $(FAST_CASES_SRC)/tests/cases/ ;; esac; done
 	rm -rf $(FAST_CASES_SRC)/model/__pycache__
 	for patch in $(FAST_CASES_PATCHES); do patch -p1 -s --no-backup-if-mismatch -d $(FAST_CASES_SRC) < $$patch || exit 1; done
 
-cases-fast: fast-cases-src
-	rm -rf $(FAST_CASES_DIR)/cases
-	python3 $(FAST_CASES_SRC)/model/gen_cases.py --grade fast --specification doc/specification.rst \
-	  --out $(FAST_CASES_DIR)/cases
-	rm -rf tests/cases/fast && cp -r $(FAST_CASES_DIR)/cases tests/cases/fast
+# make cases-fast, make cases-gain16
+$(addprefix cases-,$(CASE_GRADES)): cases-%: fast-cases-src
+	rm -rf $(FAST_CASES_DIR)/cases_$*
+	python3 $(FAST_CASES_SRC)/model/gen_cases.py --grade $* --specification doc/specification.rst \
+	  --out $(FAST_CASES_DIR)/cases_$*
+	rm -rf tests/cases/$* && cp -r $(FAST_CASES_DIR)/cases_$* tests/cases/$*
 
 # What does not follow the clocks must be equal in the grade's cases and the
 # released ones. The load and resetmin runs start and stop their lanes at
@@ -68,3 +72,4 @@ compare-cases-fault: fast-cases-src
 	done; \
 	if [ $$failed -eq 0 ]; then echo "compare-cases-fault: PASS, every damaged copy failed"; \
 	else echo "compare-cases-fault: FAIL"; exit 1; fi
+
