@@ -73,3 +73,49 @@ compare-cases-fault: fast-cases-src
 	if [ $$failed -eq 0 ]; then echo "compare-cases-fault: PASS, every damaged copy failed"; \
 	else echo "compare-cases-fault: FAIL"; exit 1; fi
 
+# The released part of every derivative case must equal the delivered
+# function's case, but for the differences that the specification names. The
+# gain, registers and resets runs go on after their released part.
+EXTENDED_RUNS := gain registers resets
+COMPARE_GAIN16 = python3 scripts/compare_cases.py --released $(FAST_CASES_SRC)/tests/cases --extended $(EXTENDED_RUNS)
+
+.PHONY: compare-cases-gain16 compare-cases-gain16-fault
+compare-cases-gain16: fast-cases-src
+	$(COMPARE_GAIN16) --derivative tests/cases/gain16 --runs $(CASE_RUNS)
+
+# Every damaged copy of a derivative case must fail the comparison: in the
+# gain case one APB write with other data, one TX sample changed, one
+# residual of the released part changed, a missing lane file, and the
+# delivered case in place of the derivative's; in the registers case the
+# delivered ID and a GAIN read with bit 2 changed instead of bit 3; in the
+# scan case a longer access outside any bank clear.
+GAIN16_FAULT_DIR := $(FAST_CASES_DIR)/fault_gain16
+
+compare-cases-gain16-fault: fast-cases-src
+	@rm -rf $(GAIN16_FAULT_DIR) && failed=0; \
+	for fault in apb_write_data tx_sample residual missing_file delivered_case id_value gain_bit completion; do \
+	  case $$fault in id_value|gain_bit) run=registers ;; completion) run=scan ;; *) run=gain ;; esac; \
+	  copy=$(GAIN16_FAULT_DIR)/$$fault; mkdir -p $$copy && cp -r tests/cases/gain16/$$run $$copy/ || exit 1; \
+	  case $$fault in \
+	    apb_write_data) line=$$(awk 'substr($$0, 9, 1) == "1" { print NR; exit }' $$copy/gain/apb.hex); \
+	      $(call flip_digit,$$copy/gain/apb.hex,$$line,24) ;; \
+	    tx_sample) $(call flip_digit,$$copy/gain/tx.hex,1000,9) ;; \
+	    residual) $(call flip_digit,$$copy/gain/res1.hex,500,8) ;; \
+	    missing_file) rm $$copy/gain/rx3.hex ;; \
+	    delivered_case) rm -rf $$copy/gain && cp -r $(FAST_CASES_SRC)/tests/cases/gain $$copy/ ;; \
+	    id_value) sed -i 's/^\(.\{12\}0f00\)42525833/\142525832/' $$copy/registers/apb.hex ;; \
+	    gain_bit) line=$$(grep -n '^.\{8\}20004f000100000f' $$copy/registers/apb.hex | head -n 1 | cut -d: -f1); \
+	      sed -i "$${line}s/0100000f/0100000b/" $$copy/registers/apb.hex ;; \
+	    completion) line=$$(awk 'NR > 1 && substr($$0, 9, 1) == "2" && substr($$0, 25, 8) != "00000000" { print NR; exit }' \
+	      $$copy/scan/apb.hex); $(call flip_digit,$$copy/scan/apb.hex,$$line,32) ;; \
+	  esac; \
+	  echo "== $$fault"; diff -r tests/cases/gain16/$$run $$copy/$$run | head -n 5; \
+	  if $(COMPARE_GAIN16) --derivative $$copy --runs $$run > $$copy/compare.log 2>&1; then \
+	    echo "passed on a damaged case"; failed=1; \
+	  elif [ "$$(tail -n 1 $$copy/compare.log)" != FAIL ]; then \
+	    echo "ended without FAIL"; failed=1; \
+	  fi; \
+	  grep -v '^derivative cases\|^bank_clear\|^compared over' $$copy/compare.log; \
+	done; \
+	if [ $$failed -eq 0 ]; then echo "compare-cases-gain16-fault: PASS, every damaged copy failed"; \
+	else echo "compare-cases-gain16-fault: FAIL"; exit 1; fi
