@@ -106,15 +106,16 @@ early-top: $(SYNTH_TOP)/brisling_rxic.v
 # continuous integration
 # The steps run in lanes side by side. A lane's steps run in turn, and no two
 # lanes build the same file: what several lanes read is built first.
+# Every case comparison makes the model's copy afresh, so they share a lane.
 CI_CHAIN_STAGE := $(CHAIN_BUILD)/7_stitch
 CI_FIRST := $(SYNTH_CHAIN)/brx_chain.v eco-src fast-src gain16-src
 CI_LANES := \
   layout:ci-layout,layout-checks,ci-early,ci-equiv \
   released:bench-chain,bench-top,mutants-chain,mutants-top \
   delivered:bench-eco,ci-early-tall \
-  grade_cases:compare-cases,compare-cases-fault,bench-fast-chain,bench-fast-top \
+  grade_cases:compare-cases,compare-cases-fault,compare-cases-gain16,compare-cases-gain16-fault,bench-fast-chain,bench-fast-top \
   grade:mutants-fast-chain,mutants-fast-top,ci-early-fast \
-  gain16_cases:compare-cases-gain16,compare-cases-gain16-fault,bench-gain16-chain,bench-gain16-top,mutants-gain16-chain \
+  gain16_cases:bench-gain16-chain,bench-gain16-top,mutants-gain16-chain \
   gain16:ci-early-gain16,mutants-gain16-top
 CI_STEPS := $(foreach lane,$(CI_LANES),$(subst $(comma), ,$(word 2,$(subst :, ,$(lane)))))
 CI_LOGS := build/ci

@@ -860,7 +860,10 @@ state, as released, so a state that is left and taken up again still never
 has a write in flight, and two states that differ only in bit 3 are two
 states like any others. A gain routine that writes bit 3 as zero sees the
 released block: in states 0 to 7 every residual, every weight and every
-register read is the delivered block's.
+register read is the delivered block's for the same register writes taken up
+at the same edges. Only a write that the longer bank clear holds (next
+section) is taken up later, and what follows from it moves with it (a held
+``FCW`` write, for example, starts its tone later).
 
 Bank clear and register access after reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -947,7 +950,7 @@ Constant                Edges    Event
                                  register block accepts a request
 ======================  =======  ===================================================================
 
-A request that the released contract would accept before edge 136 is
-accepted at edge 136 or later, under the rule of the Bench timing contract
-for exec, and completes ``apb_ack`` and ``apb_ready`` later as there; every
-later access keeps the order in which the bench issues them.
+A request that reaches the register block before edge 136 (by the rule of
+the Bench timing contract for exec) is accepted at edge 136 exactly, and
+completes ``apb_ack`` and ``apb_ready`` later as there. Every later access
+keeps the order in which the bench issues them.
