@@ -246,7 +246,8 @@ Address                        Name    Access  Fields
 from the delivered block (32'h4252_5832) before it writes ``GAIN[3]`` or
 ``WADDR[6]``. A gain routine that writes ``GAIN[3]`` and ``WADDR[6]`` as zero
 drives the derivative exactly as the delivered block, except that the first
-register access after a core reset completes later (next paragraph). Every
+register access after a core reset completes later (next paragraph), and a
+setting that it writes is taken up correspondingly later. Every
 other register, field, error rule and outcome of the Order where requests
 meet section is the delivered block's.
 
