@@ -561,3 +561,69 @@ run record *Speed grade at 1,228.8 MHz*.
        widened scan ports are the grade's only port change.
      - Our scan check (at most 250 flops, inside one level) and the scan
        shift simulation on the grade's top
+
+Review of the derivative with 16 PA gain states
+-----------------------------------------------
+
+The derivative with 16 PA gain states (release 1.6) was reviewed from the
+requirements, the plan's section on the derivative, its locked limits and the
+kit's views of the weight macros, with cases worked through against the
+released plan and budgets. Its figures are in the integration notes,
+Derivative with 16 PA gain states, and in the verification plan's section of
+the same name.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 30 21
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - W1
+     - The longer bank clear moves the released scenarios. Clearing 128
+       words takes ``bank_clear`` from 72 to 136 core edges, so an access
+       that reaches the core in edges 72 to 135 after a reset completes
+       later than on the delivered block, and a comparison of the
+       derivative's cases with the delivered ones that allowed only the
+       ``ID``, ``GAIN[3]`` and ``WADDR[6]`` to differ would fail on a correct
+       derivative. The plan gave no outcome for an access during the clear.
+     - function
+     - An access during the clear completes when the clear ends, with
+       ``apb_pready`` low until then, as released. ``bank_clear`` = 136 is a
+       row of the derivative's own timing table beside the released one, the
+       comparison reads each case's clear from its own contract and allows
+       the longer access and what a held setting write changes, and the
+       integration notes give the wait of up to about 65 ns.
+     - The derivative's resets run (the ``WDATA1`` write held by the clear,
+       the ``CTRL`` write that reaches the core at edge 136, words 64 to 127
+       read after the reset), ``make compare-cases-gain16`` in CI and its
+       fault test (eight damaged copies, each failed)
+   * - W2
+     - The SRAM power of the IR analysis ignored the access rate. A 64x64
+       bank read and written every cycle at 2.0 mW is about 1.0 pJ an
+       access, the history at 3.0 mW for five accesses in eight cycles about
+       4.9 pJ. Twice the bits then cost about 2.2 times the energy, about
+       4.4 mW per 128x64 bank, so the band draws about 39 mW, and the top's
+       released worst drop (set by the SRAM pins) scales to about 1.5%.
+     - target
+     - 4.5 mW per ``fakeregfile_128x64`` and 3.0 mW for the history in the
+       locked limits, the 3% shared as 1.0% in the partition and 2.0% in
+       the top, and the band's grid strengthened if the first full pass
+       needs it.
+     - Sign-off ir of ``brx_chain_gain16`` and ``brisling_rxic_gain16``
+   * - W3
+     - No planned case told word w from word w+64 on the APB path. With
+       ``WADDR[6]`` dropped on the APB side of a bank, a write of word 100
+       lands in word 36 and reads back from there, the read of words 64 to
+       127 after a reset returns the zeros of words 0 to 63, and the
+       adapting cases go through the partition's ports, so software that
+       loads state 12 would overwrite state 4 unseen.
+     - function
+     - Distinct words written over APB to all 128 words of one bank and to
+       addresses 0, 1, 2, 4, 8, 16, 32, 64 and 127 of every other bank
+       before any read-back, and every chain adapting in states 8 to 15
+       from loaded weights that differ from those of the state eight below.
+     - The derivative's registers and gain runs, and the mutant draws on the
+       derivative's RTL
