@@ -49,6 +49,22 @@ brisling_rxic_fast,setup_slack_ns,0.044122
 brisling_rxic_fast,synth_cells,15972
 brisling_rxic_fast,timed_endpoints,28219
 brisling_rxic_fast,wire_length_um,504792
+brisling_rxic_gain16,bench_cycles_per_residual,8
+brisling_rxic_gain16,bench_rx_to_residual_cycles,6
+brisling_rxic_gain16,bench_weight_loop_cycles,20
+brisling_rxic_gain16,cell_area_um2,4216.24
+brisling_rxic_gain16,core_area_um2,59437.4
+brisling_rxic_gain16,die_area_um2,59820.4
+brisling_rxic_gain16,excepted_endpoints,398
+brisling_rxic_gain16,exceptions,12
+brisling_rxic_gain16,hold_slack_ns,0.006317
+brisling_rxic_gain16,max_delays_ns,1.01725
+brisling_rxic_gain16,period_ns,1.01725
+brisling_rxic_gain16,power_mw,154.734
+brisling_rxic_gain16,setup_slack_ns,0.05227
+brisling_rxic_gain16,synth_cells,15537
+brisling_rxic_gain16,timed_endpoints,27781
+brisling_rxic_gain16,wire_length_um,449427
 brisling_rxic_tall,bench_cycles_per_residual,8
 brisling_rxic_tall,bench_rx_to_residual_cycles,6
 brisling_rxic_tall,bench_weight_loop_cycles,20
@@ -99,6 +115,22 @@ brx_chain_fast,setup_slack_ns,0.049039
 brx_chain_fast,synth_cells,26494
 brx_chain_fast,timed_endpoints,32062
 brx_chain_fast,wire_length_um,126859
+brx_chain_gain16,bench_cycles_per_residual,8
+brx_chain_gain16,bench_rx_to_residual_cycles,6
+brx_chain_gain16,bench_weight_loop_cycles,20
+brx_chain_gain16,cell_area_um2,4562.65
+brx_chain_gain16,core_area_um2,7765.6
+brx_chain_gain16,die_area_um2,7868.56
+brx_chain_gain16,excepted_endpoints,112
+brx_chain_gain16,exceptions,11
+brx_chain_gain16,hold_slack_ns,0.011673
+brx_chain_gain16,max_delays_ns,1.01725
+brx_chain_gain16,period_ns,1.01725
+brx_chain_gain16,power_mw,14.9182
+brx_chain_gain16,setup_slack_ns,0.046975
+brx_chain_gain16,synth_cells,22635
+brx_chain_gain16,timed_endpoints,27686
+brx_chain_gain16,wire_length_um,119425
 brx_chain_tall,bench_cycles_per_residual,8
 brx_chain_tall,bench_rx_to_residual_cycles,6
 brx_chain_tall,bench_weight_loop_cycles,20
