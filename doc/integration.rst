@@ -662,9 +662,9 @@ As in release 1.5 the banks' supply pins set the top's worst drop, and the
 deeper banks' current leaves it well inside the top's 2.0% (``VSS`` reads
 0.55% at bank ``u_wport0.g_slice[1]``). The band's grid therefore stays as
 released, with each SRAM's own M6 straps at 4.5 um over the taller macros.
-The derivative's committed cases did not exist yet at this pass, so both
-figures rest on a workload case that its model wrote for the pass, and they
-are to be read again from the whole sign-off.
+Both figures were read first on a workload case that the derivative's model
+wrote for the pass, and again by each level's whole sign-off on the
+derivative's cases, with the same result.
 
 Clock
 ~~~~~

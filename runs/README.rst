@@ -83,6 +83,9 @@ Run                              Stage reached  WNS       TNS      Hold         
 ``brx_chain_gain16`` sign-off 1  GDS, judged    +47.0     0        +11.7 func FF    3         0 / 0    4,563
 ``brisling_rxic_gain16`` run 1   GDS            +51.3     0        +14.8            not kept  1,552    4,397
 ``brisling_rxic_gain16`` run 2   GDS, judged    +52.3     0        +6.3 shift FF    11        0 / 0    4,216
+``brx_chain_gain16`` sign-off 2  GDS, judged    +47.0     0        +11.7 func FF    3         0 / 0    4,563
+``brx_chain_gain16`` sign-off 3  GDS, recorded  +47.0     0        +11.7 func FF    3         0 / 0    4,563
+``brisling_rxic_gain16`` run 3   GDS, recorded  +52.3     0        +6.3 shift FF    11        0 / 0    4,216
 ``brx_chain_tall`` sign-off 4    GDS, released  +31.5     0        +8.9 func FF     0         0 / 0    4,536
 ``brisling_rxic_tall`` run 4     GDS, released  +66.8     0        +11.7 func FF    4         0 / 0    3,726
 ``brx_chain_fast`` sign-off 2    GDS, released  +49.0     0        +11.1 shift FF   0         0 / 0    5,234
@@ -169,9 +172,11 @@ extracted as sign-off extracts.
 
 The derivative with 16 PA gain states is in its own record (*Derivative
 with 16 PA gain states*). Run 1 of its top read the kit's view of the 128x64
-bank and ended with 1,552 router markers, run 2 the copy of that view, and
-both of its sign-off runs judged the layout only, since the derivative's
-cases were not yet written. Its pictures are ``brx_chain_gain16_routed.png``
+bank and ended with 1,552 router markers, and run 2 the copy of that view.
+The first sign-off runs judged the layout only, since the derivative's cases
+were not yet written; sign-off 2 of the partition ran on them and failed only
+its record, and sign-off 3 and run 3 are the recorded runs of ``make
+signoff-gain16`` from an empty build folder. Its pictures are ``brx_chain_gain16_routed.png``
 and ``brisling_rxic_gain16_routed.png``.
 
 Pictures of the routed levels: ``brx_chain_routed.png`` and

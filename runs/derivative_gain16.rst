@@ -114,8 +114,10 @@ the workload and their power and ir checks stopped. The figures below come
 from ``signoff run --only power,ir`` on the final layouts (out folders
 ``build/signoff/gain16_layout_chain_ir_provisional`` and
 ``build/signoff/gain16_layout_top_ir_provisional``), with a workload case that
-the derivative's model wrote into ``build/top_gain16/provisional``. They must
-be read again from the whole sign-off once the committed cases exist.
+the derivative's model wrote into ``build/top_gain16/provisional``. The
+recorded whole sign-offs of both levels (below) ran on the committed cases
+and read the same 0.25% and 0.61% (4.29 mV at the same bank pin), and the
+same 14.92 and 9.78 mW.
 
 ==========  ======  =====  ===============================================
 Level       Drop    Limit  Worst node
@@ -162,9 +164,9 @@ hold buffers                                1,888 (3.65%)           2,208 (4.47%
 SLVT                                        2.37%                   4.32%
 utilization, channels                       57.79%                  10.098 um
 scan chains, longest                        31, 220 flops           151, 226 flops
-IR drop (provisional)                       0.25%                   0.61%
+IR drop                                     0.25%                   0.61%
 global-route overflow                       3 tracks                11 tracks (aim 19)
-own-cell power at TT (provisional)          14.92 mW (aim 15.2)     9.78 mW (aim 9.7)
+own-cell power at TT                        14.92 mW (aim 15.2)     9.78 mW (aim 9.7)
 die                                         7,868.6 um2             59,820.4 um2
 ==========================================  ======================  ==========================
 
@@ -198,18 +200,47 @@ total                          14.918     14.717   9.781      9.441
 
 The partition meets its aim of 15.2 mW. The top misses its aim of 9.7 mW by
 0.08 mW: its clock tree spans the wider block on SLVT buffers (+0.21 mW) and
-its repair and hold buffers drive the longer band (+0.14 mW). Both figures
-rest on the provisional workload case above.
+its repair and hold buffers drive the longer band (+0.14 mW).
+
+Sign-off with the cases
+-----------------------
+
+Once the derivative's cases had been written into the working tree, the
+partition's whole sign-off ran again on the same layout (sign-off 2): 27
+checks passed and only record failed, since ``runs/signoff.csv`` held no row
+for the configuration yet.
+
+With the cases committed (commit dfaec28) we ran ``make signoff-gain16
+SIGNOFF_FLAGS=--record`` in the working build from an empty build folder on
+2026-12-25 (07:25 to 08:12 UTC, 46 minutes, exit 0): both derivative levels
+laid out again from synthesis, each signed off whole with ``--record``, the
+partition's views written and read back, the floorplan fault check, the
+hand-off views and our own checks. Every layout figure is the same as in the
+first full pass above, to the last digit printed::
+
+    SIGNOFF PASS brx_chain_gain16: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS brisling_rxic_gain16: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Record is not applicable in a run that writes the record. The rows written
+into ``runs/signoff.csv`` (16 for the partition, 16 for the top) are the
+ones that a later run is held to within 2%. Both levels read setup +47.0 and
++52.3 ps at SS, hold +11.7 ps (func FF) and +6.3 ps (shift FF), power
+14.92 mW and 154.73 mW (own cells 9.78 mW), IR 0.25% and 0.61%, bench 8, 20
+and 6. The partition's mutant draw caught 30 of 30 and 18 of 20, the top's
+28 of 30 and 19 of 20, with lines and branches at 100% and 98.8%/98.7%. The
+floorplan check failed on each of the slot, pin, mux and size faults of the
+derivative's top, and the hand-off read 36 views and constraints back with
+the 4 hold-buffer lines. Our own checks passed as listed under Final
+figures.
 
 Not done or not passed
 ----------------------
 
-- Both whole sign-offs fail design, bench, coverage, mutants, gatesim, power
-  and ir, because ``tests/cases/gain16`` does not exist yet; the top fails
-  levels (the partition's run has not passed) and goals (no bench figures)
-  for the same reason. Neither run was recorded (``--record``), so record
-  fails too.
-- The power and IR figures are provisional, as said above.
+- The first whole sign-offs of both levels failed design, bench, coverage,
+  mutants, gatesim, power and ir, because ``tests/cases/gain16`` did not
+  exist yet; the top also failed levels and goals for that reason.
+- The cases of the second runs were not committed, so no run was recorded
+  then, and record failed at both levels; the recorded run above followed.
 - The released top's SRAM clock report prints ``registers 0.0 lead -424.1``
   for the history SRAM in this top as in the released one. The report
   (``report_sram_clocks`` in ``flow/common.tcl``) looks for flip-flops on the
