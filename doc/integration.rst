@@ -1170,6 +1170,17 @@ What the views assume
 Open items
 ----------
 
+The derivative with 16 PA gain states (Derivative with 16 PA gain states)
+meets every target at both levels and flat; one aim is missed. Its top's own
+cells draw 9.78 mW against the aim of 9.7 mW, in the clock tree of the wider
+block on SLVT buffers and the repair and hold buffers of the longer band
+(run record *Derivative with 16 PA gain states*, Power against release 1.5).
+Its top's hold slack in shift mode at FF is +6.3 ps by sign-off and +2.5 ps
+flat, met but thin. Its banks are laid out on a copy of the kit's
+``fakeregfile_128x64`` view with the M4 rails moved off the pin edge (Pins,
+power grid and IR drop), so a user of the derivative needs a bank view with
+the same rail offset.
+
 The speed grade (Speed grade at 1,228.8 MHz) meets every target at both
 levels and flat; two aims are missed. Its partition draws 21.70 mW against
 the aim of 20.2 mW, and the top's global route overflows by 150 tracks
