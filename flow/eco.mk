@@ -70,12 +70,12 @@ $(ECO_BUILD)/final.odb: $(ECO_BUILD)/stamps/final.sha256
 $(ECO_BUILD)/final.def $(ECO_BUILD)/final.v: $(ECO_BUILD)/final.odb ;
 
 $(ECO_BUILD)/stamps/gds.sha256: FORCE $(ECO_BUILD)/final.def $(CHAIN_BUILD)/final.gds
-	$(call content_stamp,$@,$(filter-out FORCE,$^) flow/merge_gds.py,$(KLAYOUT) | $(PLATFORM_DIR))
+	$(call content_stamp,$@,$(filter-out FORCE,$^) flow/merge_gds.py,$(KLAYOUT) | $(PLATFORM_DIR) | $(call level_srams,top))
 
 $(ECO_BUILD)/final.gds: $(ECO_BUILD)/stamps/gds.sha256
 	@mkdir -p $(ECO_BUILD)/logs
 	LEVEL=top BUILD_DIR=$(ECO_BUILD) PLATFORM_DIR=$(PLATFORM_DIR) CHAIN_ABSTRACT=$(CHAIN_ABSTRACT) MACRO_GDS="$(CHAIN_BUILD)/final.gds" \
-	  $(KLAYOUT) -zz -r flow/merge_gds.py > $(ECO_BUILD)/logs/gds.log 2>&1 || { tail -n 30 $(ECO_BUILD)/logs/gds.log; exit 1; }
+	  SRAM_MASTERS="$(call level_srams,top)" $(KLAYOUT) -zz -r flow/merge_gds.py > $(ECO_BUILD)/logs/gds.log 2>&1 || { tail -n 30 $(ECO_BUILD)/logs/gds.log; exit 1; }
 
 .PHONY: eco-map eco-final
 eco-map: $(ECO_DIR)/edits.tcl
