@@ -367,14 +367,20 @@ def compare_derivative(args):
                 print(f"  {problem}")
         else:
             print(f"{name}: equal over the released part: " + "; ".join(notes))
-    extra = sorted(entry for entry in os.listdir(args.derivative)
-                   if os.path.isdir(os.path.join(args.derivative, entry)) and entry not in args.runs) \
-        if os.path.isdir(args.derivative) else []
-    if extra:
-        print(f"derivative folder holds runs that were not compared: {', '.join(extra)}")
+    if uncompared_runs(args.derivative, args.runs, "derivative"):
         failed = True
     print("FAIL" if failed else "PASS")
     sys.exit(1 if failed else 0)
+
+
+def uncompared_runs(folder, runs, kind):
+    """Prints and returns the run folders under folder that runs does not name."""
+    extra = sorted(entry for entry in os.listdir(folder)
+                   if os.path.isdir(os.path.join(folder, entry)) and entry not in runs) \
+        if os.path.isdir(folder) else []
+    if extra:
+        print(f"{kind} folder holds runs that were not compared: {', '.join(extra)}")
+    return extra
 
 
 def main():
@@ -422,11 +428,7 @@ def main():
         else:
             print(f"{name}: equal, {periods}: " + ", ".join(notes))
 
-    extra = sorted(entry for entry in os.listdir(args.grade)
-                   if os.path.isdir(os.path.join(args.grade, entry)) and entry not in args.runs) \
-        if os.path.isdir(args.grade) else []
-    if extra:
-        print(f"grade folder holds runs that were not compared: {', '.join(extra)}")
+    if uncompared_runs(args.grade, args.runs, "grade"):
         failed = True
     print("FAIL" if failed else "PASS")
     sys.exit(1 if failed else 0)
