@@ -97,6 +97,15 @@ Run                              Stage reached  WNS       TNS      Hold         
 ``brisling_rxic_tall`` run 5     GDS, released  +66.8     0        +11.7 func FF    4         0 / 0    3,726
 ``brx_chain_fast`` sign-off 3    GDS, released  +49.0     0        +11.1 shift FF   0         0 / 0    5,234
 ``brisling_rxic_fast`` run 10    GDS, released  +44.1     0        +14.4 func FF    150       0 / 0    4,219
+``brx_chain`` sign-off 19        GDS, released  +43.8     0        +9.8 shift FF    1         0 / 0    4,559
+``brisling_rxic`` sign-off 17    GDS, released  +59.7     0        +11.9 func FF    20        0 / 0    4,130
+``brisling_rxic`` ECO 10         GDS, released  +59.3     0        +11.9 func FF    20        0 / 0    4,130
+``brx_chain_tall`` sign-off 6    GDS, released  +31.5     0        +8.9 func FF     2         0 / 0    4,536
+``brisling_rxic_tall`` run 6     GDS, released  +66.8     0        +11.7 func FF    4         0 / 0    3,726
+``brx_chain_fast`` sign-off 4    GDS, released  +49.0     0        +11.1 shift FF   2         0 / 0    5,234
+``brisling_rxic_fast`` run 11    GDS, released  +44.1     0        +14.4 func FF    150       0 / 0    4,219
+``brx_chain_gain16`` sign-off 4  GDS, released  +47.0     0        +11.7 func FF    3         0 / 0    4,563
+``brisling_rxic_gain16`` run 4   GDS, released  +52.3     0        +6.3 shift FF    11        0 / 0    4,216
 ===============================  =============  ========  =======  ===============  ========  =======  ========
 
 The sign-off rows give sign-off's figures, the other rows the flow's own on
@@ -147,6 +156,13 @@ extracted or estimated wires. Records:
   empty build folder (rows ``brx_chain`` sign-off 18 to
   ``brisling_rxic_fast`` run 10); the first, of commit 5bdf7b3 with the
   grade's part from commit 3afb33c (sign-off 17 to run 9)
+- *Release 1.6* (``release_1_6.rst``): the release run over all nine
+  configurations (every one SIGNOFF PASS), of commits 72f05fa and 37f19f5
+  in three parts on one build folder (rows ``brx_chain`` sign-off 19 to
+  ``brisling_rxic_gain16`` run 4). Its overflow column is the last global
+  route figure of each level's log in that run; the partitions of the
+  derivative for a taller row and the grade read 2 tracks there, where
+  their earlier rows give 0 on the same layouts
 - *Speed grade at 1,228.8 MHz* (``speed_grade.rst``): the grade's trial
   netlists, its floorplan and first clock tree, the first full pass and its
   closure runs (runs 6 to 8 on the TX FIFO path), and the final figures of

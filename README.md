@@ -36,14 +36,22 @@ steps each one runs are listed in `tools/README.rst`.
 
 ## Status
 
-**Release 1.6, in work.** Release 1.6 adds the derivative with 16 PA gain
-states (`brx_chain_gain16`, `brisling_rxic_gain16`) to the seven released
-configurations. Both derivative levels give SIGNOFF PASS in the working
-build, laid out from an empty build folder by `make signoff-gain16
-SIGNOFF_FLAGS=--record` (2026-12-25, 46 minutes), with every own check, the
-floorplan fault check and every hand-off read-back passing (run record
-*Derivative with 16 PA gain states*). The release run of all nine
-configurations is not yet recorded. `signoff/pending` is empty.
+**Release 1.6, signed off.** The released design (partition, base top and
+changed top), the derivative for a taller row, the speed grade and the
+derivative with 16 PA gain states (`brx_chain_gain16`,
+`brisling_rxic_gain16`) give SIGNOFF PASS in all nine configurations with
+the sign-off command's release bars, the lock and record checks included,
+and every own check, floorplan fault check and hand-off read-back passes on
+the same layouts (run record *Release 1.6*, `runs/release_1_6.rst`). The
+release run started as one `make signoff SIGNOFF_FLAGS=--release` from a
+clean clone of commit 72f05fa with an empty build folder (2026-12-25), but
+went in three parts: it stopped at the changed top's GDS, whose rule did not
+pass the SRAM masters (fixed in commit 37f19f5, `flow/eco.mk` alone); the
+rest ran from there at 37f19f5; and the derivative's part ran once more
+because one gate-level simulation of its partition had timed out while a CI
+run oversubscribed the machine. No single `make signoff` ran from an empty
+folder to its end for this release. The seven released configurations give
+every figure of release 1.5. `signoff/pending` is empty.
 
 Changed since release 1.5 (integration notes, *Derivative with 16 PA gain
 states*):
@@ -209,10 +217,10 @@ The delivered block is the top after its ECO, with the partition of the same
 build; the derivative is `brisling_rxic_tall` with `brx_chain_tall`; the
 speed grade is `brisling_rxic_fast` with `brx_chain_fast`, held to the same
 targets at its own clocks; 16 gain states is `brisling_rxic_gain16` with
-`brx_chain_gain16`. Every figure of the first three is from the release 1.5
-run (run record *Release 1.5*), and those of 16 gain states from the
-recorded runs of `make signoff-gain16` (run record *Derivative with 16 PA
-gain states*). Sign-off's figures are from its runs of each level,
+`brx_chain_gain16`. Every figure is from the release 1.6 run (run record
+*Release 1.6*); the first three equal those of release 1.5, and those of
+16 gain states those of its recorded working-build runs (run record
+*Derivative with 16 PA gain states*). Sign-off's figures are from its runs of each level,
 the own checks from `make checks` on the parasitics of those runs, and the
 bench figures from the sign-off bench of each function.
 
@@ -439,8 +447,8 @@ derivative with 16 PA gain states the same: the comparison of its cases with
 the delivered function's (and its fault test), lock, design, bench,
 coverage and mutants at both levels, and early sign-off of both levels on
 their synthesized netlists. The steps run in lanes side by side, each with
-its own log in `build/ci/` (18 minutes on this machine's 15 cores, local
-run of `.ci/run` with an empty HOME on 2026-12-25).
+its own log in `build/ci/` (18 minutes on this machine's 15 cores alone,
+local run of `.ci/run` with an empty HOME on 2026-12-25).
 
 The project needs the machine's `signoff` command (its sign-off), the
 synthesis, layout, simulation and equivalence tools listed in
