@@ -105,6 +105,14 @@ flat func setup at SS              +46.9 ps             +46.9 ps
 flat insertion, skew at SS         474.4, 53.4 ps       484.6, 52.9 ps
 =================================  ===================  ====================
 
+RTL freeze
+~~~~~~~~~~
+
+The derivative's RTL froze with this first full pass at commit d823fa7, the
+patch in ``gain16/`` as applied after ``eco/``; the patch has not changed
+since, and the outline goals of both levels (7,869 and 59,821 um2) were set
+from this pass.
+
 IR map
 ------
 
