@@ -349,9 +349,9 @@ module brx_chain
 
   assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1 || core_rst_n !== 1'b1) !(wwr_en[0] && wwr_addr[2:0] == 3'd0 && !$past(wwr_en[0], 8)) || ($past(wrd_en[0], 19) && $past(wrd_addr[5:0], 19) == wwr_addr[5:0])) if ($sampled(wwr_en[0]) && $sampled(wwr_addr[2:0]) == 3'd0 && !$past(wwr_en[0], 8)) $display("FIGURE weight_loop_cycles %0d", brx_pkg::WEIGHT_LOOP_EDGES + 1);
 
-  // History strobes come 8 cycles apart; a missing one only makes an inactive
-  // frame, so the check is that none comes early.
-  assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1 || core_rst_n !== 1'b1) frame_start |-> !($past(frame_start, 1) || $past(frame_start, 2) || $past(frame_start, 3) || $past(frame_start, 4) || $past(frame_start, 5) || $past(frame_start, 6) || $past(frame_start, 7))) else $error("brx_chain: history strobe off the frame grid");
+  // Once locked, a history strobe must fall on the frame grid. A missing one
+  // only makes an inactive frame.
+  assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1 || core_rst_n !== 1'b1) u_frame_ctrl.locked && frame_start |-> u_frame_ctrl.slot == u_frame_ctrl.SLOT_TAKE_UP) else $error("brx_chain: history strobe off the frame grid");
 
   assert property (@(posedge core_clk) N_SLICE == 1 || N_SLICE == 2) else $error("brx_chain: references exist for one or two slices only");
 

@@ -4,6 +4,8 @@
 // occupancy it sees through the synchronized write pointer: it refills until it
 // sees four entries, then pops one entry per request, re-centres by discarding
 // when it sees seven or more (over) and drops back to refill when empty (under).
+// The Gray read pointer that the write side sees moves one code per rclk edge,
+// so a discard reaches it over up to four edges.
 module brx_afifo (
   input  logic        wclk,
   input  logic        wrst_n,
@@ -167,12 +169,30 @@ module brx_afifo (
   always_ff @(posedge rclk) begin
     if (hold) begin
       read_bin <= 4'd0;
-      read_gray <= 4'd0;
       refill <= 1'b1;
     end else if (decide) begin
       read_bin <= read_bin_next;
-      read_gray <= bin_to_gray(read_bin_next);
       refill <= (refill && !take) || take_under;
+    end
+  end
+
+  // published read pointer
+  // A discard moves read_bin by three or four entries. The write side samples
+  // read_gray through a plain synchronizer, which is only safe for one bit
+  // change per edge, so read_gray steps one code at each pop and then each
+  // edge until it reaches read_bin. A beat has eight edges, so it catches up
+  // before the next request.
+  logic [3:0] publish_bin;
+  logic [3:0] read_gray_next;
+
+  assign publish_bin = gray_to_bin(read_gray);
+  assign read_gray_next = (publish_bin != read_bin || (decide && take)) ? bin_to_gray(publish_bin + 4'd1) : read_gray;
+
+  always_ff @(posedge rclk) begin
+    if (hold) begin
+      read_gray <= 4'd0;
+    end else begin
+      read_gray <= read_gray_next;
     end
   end
 
@@ -182,12 +202,18 @@ module brx_afifo (
     over <= decide && take_over;
   end
 
-  // rdata holds its value between requests
+  // rdata changes only at a request, so a pop decided just before the read side
+  // enters reset keeps its entry while the chain or term generator uses it
   always_ff @(posedge rclk) begin
-    if (hold) begin
-      rdata <= 33'd0;
-    end else if (decide) begin
-      rdata <= take ? entry[take_index] : 33'd0;
+    if (pop_req) begin
+      rdata <= (decide && take) ? entry[take_index] : 33'd0;
+    end
+  end
+
+  // one Gray bit change per edge out of reset
+  always_ff @(posedge rclk) begin
+    if (!hold) begin
+      assert ($countones(read_gray ^ read_gray_next) <= 1) else $error("brx_afifo: read pointer changes by %0d bits in one edge", $countones(read_gray ^ read_gray_next));
     end
   end
 
