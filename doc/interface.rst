@@ -177,7 +177,9 @@ GAIN write against running chains      each chain takes the new state at a frame
 GAIN write against TX samples          ``TX_SWAP`` applies from one beat's sample on, to both halves at once
 FCW write                              taken up at the next frame start, and the NCO keeps its phase
 DELAY write                            taken up at the next beat, and the fill rule follows the new delay
-STATUS write against a new event       an event in the same cycle as its clear stays set
+STATUS write against a new event       a write whose exec (the core edge that accepts it) is edge X clears, of
+                                       the bits that it writes with 1, those that a read with exec X returns; a
+                                       bit that first shows at X + 1 or later stays set
 APB reset during a handshake           the core finishes or ignores the request, and no setting changes
 core reset during an APB access        the access ends with ``apb_pslverr``
 =====================================  ===========================================================================
