@@ -181,7 +181,10 @@ STATUS write against a new event       a write whose exec (the core edge that ac
                                        the bits that it writes with 1, those that a read with exec X returns; a
                                        bit that first shows at X + 1 or later stays set
 APB reset during a handshake           the core finishes or ignores the request, and no setting changes
-core reset during an APB access        the access ends with ``apb_pslverr``
+core reset during an APB access        an access still waiting for its acknowledge when the ``pclk`` domain enters
+                                       the core reset (``reset_enter``) ends with ``apb_pslverr`` at the next
+                                       ``pclk`` edge; one whose acknowledge the slave has already seen completes
+                                       normally
 =====================================  ===========================================================================
 
 Speed grade at 1,228.8 MHz

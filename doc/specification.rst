@@ -375,9 +375,13 @@ slowest clock that it clears and of ``core_clk``: 40 ns for ``apb_presetn``
 their clocks), 5 ns for ``core_rst_n``. A reset shorter than its minimum is
 not supported.
 
-No port accepts a transfer while the logic behind it is in reset: a lane or TX
-write side in reset writes nothing, and an APB access while the core is in
-reset ends at once with ``apb_pslverr``.
+No port accepts a transfer while the logic behind it is in reset. A lane or TX
+write side in reset writes nothing. An APB access that starts while the
+``pclk`` domain sees the core in reset ends with ``apb_pslverr`` in the first
+cycle of its access phase. An access still waiting for its acknowledge when
+the ``pclk`` domain enters the core reset (``reset_enter``) ends with
+``apb_pslverr`` at the next ``pclk`` edge, and one whose acknowledge the
+slave has already seen completes normally.
 
 Clocks and modes
 ----------------
