@@ -180,7 +180,8 @@ DELAY write                            taken up at the next beat, and the fill r
 STATUS write against a new event       a write whose exec (the core edge that accepts it) is edge X clears, of
                                        the bits that it writes with 1, those that a read with exec X returns; a
                                        bit that first shows at X + 1 or later stays set
-APB reset during a handshake           the core finishes or ignores the request, and no setting changes
+APB reset during a handshake           the core finishes the request (a cut write then takes effect) or ignores
+                                       it, and no other setting changes
 core reset during an APB access        an access still waiting for its acknowledge when the ``pclk`` domain enters
                                        the core reset (``reset_enter``) ends with ``apb_pslverr`` at the next
                                        ``pclk`` edge; one whose acknowledge the slave has already seen completes
