@@ -100,7 +100,9 @@ the ``core_clk`` domain, and every access to one is carried out there through a
 request and acknowledge handshake, with ``apb_pready`` low until it completes.
 An APB reset alone therefore changes no setting. ``ID`` and every access that
 fails on its address or strobes complete in the first cycle of the access
-phase.
+phase. An access whose setup phase starts after ``apb_presetn`` rises but
+before the slave leaves reset (``reset_leave``) waits with ``apb_pready`` low
+and is carried out once the slave is out of reset.
 
 =============================  ======  ======  ===========================================================
 Address                        Name    Access  Fields
