@@ -152,8 +152,10 @@ leaves it as it is.
 Weight access. A write to ``WDATA0`` stages the low half. A write to ``WDATA1``
 commits ``{pwdata, staged low half}`` to the weight at ``WADDR``. A read of
 ``WDATA0`` reads the weight at ``WADDR`` from its macro, returns bits 31:0 and
-holds bits 63:32, which the next read of ``WDATA1`` returns. A weight access
-waits until the chain has drained its last weight write.
+holds bits 63:32. Every read of ``WDATA1`` returns the half held by the last
+``WDATA0`` read (zero after the core reset), and writes and failed accesses
+leave it. A weight access waits until the chain has drained its last weight
+write.
 
 Errors. The access ends with ``apb_pslverr`` and changes nothing when:
 
