@@ -315,8 +315,9 @@ Constant                Edges    Event
 ``apb_request``         2        pclk edge at which the request leaves the APB slave
 ``apb_core_check``      1        pclk edge at which the slave looks at the core reset
 ``apb_ack``             1        core edges from exec to the acknowledge of a register access
-``apb_ready``           2        pclk edges from the synchronized acknowledge to the edge that
-                                 completes the access
+``apb_ready``           2        pclk edges that follow the two synchronizer edges of the acknowledge.
+                                 An access completes at the 4th ``pclk`` edge after the core edge of
+                                 its acknowledge (two synchronizer edges, then ``apb_ready``)
 ``ctrl_settle``         26       core edges from exec to the earliest acknowledge of a CTRL write
 ``ctrl_ack``            6        core edges from the CTRL take-up to its acknowledge, once the chain
                                  reports the new enable
@@ -791,8 +792,9 @@ Constant                Edges    Event
 ``apb_request``         2        pclk edge at which the request leaves the APB slave
 ``apb_core_check``      1        pclk edge at which the slave looks at the core reset
 ``apb_ack``             1        core edges from exec to the acknowledge of a register access
-``apb_ready``           2        pclk edges from the synchronized acknowledge to the edge that
-                                 completes the access
+``apb_ready``           2        pclk edges that follow the two synchronizer edges of the acknowledge.
+                                 An access completes at the 4th ``pclk`` edge after the core edge of
+                                 its acknowledge (two synchronizer edges, then ``apb_ready``)
 ``ctrl_settle``         26       core edges from exec to the earliest acknowledge of a CTRL write
 ``ctrl_ack``            6        core edges from the CTRL take-up to its acknowledge, once the chain
                                  reports the new enable
@@ -937,8 +939,9 @@ Constant                Edges    Event
 ``apb_request``         2        pclk edge at which the request leaves the APB slave
 ``apb_core_check``      1        pclk edge at which the slave looks at the core reset
 ``apb_ack``             1        core edges from exec to the acknowledge of a register access
-``apb_ready``           2        pclk edges from the synchronized acknowledge to the edge that
-                                 completes the access
+``apb_ready``           2        pclk edges that follow the two synchronizer edges of the acknowledge.
+                                 An access completes at the 4th ``pclk`` edge after the core edge of
+                                 its acknowledge (two synchronizer edges, then ``apb_ready``)
 ``ctrl_settle``         26       core edges from exec to the earliest acknowledge of a CTRL write
 ``ctrl_ack``            6        core edges from the CTRL take-up to its acknowledge, once the chain
                                  reports the new enable
