@@ -322,7 +322,9 @@ Constant                Edges    Event
 ``ctrl_ack``            6        core edges from the CTRL take-up to its acknowledge, once the chain
                                  reports the new enable
 ``weight_answer``       14 - 2c  core edges from exec to the acknowledge of a ``WDATA0`` read or a
-                                 ``WDATA1`` write to chain c
+                                 ``WDATA1`` write to chain c. A ``WDATA0`` or ``WDATA1`` access
+                                 refused because its chain is enabled or its slice is at or above
+                                 ``N_SLICE`` is acknowledged ``apb_ack`` after exec
 ``rx_status_lag``       6        core edges from an RX FIFO decision to its bit in ``STATUS``
 ``tx_status_lag``       5        core edges from a TX FIFO decision to its bit in ``STATUS``
 ``enable_status_lag``   5        core edges from an enable take-up to the drained bit that a
@@ -799,7 +801,9 @@ Constant                Edges    Event
 ``ctrl_ack``            6        core edges from the CTRL take-up to its acknowledge, once the chain
                                  reports the new enable
 ``weight_answer``       14 - 2c  core edges from exec to the acknowledge of a ``WDATA0`` read or a
-                                 ``WDATA1`` write to chain c
+                                 ``WDATA1`` write to chain c. A ``WDATA0`` or ``WDATA1`` access
+                                 refused because its chain is enabled or its slice is at or above
+                                 ``N_SLICE`` is acknowledged ``apb_ack`` after exec
 ``rx_status_lag``       6        core edges from an RX FIFO decision to its bit in ``STATUS``
 ``tx_status_lag``       5        core edges from a TX FIFO decision to its bit in ``STATUS``
 ``enable_status_lag``   5        core edges from an enable take-up to the drained bit that a
@@ -946,7 +950,9 @@ Constant                Edges    Event
 ``ctrl_ack``            6        core edges from the CTRL take-up to its acknowledge, once the chain
                                  reports the new enable
 ``weight_answer``       14 - 2c  core edges from exec to the acknowledge of a ``WDATA0`` read or a
-                                 ``WDATA1`` write to chain c
+                                 ``WDATA1`` write to chain c. A ``WDATA0`` or ``WDATA1`` access
+                                 refused because its chain is enabled or its slice is at or above
+                                 ``N_SLICE`` is acknowledged ``apb_ack`` after exec
 ``rx_status_lag``       6        core edges from an RX FIFO decision to its bit in ``STATUS``
 ``tx_status_lag``       5        core edges from a TX FIFO decision to its bit in ``STATUS``
 ``enable_status_lag``   5        core edges from an enable take-up to the drained bit that a
