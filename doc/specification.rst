@@ -107,7 +107,8 @@ The sample of beat ``b`` (popped or zero) goes through the term generator:
 
 The word ``{t3, t2}`` (t3 in bits 63:32) is written to the history SRAM in
 slot 0 of beat ``b + 1`` at address ``(b + 1) mod 256``. The write address of
-beat ``b`` is ``b mod 256`` and counts from the core reset.
+beat ``b`` is ``b mod 256`` and counts from the core reset. There is no sample
+of beat -1, so the word written in beat 0 after a core reset is zero.
 
 Some transmit front ends deliver their samples with I and Q exchanged (a
 spectrally inverted feed). The weights can't undo that, because ``t3`` then
