@@ -211,9 +211,10 @@ updates of frames up to n-3. This is delayed LMS with a delay of two samples:
 
 The forwarding that makes this true keeps, for each of the 8 weight indices of
 a slice, the last written value with its gain state and age in frames. It
-replaces the MAC's read when the gain state matches and the age is 1 or 2. The
-entries are cleared when the chain is disabled or reset, so that weights loaded
-over APB are used as loaded. A frame without an update leaves them as they are.
+replaces the bank's value as the base of the update, not in the MAC, when the
+gain state matches and the age is 1 or 2. The entries are cleared when the
+chain is disabled or reset, so that weights loaded over APB are used as
+loaded. A frame without an update leaves them as they are.
 
 Each chain takes up the gain state at a frame start, and only after it has held
 its current state for three frames or more. The frames are counted from the
