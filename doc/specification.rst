@@ -374,11 +374,11 @@ frames, so the chain keeps its frame grid and gives no residual. While
 ``tx_rst_n`` is asserted the history is written with zero words, which acts as
 a TX pause.
 
-Minimum lengths: every reset must be held low for at least 4 cycles of the
-slowest clock that it clears and of ``core_clk``: 40 ns for ``apb_presetn``
-(4 ``pclk`` cycles), 33 ns for ``rx_rst_n<c>`` and ``tx_rst_n`` (4 cycles of
-their clocks), 5 ns for ``core_rst_n``. A reset shorter than its minimum is
-not supported.
+Minimum lengths are 40 ns for ``apb_presetn`` (4 ``pclk`` cycles), 33 ns for
+``rx_rst_n<c>`` and ``tx_rst_n`` (4 cycles of their clocks) and 5 ns for
+``core_rst_n``. The FIFO write sides, which ``core_rst_n`` also clears, catch
+that short pulse in the asynchronous stages of their synchronizers. A reset
+shorter than its minimum is not supported.
 
 No port accepts a transfer while the logic behind it is in reset. A lane or TX
 write side in reset writes nothing. An APB access that starts while the
@@ -693,9 +693,9 @@ Any crossing between clocks and any asynchronous input is bounded by one
 cycles, which is 153.6 Msps on each chain.
 
 The minimum reset lengths of the Resets section stay as they are (40 ns, 33 ns
-and 5 ns). Each is still longer than four cycles of every clock that the reset
-clears, which in the grade is 26.0 ns for a lane or TX and 3.3 ns for
-``core_clk``.
+and 5 ns). In the grade four cycles are 26.0 ns for a lane or TX clock and
+3.3 ns for ``core_clk``, so each reset still lasts at least four cycles of its
+own clock, and the FIFO write sides catch the short core reset as released.
 
 Weight loop of the grade
 ~~~~~~~~~~~~~~~~~~~~~~~~
