@@ -576,9 +576,9 @@ released clocks, in the released row (97.74 um tall) and with the same
 neighbours on the same sides. Its function, registers and bank clear are
 given in *Brisling-RXIC specification* and its ports in *Brisling-RXIC
 interface*, each in its section of the same name. Note that the bank clear
-takes 128 core cycles, so a register access that software times to the
-released clear (for example 80 ns after the core reset) completes about 65 ns
-later than on the delivered block.
+takes 128 core cycles, so a register access that software times to the end of
+the released clear completes about 65 ns later than on the delivered block,
+and one issued 80 ns after the core reset about 40 ns later.
 
 Outline
 ~~~~~~~

@@ -887,13 +887,13 @@ during the clear is held, with ``apb_pready`` low, and completes when the
 clear has ended, exactly as a released access that arrives during the
 released clear. As released, an ``ID`` read and an access that fails in the
 APB slave complete in the first cycle of the access phase, during the clear
-too. The register block accepts its first request 136 core edges after the
-first edge out of the core reset (``bank_clear`` below, 64 more than
+too. The register block accepts its first request at E(141), 136 core edges
+after the first edge out of the core reset (``bank_clear`` below, 64 more than
 released). An access that software times to the end of the released clear
 therefore completes about 65 ns (64 core cycles) later than on the delivered
 block, and one that arrives later in the derivative's clear waits less (an
 access issued 80 ns after the core reset reaches the register block at about
-edge 100 and completes about 30 ns later).
+edge 100 and completes about 40 ns later than on the delivered block).
 
 Identification
 ~~~~~~~~~~~~~~
@@ -965,7 +965,7 @@ Constant                Edges    Event
                                  register block accepts a request
 ======================  =======  ===================================================================
 
-A request that reaches the register block before edge 136 (by the rule of
-the Bench timing contract for exec) is accepted at edge 136 exactly, and
-completes ``apb_ack`` and ``apb_ready`` later as there. Every later access
-keeps the order in which the bench issues them.
+A request that reaches the register block before the clear ends (by the rule
+of the Bench timing contract for exec) is accepted at E(141), 136 edges after
+the first edge out of reset, and completes ``apb_ack`` and ``apb_ready`` later
+as there. Every later access keeps the order in which the bench issues them.
