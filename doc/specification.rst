@@ -73,12 +73,19 @@ write side writes one entry on every ``tx_clk`` rising edge. The entry holds
 ``tx_valid`` and ``tx_data``, with the data forced to zero when ``tx_valid`` is
 low. The write side sees the read pointer through its own synchronizer, up to
 three pops late, so it stops writing only when it sees 11 or more entries. In
-functional mode the read side's discard keeps the FIFO well below that, and a
-reset puts the write side in reset before it can see the cleared read
-pointer, so the stop never acts. It can act only in scan mode, where every
-side runs on ``scan_clk``, after a discard that the write side has not yet
-seen. A write side that sees 11 or more entries drops the sample of that edge
-and changes no entry.
+functional mode, with the clocks inside the offset that *Brisling-RXIC
+integration notes*, Clocks allows, the read side's discard keeps the FIFO at
+8 entries or fewer, so the stop never acts. It can act only in scan mode,
+where every side runs on ``scan_clk``, after a discard that the write side
+has not yet seen. A write side that sees 11 or more entries drops the sample
+of that edge and changes no entry.
+
+The Gray read pointer that the write side synchronizes changes by at most one
+code per core edge. A pop moves it one code at the decision edge. An overflow
+discard moves the read position by 3 or 4 entries, and the pointer then steps
+one code per core cycle until it reaches that position, within 4 cycles and
+so inside the beat. In reset it returns to zero at once, and the write side
+is in reset too by the time its synchronizer can show it that change.
 
 The read side decides once a beat, in slot 0, with the occupancy ``n`` that it
 sees through its synchronized write pointer:
@@ -97,6 +104,13 @@ The read side starts in refill after any reset that clears it. An entry that
 was written at time ``t`` is seen by a decision registered at edge time ``T``
 when ``t < T - 2 Tcore`` (two synchronizer stages, the decision at the edge
 after the second). Bench clocks never put a write edge exactly on a core edge.
+
+The FIFO's read data changes only at a decision edge, a core edge with the
+pop request high. There it takes the popped entry, or zero when the decision
+pops nothing or the read side is in reset. Between decisions it holds that
+value, also when the read side enters reset between two of them. So a pop
+decided at the 1st or 2nd core edge after a lane or TX reset falls, before
+the read side enters reset (``reset_enter`` = 3), delivers its own sample.
 
 The sample of beat ``b`` (popped or zero) goes through the term generator:
 
@@ -260,7 +274,9 @@ TX FIFO does. The read side decides once a frame, at the pop edge, with the rule
 of the TX FIFO (refill until 4 entries, underflow and overflow), setting the
 sticky bits ``rx_under`` and ``rx_over`` of the chain. A frame that pops nothing
 runs as an invalid frame. The visibility rule is the same: written at ``t``,
-seen at pop edge ``T`` when ``t < T - 2 Tcore``.
+seen at pop edge ``T`` when ``t < T - 2 Tcore``. Its read data and its Gray
+read pointer behave as those of the TX FIFO, with the pop edge as the decision
+edge.
 
 Latency
 ~~~~~~~
@@ -370,9 +386,12 @@ Reset               Clears                                           Keeps
 ==================  ===============================================  ==============================================
 
 While the lane reset of chain c is asserted, its FIFO read side runs invalid
-frames, so the chain keeps its frame grid and gives no residual. While
-``tx_rst_n`` is asserted the history is written with zero words, which acts as
-a TX pause.
+frames, so the chain keeps its frame grid and gives no residual. A pop decided
+before the reset reaches the read side gives its residual as usual. While
+``tx_rst_n`` is asserted the TX read side pops nothing, so the samples of
+beats whose slot-0 decision falls in reset are zero words, which acts as a TX
+pause. A sample decided before the reset reaches the read side is written as
+usual.
 
 Minimum lengths are 40 ns for ``apb_presetn`` (4 ``pclk`` cycles), 33 ns for
 ``rx_rst_n<c>`` and ``tx_rst_n`` (4 cycles of their clocks) and 5 ns for
@@ -606,9 +625,9 @@ Group                                Flops per instance  Reason
 chain input registers                128 and 24          weight read and configuration data, loaded in every cycle
 tone pipeline, tap term register     10 to 32            load in every cycle
 residual port registers              32                  load in every cycle, in the chain and in the top
-RX and TX FIFO read data             33 and 32           cleared while the read side holds, which follows the write side's
-                                                         reset through a synchronizer, so the enable would be logic after
-                                                         the synchronizer and not a register
+RX and TX FIFO read data             33 and 32           load only at a pop request, once a beat. The TX request is a slot
+                                                         decode, not a register. The RX request is a register, so the RX
+                                                         read data could take a gate, and has none
 FIFO pointer synchronizers           8 (two stages)      synchronizer
 history SRAM write data              64                  loads in every cycle
 delay bus stages                     32 each, 4          load in every cycle and carry no write bit
