@@ -743,8 +743,13 @@ block pin, and 350 ps and 80 ps inside a partition. Skew there is the spread
 of the late clock arrivals over the ``core_clk`` registers. The weight macros'
 clock pins are left out, because they are taken about 60 ps early on purpose.
 
-The lane clocks and ``tx_clk`` are nominally ``core_clk / 8``. A lane that
-drifts makes its FIFO drop or repeat one sample and set a sticky status bit.
+The lane clocks ``rx_clk<c>`` and the TX clock ``tx_clk`` are nominally
+``core_clk / 8``, and each must stay within 3% of ``core_clk / 8``. At that
+offset every FIFO holds 8 entries or fewer, and its write side never sees the
+11 entries at which it would stop. A lane that runs fast makes its FIFO
+discard entries (``rx_over``), and one that runs slow makes it refill with
+invalid frames (``rx_under``). Each sets a sticky status bit, and no sample is
+repeated.
 
 Modes
 -----
