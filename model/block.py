@@ -127,6 +127,7 @@ class Block:
                          for c in range(N_CHAIN)]
         for fifo in [self.tx_fifo] + self.rx_fifos:
             fifo.read_domain.hold_for_writer(fifo.write_domain)
+            fifo.against_reset = getattr(scenario, "pops_against_reset", {}).get(fifo.name, {})
         self.epochs = []
         ranges = self.core_domain.ranges
         for i, (_, leave, *_rest) in enumerate(ranges):

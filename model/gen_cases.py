@@ -185,6 +185,22 @@ def upper_states(block):
     return problems
 
 
+def placed_decisions(fifo):
+    """Each decision that a case places against a reset fall must pop a valid entry at the edge that it names."""
+    problems = []
+    made = {k: (after, seen, entry) for k, after, seen, entry in fifo.against_reset_made}
+    for k, after in sorted(fifo.against_reset.items()):
+        if k not in made:
+            problems.append(f"{fifo.name} makes no decision at core edge {k}, placed against a reset")
+            continue
+        _, seen, entry = made[k]
+        where = "before the fall" if seen == 0 else f"edge {seen} after the fall"
+        print(f"  {fifo.name} decision at core edge {k}, {where}, pops record {entry[0] if entry else None}")
+        if seen != after or entry is None or not entry[1]:
+            problems.append(f"{fifo.name} decision at core edge {k} is not a pop of a valid entry at edge {after}")
+    return problems
+
+
 def main():
     args = ARGS
     if args.out is None:
@@ -251,6 +267,7 @@ def main():
                 problems.append(f"{fifo.name} decides with more than 8 entries at core edges {fifo.crowded[:4]}")
             if fifo.borrowed_decisions:
                 print(f"  {fifo.name} decisions on scan_clk (edge, entries, action, record): {fifo.borrowed_decisions}")
+            problems += placed_decisions(fifo)
         for problem in problems:
             print("  PROBLEM " + problem)
             failed = True

@@ -853,6 +853,63 @@ def run_scan():
     return case
 
 
+def reset_pops(case, t_ns, beat, spacing=40):
+    """Lane and TX resets that fall just before a FIFO decision, one every spacing beats from beat.
+
+    Chain 0 subtracts the history word of its own frame and chain 2 adapts,
+    while chains 1 and 3 are disabled. Returns the beat after the last reset.
+    """
+    # weight 1 on t2 and j on t3 of tap 0 in slice 0 of chain 0
+    t = t_ns
+    for k, weight in ((0, (1 << 30, 0)), (4, (0, 1 << 30))):
+        word = arith.pack64(*weight)
+        t = case.write(t, REG_WADDR, k)
+        t = case.write(t, REG_WDATA0, word & 0xFFFFFFFF)
+        t = case.write(t, REG_WDATA1, word >> 32)
+    t = case.program(t, 0, mu=31, delay=0)
+    case.program(t, 2, mu=10, delay=5)
+
+    # The fall lies 0.3 ns before the core edge that it aims at, clear of
+    # that edge and of every lane and TX edge. The model takes the decision
+    # that follows as a normal one, as the bench timing contract does.
+    against = getattr(case, "pops_against_reset", {})
+    case.pops_against_reset = against
+
+    def fall_before(which, edge):
+        fall = case.core.edge(edge) - 300
+        if case.quiet(fall, which) != fall:
+            raise RuntimeError(f"{case.name}: reset {which} cannot fall 0.3 ns before core edge {edge}")
+        case.pulse(which, fall, 33000)
+
+    # each lane with its pop at the first and at the second edge after the fall
+    for after in (1, 2):
+        for c in range(N_CHAIN):
+            pop = case.k5 + 8 * beat + constant("pop", c)
+            against.setdefault(f"rx{c}", {})[pop] = after
+            fall_before(1 + c, pop - after + 1)
+            beat += spacing
+
+    # TX with slot 7, 0 and 1 as the first edge after the fall
+    for after in (2, 1, 0):
+        decision = case.k5 + 8 * beat + constant("tx_decision")
+        against.setdefault("tx", {})[decision] = after
+        fall_before(5, decision - after + 1)
+        beat += spacing
+    return beat
+
+
+def run_resetpop():
+    beats = 1100
+    case = Case("resetpop", 1313, beats + 300)
+    case.tx_signal(0, case.records)
+    for c in range(N_CHAIN):
+        case.lane_valid(c, 0, beats)
+    case.leakage(2, scale_tone=0.0)
+    end = reset_pops(case, case.beat_ns(10), 400)
+    case.finish(case.beat_ns(end + 20), [31, 0, 10, 0])
+    return case
+
+
 RUNS = {
     "workload": run_workload,
     "gaps": run_gaps,
@@ -865,6 +922,7 @@ RUNS = {
     "resetmin": run_resetmin,
     "saturate": run_saturate,
     "scan": run_scan,
+    "resetpop": run_resetpop,
 }
 
 DRIFT_BEATS = 154000

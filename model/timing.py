@@ -336,7 +336,11 @@ class Margins:
 
 # A derivative with a longer bank clear keeps the delivered block's stimulus,
 # so an access that the clear holds may acknowledge closer to a pclk edge.
-WAIVED = ("acknowledge into pclk after the longer bank clear",)
+# A FIFO decision at the first or second core edge after a lane or TX reset
+# falls is a normal decision by the bench timing contract (reset_enter), so a
+# case that places one there on purpose names it and it keeps no margin. The
+# fall itself lies 0.3 ns before the edge, clear of it in the bench.
+WAIVED = ("acknowledge into pclk after the longer bank clear", "pop placed against reset")
 
 
 # FIFO read-side decision table, shared by the TX FIFO and every RX FIFO
@@ -381,6 +385,8 @@ class AsyncFifo:
         self.stale_pops = []
         self.crowded = []
         self.borrowed_decisions = []
+        self.against_reset = {}
+        self.against_reset_made = []
         self.under = 0
         self.over = 0
 
@@ -441,9 +447,10 @@ class AsyncFifo:
         self.catch_up(t)
         if not self.refill and not self.core.borrowed(k):
             # A core reset clears the residual path too, so only a lane or TX reset can split a frame.
+            kind = "pop placed against reset" if k in self.against_reset else "pop against reset"
             for enter in self.read_domain.entries(skip=("core_rst_n",)):
                 if abs(k - enter) < 16:
-                    self.margins.add("pop against reset", self.name, (k - enter) if k >= enter else (enter - k - 1))
+                    self.margins.add(kind, self.name, (k - enter) if k >= enter else (enter - k - 1))
         last = getattr(self, "last_decision", -1)
         self.last_decision = k
         # A reset can fall and rise between two decisions, for example while
@@ -480,6 +487,8 @@ class AsyncFifo:
             entry = self.writes[index]
             if bisect.bisect_left(self.write_times, t) > index + self.DEPTH:
                 self.stale_pops.append((k, index))
+        if k in self.against_reset:
+            self.against_reset_made.append((k, self.against_reset[k], self.edge_after_fall(k), entry))
         if self.core.borrowed(k):
             action = "over" if over else "under" if under else "pop" if pops else "wait"
             self.borrowed_decisions.append((k, n, action, entry[0] if entry else None))
@@ -493,6 +502,14 @@ class AsyncFifo:
         if over:
             self.over += 1
         return entry, under, over
+
+    def edge_after_fall(self, k):
+        """Which core edge after the nearest lane or TX reset fall edge k is, 0 for one before it."""
+        enters = [enter for enter in self.read_domain.entries(skip=("core_rst_n",)) if abs(k - enter) < 16]
+        if not enters:
+            return None
+        enter = min(enters, key=lambda e: abs(k - e))
+        return constant("reset_enter") - (enter - k)
 
     def _read_margin(self, n, visible, horizon, result):
         period = self.core.period_ps
