@@ -931,9 +931,11 @@ Reset              Minimum     Clears
 
 The resets may be released in any order. After ``core_rst_n`` is released,
 the top clears every weight bank, and no register access completes before
-that is done, about 70 ``core_clk`` cycles later (4 for the synchronizer and
-64 for the clear). An APB access while the core is in reset ends at once with
-``apb_pslverr``. A typical start-up is therefore:
+that is done, at the 77th ``core_clk`` edge after the release (the first edge
+out of reset is the 5th, and the clear of 64 writes ends 72 edges later). An APB
+access still waiting for its acknowledge when the core enters reset ends with
+``apb_pslverr`` (*Brisling-RXIC specification*, Resets). A typical start-up
+is therefore:
 
 1. release all resets, ``core_rst_n`` no later than the first APB access,
 2. write ``DELAY`` of each chain with the TX-to-RX delay of its path,
