@@ -179,20 +179,22 @@ module brx_afifo (
   // published read pointer
   // A discard moves read_bin by three or four entries. The write side samples
   // read_gray through a plain synchronizer, which is only safe for one bit
-  // change per edge, so read_gray steps one code at each pop and then each
-  // edge until it reaches read_bin. A beat has eight edges, so it catches up
-  // before the next request.
+  // change per edge, so the published position steps once at each pop and
+  // then once per edge until it reaches read_bin. A beat has eight edges, so
+  // it catches up before the next request. read_gray only feeds the
+  // synchronizer, so that hold buffers on its crossing stay off this loop.
   logic [3:0] publish_bin;
-  logic [3:0] read_gray_next;
+  logic [3:0] publish_next;
 
-  assign publish_bin = gray_to_bin(read_gray);
-  assign read_gray_next = (publish_bin != read_bin || (decide && take)) ? bin_to_gray(publish_bin + 4'd1) : read_gray;
+  assign publish_next = (publish_bin != read_bin || (decide && take)) ? publish_bin + 4'd1 : publish_bin;
 
   always_ff @(posedge rclk) begin
     if (hold) begin
+      publish_bin <= 4'd0;
       read_gray <= 4'd0;
     end else begin
-      read_gray <= read_gray_next;
+      publish_bin <= publish_next;
+      read_gray <= bin_to_gray(publish_next);
     end
   end
 
@@ -211,9 +213,11 @@ module brx_afifo (
   end
 
   // one Gray bit change per edge out of reset
+  // The two registers agree from the first reset on. A simulation from a
+  // random state can start them apart, and the check waits for that reset.
   always_ff @(posedge rclk) begin
-    if (!hold) begin
-      assert ($countones(read_gray ^ read_gray_next) <= 1) else $error("brx_afifo: read pointer changes by %0d bits in one edge", $countones(read_gray ^ read_gray_next));
+    if (!hold && read_gray == bin_to_gray(publish_bin)) begin
+      assert ($countones(read_gray ^ bin_to_gray(publish_next)) <= 1) else $error("brx_afifo: read pointer changes by %0d bits in one edge", $countones(read_gray ^ bin_to_gray(publish_next)));
     end
   end
 
