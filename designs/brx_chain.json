@@ -78,7 +78,8 @@
       "+test=resets",
       "+test=resetmin",
       "+test=saturate",
-      "+test=scan"
+      "+test=scan",
+      "+test=resetpop"
     ],
     "timescale": "1ns/1ps"
   },

@@ -5,6 +5,8 @@
 # patches in eco/ applied to a copy, as in flow/eco.mk. The copy's
 # tests/cases/ are then the released cases of the delivered function, with
 # txswap added and registers changed. The grades' own cases stay out of it.
+# The delivered function's bench has no resetpop run, because txswap takes
+# its place and carries its resets, so only CASE_RUNS are written.
 FAST_CASES_DIR := build/fast_cases
 FAST_CASES_SRC := $(FAST_CASES_DIR)/src
 FAST_CASES_PATCHES := $(sort $(wildcard eco/*.patch))
@@ -24,7 +26,7 @@ fast-cases-src:
 $(addprefix cases-,$(CASE_GRADES)): cases-%: fast-cases-src
 	rm -rf $(FAST_CASES_DIR)/cases_$*
 	python3 $(FAST_CASES_SRC)/model/gen_cases.py --grade $* --specification doc/specification.rst \
-	  --out $(FAST_CASES_DIR)/cases_$*
+	  --out $(FAST_CASES_DIR)/cases_$* $(CASE_RUNS)
 	rm -rf tests/cases/$* && cp -r $(FAST_CASES_DIR)/cases_$* tests/cases/$*
 
 # What does not follow the clocks must be equal in the grade's cases and the
