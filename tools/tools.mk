@@ -93,3 +93,20 @@ define run_eco_synth
 	  $(GATESYN) tools/eco_synth.tcl > $(2).log 2>&1 || { tail -n 30 $(2).log; exit 1; }
 	@grep -h 'FLOW-040' $(2).log
 endef
+
+# One run of the top-level testbench in four states, cut at a time limit. The
+# output goes to $(3).log and the exit status to $(3).status, and the recipe
+# itself never fails, because the fault tests expect some runs to fail and
+# judge them afterwards. One shell command, so that it can stand in a loop.
+# $(1) files and file lists, $(2) plusargs, $(3) output path without suffix
+BENCH_SIM_THREADS := 4
+BENCH_SIM_LIMIT_S ?= 180
+# what the judge reads: the simulator's report of an $error or a failed
+# assertion, its exit status after one, and the status of a run that was cut
+BENCH_SIM_ERROR_LINE := ^ERROR:
+BENCH_SIM_FAILED_STATUS := 1
+BENCH_SIM_TIMEOUT_STATUS := 124
+define run_bench_sim
+mkdir -p $(dir $(3)) && { timeout $(BENCH_SIM_LIMIT_S) $(POPPY) sim -nospecify --threads $(BENCH_SIM_THREADS) --seed 1 \
+  --timescale 1ns/1ps --top brx_tb $(1) $(2) > $(3).log 2>&1; echo $$? > $(3).status; }
+endef
