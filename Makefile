@@ -13,6 +13,7 @@ include scripts/checks.mk
 include flow/handoff.mk
 include flow/eco.mk
 include flow/floorplan_fault.mk
+include scripts/fault_assertions.mk
 include model/cases.mk
 include flow/fast.mk
 include flow/gain16.mk
@@ -112,7 +113,7 @@ CI_FIRST := $(SYNTH_CHAIN)/brx_chain.v eco-src fast-src gain16-src
 CI_LANES := \
   layout:ci-layout,layout-checks,ci-early,ci-equiv \
   released:bench-chain,bench-top,mutants-chain,mutants-top \
-  delivered:bench-eco,ci-early-tall \
+  delivered:bench-eco,ci-early-tall,fault-assertions \
   grade_cases:compare-cases,compare-cases-fault,compare-cases-gain16,compare-cases-gain16-fault,bench-fast-chain,bench-fast-top \
   grade:mutants-fast-chain,mutants-fast-top,ci-early-fast \
   gain16_cases:bench-gain16-chain,bench-gain16-top,mutants-gain16-chain \
