@@ -184,18 +184,37 @@ def main():
             sinks_of.setdefault(canonical(net), []).append((flop, pin))
 
     # Positions by a few rounds of weighted averaging: a fixed point counts
-    # ANCHOR_WEIGHT times, and each member of a net of k members counts 1/(k-1), so that a
-    # wide select net does not drag its driver to its loads.
+    # ANCHOR_WEIGHT times. On a net that a new cell drives, the driver and
+    # each of its m loads pull each other with 1/m, so that a wide select
+    # net neither drags its driver to its loads nor a load on another path
+    # (a register read-back beside the select, say) out to the select's
+    # loads. The members of a net from the base pull each other with
+    # 1/(k-1).
     links = {name: [] for name in mapped}
+
+    def drives(name, pin):
+        instance = mapped[name]
+        if isinstance(instance, Flop):
+            return pin == "QN"
+        return pin in cells[instance.cell].outputs
+
     # A new register sits with its data cone; its output reaches far loads
     # through repeaters.
     for net, members in sinks_of.items():
         names = sorted({name for name, pin in members if not (isinstance(mapped[name], Flop) and pin != "D")})
         if len(names) < 2:
             continue
-        weight = 1.0 / (len(names) - 1)
-        for name in names:
-            links[name].extend((other, weight) for other in names if other != name)
+        driver = next((name for name, pin in members if name in names and drives(name, pin)), None)
+        if driver is None:
+            weight = 1.0 / (len(names) - 1)
+            for name in names:
+                links[name].extend((other, weight) for other in names if other != name)
+            continue
+        loads = [name for name in names if name != driver]
+        weight = 1.0 / len(loads)
+        for name in loads:
+            links[name].append((driver, weight))
+            links[driver].append((name, weight))
     position = {}
     everything = [point for points in anchors.values() for point in points]
     for name in mapped:
