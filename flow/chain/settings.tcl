@@ -119,6 +119,10 @@ set clock_leaf_buffer {}
 
 # repair after the tree
 set setup_margin 5
+# On the layout of the FIFO repair, repair left the FIFO reset gate on the
+# rx_rst_n port's own net, with no input buffer, which sign-off fails, so
+# the input ports' nets are held while repair runs.
+set keep_input_port_buffers 1
 set hold_margin 10
 set shift_slew_margin 10
 
