@@ -114,8 +114,12 @@ proc channel_areas {} {
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_max_skew 50
-# the leaf clusters' buffer, when it is not the tree builder's own choice
-set clock_leaf_buffer {}
+# BUFx4 leaf clusters, as in the derivative for a taller row. Left to its own
+# choice, the tree builder put BUFx12f on 221 of 273 leaves on the layout of
+# the FIFO repair, and the tree drew 2.74 mW, which took the partition to
+# 15.05 mW against its goal of 14.80 mW. With BUFx4 leaves it drew 2.39 mW
+# and core_clk arrives at 162 ps (mean, SS).
+set clock_leaf_buffer BUFx4_ASAP7_75t_L
 
 # repair after the tree
 set setup_margin 5
