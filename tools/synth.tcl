@@ -57,8 +57,11 @@ set_keep_hierarchy -all -across
 set SIGNOFF_MODE func
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
-# A power weight prices the switching of the logic. With the register policy
-# kept it infers no clock gates.
+# A power weight prices the switching of the logic. It also turns on clock
+# gate inference, whose gates would tie their test enable low and stop the
+# scan chains through them in shift mode, so inference is off: every clock
+# gate comes from the RTL's wrapper.
+set_clock_gating -off
 set power_weight {}
 if {$::env(SYNTH_POWER) ne ""} {
   set power_weight [list -power $::env(SYNTH_POWER)]
