@@ -567,8 +567,8 @@ the Clock plan cover gated and ungated flops together.
 
 The groups below are gated. The counts are those of the synthesized netlists,
 as the clock gating script reports them on the synthesis of the gated
-RTL: 40 gates with 2,369 of the partition's 6,770 flops (35.0%) behind them,
-and 88 gates with 2,903 of the top's 5,808 flops (50.0%). A TX FIFO entry keeps
+RTL: 40 gates with 2,369 of the partition's 6,774 flops (35.0%) behind them,
+and 88 gates with 2,903 of the top's 5,812 flops (50.0%). A TX FIFO entry keeps
 32 flops, because the TX side never reads the stored valid bit.
 
 ===================================  ======================  ==========  ==================================================
