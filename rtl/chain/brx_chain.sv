@@ -136,7 +136,9 @@ module brx_chain
   logic        fifo_over;
   logic        pop_valid;
 
-  brx_afifo u_rx_fifo (
+  brx_afifo #(
+    .GATE_READ (1'b1)
+  ) u_rx_fifo (
     .wclk    (rx_clk),
     .wrst_n  (fifo_wrst_n),
     .scan_en (scan_en),

@@ -6,7 +6,9 @@
 // when it sees seven or more (over) and drops back to refill when empty (under).
 // The Gray read pointer that the write side sees moves one code per rclk edge,
 // so a discard reaches it over up to four edges.
-module brx_afifo (
+module brx_afifo #(
+  parameter bit GATE_READ = 1'b0
+) (
   input  logic        wclk,
   input  logic        wrst_n,
   input  logic        scan_en,
@@ -204,10 +206,29 @@ module brx_afifo (
     over <= decide && take_over;
   end
 
+  // An RX FIFO's request is a register, so its read data sits behind a clock
+  // gate on that request. The TX request is a slot decode, so the TX FIFO
+  // keeps the load mux.
+  logic read_clk;
+  logic load_rdata;
+
+  if (GATE_READ) begin : g_read_gate
+    brx_clkgate u_read_gate (
+      .clk     (rclk),
+      .enable  (pop_req),
+      .scan_en (scan_en),
+      .gclk    (read_clk)
+    );
+    assign load_rdata = 1'b1;
+  end else begin : g_read_clock
+    assign read_clk = rclk;
+    assign load_rdata = pop_req;
+  end
+
   // rdata changes only at a request, so a pop decided just before the read side
   // enters reset keeps its entry while the chain or term generator uses it
-  always_ff @(posedge rclk) begin
-    if (pop_req) begin
+  always_ff @(posedge read_clk) begin
+    if (load_rdata) begin
       rdata <= (decide && take) ? entry[take_index] : 33'd0;
     end
   end
