@@ -56,7 +56,7 @@ COPIES = [
     # rdata cleared at every edge with the read side held, so a pop at the
     # first or second edge after a lane or TX reset falls loses its sample.
     ("rdata_clear", "rtl/common/brx_afifo.sv",
-     r"^  always_ff @\(posedge rclk\) begin\n    if \(pop_req\) begin\n      rdata <= .*\n    end\n  end\n",
+     r"^  always_ff @\(posedge read_clk\) begin\n    if \(load_rdata\) begin\n      rdata <= .*\n    end\n  end\n",
      RDATA_CLEAR, ["resetpop"], RESIDUAL_MISMATCH),
 ]
 
