@@ -567,7 +567,7 @@ the Clock plan cover gated and ungated flops together.
 
 The groups below are gated. The counts are those of the synthesized netlists,
 as the clock gating script reports them on the synthesis of the gated
-RTL: 40 gates with 2,369 of the partition's 6,774 flops (35.0%) behind them,
+RTL: 41 gates with 2,402 of the partition's 6,774 flops (35.5%) behind them,
 and 88 gates with 2,903 of the top's 5,812 flops (50.0%). A TX FIFO entry keeps
 32 flops, because the TX side never reads the stored valid bit.
 
@@ -584,6 +584,7 @@ frame contexts                       33                      core_clk    frame s
 residual sum and rounding            64                      core_clk    sum slot strobe, one cycle ahead
 residual                             32                      core_clk    error slot strobe, one cycle ahead
 RX FIFO entry                        33 each, 8 a chain      rx_clk<c>   one-hot write pointer, reset to entry 0
+RX FIFO read data                    33                      core_clk    pop request, from the frame sequencer's register
 TX FIFO entry                        32 each, 8              tx_clk      one-hot write pointer, reset to entry 0
 beat and fill count                  17                      core_clk    slot 7 strobe, decoded in slot 6
 delays in effect                     8 each, 4               core_clk    slot 7 strobe, decoded in slot 6
@@ -625,9 +626,8 @@ Group                                Flops per instance  Reason
 chain input registers                128 and 24          weight read and configuration data, loaded in every cycle
 tone pipeline, tap term register     10 to 32            load in every cycle
 residual port registers              32                  load in every cycle, in the chain and in the top
-RX and TX FIFO read data             33 and 32           load only at a pop request, once a beat. The TX request is a slot
-                                                         decode, not a register. The RX request is a register, so the RX
-                                                         read data could take a gate, and has none
+TX FIFO read data                    32                  loads only at a pop request, once a beat, and the request is a slot
+                                                         decode, not a register
 FIFO pointer synchronizers           8 (two stages)      synchronizer
 history SRAM write data              64                  loads in every cycle
 delay bus stages                     32 each, 4          load in every cycle and carry no write bit
