@@ -254,8 +254,19 @@ def main():
         net = canonical(net)
         choices = base_choices(net)
         if choices:
-            return min(choices, key=lambda choice: math.hypot(net_place(choice)[0] - near[0],
-                                                              net_place(choice)[1] - near[1]))
+            def distance(choice):
+                return math.hypot(net_place(choice)[0] - near[0], net_place(choice)[1] - near[1])
+
+            # A copy that a repair buffer drives keeps the new load off the
+            # logic gate that drives the original, which may time other
+            # paths through all its loads. On one base the read-back's tap
+            # on the register decode's OR2 added 11 fF there and took the
+            # changed top to -4.2 ps.
+            nearest = min(distance(choice) for choice in choices)
+            buffered = [choice for choice in choices if choice in drivers
+                        and places.get(drivers[choice][0], ("",))[0].startswith(("BUF", "HB"))
+                        and distance(choice) <= nearest + DRIVER_REACH]
+            return min(buffered or choices, key=distance)
         if net.startswith("1'b"):
             raise SystemExit(f"eco spares: a constant input ({net}) needs a tie")
         return new_net(net)
