@@ -33,3 +33,10 @@ set partition_row_y $band_height
 # there came out 34.4 um from the nearest. Dropped in the released top as
 # well, they gave its core_clk tree 292 buffers instead of 231.
 set row_min_width $spare_cluster_width
+
+# repair after the tree
+# On the layout of the FIFO repair, repair moved the APB decode's OR4 from
+# the input buffers of apb_paddr[2] and apb_paddr[8] onto the ports' own
+# nets, which sign-off fails, so the input ports' nets are held while repair
+# runs, as in the grade's top.
+set keep_input_port_buffers 1
