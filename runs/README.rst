@@ -163,6 +163,10 @@ extracted or estimated wires. Records:
   route figure of each level's log in that run; the partitions of the
   derivative for a taller row and the grade read 2 tracks there, where
   their earlier rows give 0 on the same layouts
+- *Release 1.7* (``release_1_7.rst``): the FIFO repair, the layouts and
+  whole sign-off runs of the repaired RTL (the taller row's partition
+  passes; the delivered block's partition is open on its power goal and its
+  top fails), each fault that a layout or a check showed and its mend
 - *Speed grade at 1,228.8 MHz* (``speed_grade.rst``): the grade's trial
   netlists, its floorplan and first clock tree, the first full pass and its
   closure runs (runs 6 to 8 on the TX FIFO path), and the final figures of

@@ -134,17 +134,17 @@ brx_chain_gain16,wire_length_um,119425
 brx_chain_tall,bench_cycles_per_residual,8
 brx_chain_tall,bench_rx_to_residual_cycles,6
 brx_chain_tall,bench_weight_loop_cycles,20
-brx_chain_tall,cell_area_um2,4535.9
+brx_chain_tall,cell_area_um2,4548.26
 brx_chain_tall,core_area_um2,7849.23
 brx_chain_tall,die_area_um2,7945.72
 brx_chain_tall,excepted_endpoints,112
 brx_chain_tall,exceptions,11
-brx_chain_tall,hold_slack_ns,0.008885
+brx_chain_tall,hold_slack_ns,0.00643
 brx_chain_tall,max_delays_ns,1.01725
-brx_chain_tall,own_power_mw,14.6737
+brx_chain_tall,own_power_mw,14.6985
 brx_chain_tall,period_ns,1.01725
-brx_chain_tall,power_mw,14.6737
-brx_chain_tall,setup_slack_ns,0.031462
-brx_chain_tall,synth_cells,22679
-brx_chain_tall,timed_endpoints,27570
-brx_chain_tall,wire_length_um,120217
+brx_chain_tall,power_mw,14.6985
+brx_chain_tall,setup_slack_ns,0.040156
+brx_chain_tall,synth_cells,22617
+brx_chain_tall,timed_endpoints,27588
+brx_chain_tall,wire_length_um,118548

@@ -36,180 +36,93 @@ steps each one runs are listed in `tools/README.rst`.
 
 ## Status
 
-**Release 1.6, signed off.** The released design (partition, base top and
-changed top), the derivative for a taller row, the speed grade and the
-derivative with 16 PA gain states (`brx_chain_gain16`,
-`brisling_rxic_gain16`) give SIGNOFF PASS in all nine configurations with
-the sign-off command's release bars, the lock and record checks included,
-and every own check, floorplan fault check and hand-off read-back passes on
-the same layouts (run record *Release 1.6*, `runs/release_1_6.rst`). The
-release run started as one `make signoff SIGNOFF_FLAGS=--release` from a
-clean clone of commit 72f05fa with an empty build folder (2026-12-25), but
-went in three parts: it stopped at the changed top's GDS, whose rule did not
-pass the SRAM masters (fixed in commit 37f19f5, `flow/eco.mk` alone); the
-rest ran from there at 37f19f5; and the derivative's part ran once more
-because one gate-level simulation of its partition had timed out while a CI
-run oversubscribed the machine. No single `make signoff` ran from an empty
-folder to its end for this release. The seven released configurations give
-every figure of release 1.5. `signoff/pending` is empty.
+**Release 1.7, in progress: not signed off.** This release repairs three
+faults of the FIFO and the frame-grid check that every configuration shares
+(run record *Release 1.7*). The mended RTL is laid out again in every
+configuration. The sign-off runs on the final layouts give: `brx_chain` SIGNOFF OPEN
+(its power goal, pending), `brisling_rxic` SIGNOFF FAIL (one net over the
+slew limit, own-cell power 10.01 mW against its goal of 9.45 mW, and levels
+open), `brx_chain_tall` SIGNOFF PASS and `brisling_rxic_tall` SIGNOFF FAIL
+(two unbuffered input ports, since mended in the settings but not laid out
+again). The changed top, the speed grade and the derivative with 16 PA gain
+states were not signed off on the repaired RTL in this release's runs. The
+figures below are therefore release 1.6's unless a row says otherwise.
 
-Changed since release 1.5 (integration notes, *Derivative with 16 PA gain
-states*):
+Changed since release 1.6:
 
-- The derivative: weight banks of 128 words (`fakeregfile_128x64`), the gain
-  state of 4 bits wherever it is held and the weight address `{gain state,
-  k}` of 7 bits (`WADDR[6:3]` for the state), a bank clear of 128 core
-  cycles after the core reset, and `ID` 32'h4252_5833 (*Brisling-RXIC
-  specification* and *Brisling-RXIC interface*, each in its section
-  *Derivative with 16 PA gain states*). Its RTL is the delivered RTL with the
-  patch in `gain16/` applied after the ECO's, and its cases in
-  `tests/cases/gain16/` come from the twelve scenarios of the delivered
-  function with the same seeds, extended after their released part for what
-  those never reach (verification plan, *The derivative with 16 PA gain
-  states*). A CI check compares the released part of every derivative case
-  with the delivered function's case.
-- The derivative's RTL froze at commit d823fa7 (the patch in `gain16/`) with
-  its first full pass, which set its outline goals (7,869 and 59,821 um2).
-- The kit's view of `fakeregfile_128x64` starts its M4 supply rails 24 nm
-  from the signal pins, under M4's spacing rules, and the router left 1,552
-  markers at the banks' pin edges on it. The layout, the GDS merge and
-  sign-off of the derivative's top read a run-time copy of that view with
-  the M4 rails held 96 nm from the pin edge, as in the kit's 64x64 view
-  (`flow/macro_lef.py`, written into `build/macros_gain16`; nothing of the
-  kit is committed). Pins, sizes, obstructions and timing are the kit's.
-  This is a workaround of the kit's view, not a change to the macro, and a
-  user of the derivative needs a bank view with the same rail offset.
-- The port budgets of both levels moved into files of their own that the
-  views files include, so every configuration reads the same budgets as
-  before; the scripts and hand-off rules take the weight macro from the
-  settings.
-- The released trunk's double-width rule is described as built: the router
-  writes its 4.1 um of M6 and 0.3 um of M7 as default-width taper, and the
-  rule is kept (integration notes, Clock insertion). This closes the open
-  item of release 1.5.
+- The FIFO (`brx_afifo`, every chain's RX FIFO and the TX FIFO) changes its
+  read data only at a decision edge, so a pop decided at the 1st or 2nd core
+  edge after a lane or TX reset falls delivers its own sample, and the Gray
+  read pointer that its write side synchronizes moves one code per core
+  edge, also through an overflow discard (*Brisling-RXIC specification*, TX
+  path and Resets). The RX FIFO's read data is a clock-gated group on its
+  request. The frame-grid property of the partition is back in its full
+  form. The speed grade's and the derivative's patches carry the same RTL.
+- The bench has a twelfth run, `resetpop`, with eleven FIFO decisions placed
+  against lane and TX resets. In the delivered function `txswap` replays
+  those resets after its own part, since sign-off takes twelve runs at
+  most. `make fault-assertions` shows the pointer check, the frame-grid
+  property and the new run each failing on a damaged copy of the RTL, and
+  CI runs it (verification plan).
+- The documents close thirteen open or false statements: the `STATUS` clear
+  against a new event, the edge of `apb_ready`, the history word of beat 0,
+  a refused weight access, a core reset or an APB reset during an access, an
+  access while the APB slave leaves reset, the held `WDATA1` half,
+  forwarding, the 3% bound on the lane and TX clocks, the minimum reset
+  lengths, what a drifting lane does, and the derivative's bank clear
+  (E(141)).
+- Layout: the partition holds its input ports' nets during repair and builds
+  its clock tree on BUFx4 leaf clusters; synthesis infers no clock gates
+  (the inferred ones tied their test enable low and broke two scan chains);
+  the ECO keeps the loads of a new net from pulling each other and taps a
+  repair buffer's copy of a base net where one is near.
 
 Open or weaker:
 
-- Own-cell power of the derivative's top: 9.78 mW against the aim of
-  9.7 mW. Its clock tree spans the wider block on SLVT buffers (+0.21 mW
-  against release 1.5's changed top) and its repair and hold buffers drive
-  the longer band (+0.14 mW). The partition draws 14.92 mW against its aim
-  of 15.2 mW (run record *Derivative with 16 PA gain states*, Power against
-  release 1.5).
-- The derivative top's hold slack in shift mode at FF is +6.3 ps by
-  sign-off and +2.5 ps flat (our flat timing check), met but thin.
-- The grade's open items below stand as in release 1.5.
+- The partition's own-cell power goal of 14.80 mW is missed: 14.95 mW at
+  TT after the repair (release 1.6: 14.72 mW), in `signoff/pending`. Three
+  attempts on the repaired RTL missed it: BUFx4 leaf clusters (kept), the RX
+  read data behind its own clock gate (kept) and a hold margin of 5 ps (a
+  trial, 14.86 mW). Layouts of the same function differ by about 0.3 mW in
+  the clock tree and the hold buffers, more than the goal's margin. With the
+  partition open, sign-off leaves both tops of the delivered block open as
+  well (check levels).
+- The base top fails sign-off on one net over the slew limit (`load_slew12035/A`,
+  0.385 ns at SS against 0.32 ns, which the layout's own timing did not
+  show) and on its own-cell power goal (10.01 mW against 9.45 mW, release
+  1.6: 9.43 mW), and its ECO and the changed top's sign-off did not run.
+  The ECO placement was mended once more (commit 7c66963) after the layout
+  timing of the changed top showed -4.2 ps on a base path that an ECO tap
+  had loaded; that fix has not been through sign-off.
+- The derivative for a taller row: its partition gives SIGNOFF PASS; its top
+  failed sign-off on electrical alone (`apb_paddr[2]` and `apb_paddr[8]`
+  meeting the APB decode with no buffer). Its settings now hold the input
+  ports' nets during repair (commit d66ebe5), but that layout and its
+  sign-off did not run in this session.
+- The speed grade (laid out, layout timing +24.7 ps partition and +42.1 ps
+  top at SS) and the derivative with 16 PA gain states (laid out) have not
+  been signed off on the repaired RTL. Their figures in the tables below are
+  release 1.6's, on the RTL before the repair.
+- The sign-off runs of this release wrote the record (`--record`), since the
+  sign-off command refuses `--release` with `--record`, and `--only` runs
+  record a top's power without its partitions. So the record check is
+  N/A in them and no run with the release bars was made.
+- No bench run of the delivered function makes an overflow discard that
+  changes more than one bit of the old pointer, so the one-bit pointer check
+  is seen to fail only on the scan run of a damaged copy.
+- The clock gating check passes a synthesized netlist, whose hierarchy it
+  does not enter, with no gate and no flop found; it is meaningful on the
+  final netlists, where `make checks` runs it.
+- `make cases` (every run) reports the first access of the delays run 1.00
+  core cycle from the bank clear, under the generator's margin of 2.0, and
+  ends FAILED; it did so at release 1.6 too, and the locked delays case
+  stands.
 
-**Release 1.5, signed off** (the previous release). The released design (partition, base top and
-changed top), the derivative for a taller row and the speed grade at
-1,228.8 MHz give SIGNOFF PASS in all seven configurations with the sign-off
-command's release bars, the lock check included, and every own check and
-every hand-off read-back passes on the same layouts (run record *Release
-1.5*, `runs/release_1_5.rst`, second run). That run was one `make signoff
-SIGNOFF_FLAGS=--release` from a clean clone of commit dcb839f beside the
-project's checkout with an empty build folder (2026-12-25, 144 minutes).
-The first release run, of commit 5bdf7b3, stopped at the grade's partition
-because `signoff-fast` did not yet write the grade's design descriptions,
-and its grade part ran after the Makefile fix (commit 3afb33c). Between the
-two runs the grade's saturate case changed so that its chains adapt, which
-took the grade partition's mutant draw from 28 to 30 of 30; every other
-figure is the same in both runs.
-
-Changed since release 1.4:
-
-- The speed grade (`brx_chain_fast`, `brisling_rxic_fast`): specification
-  section and the grade's own bench timing table (*Brisling-RXIC
-  specification*, Speed grade at 1,228.8 MHz), the model writing the grade's
-  cases into `tests/cases/fast/` from the same scenarios and seeds, a CI
-  comparison of the clock-independent streams with the released cases, the
-  grade's RTL patch (`fast/pipeline.patch`: weight loop of 22 edges, so
-  `weight_loop_cycles` 23 against 24), constraints, configurations, level
-  tags `chain_fast` and `top_fast`, and its clock trees (SLVT clock cells,
-  larger leaf clusters in the partition; run record *Clock trees of the
-  speed grade*). In shift mode the grade's top counts the registers behind
-  clock gates in its scan clock balance and launches the TX tree about
-  110 ps late, so that the TX FIFO's shift-mode hold costs the core's read
-  data nothing (run record *Speed grade at 1,228.8 MHz*, runs 6 to 8). The
-  grade's RTL froze at commit 31a6726 with its first full pass, which set
-  its outline goals (9,248 and 63,584 um2).
-- The changed top's `TX_SWAP` select: the ECO's register drives only its near
-  loads and a split inverter moves to the middle of its loads, which took the
-  select path from +19.1 to +167.0 ps and the changed top's worst setup at SS
-  to +59.3 ps (flat +32.5 ps), with 271 nets routed again (run record *TX
-  I/Q swap ECO*, Release 1.5).
-- The grade's saturate case (after the first release run, commit dcb839f):
-  at the grade's clocks its lanes stopped before the writes that enable its
-  chains, so no chain adapted in it and mutants 13 and 14 of the grade's
-  partition draw (the LMS step's sticky bit) survived. Its programming
-  accesses now follow each other at 100 ns, the chains adapt for 912 to 993
-  frames, and both mutants are caught (verification plan, *The speed grade
-  at 1,228.8 MHz*). The released cases are unchanged.
-- The released scripts gained settings that only the grade sets (clock
-  cluster size, the port-net root buffer, shift hold kept off shifting flops'
-  inputs, held input port nets during setup repair, the scan clock balance
-  through clock gates and with a per-tree offset, more shift ECO rounds).
-  Placement now legalizes logic cells out of the partition channels again
-  where any land there; the released and derivative tops have none. Their
-  layouts and every sign-off figure are as in release 1.4.
-
-Open or weaker:
-
-- Own-cell power of the grade's partition: 21.70 mW against the aim of
-  20.2 mW (its clock tree 3.82 mW, with SLVT buffers and larger leaf clusters
-  for the insertion budget; the flat insertion has 101 ps to spare, which a
-  later layout could give back for power). The grade's top draws 12.42 mW
-  against 13.0 mW.
-- Top global-route overflow against the aim of 19 tracks: the grade 150
-  tracks (M6 over the weight banks in the east half of the band, where its
-  169 scan ports run to the partitions), the base top 20 (this release's run;
-  18 was given for release 1.4 on the same layout). Detailed routing finished
-  clean on every level.
-- The mutant survivors of the grade's RTL (three in the partition's draw,
-  three in the top's) and the reasons are listed in the verification plan,
-  *The speed grade at 1,228.8 MHz*. Five are as in the release, and one is
-  unobservable at the ports.
-- The released trunk's double-width rule is written by the router as
-  default-width wire, so the released docs' double-width trunk was never
-  built (closed in release 1.6: described as built).
-
-**Release 1.4** (the previous release). The released design (partition, base top and
-changed top) and the derivative for a taller row (partition and top) give
-SIGNOFF PASS with the sign-off command's release bars, the lock check
-included, in one `make signoff SIGNOFF_FLAGS=--release` from a clean clone of
-commit 6dd0a0f beside the project's checkout, and every own check and every
-hand-off read-back passes on the same layouts (run record *Release 1.4*,
-`runs/release_1_4.rst`). `signoff/pending` is empty.
-
-Changed since release 1.3 (run record *Derivative for a taller row*):
-
-- The derivative: the released partition netlist in a core of 1,479 sites by
-  364 rows (die 80.406 x 98.82 um, 7,945.7 um2 against 7,951), and the
-  delivered function (`TX_SWAP` as ordinary, scanned logic) in a top of
-  408.942 x 136.08 um. One level tag per variant selects settings, build
-  folders, partition views, sign-off configuration and hand-off folder, and
-  `make signoff` builds both designs (integration notes, *Derivative for a
-  taller row*).
-- The top's power grid derives its M6 strap offset from the partitions' row
-  and pins, and its lane test clock muxes stand in their channels: the clock
-  script no longer overwrites the channel width with an index, and the muxes
-  are placed ahead of the detailed placement. The released top and its ECO
-  were therefore laid out and signed off again.
-- The floorplan check judges each level against its own settings and locked
-  outline goals (partition slots, lane muxes in channels), and fails on four
-  damaged derivative inputs (`make check-floorplan-fault`). CI runs the lock
-  and early sign-off of both derivative configurations.
-- The shift-mode ECO routes again every net within 5% of the slew limit.
-
-Open or weaker at release 1.4 (the first item was fixed in release 1.5):
-
-- The changed top's worst setup slack at SS is +19.1 ps (flat +18.5 ps) on
-  the ECO's `TX_SWAP` select (a spare flop, four spare repeaters and an inverter with
-  11 loads), under the +20 ps margin kept since release 1.3 (+41.5 ps
-  there); sign-off passes. The re-laid base top also drew more own-cell power
-  (9.43 mW against 9.20 mW, goal 9.45 mW) with 1,839 hold buffers against
-  1,361.
-- The derivative partition's power goal is met with 0.13 mW to spare, within
-  the spread between layouts (about 0.2 mW).
+Release 1.6 (the previous release) signed off all nine configurations with
+the release bars on the RTL before this repair (run record *Release 1.6*).
+What each earlier release changed is in its run record (*Release 1.0* to
+*Release 1.6*) and, for the derivatives, in *Derivative for a taller row*,
+*Speed grade at 1,228.8 MHz* and *Derivative with 16 PA gain states*.
 
 ## Targets and measured results
 
@@ -218,7 +131,8 @@ build; the derivative is `brisling_rxic_tall` with `brx_chain_tall`; the
 speed grade is `brisling_rxic_fast` with `brx_chain_fast`, held to the same
 targets at its own clocks; 16 gain states is `brisling_rxic_gain16` with
 `brx_chain_gain16`. Every figure is from the release 1.6 run (run record
-*Release 1.6*); the first three equal those of release 1.5, and those of
+*Release 1.6*), on the RTL before this release's FIFO repair; the sign-off
+figures of the repaired RTL so far are in the run record *Release 1.7*; the first three equal those of release 1.5, and those of
 16 gain states those of its recorded working-build runs (run record
 *Derivative with 16 PA gain states*). Sign-off's figures are from its runs of each level,
 the own checks from `make checks` on the parasitics of those runs, and the
@@ -352,8 +266,8 @@ breakdown of release 1.2* and *of release 1.3*.
 ## Size
 
 The first synthesis set `N_SLICE` (MAC slices per chain) to **2**. The block
-then has 106,192 synthesized cells (4 x 22,679 + 15,476) and 128,979 placed cells
-on the final layouts (4 x 26,362 + 23,531, with the clock trees and repair),
+then has 105,972 synthesized cells (4 x 22,617 + 15,504), and had 128,979 placed cells
+on release 1.6's final layouts (4 x 26,362 + 23,531, with the clock trees and repair),
 against the planned 116,000. The clock gates took out the load muxes of the
 gated registers: before them the block had about 119,000 synthesized cells.
 One slice would give about 72,000 synthesized cells and three about 138,000,
@@ -361,26 +275,26 @@ so two is the nearest.
 
 | Unit | Cells | Flops |
 |---|---|---|
-| `brx_chain` (one partition) | 22,679 | 6,770 |
-| MAC slice (each of two) | 8,311 to 8,440 | 2,487 |
+| `brx_chain` (one partition) | 22,617 | 6,774 |
+| MAC slice (each of two) | 8,350 to 8,363 | 2,487 |
 | NCO | 2,247 | 485 |
-| RX FIFO | 1,248 | 345 |
+| RX FIFO | 1,219 | 349 |
 | tap line | 676 | 288 |
-| frame control | 440 | 282 |
-| residual | 525 | 96 |
-| `brisling_rxic` (top logic) | 15,476 | 5,808 |
-| registers and APB core side | 2,430 | 1,155 |
-| term generator | 1,825 | 192 |
-| TX intake | 1,214 | 335 |
-| history | 954 | 393 |
-| weight port (each of four) | 907 to 985 | 435 |
+| frame control | 442 | 282 |
+| residual | 526 | 96 |
+| `brisling_rxic` (top logic) | 15,504 | 5,812 |
+| registers and APB core side | 2,458 | 1,155 |
+| term generator | 1,826 | 192 |
+| TX intake | 1,215 | 339 |
+| history | 953 | 393 |
+| weight port (each of four) | 908 to 985 | 435 |
 | chain link (each of four) | 827 | 437 |
 | spare cells of `brx_chain`, apart from the above | 864 | 48 |
 | spare cells of `brisling_rxic`, apart from the above | 1,440 | 80 |
 
 Counts are from `make synth-chain synth-top` (summary.txt of each level).
-The derivative with 16 PA gain states synthesizes to 22,635 cells and 6,797
-flops in the partition and 15,537 cells and 5,849 flops at the top (`make
+The derivative with 16 PA gain states synthesizes to 22,607 cells and 6,801
+flops in the partition and 15,505 cells and 5,853 flops at the top (`make
 gain16-synth-chain gain16-synth-top`), the added flops being the widened gain
 and weight-address registers (run record *Derivative with 16 PA gain
 states*, Trial netlist). The
@@ -388,8 +302,8 @@ spare cells for metal-only ECOs are added by the layout flow from release 1.2
 on and counted apart from the design's cells in every figure: 24 clusters and
 103.9 um2 in each partition, 40 clusters and 173.2 um2 at the top
 (integration notes, *Spare cells*, and run record *Spare cells*). The
-ECO of the top put 62 of its spares to use (36 AO22, 7 INV, 6 NAND2, 8 NOR2,
-4 BUFx4 and a flop); the patched top synthesizes to 15,682 cells and 5,809
+ECO of release 1.6's top put 62 of its spares to use (36 AO22, 7 INV, 6 NAND2, 8 NOR2,
+4 BUFx4 and a flop); the patched top synthesizes to 15,491 cells and 5,813
 flops, which the changed layout carries on its base's cells and those spares
 (*TX I/Q swap ECO*).
 
@@ -416,6 +330,7 @@ flops, which the changed layout carries on its base's cells and those spares
     make chain_gain16-final top_gain16-final              # its layouts: build/chain_gain16, build/top_gain16
     make signoff-gain16                                   # the 16-state derivative alone, as the last part of make signoff
     make cases-gain16 compare-cases-gain16 compare-cases-gain16-fault   # its cases, their comparison, and its fault test
+    make fault-assertions   # the FIFO's pointer check, the frame-grid property and resetpop fail on damaged RTL copies
     make cases       # regenerates tests/cases/ from the reference model
 
 `make signoff` rebuilds both levels to GDS, applies the top's ECO (the
@@ -446,9 +361,11 @@ sign-off of both levels on their synthesized netlists; and for the
 derivative with 16 PA gain states the same: the comparison of its cases with
 the delivered function's (and its fault test), lock, design, bench,
 coverage and mutants at both levels, and early sign-off of both levels on
-their synthesized netlists. The steps run in lanes side by side, each with
-its own log in `build/ci/` (18 minutes on this machine's 15 cores alone,
-local run of `.ci/run` with an empty HOME on 2026-12-25).
+their synthesized netlists; and the fault tests of the bench's checks
+(`make fault-assertions`). The steps run in lanes side by side, each with
+its own log in `build/ci/` (12 minutes on this machine's 15 cores, local
+run of `.ci/run` with an empty HOME on a clean clone of commit 2741d1b,
+2026-12-25, beside two layout runs).
 
 The project needs the machine's `signoff` command (its sign-off), the
 synthesis, layout, simulation and equivalence tools listed in
