@@ -120,6 +120,13 @@ set clock_max_skew 50
 # 15.05 mW against its goal of 14.80 mW. With BUFx4 leaves it drew 2.39 mW
 # and core_clk arrives at 162 ps (mean, SS).
 set clock_leaf_buffer BUFx4_ASAP7_75t_L
+# Leaf clusters of up to 32 registers. With the tree builder's own filling
+# most leaves drove 5 to 20 pins (518 core_clk buffers on the FIFO repair's
+# layout), and the buffers' own internal power was a third of the tree's. At
+# 32 the tree has 371 buffers, core_clk arrives between 79 and 177 ps at SS as
+# before, and the stage power estimate on the routed layout fell from 14.95 to
+# 14.52 mW, the clock from 2.56 to 2.11 mW.
+set clock_cluster_size 32
 
 # repair after the tree
 set setup_margin 5

@@ -28,3 +28,5 @@ set growth_allowance 1.058
 # The tree builder's own leaf buffer, with which this derivative's partition
 # meets its power aim (15.2 mW).
 set clock_leaf_buffer {}
+# and the tree builder's own filling of the leaf clusters
+unset -nocomplain clock_cluster_size

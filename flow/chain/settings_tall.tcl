@@ -32,4 +32,6 @@ set core_sites 1479
 # buffers out and left sign-off's hold at +8.9 ps (integration notes,
 # Derivative for a taller row).
 set clock_leaf_buffer BUFx4_ASAP7_75t_L
+# and the tree builder's own filling of the leaf clusters
+unset -nocomplain clock_cluster_size
 set hold_margin 5
