@@ -119,6 +119,7 @@ proc open_stage {name} {
   global build_dir
   read_corner_liberty $::env(CORNER)
   read_db $build_dir/$name.odb
+  hook optimization_settings
   read_constraints
   set_wire_values
   set_routing_layers -signal $::signal_layers -clock $::clock_layers
@@ -137,6 +138,7 @@ proc open_stage_corners {name} {
     }
   }
   read_db $build_dir/$name.odb
+  hook optimization_settings
   read_constraints
   set_wire_values
   set_routing_layers -signal $::signal_layers -clock $::clock_layers

@@ -40,7 +40,16 @@ detailed_placement
 # Given the mux outputs as its nets, it left the nets behind the gates as they
 # were: one gate then drove 64 registers 100 um apart with a 176 ps edge, and
 # a partition's clock pin came 48 ps after another's.
-clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew
+# The leaf clusters' buffer and size, where the settings name them; else the
+# tree builder's own choice.
+set leaf_options {}
+if {[info exists clock_leaf_buffer] && $clock_leaf_buffer ne ""} {
+  lappend leaf_options -sink_clustering_buffer $clock_leaf_buffer
+}
+if {[info exists clock_cluster_size]} {
+  lappend leaf_options -sink_clustering_size $clock_cluster_size
+}
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew {*}$leaf_options
 
 # The tree builder also gives a clock port's own net a root buffer, ahead of
 # the port buffer placed above, and that buffer drives nothing else. Where the
