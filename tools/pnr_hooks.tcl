@@ -22,3 +22,16 @@ proc hook_quiet_block_nets {} {
 proc hook_hold_aim {} {
   return -0.01
 }
+
+# Where a level's settings ask for it, timing-driven placement and setup
+# repair give the slack beyond their target for area and power (spend_slack),
+# and power is priced at power_price percent of area for 1% (with registers'
+# clock pins priced by their clocks).
+proc hook_optimization_settings {} {
+  if {[info exists ::spend_slack] && $::spend_slack} {
+    set_opt_config -spend_slack 1
+  }
+  if {[info exists ::power_price]} {
+    set_opt_config -area_per_power $::power_price
+  }
+}
