@@ -164,6 +164,12 @@ proc channel_areas {} {
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_max_skew 40
+# BUFx4 leaf clusters. Left to its own choice on the FIFO repair's layout,
+# the tree builder put BUFx12f on 232 leaves, and the tree drew 3.15 of the
+# top's 10.01 mW (sign-off, TT). With BUFx4 leaves and the slack spent below,
+# the stage power estimate on the routed layout gave 9.15 mW against 10.04 mW
+# for the same partition views with the tree builder's choice.
+set clock_leaf_buffer BUFx4_ASAP7_75t_L
 set sram_clock_pins {wclk rclk clk}
 # The weight macros need 50 ps of hold on their inputs. Their clock pins hang
 # this many levels above the leaf that clocks their own registers, about
@@ -193,6 +199,10 @@ set scan_balance_tolerance 15
 # call for stay within release 1.2's area.
 set setup_margin 5
 set hold_margin 5
+# The top met setup by about 60 ps at sign-off, so placement and setup
+# repair give the slack beyond their target for area and power: fewer and
+# smaller repair buffers, and setup at +34.7 ps on the flow's extraction.
+set spend_slack 1
 
 # The scan inputs run from the east edge to the partitions through the band,
 # where their routed repeater nets came out up to a third slower than the

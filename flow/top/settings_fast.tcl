@@ -2,6 +2,10 @@
 # The released settings, with the outline and what follows from the grade's
 # clock and partition (integration notes, Speed grade at 1,228.8 MHz).
 source [file join [file dirname [info script]] settings.tcl]
+# This variant keeps the tree builder's own leaf buffer and the slack that
+# repair leaves.
+unset -nocomplain clock_leaf_buffer
+set spend_slack 0
 
 set config brisling_rxic_fast
 

@@ -3,6 +3,10 @@
 # trunk that follow from them (integration notes, Derivative with 16 PA gain
 # states).
 source [file join [file dirname [info script]] settings.tcl]
+# This variant keeps the tree builder's own leaf buffer and the slack that
+# repair leaves.
+unset -nocomplain clock_leaf_buffer
+set spend_slack 0
 
 set config brisling_rxic_gain16
 
