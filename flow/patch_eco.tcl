@@ -186,9 +186,33 @@ dict for {name net} $touched {
 puts "eco: [llength $used] spares used, $new_nets new nets, $rerouted nets to route again"
 global_route -end_incremental
 
+# The base's wires are fixed while the touched nets are routed. Free to
+# move, the router shifted 280 base nets out of the way on the FIFO repair's
+# base, most of them on M6 over the band's east banks, and the changed top
+# counted 420 nets routed again against its goal of 400.
+set frozen_nets {}
+foreach net [[block] getNets] {
+  if {![dict exists $touched [$net getName]] && [$net getWire] ne "NULL" && ![$net isSpecial]} {
+    $net setWireType FIXED
+    lappend frozen_nets $net
+  }
+}
 lassign [split $signal_layers -] bottom_layer top_layer
 detailed_route -output_drc $build_dir/reports/patch_route_drc.rpt \
   -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
+foreach net $frozen_nets {
+  $net setWireType ROUTED
+}
+puts "eco: [llength $frozen_nets] base nets kept fixed while the patch was routed"
+
+# A few violations against base wires can be left, which a second pass
+# mends with every wire free to move.
+set left_violations [regexp -all {violation type} [read_file $build_dir/reports/patch_route_drc.rpt]]
+puts "eco: $left_violations violations left against fixed wires"
+if {$left_violations > 0} {
+  detailed_route -output_drc $build_dir/reports/patch_route_drc.rpt \
+    -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
+}
 check_antennas -report_file $build_dir/reports/patch_antenna.rpt
 global_connect
 
