@@ -191,6 +191,19 @@ The measured savings, the timing and clock figures before and after and the
 trials that were not taken are in the run record *Power recovery*, and the
 breakdown of the result in *Power breakdown of release 1.3*.
 
+The first layouts of release 1.7's FIFO repair drew 14.95 mW in the
+partition and 10.01 mW in the base top, both over their goals, and in both
+the clock tree held the difference. The tree builder had filled most of the
+partition's leaf clusters with only 5 to 20 registers (518 ``core_clk``
+buffers), and at the top it had put ``BUFx12f`` on 232 leaves. The partition
+now fills its leaf clusters up to 32 registers, and the top builds its
+leaves on ``BUFx4`` and gives the slack beyond its repair target to area and
+power, since it met setup by about 60 ps. Sign-off then read 14.48 mW and
+9.12 mW, with the partition's tree at 2.03 mW against 2.49 mW and the top's
+at 2.36 mW against 3.15 mW (run record *Release 1.7*, Power). Larger
+clusters at the top spread its clock by 409 ps and doubled its hold
+buffers, so the top keeps the builder's cluster size.
+
 Derivative for a taller row
 ---------------------------
 
@@ -1125,8 +1138,12 @@ The ECO takes these steps, each a make target of ``flow/eco.mk``:
 #. ``flow/patch_eco.tcl`` makes the edits on the routed base: it lifts the
    marks of the spares it uses, takes their inputs off the tie nets, connects
    them, moves the changed registers' data pins to the new nets, destroys the
-   wires of every net that it touched and routes those again. No cell is
-   added, removed or moved, and fill stays as it was. A cell that the edits
+   wires of every net that it touched and routes those again. The base's
+   other wires are fixed while it routes, because the band's M6 over the
+   weight banks has little room and the router otherwise moves base nets out
+   of the way (280 of them on release 1.7's base). Where that first pass
+   leaves violations, a second pass with every wire free mends them. No cell
+   is added, removed or moved, and fill stays as it was. A cell that the edits
    leave without a load (a hold buffer on a moved endpoint's old net, say),
    and then each cell that drove only such cells, gets its inputs on the
    nearest cluster's tie net within the spares' reach and its outputs opened,

@@ -106,6 +106,16 @@ Run                              Stage reached  WNS       TNS      Hold         
 ``brisling_rxic_fast`` run 11    GDS, released  +44.1     0        +14.4 func FF    150       0 / 0    4,219
 ``brx_chain_gain16`` sign-off 4  GDS, released  +47.0     0        +11.7 func FF    3         0 / 0    4,563
 ``brisling_rxic_gain16`` run 4   GDS, released  +52.3     0        +6.3 shift FF    11        0 / 0    4,216
+``brx_chain`` 1.7 sign-off       GDS, recorded  +51.3     0        +10.1 shift FF   1         0 / 0    4,565
+``brisling_rxic`` 1.7 sign-off   GDS, recorded  +35.8     0        +15.4 func FF    46        0 / 0    3,950
+``brisling_rxic`` 1.7 ECO, 1st   GDS, judged    +35.6     0        +15.4 func FF    46        0 / 0    3,950
+``brisling_rxic`` 1.7 ECO        GDS, recorded  +35.2     0        +15.4 func FF    46        0 / 0    3,950
+``brx_chain_tall`` 1.7           GDS, recorded  +40.2     0        +6.4 func FF     1         0 / 0    4,548
+``brisling_rxic_tall`` 1.7       GDS, recorded  +35.7     0        +14.1 func FF    4         0 / 0    3,771
+``brx_chain_fast`` 1.7           GDS, recorded  +24.7     0        +10.2 shift FF   1         0 / 0    5,244
+``brisling_rxic_fast`` 1.7       GDS, recorded  +46.4     0        +12.6 func FF    182       0 / 0    4,094
+``brx_chain_gain16`` 1.7         GDS, recorded  +29.2     0        +9.5 func FF     1         0 / 0    4,580
+``brisling_rxic_gain16`` 1.7     GDS, recorded  +66.2     0        +12.0 shift FF   10        0 / 0    4,107
 ===============================  =============  ========  =======  ===============  ========  =======  ========
 
 The sign-off rows give sign-off's figures, the other rows the flow's own on
@@ -164,9 +174,13 @@ extracted or estimated wires. Records:
   derivative for a taller row and the grade read 2 tracks there, where
   their earlier rows give 0 on the same layouts
 - *Release 1.7* (``release_1_7.rst``): the FIFO repair, the layouts and
-  whole sign-off runs of the repaired RTL (the taller row's partition
-  passes; the delivered block's partition is open on its power goal and its
-  top fails), each fault that a layout or a check showed and its mend
+  whole sign-off runs of the repaired RTL, each fault that a layout or a
+  check showed and its mend, the clock-tree power levers and the ECO's
+  fixed base wires (rows ``brx_chain`` 1.7 sign-off to
+  ``brisling_rxic_gain16`` 1.7, every level SIGNOFF PASS with ``--record``
+  but the changed top's first run, which failed its nets-rerouted goal
+  with 420). The overflow column is the last global route figure of each
+  level's log
 - *Speed grade at 1,228.8 MHz* (``speed_grade.rst``): the grade's trial
   netlists, its floorplan and first clock tree, the first full pass and its
   closure runs (runs 6 to 8 on the TX FIFO path), and the final figures of

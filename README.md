@@ -36,17 +36,16 @@ steps each one runs are listed in `tools/README.rst`.
 
 ## Status
 
-**Release 1.7, in progress: not signed off.** This release repairs three
-faults of the FIFO and the frame-grid check that every configuration shares
-(run record *Release 1.7*). The mended RTL is laid out again in every
-configuration. The sign-off runs on the final layouts give: `brx_chain` SIGNOFF OPEN
-(its power goal, pending), `brisling_rxic` SIGNOFF FAIL (one net over the
-slew limit, own-cell power 10.01 mW against its goal of 9.45 mW, and levels
-open), `brx_chain_tall` SIGNOFF PASS and `brisling_rxic_tall` SIGNOFF FAIL
-(two unbuffered input ports, since mended in the settings but not laid out
-again). The changed top, the speed grade and the derivative with 16 PA gain
-states were not signed off on the repaired RTL in this release's runs. The
-figures below are therefore release 1.6's unless a row says otherwise.
+**Release 1.7: every level of the nine configurations gives SIGNOFF PASS.** This release repairs three faults of the
+FIFO and the frame-grid check that every configuration shares (run record
+*Release 1.7*) and lays every level of the nine configurations out again.
+Whole sign-off runs with `--record` on the final layouts give SIGNOFF PASS
+for `brx_chain`, `brisling_rxic`, `brisling_rxic_eco`, `brx_chain_tall`,
+`brisling_rxic_tall`, `brx_chain_fast`, `brisling_rxic_fast`,
+`brx_chain_gain16` and `brisling_rxic_gain16`, and the own checks of each
+design pass (run record *Release 1.7*, Results). A second run of the
+delivered block's three levels with the release bars (`--release`, which
+compares the figures with the record) gave SIGNOFF PASS at each.
 
 Changed since release 1.6:
 
@@ -72,47 +71,35 @@ Changed since release 1.6:
   lengths, what a drifting lane does, and the derivative's bank clear
   (E(141)).
 - Layout: the partition holds its input ports' nets during repair and builds
-  its clock tree on BUFx4 leaf clusters; synthesis infers no clock gates
-  (the inferred ones tied their test enable low and broke two scan chains);
-  the ECO keeps the loads of a new net from pulling each other and taps a
-  repair buffer's copy of a base net where one is near.
+  its clock tree on BUFx4 leaf clusters of up to 32 registers; the top
+  builds its leaves on BUFx4 and spends the slack beyond its repair target
+  on area and power (integration notes, *Power recovery*); synthesis infers
+  no clock gates (the inferred ones tied their test enable low and broke two
+  scan chains); the ECO keeps the loads of a new net from pulling each
+  other, taps a repair buffer's copy of a base net where one is near, and
+  routes its nets with the base's wires fixed.
 
 Open or weaker:
 
-- The partition's own-cell power goal of 14.80 mW is missed: 14.95 mW at
-  TT after the repair (release 1.6: 14.72 mW), in `signoff/pending`. Three
-  attempts on the repaired RTL missed it: BUFx4 leaf clusters (kept), the RX
-  read data behind its own clock gate (kept) and a hold margin of 5 ps (a
-  trial, 14.86 mW). Layouts of the same function differ by about 0.3 mW in
-  the clock tree and the hold buffers, more than the goal's margin. With the
-  partition open, sign-off leaves both tops of the delivered block open as
-  well (check levels).
-- The base top fails sign-off on one net over the slew limit (`load_slew12035/A`,
-  0.385 ns at SS against 0.32 ns, which the layout's own timing did not
-  show) and on its own-cell power goal (10.01 mW against 9.45 mW, release
-  1.6: 9.43 mW), and its ECO and the changed top's sign-off did not run.
-  The ECO placement was mended once more (commit 7c66963) after the layout
-  timing of the changed top showed -4.2 ps on a base path that an ECO tap
-  had loaded; that fix has not been through sign-off.
-- The derivative for a taller row: its partition gives SIGNOFF PASS; its top
-  failed sign-off on electrical alone (`apb_paddr[2]` and `apb_paddr[8]`
-  meeting the APB decode with no buffer). Its settings now hold the input
-  ports' nets during repair (commit d66ebe5), but that layout and its
-  sign-off did not run in this session.
-- The speed grade (laid out, layout timing +24.7 ps partition and +42.1 ps
-  top at SS) and the derivative with 16 PA gain states (laid out) have not
-  been signed off on the repaired RTL. Their figures in the tables below are
-  release 1.6's, on the RTL before the repair.
-- The sign-off runs of this release wrote the record (`--record`), since the
-  sign-off command refuses `--release` with `--record`, and `--only` runs
-  record a top's power without its partitions. So the record check is
-  N/A in them and no run with the release bars was made.
+- The sign-off command refuses `--release` together with `--record`, so
+  the figures were recorded by whole runs, whose record check is N/A. Only
+  the delivered block's three levels were then run with the release bars;
+  the taller row, the speed grade and the 16-state derivative were not.
+- The top's global route ends 46 tracks over its derated capacity, against
+  an aim of 0 to 19 (release 1.6: 20); detailed routing is clean. With the
+  tree builder's own leaves the same top overflowed by 229 tracks.
+- The flat `core_clk` insertion is 582.9 ps at SS against the limit of
+  595 ps (release 1.6: 554.4 ps), a margin of 12 ps. The cause of the rise
+  was not analysed; the top's tree now has BUFx4 leaves.
+- The power goals are met by 0.32 mW (partition) and 0.33 mW (top), and
+  layouts of one setting differ by about 0.3 mW, so a new layout of either
+  level can miss its goal again.
+- The speed grade's partition misses its power aim (21.52 mW against
+  20.2 mW) and the 16-state derivative's top its aim (9.80 mW against
+  9.7 mW), as in earlier releases.
 - No bench run of the delivered function makes an overflow discard that
   changes more than one bit of the old pointer, so the one-bit pointer check
   is seen to fail only on the scan run of a damaged copy.
-- The clock gating check passes a synthesized netlist, whose hierarchy it
-  does not enter, with no gate and no flop found; it is meaningful on the
-  final netlists, where `make checks` runs it.
 - `make cases` (every run) reports the first access of the delays run 1.00
   core cycle from the bank clear, under the generator's margin of 2.0, and
   ends FAILED; it did so at release 1.6 too, and the locked delays case
@@ -130,41 +117,39 @@ The delivered block is the top after its ECO, with the partition of the same
 build; the derivative is `brisling_rxic_tall` with `brx_chain_tall`; the
 speed grade is `brisling_rxic_fast` with `brx_chain_fast`, held to the same
 targets at its own clocks; 16 gain states is `brisling_rxic_gain16` with
-`brx_chain_gain16`. Every figure is from the release 1.6 run (run record
-*Release 1.6*), on the RTL before this release's FIFO repair; the sign-off
-figures of the repaired RTL so far are in the run record *Release 1.7*; the first three equal those of release 1.5, and those of
-16 gain states those of its recorded working-build runs (run record
-*Derivative with 16 PA gain states*). Sign-off's figures are from its runs of each level,
-the own checks from `make checks` on the parasitics of those runs, and the
-bench figures from the sign-off bench of each function.
+`brx_chain_gain16`. Every figure is from the whole sign-off runs of release
+1.7 and the own checks that followed each (run record *Release 1.7*).
+Sign-off's figures are from its runs of each level, the own checks from
+`make checks` on the parasitics of those runs, and the bench figures from
+the sign-off bench of each function.
 
 | Target | Limit | Delivered block | Derivative | Speed grade | 16 gain states | Run |
 |---|---|---|---|---|---|---|
 | throughput, `cycles_per_residual` | at most 8 | 8 | 8 | 8 | 8 | bench, run workload |
 | weight loop, `weight_loop_cycles` | at most 24 | 20 | 20 | 23 | 20 | bench, every run |
 | RX to residual, `rx_to_residual_cycles` | at most 20 | 6 | 6 | 6 | 6 | bench, every run |
-| setup, both modes, SS/TT/FF, per level | slack >= 0 (kept at SS: +20 ps, grade +16 ps) | partition +43.8 ps, top +59.3 ps (base top +59.7) | partition +31.5 ps, top +66.8 ps | partition +49.0 ps, top +44.1 ps | partition +47.0 ps, top +52.3 ps | sign-off slack |
-| hold, both modes, SS/TT/FF, per level | slack >= 0 | partition +9.8 ps, top +11.9 ps | partition +8.9 ps, top +11.7 ps | partition +11.1 ps, top +14.4 ps | partition +11.7 ps, top +6.3 ps | sign-off slack |
-| setup and hold, flat, func | slack >= 0 (kept as above) | setup +32.5 ps (SS), hold +11.9 ps (FF) | setup +31.1 ps, hold +8.9 ps | setup +44.0 ps, hold +12.5 ps | setup +46.9 ps, hold +11.7 ps | flat timing check |
-| setup and hold, flat, shift | slack >= 0 | setup +252.2 ps (SS), hold +11.9 ps (FF) | setup +505.3 ps, hold +8.9 ps | setup +247.2 ps, hold +12.5 ps | setup +308.3 ps, hold +2.5 ps | flat timing check |
-| hold buffers | under 8% | partition 3.65%, top 3.84% | partition 3.32%, top 3.16% | partition 3.72%, top 3.57% | partition 3.65%, top 4.47% | hold-buffer check |
-| `core_clk` skew | 80 ps partition, 100 ps flat | 15.4 ps, 63.1 ps (SS) | 29.2 ps, 35.7 ps | 18.9 ps, 70.0 ps | 21.8 ps, 52.9 ps | clock check |
-| `core_clk` insertion | 350 ps partition, 595 ps flat | 173.3 ps, 554.4 ps (SS) | 199.2 ps, 466.9 ps | 141.7 ps, 493.6 ps | 174.8 ps, 484.6 ps | clock check |
-| SLVT | at most 25% | partition 2.88%, top 3.21% | partition 4.27%, top 2.84% | partition 6.01%, top 9.07% | partition 2.37%, top 4.32% | SLVT check |
-| partition utilization | 58% routed | 57.12% of design cells (accepted 54 to 62%) | 56.94% | 56.51% | 57.79% | utilization check |
+| setup, both modes, SS/TT/FF, per level | slack >= 0 (kept at SS: +20 ps, grade +16 ps) | partition +51.3 ps, top +35.2 ps (base top +35.8) | partition +40.2 ps, top +35.7 ps | partition +24.7 ps, top +46.4 ps | partition +29.2 ps, top +66.2 ps | sign-off slack |
+| hold, both modes, SS/TT/FF, per level | slack >= 0 | partition +10.1 ps, top +15.4 ps | partition +6.4 ps, top +14.1 ps | partition +10.2 ps, top +12.6 ps | partition +9.5 ps, top +12.0 ps | sign-off slack |
+| setup and hold, flat, func | slack >= 0 (kept as above) | setup +33.5 ps (SS), hold +13.4 ps (FF) | setup +33.2 ps, hold +7.6 ps | setup +24.7 ps, hold +12.6 ps | setup +29.1 ps, hold +10.8 ps | flat timing check |
+| setup and hold, flat, shift | slack >= 0 | setup +273.0 ps (SS), hold +13.4 ps (FF) | setup +420.0 ps, hold +7.6 ps | setup +240.6 ps, hold +6.6 ps | setup +393.2 ps, hold +7.8 ps | flat timing check |
+| hold buffers | under 8% | partition 4.18%, top 3.81% | partition 3.27%, top 4.43% | partition 4.00%, top 2.90% | partition 3.88%, top 5.29% | hold-buffer check |
+| `core_clk` skew | 80 ps partition, 100 ps flat | 18.3 ps, 56.4 ps (SS) | 27.7 ps, 67.4 ps | 15.1 ps, 46.9 ps | 10.6 ps, 56.8 ps | clock check |
+| `core_clk` insertion | 350 ps partition, 595 ps flat | 170.1 ps, 582.9 ps (SS) | 185.6 ps, 513.0 ps | 137.3 ps, 470.9 ps | 171.0 ps, 482.2 ps | clock check |
+| SLVT | at most 25% | partition 4.74%, top 4.21% | partition 4.00%, top 2.29% | partition 6.03%, top 8.27% | partition 4.83%, top 4.94% | SLVT check |
+| partition utilization | 58% routed | 57.19% of design cells (accepted 54 to 62%) | 57.10% | 56.61% | 58.01% | utilization check |
 | channels | at most 12 um | 10.044 um | 10.062 um | 10.044 um | 10.098 um | utilization check |
 | layers | M1-M5, M1-M7, M8-M9 power | met | met | met | met | sign-off routing |
-| static IR drop | 2.0% partition, 1.0% top; 16 gain states 1.0% and 2.0% | 0.28%, 0.72% | 0.21%, 0.75% | 0.41%, 0.85% | 0.25%, 0.61% | sign-off ir |
-| scan chains | at most 250, inside one level | 219 longest, 151 chains | 227 longest, 151 chains | 226 longest, 169 chains | 226 longest, 151 chains | scan check |
+| static IR drop | 2.0% partition, 1.0% top; 16 gain states 1.0% and 2.0% | 0.20%, 0.72% | 0.24%, 0.76% | 0.41%, 0.85% | 0.25%, 0.61% | sign-off ir |
+| scan chains | at most 250, inside one level | 225 longest, 151 chains | 229 longest, 151 chains | 226 longest, 169 chains | 228 longest, 151 chains | scan check |
 | slew, capacitance, fanout | Liberty and SDC | met at both levels | met at both levels | met at both levels | met at both levels | sign-off electrical |
 | DRC, LVS | clean | clean at both levels | clean at both levels | clean at both levels | clean at both levels | sign-off drc, lvs |
 | coverage, lines and branches | 90% | partition 100%, 100%; top 98.8%, 98.7% | the same RTL and bench | partition 100%, 100%; top 98.8%, 98.7% | partition 100%, 100%; top 98.8%, 98.7% | sign-off coverage |
-| mutants (all, control) | 85%, 70% | partition 100%, 90%; top 93.3%, 95% | the same RTL and bench | partition 100%, 85%; top 93.3%, 95% | partition 100%, 90%; top 93.3%, 95% | sign-off mutants |
+| mutants (all, control) | 85%, 70% | partition 100%, 85%; top 93.3%, 95% | the same RTL and bench | partition 100%, 85%; top 93.3%, 95% | partition 100%, 85%; top 93.3%, 95% | sign-off mutants |
 | outline (goal) | 7,951 um2, 55,857 um2; derivative 136.08 um tall, 420 um wide; grade 97.74 um tall, 9,248 and 63,584 um2; 16 gain states 97.74 um tall, 7,869 and 59,821 um2 | 7,950.4 um2, 55,857 um2 | 7,945.7 um2; 408.942 x 136.08 um | 140.94 x 65.61 um (9,247.1 um2); 650.538 x 97.74 um (63,583.6 um2) | 131.274 x 59.94 um (7,868.6 um2); 612.036 x 97.74 um (59,820.4 um2) | sign-off goals |
 | ECO: cells added, moved, removed (goal) | 0 | 0, 0, 0 | no ECO | no ECO | no ECO | sign-off frozen, goals |
-| ECO: nets routed again (goal) | at most 400 | 271 | no ECO | no ECO | no ECO | sign-off frozen, goals |
-| own-cell power at TT (goal; grade and 16 gain states: aim) | 14.80 mW partition, 9.45 mW top; grade 20.2 and 13.0 mW; 16 gain states 15.2 and 9.7 mW | 14.72 mW, 9.44 mW (changed top; base 9.43) | 14.67 mW, 9.24 mW | 21.70 mW (aim missed), 12.42 mW | 14.92 mW, 9.78 mW (aim missed) | sign-off power, goals |
-| top global-route overflow (aim) | 0 to 19 tracks | 20 (base top) | 4 | 150 | 11 | layout flow |
+| ECO: nets routed again (goal) | at most 400 | 167 | no ECO | no ECO | no ECO | sign-off frozen, goals |
+| own-cell power at TT (goal; grade and 16 gain states: aim) | 14.80 mW partition, 9.45 mW top; grade 20.2 and 13.0 mW; 16 gain states 15.2 and 9.7 mW | 14.48 mW, 9.12 mW (changed top; base 9.12) | 14.70 mW, 8.86 mW | 21.52 mW (aim missed), 12.12 mW | 15.16 mW, 9.80 mW (aim missed) | sign-off power, goals |
+| top global-route overflow (aim) | 0 to 19 tracks | 46 (aim missed; detailed route clean) | 4 | 182 | 10 | layout flow |
 
 The speed grade differs from the delivered block for a user as follows
 (integration notes, *Speed grade at 1,228.8 MHz*):
@@ -206,18 +191,21 @@ their assumed power are estimates.
 
 ## Power
 
-Sign-off's power at TT on the workload run of each function (run records
-*Release 1.5*, *Release 1.4* and, before, *Release 1.3*; release 1.5 equals
-release 1.4 for the delivered block; 16 gain states from the run record
-*Derivative with 16 PA gain states*):
+Sign-off's power at TT on the workload run of each function (run record
+*Release 1.7*):
 
-| Part | Release 1.3 | Release 1.4 | Derivative | Speed grade | 16 gain states | Source |
-|---|---|---|---|---|---|---|
-| `brx_chain`, one partition | 14.72 mW | 14.72 mW | 14.67 mW | 21.70 mW | 14.92 mW | partition sign-off |
-| `brisling_rxic`, own cells | 9.21 mW | 9.44 mW | 9.24 mW | 12.42 mW | 9.78 mW | changed top's (derivative's, grade's top) sign-off, total less macros |
-| SRAMs at the specification's estimates (8 x 2.0 + 3.0 mW) | 19.0 mW | 19.0 mW | 19.0 mW | 19.0 mW | 39.0 mW (8 x 4.5 + 3.0) | specification, Targets |
-| block, sum at those estimates (4 partitions + own cells + SRAMs) | 87.1 mW | 87.3 mW | 86.9 mW | 118.2 mW | 108.5 mW | |
-| block, sign-off's figure | 133.33 mW | 133.61 mW | 133.18 mW | 180.46 mW | 154.73 mW | top's sign-off |
+| Part | Delivered block | Derivative | Speed grade | 16 gain states | Source |
+|---|---|---|---|---|---|
+| `brx_chain`, one partition | 14.48 mW | 14.70 mW | 21.52 mW | 15.16 mW | partition sign-off |
+| `brisling_rxic`, own cells | 9.12 mW | 8.86 mW | 12.12 mW | 9.80 mW | changed top's (derivative's, grade's top) sign-off, total less macros |
+| SRAMs at the specification's estimates (8 x 2.0 + 3.0 mW) | 19.0 mW | 19.0 mW | 19.0 mW | 39.0 mW (8 x 4.5 + 3.0) | specification, Targets |
+| block, sum at those estimates (4 partitions + own cells + SRAMs) | 86.0 mW | 86.7 mW | 117.2 mW | 109.4 mW | |
+| block, sign-off's figure | 132.30 mW | 132.92 mW | 179.44 mW | 155.67 mW | top's sign-off |
+
+Against release 1.6 (14.72 and 9.44 mW) the delivered partition draws 0.24
+mW less and the changed top's own cells 0.32 mW less. The FIFO repair added
+a little logic and hold buffers, and the clock trees took more than that out
+(run record *Release 1.7*, Power).
 
 The speed grade against release 1.4 by cell class (sign-off's power at TT,
 release 1.5 run):
@@ -234,7 +222,8 @@ clock and 1.1 for the new flops. The grade's partition has 7,890 flops
 against 6,770 (1.17 times), more than the 1.1 allowed, and its clock tree
 uses SLVT buffers and 64-register leaf clusters on `BUFx16f` for the
 insertion budget, so its flops and clock draw 1.51 times the released
-figures and the partition misses its aim by 1.50 mW (7%).
+figures. The partition missed its aim by 1.50 mW (7%) in release 1.5 and by
+1.32 mW (6.5%) in release 1.7 (21.52 mW).
 
 The derivative with 16 PA gain states against release 1.5's partition and
 changed top, by cell class (`scripts/power_breakdown.py` on the power checks
@@ -253,7 +242,10 @@ states*, Power against release 1.5):
 
 The partition meets its aim of 15.2 mW; the top misses its aim of 9.7 mW by
 0.08 mW, in the clock tree of the wider block on SLVT buffers and in the
-repair and hold buffers of the longer band.
+repair and hold buffers of the longer band. In release 1.7 the figures are
+15.16 and 9.80 mW, so the top misses its aim by 0.10 mW. This derivative
+keeps its own trees, and the released top's BUFx4 leaves and spent slack
+were not tried on it.
 
 Sign-off's block figure counts each partition at its own run's power and each
 SRAM at the specification's estimate plus the power that its Liberty view
@@ -302,8 +294,8 @@ spare cells for metal-only ECOs are added by the layout flow from release 1.2
 on and counted apart from the design's cells in every figure: 24 clusters and
 103.9 um2 in each partition, 40 clusters and 173.2 um2 at the top
 (integration notes, *Spare cells*, and run record *Spare cells*). The
-ECO of release 1.6's top put 62 of its spares to use (36 AO22, 7 INV, 6 NAND2, 8 NOR2,
-4 BUFx4 and a flop); the patched top synthesizes to 15,491 cells and 5,813
+ECO of release 1.7's top puts 66 of its spares to use (36 AO22, 8 INV, 9 NAND2, 7 NOR2,
+5 BUFx4 and a flop); the patched top synthesizes to 15,491 cells and 5,813
 flops, which the changed layout carries on its base's cells and those spares
 (*TX I/Q swap ECO*).
 
