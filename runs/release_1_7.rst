@@ -286,7 +286,8 @@ scan chains, longest                151, 225             151, 229            169
 ==================================  ===================  ==================  ==================  ==================
 
 ``runs/signoff.csv`` holds the figures of these runs, and the layout
-pictures in ``runs/`` are of these layouts.
+pictures in ``runs/`` are of these layouts. CI (``.ci/run`` with an empty
+HOME on a clean clone of commit 2ce0091): 25 passed, 0 failed in 15.3 min.
 
 What was not run or stays open
 ------------------------------

@@ -355,9 +355,9 @@ the delivered function's (and its fault test), lock, design, bench,
 coverage and mutants at both levels, and early sign-off of both levels on
 their synthesized netlists; and the fault tests of the bench's checks
 (`make fault-assertions`). The steps run in lanes side by side, each with
-its own log in `build/ci/` (12 minutes on this machine's 15 cores, local
-run of `.ci/run` with an empty HOME on a clean clone of commit 2741d1b,
-2026-12-25, beside two layout runs).
+its own log in `build/ci/` (15 minutes on this machine's 15 cores, local
+run of `.ci/run` with an empty HOME on a clean clone of commit 2ce0091,
+2026-12-26, 25 passed and 0 failed).
 
 The project needs the machine's `signoff` command (its sign-off), the
 synthesis, layout, simulation and equivalence tools listed in
